@@ -1,0 +1,11 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# Koel-LZE build, test and sign-off targets
+# ----------------------------------------------------------------------------
+
+BUILD ?= build
+
+.PHONY: all
+all: bench
+
+include $(sort $(wildcard mk/*.mk))
