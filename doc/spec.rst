@@ -1,0 +1,744 @@
+==========================
+Koel-LZE Specification
+==========================
+
+1. Design
+=========
+
+Koel-LZE is the dictionary-preload LZ77 match engine of the storage offload
+processor. Records of up to 4 KB arrive on a 128-bit AXI4-Stream ingress, each
+tagged with a stream and a tenant. A record is compressed against its
+tenant's dictionary image, and its tokens leave on a 128-bit AXI4-Stream
+egress behind the tenant's entropy table, which the downstream Huffman encoder
+needs. Tenant images are fetched from host memory over a 256-bit AXI4 master
+into an on-chip store of four slots, and a loader copies an image into the
+lane that will use it.
+
+The block is built in ASAP7 at 1.1 GHz as two levels. The lane (``lze_lane``)
+is hardened once and placed four times as ``u_lane0`` to ``u_lane3``. The top
+(``koel_lze``) holds the image store, the fetch engine, the loader, the
+distributor, the token merger, the APB register file and the test logic.
+
+Each lane advances two positions a cycle at a fixed rate. A 4 KB record takes
+at most 2,600 cycles from its first ingress transfer to its last egress
+transfer with its image resident, and an image load takes at most 700 cycles.
+The figures in this document are planned unless a run record gives them as
+measured, and those that rest on the typical-only SRAM models are estimates.
+
+2. Units
+========
+
+The design is made of the units below. Cell counts are the planned sizes and
+are revised from the first synthesis.
+
+=======  ===================  ====================================================  ==============
+Level    Unit                 Function                                              Planned cells
+=======  ===================  ====================================================  ==============
+lane     ``lze_hasher``       Hash and check bits of the cycle's positions
+lane     ``lze_bucket``       Bucket lookup, write registers and bypass
+lane     ``lze_matcher``      One comparator with byte-aligning rotator a position
+lane     ``lze_select``       Match selection, match chain and token formatting
+lane     ``lze_load_engine``  Load port, load buffer, image and record writes
+lane     ``lze_scheduler``    Window and hash-bank grants each cycle
+lane     ``lze_lane_bist``    March controller for the lane's eight SRAMs
+lane     total                                                                              24,000
+top      ``lze_store``        Twelve SRAMs as four slots
+top      ``lze_slot_table``   Slot tags, states, reference counts, LRU order
+top      ``lze_fetch``        AXI4 read master for image fetches
+top      ``lze_loader``       Streams an image from a slot to one lane
+top      ``lze_distributor``  Assigns ingress records to lanes
+top      ``lze_merger``       Entropy table and token beats onto the egress
+top      ``lze_apb_regs``     APB register file in the ``pclk`` domain
+top      ``lze_store_bist``   March controller for the store's twelve SRAMs
+top      total, own cells                                                                   16,000
+=======  ===================  ====================================================  ==============
+
+The lane parameter ``COMPARATORS`` sets the positions issued each cycle. It is
+2, and the lane accepts only 1 or 2, which an elaboration assertion checks. The
+requirements allow up to 4, but with three or four positions a cycle the
+position 16 bytes ahead of a match is fewer than six groups behind it and has
+already passed candidate select when the match chain (section 4.5) decides to
+continue, so the chain cannot reach it. The top instantiates the lane without a
+parameter override.
+
+3. Memories and image format
+============================
+
+3.1 Memories
+------------
+
+Each SRAM is a kit macro behind a wrapper that holds its BIST multiplexer. The
+macros are single-port, one access a cycle, with read data registered and valid
+in the cycle after the read. They have typical timing views only, so their
+arcs carry a 10% derate in all modes, and a timing figure that crosses
+them is an estimate. The table below gives the three groups.
+
+===============  ======================  ======================  ========  ===========================
+Group            Wrapper                 Macro                   Count     Organization
+===============  ======================  ======================  ========  ===========================
+Image store      ``lze_sram_256x256``    ``fakeram7_256x256``    12        Slot s is SRAMs 3s to 3s+2
+Lane window      ``lze_sram_256x128``    ``fakeram_256x128``     4 a lane  1,024 rows of 16 bytes
+Lane hash table  ``lze_sram_256x64``     ``fakeram_256x64``      4 a lane  1,024 buckets of four ways
+===============  ======================  ======================  ========  ===========================
+
+Byte k of any row or beat is in bits [8k+7:8k] throughout.
+
+3.2 Image format
+----------------
+
+An image is 673 rows of 32 bytes and lies in host memory at
+``IMAGE_BASE + tenant × 32,768``, so the fetch needs one base register and no
+descriptor table. The rows are laid out as follows.
+
+=========  ==============  =====================================================
+Rows       Content         Layout
+=========  ==============  =====================================================
+0          Header          Fields in the next table
+1-256      Hash table      Row 1+k holds buckets 4k to 4k+3, bucket 4k+j in
+                           bytes [8j+7:8j]
+257-288    Entropy table   1 KB, passed to the egress unchanged
+289-672    Prefix region   12,288 bytes, the prefix right-aligned
+=========  ==============  =====================================================
+
+The plan placed the prefix ahead of the tables. The tables now come first and
+the prefix is right-aligned at the end, so each table row has a fixed place
+and a short prefix loads only the rows that hold it. A prefix of n bytes puts
+prefix byte k at region byte 12,288 − n + k, so its last byte is the last byte
+of row 672. Any padding comes before the prefix in its first row. Region byte x
+is window address x in the lane.
+
+The header holds the fields below, little-endian.
+
+=========  ==================  ==========================================
+Bytes      Field               Value
+=========  ==================  ==========================================
+[1:0]      ``prefix_len``      0 to 12,288
+[3:2]      ``table_rows``      256
+[5:4]      ``entropy_rows``    32
+[9:6]      format word         ``0x315A4C4B`` (the bytes ``KLZ1``)
+[31:10]    reserved            written as zero, not checked
+=========  ==================  ==========================================
+
+A header is invalid when the format word, ``table_rows`` or ``entropy_rows``
+differ from these values, or when ``prefix_len`` exceeds 12,288.
+
+3.3 Slots
+---------
+
+Slot row r of slot s lies in SRAM 3s + (r >> 8) at address r & 255. A fetch
+always reads the 43 bursts that cover rows 0 to 687 and stores them all. Rows
+673 to 687 are never used, and the fixed length keeps the fetch free of the
+header's contents.
+
+3.4 Window and hash table in the lane
+-------------------------------------
+
+The window is 16,384 bytes addressed by a 14-bit window address a. Its row
+r = a >> 4 lies in bank r mod 4 at address r >> 2. The prefix occupies window
+bytes 12,288 − n to 12,287, and record byte i lies at window address
+12,288 + i for a record of 1 to 4,096 bytes. A distance is therefore the
+difference of two window addresses, and a match can span the prefix and the
+record. A 16-byte compare at any byte offset reads two adjacent rows, which
+lie in two different banks.
+
+The hash table is 1,024 buckets, bucket b in hash bank b mod 4 at address
+b >> 2. A bucket is 64 bits, way w in bits [16w+15:16w]. An entry is a 14-bit
+window position in bits [13:0] and two check bits in [15:14]. Ways 0 to 2 hold
+the image's positions and are never written while a record runs. Way 3 takes
+the record's own positions. A 1,024-bit valid vector in flip-flops marks the
+buckets whose way 3 belongs to the current record.
+
+4. Lane function
+================
+
+This section is exact to the bit. The reference model implements it, and the
+testbench checks the tokens against it. The model steps a record group by
+group, and the pipeline of section 4.6 reaches the same results.
+
+4.1 Hash and check bits
+-----------------------
+
+A position at window address a has the bytes b0 to b3 at a to a+3, and
+v = {b3, b2, b1, b0} with b0 least significant. The hash is::
+
+    x = v ^ rotl32(v, 5) ^ rotl32(v, 17)
+    h = x[11:0] ^ x[23:12] ^ {4'b0, x[31:24]}
+
+It gives the bucket h[9:0] and the check bits h[11:10].
+
+The image's table is built by the host (the reference model holds the builder).
+For each prefix position a from 12,288 − n to 12,284 in ascending order, the
+bucket's ways shift (way 2 takes way 1, way 1 takes way 0) and way 0 takes
+{check, a}. Way 3 and the untouched ways are 0.
+
+4.2 Issue, lookups and inserts
+------------------------------
+
+Group g holds the record positions C·g to C·g + C − 1 below the record length
+(C = ``COMPARATORS``). A position i is hashed when i + 3 is below the record
+length, and only hashed positions look up, insert or take a candidate. When a
+record starts, the valid vector, both entries of each bank's write register,
+the match chain and the literal buffer are cleared.
+
+For each group, in its issue cycle, the following steps happen in order.
+
+1. Lookups are made in group order. A position whose bucket equals that of an
+   earlier hashed position of the group shares that read. A position whose
+   bank is already read by an earlier position for another bucket is dropped,
+   and it has no candidate and no insert.
+2. Each bank that the group does not read writes the oldest entry of its write
+   register into the SRAM, at most one a bank, and frees it.
+3. The previous group's insert enters the write register of its bank. If an
+   entry of that bank holds the same bucket, the new value replaces that
+   entry's value and keeps its age. Otherwise it takes a free entry as the
+   youngest. If both entries are full, the insert is dropped. The bucket's
+   valid bit is set only when the insert is accepted.
+4. Each looked-up bucket takes the write register's value if an entry of its
+   bank holds that bucket after step 3, and the SRAM contents otherwise. Its
+   valid bit is taken after step 3.
+5. Each even position that looked up (with its own read or a shared one) forms
+   an insert, which is the bucket value of step 4 with way 3 replaced by
+   {check, 12,288 + i}. It enters in step 3 of the next group. The insert still
+   pending after the last group of a record is discarded.
+
+Step 3 before step 4 is the bypass. A lookup that hits a bucket still in a
+write register, including the insert that the previous group forms in the same
+cycle, takes that value. The hash banks therefore see at most two reads and one
+write a cycle. Stall cycles change none of this state, and entries retire only
+in issue cycles.
+
+4.3 Candidates, window reads and compare
+----------------------------------------
+
+The candidate of a hashed position i that was not dropped, at window address
+P = 12,288 + i, is the first qualifying entry of way 3 (only with its valid bit
+set), way 0, way 1 and way 2, in that order. An entry qualifies when its check
+bits equal the position's and its position q satisfies lo ≤ q < P, with
+lo = 12,288 − ``prefix_len``. Stale table entries, an empty or short prefix and
+the position itself cannot give a candidate.
+
+A candidate q reads window row q >> 4, and also row (q >> 4) + 1 (mod 1,024)
+when q & 15 is not 0. The group's candidates claim their rows in priority
+order: the chain target first (section 4.5), then the other positions in group
+order. A candidate that needs a bank claimed by a higher-priority candidate for
+another row is dropped. Two candidates that need the same row share it.
+
+The compare length l is the number of leading equal bytes of window[q..] and
+record bytes [i..], at most min(16, length − i).
+
+4.4 Selection and tokens
+------------------------
+
+Selection keeps the next position not yet emitted, up to three pending literal
+bytes, and the match chain (start s, distance d, length L, target t). It takes
+each position of the group in order.
+
+1. At the chain target (i = t), l' = min(l, 258 − L) and L grows by l'. If
+   l' = 16, L < 258 and i + 16 is below the record length, the target moves to
+   i + 16. Otherwise MATCH(L, d) is emitted, the next position becomes s + L
+   and the chain ends. If l' was 0, position i is then taken as a new position
+   (rule 3), and it becomes a literal because its candidate was the carried one.
+2. A position inside an active chain, or below the next position, is skipped.
+3. A new position with a surviving candidate and l ≥ 4 first emits the pending
+   literal token, if any. If l = 16 and i + 16 is below the record length, a
+   chain starts with s = i, d = P − q, L = 16 and t = i + 16. Otherwise
+   MATCH(l, P − q) is emitted and the next position becomes i + l. A new
+   position without such a candidate appends its byte to the pending literal
+   bytes, the next position becomes i + 1, and three pending bytes are emitted
+   as a literal token.
+
+After the last position the pending literal token is emitted. No chain can be
+open then, and the record's last token is marked as last.
+
+A token is 32 bits, with unused bits 0, as below.
+
+=======  ========  ===================  =========================================
+Token    Bit 31    Fields               Range
+=======  ========  ===================  =========================================
+LITERAL  0         [25:24] count        1 to 3
+                   [23:0] bytes         first byte in [7:0]
+MATCH    1         [22:14] length       4 to 258
+                   [13:0] distance      1 to 16,383
+=======  ========  ===================  =========================================
+
+For each record the model also reports the dropped lookups, candidates and
+inserts.
+
+4.5 Match chain
+---------------
+
+A match that reaches 16 bytes is continued by the position 16 bytes on, which
+is an ordinary position of a later group. That position, the chain target,
+ignores its lookup result and takes the carried candidate q' = 12,288 + t − d
+at the highest window priority, even when it is not hashed or its lookup was
+dropped. It still looks up and inserts as in section 4.2. The lane never stalls for a long match, and the positions that
+the match covers are skipped at selection.
+
+This replaces the plan's stalling extension, which compared 16 further bytes a
+cycle while the rest of the lane waited. Records made of repeated 16-byte
+phrases then took more than 2,600 cycles. With the chain they keep two
+positions a cycle like any other record.
+
+With two positions a cycle, position i + 16 is eight groups behind i. It is at
+S1 or earlier when i is at S9, so the carried candidate reaches candidate select
+(S4) in time.
+
+4.6 Pipeline and stalls
+-----------------------
+
+Each position passes the stages below, each ending in a register. A group
+enters S0 every cycle unless the lane stalls.
+
+=====  =============================================================================
+Stage  Work
+=====  =============================================================================
+S0     Issue, with 16 record bytes of each position taken from the row buffer
+S1     Hash
+S2     Hash-bank arbitration, bucket read and bypass compare
+S3     Bucket data select (SRAM or write register) and insert formation
+S4     Candidate select
+S5     Window bank arbitration and window read
+S6     Window data capture
+S7     Align to 16 bytes
+S8     Compare
+S9     Select and format into the token FIFO
+=====  =============================================================================
+
+The bypass compare in S2 covers both write-register entries and the insert that
+S3 forms in the same cycle, so S3 holds only the 64-bit select. The lane stalls,
+with all stages holding and no SRAM read issued, in three cases:
+
+* S0 lacks record bytes it needs (up to byte i+15 of its last position, or the
+  record end).
+* A candidate row at S5 is a record row not yet written into the window.
+* The token FIFO has no room for a group's worst case of three tokens.
+
+SRAM read data is captured in the cycle after the read even in a stall. Record
+rows enter the row buffer from the record port and are written into the window
+in order, each in a cycle in which S5 does not read its bank. A row leaves the
+buffer once it is written and S0 has consumed it. A stall freezes all
+decisions, so the tokens depend only on the record and its image, and not on
+the lane that ran it or on what ran before.
+
+4.7 Image load and the credit loop
+----------------------------------
+
+A load sends the header beat, the 256 hash-table rows, and then the
+P = ceil(n/32) prefix rows that hold prefix bytes (slot rows 673 − P to 672),
+in ascending order. The entropy table stays in the store. A full image is 641
+beats and an empty prefix 257. A table beat k writes address k of all four hash
+banks, and a prefix beat for region row x writes window rows 2x and 2x + 1,
+which lie in different banks. The lane therefore takes one beat a cycle.
+
+The loader sends a beat only while it holds a credit for the lane, and the lane
+returns a credit when a load-buffer entry is freed. The loop that a credit
+travels is counted below, one cycle a stage, with no contention.
+
+=====  ========================  ===================================================
+Cycle  Stage                     Event
+=====  ========================  ===================================================
+0      Loader read request       The loader spends a credit and registers the read
+1      SRAM read                 The slot SRAM is read
+2      Store output register     Read data captured
+3      Spine register            Data driven along the spine
+4      Lane port register        Data captured at the lane's port
+5      Lane buffer               Beat written into a load-buffer entry
+6      Bank write                Beat written into its banks, entry freed
+7      Credit register           ``ld_credit`` pulses
+8      Spine credit register     Credit carried along the spine
+9      Loader counter            Credit count incremented
+10                               The same credit can be spent again
+=====  ========================  ===================================================
+
+The store read to lane write path is cycles 0 to 6, seven cycles. The whole loop
+is ten cycles, so the loader needs ten credits to send a beat every cycle. The
+load buffer has ``LOAD_DEPTH`` = 12 entries and the loader starts with 12
+credits a lane. The two spare credits leave room for one more register on
+either path without any loss of rate.
+
+5. Top function
+===============
+
+5.1 Slots
+---------
+
+A slot is free, filling, resident or stale. It holds a tenant tag, a reference
+count of the lanes that hold or are loading its image (0 to 4), and a place in
+the LRU order. Lanes name their image by slot and not by tenant, so a lane's
+image keeps its slot, and with it the entropy table that the merger reads,
+until the lane loads another image.
+
+A fetch makes a slot filling and, when it ends well, resident. A resident slot
+with a count of 0 is evicted when a new tenant needs a slot and none is free,
+least recently used first. An invalidation from the APB marks the tenant's
+slot stale. A stale slot takes no new reference and no lane is matched to it
+again, so the next record of that tenant fetches a new copy. A stale slot is
+freed when its count reaches 0. A filling slot that is invalidated finishes its
+fetch and then becomes stale.
+
+5.2 Distributor
+---------------
+
+The distributor reads TUSER on the first beat of the packet at the ingress head
+and handles one packet at a time, as follows.
+
+1. It waits while any lane is busy with the same stream ID. A lane is busy from
+   the record's assignment until the merger has sent the record's last egress
+   beat, so each stream's records leave in order and a lane's stream and slot
+   stay held while the merger still sends its record.
+2. It looks for a filling or resident slot with the tenant's tag.
+
+   * Resident: the lowest-index idle lane that holds the slot takes the record.
+     If no idle lane holds it, an idle lane is loaded with it first, preferring
+     a lane that holds no slot and then the lowest index. The old slot's count
+     falls and the new slot's count rises when the load starts.
+   * Filling: it waits.
+   * None: it allocates the lowest-index free slot, or else the least recently
+     used resident or stale slot with a count of 0. If no slot can be freed it
+     releases the image of the lowest-index idle lane that holds a slot and
+     tries again, and with no idle lane it waits. It then starts the fetch and
+     waits.
+3. It streams the packet's beats to the chosen lane's record port.
+
+A packet longer than 4,096 bytes is split. After 256 beats the lane receives
+``rec_last``, and the rest of the packet is handled as a new packet with the
+same TUSER, so the egress shows two records. The second waits for the first to
+leave, because both carry one stream ID.
+
+5.3 Fetch
+---------
+
+One fetch runs at a time as 43 INCR bursts of 16 beats of 32 bytes, with up to
+four outstanding. Burst k reads ``IMAGE_BASE + tenant × 32,768 + k × 512``, so no
+burst crosses a 4 KB boundary. An error response (``RRESP`` other than OKAY) on
+any beat, or an invalid header in beat 0, fails the fetch. A failed fetch still
+completes its bursts, its slot is freed at the end without becoming resident,
+and the packet waiting for that tenant is consumed and dropped without egress.
+The failure sets the sticky error flag, the tenant and the error count in
+``STATUS``. The next packet of that tenant starts a new fetch.
+
+5.4 Loader and store
+--------------------
+
+One load runs at a time, at one read a cycle while the loader holds a credit
+for the lane. Each store SRAM serves one access a cycle, in the order fetch
+write, loader read, merger read, and a read that loses retries in the next
+cycle. A fetch writes a filling slot while the loader and the merger read
+referenced slots, so the fetch and the loader never meet on one SRAM. The
+loader and the merger can, since both read rows of SRAM 3s+1, and the merger
+then waits.
+
+5.5 Merger and egress
+---------------------
+
+The merger sends each record as its slot's entropy table in 64 beats (rows 257
+to 288, the low 16 bytes of each row first), followed by the record's tokens
+four to a beat. Token k lies in bits [32k+31:32k] with four TKEEP bits of its
+own, only the last beat may be partial, and TLAST marks the last beat. Each
+beat carries the record's {tenant, stream} in TUSER. Records interleave beat by
+beat, in round robin over the lanes that have a beat ready. When a record's last
+beat transfers, its lane becomes idle and its stream is free.
+
+At peak, four lanes on incompressible records each need about 0.17 beats a
+cycle for tokens and 0.03 for tables, so the egress runs at about 80%.
+
+5.6 Configuration and status
+----------------------------
+
+The APB registers live in the ``pclk`` domain. The core captures a copy of
+{enable, ``IMAGE_BASE``[39:15], invalidation sequence and tenant, error-clear
+sequence} through a request and acknowledge handshake with held data. A
+transfer starts after any APB write to 0x00 to 0x14, or when the core asks for
+one. A write made during a transfer takes effect at the APB at once and reaches
+the core with the next transfer, so the core never sees a mixture of two
+writes. The core captures the held data within three ``clk`` cycles of the
+request, well inside one ``pclk`` period, so the data cannot change under the
+capture even when an APB reset ends the transfer. ``STATUS`` crosses back the
+same way whenever the core's error state changes.
+
+6. Clocks, resets and modes
+===========================
+
+6.1 Clocks and modes
+--------------------
+
+The block has two asynchronous clocks and three modes, whose names the
+specification's limits fix.
+
+======  ============  ==========  =================================================
+Mode    ``clk``       ``pclk``    Held by case analysis
+======  ============  ==========  =================================================
+func    0.909 ns      10 ns       ``scan_en`` 0, ``test_mode`` 0, ``mbist_en`` 0
+shift   10 ns         10 ns       ``scan_en`` 1, ``test_mode`` 1, ``mbist_en`` 0
+bist    0.909 ns      10 ns       ``scan_en`` 0, ``test_mode`` 0, ``mbist_en`` 1
+======  ============  ==========  =================================================
+
+Setup uncertainty is 27 ps and hold uncertainty 8 ps in all modes. Setup is
+timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on cells and
+nets.
+
+A register bank with an enable sits behind the clock-gate wrapper
+(``lze_clock_gate``), and each SRAM's clock is gated by its chip enable.
+
+6.2 Resets
+----------
+
+All flip-flops are mux-D scan flip-flops with a synchronous reset, because no
+ASAP7 scan flip-flop has an asynchronous one. ``rst_n`` and ``presetn`` each
+pass a two-stage synchronizer, and ``test_mode`` holds the synchronized reset
+inactive. The lanes take the top's synchronized core reset. No port accepts a
+transfer while the logic behind it is in reset.
+
+A reset of the core domain alone clears the slots, lanes, fetch, loader, merger
+and distributor. ``rst_n`` is also the ARESETn of the AXI4 master and of both
+streams, so their partners reset with it. ``m_axi_arvalid``, ``s_axis_tready``
+and ``m_axis_tvalid`` are ANDed with ``rst_n`` so that they fall with it,
+before the synchronized reset arrives. When the reset ends, the core asks the
+APB side for the configuration and holds ``s_axis_tready`` low until it has
+captured it, because its copy of ``IMAGE_BASE`` and the enable was lost.
+
+A reset of the APB domain alone returns the APB registers to their reset values,
+while the core keeps the configuration it captured and no transfer is sent
+until the next write. ``STATUS`` then reads 0 until the core's error state next
+changes, although the core keeps its flag and count. ``apb_pready`` is low while the APB domain is in reset, which
+includes the two ``pclk`` cycles after ``presetn`` rises, so an access in the
+first cycle after the reset waits and then completes normally.
+
+6.3 Test
+--------
+
+Each clock domain has scan chains of its own, so no chain needs a lockup latch.
+The top has 20 chains: 0 to 15 are the lanes' (lane n holds 4n to 4n+3), 16 to
+18 are the top's ``clk`` chains and 19 is its ``pclk`` chain. ``mbist_en``
+starts the March C- controllers of the store and of the four lanes, which run on
+all their SRAMs in parallel through the wrappers' BIST multiplexers. The
+sequence is up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, down r0. Done
+and fail are sticky until ``mbist_en`` falls. BIST overwrites the SRAMs, so a
+core reset must follow it before functional traffic.
+
+7. Floorplan
+============
+
+7.1 Top
+-------
+
+The top is rectangular, about 470 by 415 um. A horizontal spine crosses it at
+mid-height from the west edge to the east edge. Lanes 0 and 2 lie south of the
+spine in orientation R0 with their ports on their north edges, and lanes 1 and
+3 lie north of it in orientation MX with their ports on their south edges. The
+store stands in the middle, six SRAMs north and six south of the spine in two
+rows of three, with their pin edges facing the gaps between SRAM columns. The
+top routes signals on M1 to M7, and over a lane only on M7, which is vertical,
+so all horizontal top-level buses run in the spine.
+
+::
+
+               north edge: m_axi_* above the store
+     +--------------+-------------------+--------------+
+     | lane 1  (MX) |  store, 6 SRAMs   | lane 3  (MX) |
+     | ports south  |                   | ports south  |
+     +--------------+-------------------+--------------+
+     | spine: distributor, merger, loader, fetch, store |  west: s_axis_*, m_axis_*
+     +--------------+-------------------+--------------+
+     | lane 0  (R0) |  store, 6 SRAMs   | lane 2  (R0) |
+     | ports north  |                   | ports north  |
+     +--------------+-------------------+--------------+
+     clk at the SW corner       south edge: apb_*, scan, mbist
+
+The ingress and egress pins are on the west edge, the AXI4 pins on the north
+edge, and APB, scan and BIST on the south edge. The record and load data buses
+are driven once along the spine to all four lanes, with a valid, ready or credit
+of their own for each lane, because only one record enters and one image loads
+at a time.
+
+7.2 Lane
+--------
+
+The lane is about 147 by 176 um (1:1.2). The window banks stand at the lane's
+far edge as two facing pairs, the hash banks above them, and the comparators
+and rotators between the window pairs. The load engine, record input and token
+output lie along the spine edge beside the ports. Lanes route signals on M1 to
+M6.
+
+7.3 Clock tree
+--------------
+
+The clock enters at the southwest corner. A trunk of matched buffers runs north
+along a narrow strip at the west edge to the spine, then east to the die centre,
+and branches from there to the four lane clock pins, at the middle of their
+spine edges, and to the store. No lane's tree crosses another lane. The trunk
+runs on M6 and M7 with a wide rule. The top's own registers are balanced to the
+lanes' registers within the 100 ps skew limit.
+
+An SRAM input needs 50 ps of hold at each corner. Four delay cells an input
+would cost about 3,400 cells in each lane and 13,000 at the store, so each SRAM
+clock pin arrives early against the registers that drive it, within the skew
+limit, and hold repair covers the rest.
+
+8. Power grid
+=============
+
+Flip-chip bumps at a 50 um pitch cover the top, VDD and VSS alternating in a
+checkerboard, so each rail's nearest bumps are 70.7 um apart. Each bump is
+modelled as the feed points on the M9 straps within a 16 um square centred on
+it. M8 (horizontal) and M9 (vertical) carry power only and are strapped densely
+for both rails. M7 straps connect them down to the lanes' M6 pins and the top's
+own grid, and leave tracks for the top's vertical signals. A lane's grid uses
+M1 and M2 rails and M5 and M6 straps, with its pins on M6, and reaches its
+SRAMs' M4 supply pins from M5.
+
+The SRAM powers of the requirements (4.0, 2.5 and 1.5 mW for a macro accessed
+every cycle) are added to each macro instance, because the peak workload keeps
+the lane SRAMs busy and the store's accesses move over all twelve SRAMs. The
+top counts each lane copy at the power of the lane that its sign-off run names
+(``dut.u_lane0``). Loads go only to idle lanes, so the peak window keeps lanes
+0 to 2 on incompressible 4 KB records at full rate while the store fetches one
+image over AXI4 and the loader loads another into lane 3.
+
+9. Sizes and margins
+====================
+
+9.1 Lane outline
+----------------
+
+The lane's area is derived below. The macro figures come from the kit's LEF,
+and the cell figures are planned.
+
+=========================================================  ===========  =========
+Item                                                        Area (um2)   Basis
+=========================================================  ===========  =========
+Window SRAMs, 4 × 16.72 × 84.0                                  5,618   LEF
+Hash SRAMs, 4 × 16.72 × 42.0                                    2,809   LEF
+Synthesized cells (24,000 cells)                                4,100   planned
+Scan, repair and clock tree, 16% of synthesized                   660   planned
+Hold buffers                                                      540   planned
+Macros and cells                                               13,727   planned
+Outline, 147 × 176                                             25,872
+Utilization                                                     53.1%   planned
+=========================================================  ===========  =========
+
+The outline is set again from the first full pass, so that the routed lane
+(cells, taps and macros over the core) is at 53%.
+
+9.2 Top outline
+---------------
+
+The top's area is shared out below.
+
+=========================================================  ===========  =========
+Item                                                        Area (um2)   Basis
+=========================================================  ===========  =========
+Four lanes, 4 × 147 × 176                                     103,488   planned
+Store SRAMs, 12 × 33.25 × 84.0                                 33,516   LEF
+Spine, channels and the top's 16,000 own cells                 58,046   planned
+Outline, 470 × 415                                            195,050   planned
+=========================================================  ===========  =========
+
+The width is two lanes and the store's 176 um between them (147 + 176 + 147),
+and the height two lanes and a 63 um spine (176 + 63 + 176). The spine carries
+the shared load bus (256 bits), the record bus (128 bits), four token ports and
+the ingress and egress, and holds the top's own logic. Lanes stand only across
+the spine or across the store from each other, so no plain channel lies between
+two lanes, and the limit of 12 um applies to any channel beside a lane that
+holds no logic.
+
+9.3 IR drop
+-----------
+
+Static drop adds across the levels and scales linearly with current, so the
+requirement of 3% at 1.25 times the peak workload is 2.4% at the peak itself,
+which the sign-off runs measure. It is shared out as below.
+
+=======================================  ==========  ================  ===============
+Part                                      At peak     At 1.25 × peak    At 0.7 V (mV)
+=======================================  ==========  ================  ===============
+Lane grid, from its M6 pins                   0.5%            0.625%             3.5
+Top grid, from the bumps to lane pins         1.9%            2.375%            13.3
+Total                                         2.4%            3.0%              16.8
+=======================================  ==========  ================  ===============
+
+A lane is fed over its whole area through its M6 pins, so its current travels
+only from the nearest strap to its cells. The top's current comes down from the
+bumps through M9, M8 and M7 to the lane pins, and takes the larger share.
+
+9.4 Clock insertion
+-------------------
+
+The insertion budget is planned as below and measured from the first clock tree
+run.
+
+========================================  ==========  =========
+Segment                                    Delay       Basis
+========================================  ==========  =========
+``clk`` pin to each lane's clock pin       330 ps      planned
+Lane clock pin to lane registers           230 ps      planned
+Total                                      560 ps      planned
+Limit                                      595 ps      requirement
+Margin                                      35 ps      planned
+========================================  ==========  =========
+
+The trunk runs about 210 um north to the spine, 235 um east to the centre and
+190 um to each lane pin, about 635 um in all. The 35 ps margin is small, so the
+trunk runs on M6 and M7 with a wide rule.
+
+9.5 Record cycles
+-----------------
+
+A 4 KB record of random bytes against a full 12 KB prefix must finish within
+2,600 cycles from its first ingress transfer to its last egress transfer. Its
+budget is below.
+
+========================================================  ========  =========
+Part                                                        Cycles  Basis
+========================================================  ========  =========
+Ingress to the lane's row buffer                                 3  planned
+First two rows before group 0 can issue                          2  planned
+Issue of 4,096 positions, two a cycle                        2,048  derived
+S0 to S9 after the last group                                   10  planned
+Token FIFO, token port, merger and egress register               4  planned
+Last beat behind three other lanes' beats                        3  planned
+Total without stalls                                         2,070  planned
+Margin for stalls and egress backpressure                      530  planned
+========================================================  ========  =========
+
+Fixed-rate issue makes the 2,048 cycles hold whatever the bank conflicts,
+because a conflict drops an access instead of delaying the group. The margin
+covers stalls on record rows not yet written, a token FIFO filled while the
+entropy table goes out, and egress shared with the other lanes. The match chain
+keeps long matches out of this budget.
+
+9.6 Load cycles
+---------------
+
+An image load must take at most 700 cycles, counted from the loader's read of
+the header to the bank write of the last beat. A full image is 641 beats at one
+a cycle, and the last beat is written six cycles after its read, so the load
+takes 647 cycles and leaves a margin of 53. The loader never meets the fetch on
+an SRAM and always wins against the merger, so no contention adds to this. The
+requirements' figure of about 680 cycles included the entropy table, which the
+load no longer sends.
+
+10. Verification
+================
+
+The reference model (Python) implements section 4 and the image builder, and
+predicts the tokens and the dropped accesses of each record. The self-checking testbench at
+the top is written from this specification. Its workload run is a sustained
+workload that gives the activity for power and prints the throughput figures
+below, which the top's goals bound.
+
+=========================  ======================================================  =======
+Figure                     What it counts                                           Goal
+=========================  ======================================================  =======
+``bench_record_cycles``    Longest 4 KB random record, full prefix, resident        2,600
+``bench_load_cycles``      One full image load (641 beats)                            700
+=========================  ======================================================  =======
+
+The slot protocol (fetch, reference count, eviction, invalidation and lane
+residency, with an invalidation during a fetch and during a load) is
+model-checked. The project's own scripts measure flat timing across the levels,
+clock insertion and skew over all registers of the flat design, the SLVT share
+(at most 28% of cells), lane utilization and channel widths, pin sides, macro
+orientation and scan chains, and hold a scan shift simulation through each
+chain and a short four-state simulation in which no control output is unknown
+after reset.
