@@ -1,0 +1,456 @@
+// ----------------------------------------------------------------------------
+// lze_merger.sv
+// Entropy table and token beats onto the egress
+// ----------------------------------------------------------------------------
+
+module lze_merger (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          test_enable,
+
+  // Record start and end
+  input  logic          start_valid,
+  input  logic [1:0]    start_lane,
+  input  logic [1:0]    start_slot,
+  input  logic [15:0]   start_user,
+  output logic [3:0]    done,
+
+  // Lane token ports
+  input  logic [3:0]    tok_valid,
+  output logic [3:0]    tok_ready,
+  input  logic [255:0]  tok_data,
+  input  logic [3:0]    tok_two,
+  input  logic [3:0]    tok_last,
+
+  // Store read port
+  output logic          rd_valid,
+  output logic [1:0]    rd_slot,
+  output logic [7:0]    rd_addr,
+  input  logic          rd_grant,
+  input  logic          rd_data_valid,
+  input  logic [255:0]  rd_data,
+
+  // Egress
+  output logic          m_axis_tvalid,
+  input  logic          m_axis_tready,
+  output logic [127:0]  m_axis_tdata,
+  output logic [15:0]   m_axis_tkeep,
+  output logic          m_axis_tlast,
+  output logic [15:0]   m_axis_tuser
+);
+
+  // ------------------------------------------------------------------------
+  // Records in flight
+  // ------------------------------------------------------------------------
+
+  logic [3:0]  active_q;
+  logic [3:0]  table_phase_q;
+  logic [1:0]  slot_q [4];
+  logic [15:0] user_q [4];
+  logic [3:0]  table_end;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active_q      <= '0;
+      table_phase_q <= '0;
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        if (start_valid && (start_lane == 2'(l))) begin
+          active_q[l]      <= 1'b1;
+          table_phase_q[l] <= 1'b1;
+        end else begin
+          if (done[l]) begin
+            active_q[l] <= 1'b0;
+          end
+          if (table_end[l]) begin
+            table_phase_q[l] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int l = 0; l < 4; l++) begin
+        slot_q[l] <= '0;
+        user_q[l] <= '0;
+      end
+    end else if (start_valid) begin
+      slot_q[start_lane] <= start_slot;
+      user_q[start_lane] <= start_user;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Table queue
+  // ------------------------------------------------------------------------
+  // Tables are sent one record at a time, in the order the records started.
+  // The others wait in this queue with no beat ready.
+
+  logic [1:0] queue_q [4];
+  logic [2:0] queue_count_q;
+  logic       queue_pop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count_q <= '0;
+      for (int k = 0; k < 4; k++) begin
+        queue_q[k] <= '0;
+      end
+    end else begin
+      if (queue_pop) begin
+        for (int k = 0; k < 3; k++) begin
+          queue_q[k] <= queue_q[k + 1];
+        end
+      end
+      if (start_valid) begin
+        queue_q[2'(queue_pop ? queue_count_q - 3'd1 : queue_count_q)] <= start_lane;
+      end
+      queue_count_q <= queue_count_q + 3'(start_valid) - 3'(queue_pop);
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Table engine
+  // ------------------------------------------------------------------------
+  // The entropy table is slot rows 257 to 288, addresses 1 to 32 of the
+  // slot's second SRAM. A row is read only when the two-row buffer has room
+  // for it, counting the reads still in flight.
+
+  logic         table_busy_q;
+  logic [1:0]   table_lane_q;
+  logic [1:0]   table_slot_q;
+  logic [5:0]   table_issued_q;
+  logic [5:0]   table_beats_q;
+  logic [1:0]   table_inflight_q;
+  logic [1:0]   table_rows_q;
+  logic         table_half_q;
+  logic         table_wr_ptr_q;
+  logic         table_rd_ptr_q;
+  logic [255:0] table_row_q [2];
+  logic         table_take;
+  logic         table_ready;
+  logic [127:0] table_beat;
+
+  assign queue_pop = !table_busy_q && (queue_count_q != 3'd0);
+
+  assign rd_valid = table_busy_q && !table_issued_q[5] && (({1'b0, table_inflight_q} + {1'b0, table_rows_q}) < 3'd2);
+  assign rd_slot  = table_slot_q;
+  assign rd_addr  = {2'd0, table_issued_q} + 8'd1;
+
+  assign table_ready = table_busy_q && (table_rows_q != 2'd0);
+  assign table_beat  = table_half_q ? table_row_q[table_rd_ptr_q][255:128] : table_row_q[table_rd_ptr_q][127:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_busy_q     <= 1'b0;
+      table_lane_q     <= '0;
+      table_slot_q     <= '0;
+      table_issued_q   <= '0;
+      table_beats_q    <= '0;
+      table_inflight_q <= '0;
+      table_rows_q     <= '0;
+      table_half_q     <= 1'b0;
+      table_wr_ptr_q   <= 1'b0;
+      table_rd_ptr_q   <= 1'b0;
+    end else begin
+      if (queue_pop) begin
+        table_busy_q   <= 1'b1;
+        table_lane_q   <= queue_q[0];
+        table_slot_q   <= slot_q[queue_q[0]];
+        table_issued_q <= '0;
+        table_beats_q  <= '0;
+      end else if (table_take && (table_beats_q == 6'd63)) begin
+        table_busy_q <= 1'b0;
+      end
+
+      if (rd_valid && rd_grant) begin
+        table_issued_q <= table_issued_q + 6'd1;
+      end
+
+      table_inflight_q <= table_inflight_q + 2'(rd_valid && rd_grant) - 2'(rd_data_valid);
+
+      if (rd_data_valid) begin
+        table_wr_ptr_q <= !table_wr_ptr_q;
+      end
+
+      if (table_take) begin
+        table_beats_q <= table_beats_q + 6'd1;
+        table_half_q  <= !table_half_q;
+        if (table_half_q) begin
+          table_rd_ptr_q <= !table_rd_ptr_q;
+        end
+      end
+
+      table_rows_q <= table_rows_q + 2'(rd_data_valid) - 2'(table_take && table_half_q);
+    end
+  end
+
+  logic [1:0] table_row_clk;
+
+  for (genvar r = 0; r < 2; r++) begin : g_table_row
+    lze_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rd_data_valid && (table_wr_ptr_q == 1'(r))),
+      .test_enable (test_enable),
+      .gclk        (table_row_clk[r])
+    );
+
+    logic [255:0] row_q;
+
+    always_ff @(posedge table_row_clk[r]) begin
+      row_q <= rd_data;
+    end
+
+    assign table_row_q[r] = row_q;
+  end
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      table_end[l] = table_take && (table_beats_q == 6'd63) && (table_lane_q == 2'(l));
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Token packers
+  // ------------------------------------------------------------------------
+  // Each lane packs up to two tokens a transfer into four-token beats. The
+  // fifth slot takes the second token when three are already waiting.
+
+  logic [31:0]  pack_q [4][5];
+  logic [2:0]   pack_count_q [4];
+  logic [3:0]   pack_last_q;
+  logic [3:0]   pack_ready;
+  logic [3:0]   pack_take;
+  logic [3:0]   pack_accept;
+  logic [3:0]   pack_clk;
+  logic [127:0] pack_beat [4];
+  logic [15:0]  pack_keep [4];
+  logic [3:0]   pack_beat_last;
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      pack_ready[l]     = (pack_count_q[l] >= 3'd4) || (pack_last_q[l] && (pack_count_q[l] != 3'd0));
+      tok_ready[l]      = active_q[l] && !pack_last_q[l] && (pack_count_q[l] < 3'd4);
+      pack_accept[l]    = tok_valid[l] && tok_ready[l];
+      pack_beat[l]      = {pack_q[l][3], pack_q[l][2], pack_q[l][1], pack_q[l][0]};
+      pack_keep[l]      = {{4{pack_count_q[l] > 3'd3}}, {4{pack_count_q[l] > 3'd2}}, {4{pack_count_q[l] > 3'd1}}, 4'hf};
+      pack_beat_last[l] = pack_last_q[l] && (pack_count_q[l] <= 3'd4);
+    end
+  end
+
+  for (genvar l = 0; l < 4; l++) begin : g_pack
+    logic [31:0] token_first;
+    logic [31:0] token_second;
+
+    assign token_first  = tok_data[64*l +: 32];
+    assign token_second = tok_data[64*l+32 +: 32];
+
+    lze_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (pack_accept[l] || pack_take[l]),
+      .test_enable (test_enable),
+      .gclk        (pack_clk[l])
+    );
+
+    logic [31:0] slots_q [5];
+
+    always_ff @(posedge pack_clk[l]) begin
+      if (pack_take[l]) begin
+        slots_q[0] <= slots_q[4];
+      end else begin
+        for (int k = 0; k < 5; k++) begin
+          if (pack_count_q[l] == 3'(k)) begin
+            slots_q[k] <= token_first;
+          end else if (tok_two[l] && (pack_count_q[l] == 3'(k - 1))) begin
+            slots_q[k] <= token_second;
+          end
+        end
+      end
+    end
+
+    for (genvar k = 0; k < 5; k++) begin : g_slot
+      assign pack_q[l][k] = slots_q[k];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pack_count_q[l] <= '0;
+        pack_last_q[l]  <= 1'b0;
+      end else if (pack_take[l]) begin
+        pack_count_q[l] <= (pack_count_q[l] == 3'd5) ? 3'd1 : 3'd0;
+        if (pack_beat_last[l]) begin
+          pack_last_q[l] <= 1'b0;
+        end
+      end else if (pack_accept[l]) begin
+        pack_count_q[l] <= pack_count_q[l] + (tok_two[l] ? 3'd2 : 3'd1);
+        pack_last_q[l]  <= tok_last[l];
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Egress arbitration
+  // ------------------------------------------------------------------------
+
+  logic [3:0]   lane_ready;
+  logic [1:0]   rr_q;
+  logic         pick_valid;
+  logic [1:0]   pick_lane;
+  logic         pick_table;
+  logic [127:0] pick_data;
+  logic [15:0]  pick_keep;
+  logic         pick_last;
+  logic         push;
+  logic         skid_valid_q;
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      if (table_phase_q[l]) begin
+        lane_ready[l] = active_q[l] && table_ready && (table_lane_q == 2'(l));
+      end else begin
+        lane_ready[l] = active_q[l] && pack_ready[l];
+      end
+    end
+  end
+
+  always_comb begin
+    pick_valid = 1'b0;
+    pick_lane  = rr_q;
+    for (int k = 4; k >= 1; k--) begin
+      if (lane_ready[2'(rr_q + 2'(k))]) begin
+        pick_valid = 1'b1;
+        pick_lane  = 2'(rr_q + 2'(k));
+      end
+    end
+  end
+
+  assign pick_table = table_phase_q[pick_lane];
+  assign push       = pick_valid && !skid_valid_q;
+  assign table_take = push && pick_table;
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      pack_take[l] = push && !pick_table && (pick_lane == 2'(l));
+    end
+  end
+
+  always_comb begin
+    if (pick_table) begin
+      pick_data = table_beat;
+      pick_keep = 16'hffff;
+      pick_last = 1'b0;
+    end else begin
+      pick_data = pack_beat[pick_lane];
+      pick_keep = pack_keep[pick_lane];
+      pick_last = pack_beat_last[pick_lane];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rr_q <= '0;
+    end else if (push) begin
+      rr_q <= pick_lane;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Output stage with skid register
+  // ------------------------------------------------------------------------
+  // The arbiter sees only the skid register's state, so m_axis_tready
+  // reaches no further than the output multiplexers.
+
+  logic         out_valid_q;
+  logic [1:0]   out_lane_q;
+  logic [127:0] out_data_q;
+  logic [15:0]  out_keep_q;
+  logic         out_last_q;
+  logic [15:0]  out_user_q;
+  logic [1:0]   skid_lane_q;
+  logic [127:0] skid_data_q;
+  logic [15:0]  skid_keep_q;
+  logic         skid_last_q;
+  logic [15:0]  skid_user_q;
+  logic [15:0]  pick_user;
+  logic         out_free;
+  logic         skid_clk;
+
+  assign out_free  = !out_valid_q || m_axis_tready;
+  assign pick_user = user_q[pick_lane];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid_q  <= 1'b0;
+      skid_valid_q <= 1'b0;
+      out_lane_q   <= '0;
+      skid_lane_q  <= '0;
+      out_last_q   <= 1'b0;
+      skid_last_q  <= 1'b0;
+    end else if (out_free) begin
+      if (skid_valid_q) begin
+        out_valid_q  <= 1'b1;
+        out_lane_q   <= skid_lane_q;
+        out_last_q   <= skid_last_q;
+        skid_valid_q <= 1'b0;
+      end else begin
+        out_valid_q <= push;
+        out_lane_q  <= pick_lane;
+        out_last_q  <= pick_last;
+      end
+    end else if (push) begin
+      skid_valid_q <= 1'b1;
+      skid_lane_q  <= pick_lane;
+      skid_last_q  <= pick_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_free) begin
+      if (skid_valid_q) begin
+        out_data_q <= skid_data_q;
+        out_keep_q <= skid_keep_q;
+        out_user_q <= skid_user_q;
+      end else begin
+        out_data_q <= pick_data;
+        out_keep_q <= pick_keep;
+        out_user_q <= pick_user;
+      end
+    end
+  end
+
+  lze_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (push && !out_free),
+    .test_enable (test_enable),
+    .gclk        (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data_q <= pick_data;
+    skid_keep_q <= pick_keep;
+    skid_user_q <= pick_user;
+  end
+
+  assign m_axis_tvalid = out_valid_q;
+  assign m_axis_tdata  = out_data_q;
+  assign m_axis_tkeep  = out_keep_q;
+  assign m_axis_tlast  = out_last_q;
+  assign m_axis_tuser  = out_user_q;
+
+  // ------------------------------------------------------------------------
+  // Record end
+  // ------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done <= '0;
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        done[l] <= out_valid_q && m_axis_tready && out_last_q && (out_lane_q == 2'(l));
+      end
+    end
+  end
+
+endmodule
