@@ -67,6 +67,8 @@ module lze_apb_regs (
   // ------------------------------------------------------------------------
   // Read data, error and ready are registered in the setup phase, because
   // the port budgets leave no time for a path from paddr to prdata.
+  // Ready is low in reset, so an access that meets the end of a reset
+  // waits and takes its read data in the access phase.
 
   logic        setup_phase;
   logic        access_phase;
@@ -88,11 +90,9 @@ module lze_apb_regs (
 
   always_ff @(posedge pclk) begin
     if (!presetn) begin
-      ready_q <= 1'b1;
-    end else if (setup_phase) begin
+      ready_q <= 1'b0;
+    end else if (setup_phase || (access_phase && !ready_q)) begin
       ready_q <= !(apb_pwrite && sel_invalidate && inval_pending_q);
-    end else if (access_phase && !ready_q) begin
-      ready_q <= !inval_pending_q;
     end else begin
       ready_q <= 1'b1;
     end
@@ -102,7 +102,7 @@ module lze_apb_regs (
     if (!presetn) begin
       rdata_q  <= '0;
       slverr_q <= 1'b0;
-    end else if (setup_phase) begin
+    end else if (setup_phase || (access_phase && !ready_q)) begin
       slverr_q <= !mapped;
       case (1'b1)
         sel_ctrl:       rdata_q <= {31'd0, enable_q};
