@@ -445,16 +445,20 @@ cycle for tokens and 0.03 for tables, so the egress runs at about 80%.
 5.6 Configuration and status
 ----------------------------
 
-The APB registers live in the ``pclk`` domain. The core captures a copy of
-{enable, ``IMAGE_BASE``[39:15], invalidation sequence and tenant, error-clear
-sequence} through a request and acknowledge handshake with held data. A
-transfer starts after any APB write to 0x00 to 0x14, or when the core asks for
-one. A write made during a transfer takes effect at the APB at once and reaches
-the core with the next transfer, so the core never sees a mixture of two
-writes. The core captures the held data within three ``clk`` cycles of the
-request, well inside one ``pclk`` period, so the data cannot change under the
-capture even when an APB reset ends the transfer. ``STATUS`` crosses back the
-same way whenever the core's error state changes.
+The APB registers live in the ``pclk`` domain. The core captures a copy of the
+enable, ``IMAGE_BASE[39:15]``, a pending invalidation with its tenant and a
+pending error clear through a request and acknowledge handshake with held
+data. A transfer starts after any APB write to 0x00 to 0x14, or when the core
+asks for one. A write made during a transfer takes effect at the APB at once
+and reaches the core with the next transfer, so the core never sees a mixture
+of two writes. The core captures the held data within three ``clk`` cycles of
+the request, well inside one ``pclk`` period, so the data cannot change under
+the capture even when an APB reset ends the transfer. An invalidation crosses
+as a flag that a single transfer carries and clears, rather than as a sequence
+number, because an APB reset alone would put a sequence number out of step
+with the core and lose the next invalidation. ``STATUS`` crosses back the same
+way whenever the core's error state changes, and an error in the cycle of a
+clear is counted after the clear.
 
 6. Clocks, resets and modes
 ===========================

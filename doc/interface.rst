@@ -1,0 +1,346 @@
+==========================
+Koel-LZE Interface
+==========================
+
+1. Top level
+============
+
+The top (``koel_lze``) takes records on an AXI4-Stream ingress, sends tokens on
+an AXI4-Stream egress, fetches tenant images over a read-only AXI4 master, and
+is configured over APB. ``rst_n`` is the ARESETn of the AXI4 master and of both
+streams. Byte k of any data bus is in bits [8k+7:8k].
+
+1.1 Ports
+---------
+
+The top's ports are listed below. The clock column names the clock that times
+each port.
+
+===================  ===  =====  ======  ======================================================
+Port                 Dir  Width  Clock   Function
+===================  ===  =====  ======  ======================================================
+``clk``              in       1          Core clock, 1.1 GHz
+``rst_n``            in       1  async   Core reset, active low
+``pclk``             in       1          APB clock, 100 MHz, asynchronous to ``clk``
+``presetn``          in       1  async   APB reset, active low
+``apb_paddr``        in      12  pclk    Byte address
+``apb_psel``         in       1  pclk    Select
+``apb_penable``      in       1  pclk    Access phase
+``apb_pwrite``       in       1  pclk    Write
+``apb_pwdata``       in      32  pclk    Write data
+``apb_prdata``       out     32  pclk    Read data
+``apb_pready``       out      1  pclk    Ready
+``apb_pslverr``      out      1  pclk    Unmapped address
+``s_axis_tvalid``    in       1  clk     Ingress valid
+``s_axis_tready``    out      1  clk     Ingress ready, low while ``rst_n`` is low
+``s_axis_tdata``     in     128  clk     Record bytes
+``s_axis_tkeep``     in      16  clk     Valid bytes, contiguous from byte 0
+``s_axis_tlast``     in       1  clk     Last beat of a packet
+``s_axis_tuser``     in      16  clk     [7:0] stream ID, [15:8] tenant ID
+``m_axis_tvalid``    out      1  clk     Egress valid, low while ``rst_n`` is low
+``m_axis_tready``    in       1  clk     Egress ready
+``m_axis_tdata``     out    128  clk     Entropy table or four tokens
+``m_axis_tkeep``     out     16  clk     Valid bytes
+``m_axis_tlast``     out      1  clk     Last beat of a record
+``m_axis_tuser``     out     16  clk     [7:0] stream ID, [15:8] tenant ID
+``m_axi_arvalid``    out      1  clk     Read address valid, low while ``rst_n`` is low
+``m_axi_arready``    in       1  clk     Read address ready
+``m_axi_araddr``     out     40  clk     Burst address
+``m_axi_arlen``      out      8  clk     Always 15 (16 beats)
+``m_axi_arsize``     out      3  clk     Always 5 (32 bytes)
+``m_axi_arburst``    out      2  clk     Always INCR (01)
+``m_axi_rvalid``     in       1  clk     Read data valid
+``m_axi_rready``     out      1  clk     Read data ready
+``m_axi_rdata``      in     256  clk     Image row
+``m_axi_rresp``      in       2  clk     Any value but OKAY (00) is an error
+``m_axi_rlast``      in       1  clk     Last beat of a burst
+``scan_en``          in       1  clk     Scan shift enable
+``test_mode``        in       1  static  Test mode, static
+``scan_in``          in      20  both    Chain inputs
+``scan_out``         out     20  both    Chain outputs
+``mbist_en``         in       1  clk     Memory BIST run, level
+``mbist_done``       out      1  clk     All BIST controllers done
+``mbist_fail``       out      1  clk     Any BIST controller failed
+===================  ===  =====  ======  ======================================================
+
+The AXI4 master has no ID, cache, protection or lock signals. It uses one ID
+and expects responses in order.
+
+1.2 Ingress
+-----------
+
+A packet is one record. TUSER is read on the first beat of a packet and ignored
+on the others. TKEEP is all ones on every beat but the last, and the last beat
+keeps 1 to 16 bytes from byte 0. A packet of up to 4,096 bytes (256 beats) is
+one record. A longer packet is cut after each 256 beats, and each piece is a
+record of its own with the packet's TUSER, so the egress shows one record per
+piece.
+
+``s_axis_tready`` is low in these cases:
+
+* ``rst_n`` is low, or the core is in reset.
+* After a core reset, until the core has captured the configuration.
+* ``CTRL.enable`` is 0 in the core's copy, also in the middle of a packet.
+* The packet at the head waits, for a lane busy with its stream, for its image
+  fetch, or for an idle lane.
+* The chosen lane cannot take the beat (``rec_ready`` low).
+
+1.3 Egress
+----------
+
+Each record leaves as its tenant's entropy table in 64 beats, with TKEEP all
+ones, followed by its tokens four to a beat. Token k of a beat lies in bits
+[32k+31:32k], and TKEEP bits [4k+3:4k] are set for each token present. Only the
+last beat of a record may hold fewer than four tokens, and TLAST marks it. The
+table beats are rows 257 to 288 of the image, the low 16 bytes of each row
+first. TUSER carries the record's stream and tenant IDs on every beat. Beats of
+different records interleave in round robin over the lanes, and the records of
+one stream leave in the order they arrived.
+
+A record whose image fetch failed sends nothing.
+
+1.4 AXI4 read master
+--------------------
+
+An image fetch reads 43 bursts of 16 beats of 32 bytes. Burst k, from 0 to 42,
+has the address ``IMAGE_BASE + tenant × 32,768 + k × 512``, so no burst crosses
+a 4 KB boundary. Up to four bursts are outstanding, and one fetch runs at a
+time. Beat j of burst k is image row 16k + j.
+
+A fetch fails when any beat has an RRESP other than OKAY, or when row 0 is not a
+valid header (format word ``0x315A4C4B`` in bytes [9:6], 256 in bytes [3:2], 32
+in bytes [5:4], and a prefix length of at most 12,288 in bytes [1:0]). A failed
+fetch still takes the beats of every burst it has issued, and its data is never
+used.
+
+1.5 APB registers
+-----------------
+
+The registers are 32 bits wide in the ``pclk`` domain. Read data, PSLVERR and
+PREADY are registered in the setup phase, so an access completes in the first
+access cycle unless a wait state is stated below. An address is mapped only
+when all 12 bits match an offset in the table, and any other address completes
+with PSLVERR, reads 0 and ignores writes. The register map is as follows.
+
+======  =================  ======  =====  ====================================================
+Offset  Name               Access  Reset  Fields
+======  =================  ======  =====  ====================================================
+0x00    ``CTRL``           RW      0      [0] enable
+0x04    ``IMAGE_BASE_LO``  RW      0      [31:15] ``IMAGE_BASE[31:15]``, [14:0] read 0
+0x08    ``IMAGE_BASE_HI``  RW      0      [7:0] ``IMAGE_BASE[39:32]``, [31:8] read 0
+0x0C    ``INVALIDATE``     RW      0      Write [7:0] tenant, read [31] busy, others read 0
+0x10    ``STATUS``         RO      0      [0] fetch error, [15:8] tenant of the last error,
+                                          [23:16] error count, saturating at 255
+0x14    ``ERROR_CLEAR``    WO      0      Write 1 to [0] to clear the error flag and count
+======  =================  ======  =====  ====================================================
+
+A write to ``STATUS`` and a read of ``ERROR_CLEAR`` complete without error and
+have no effect beyond a configuration transfer, and the read returns 0.
+
+The core accepts ingress only while enable is 1 in its copy. A write to
+``INVALIDATE`` sends the tenant to the core, which marks that tenant's filling
+or resident slot stale. Busy is 1 from that write until the core has taken the
+tenant. A write to ``INVALIDATE`` while busy is 1 is held with wait states
+until busy falls, and then completes. Reads of ``INVALIDATE`` never wait.
+
+The core copies enable, ``IMAGE_BASE`` and any pending invalidation or error
+clear through a handshake that starts after each mapped write. A value written
+at the APB reaches the core within two handshakes, and the core never takes a
+mixture of two writes.
+
+1.6 Test and BIST
+-----------------
+
+``scan_in[n]`` feeds chain n and ``scan_out[n]`` ends it. Chains 0 to 15 are the
+lanes' (lane n holds chains 4n to 4n+3), 16 to 18 are the top's ``clk`` chains
+and 19 is the top's ``pclk`` chain. The chains shift when ``scan_en`` and
+``test_mode`` are 1, in mode shift at 100 MHz on both clocks. ``test_mode``
+holds both synchronized resets inactive.
+
+While ``mbist_en`` is 1 every BIST controller runs March C- (up w0, up r0 w1, up
+r1 w0, down r0 w1, down r1 w0, down r0) on its SRAMs. ``mbist_done`` rises when
+all have finished and ``mbist_fail`` when any has failed, and both stay until
+``mbist_en`` falls. The functional ports must be idle during BIST, and a core
+reset must follow it, because BIST overwrites the store and the lanes.
+
+2. Lane
+=======
+
+The lane (``lze_lane``) is driven only by the top. All of its ports are
+synchronous to ``clk``, and its ``rst_n`` is the top's synchronized core reset,
+which the lane samples as a synchronous reset. The plan's control and status
+ports (``ctl_*``, ``sts_*``) are not used, because the load, record and token
+ports carry everything the lane needs and reports.
+
+2.1 Ports
+---------
+
+The lane's ports are listed below.
+
+================  ===  =====  ===========================================================
+Port              Dir  Width  Function
+================  ===  =====  ===========================================================
+``clk``           in       1  Core clock
+``rst_n``         in       1  Synchronous reset, active low
+``ld_valid``      in       1  Load beat, sent only with a credit
+``ld_first``      in       1  The beat is an image header and starts a load
+``ld_last``       in       1  Last beat of the load
+``ld_data``       in     256  One image row
+``ld_credit``     out      1  One pulse for each load-buffer entry freed, registered
+``rec_valid``     in       1  Record beat valid
+``rec_ready``     out      1  Record beat ready
+``rec_data``      in     128  One record row of 16 bytes
+``rec_bytes``     in       5  Valid bytes from byte 0, 1 to 16 (16 except on the last)
+``rec_last``      in       1  Last beat of the record
+``tok_valid``     out      1  Token transfer valid
+``tok_ready``     in       1  Token transfer ready
+``tok_data``      out     64  Token 0 in [31:0], token 1 in [63:32]
+``tok_two``       out      1  Token 1 is valid
+``tok_last``      out      1  The transfer holds the record's last token
+``scan_en``       in       1  Scan shift enable
+``test_mode``     in       1  Test mode
+``scan_in``       in       4  Chain inputs
+``scan_out``      out      4  Chain outputs
+``mbist_en``      in       1  Memory BIST run
+``mbist_done``    out      1  BIST done
+``mbist_fail``    out      1  BIST failed
+================  ===  =====  ===========================================================
+
+2.2 Load port
+-------------
+
+The load port has no ready. The sender holds ``LOAD_DEPTH`` = 12 credits after
+reset, spends one for each beat, and regains one for each ``ld_credit`` pulse.
+A load is the header beat with ``ld_first``, the 256 hash-table rows, and the
+prefix rows that hold prefix bytes, in ascending order, with ``ld_last`` on the
+last beat. The lane takes the prefix length from the header. A load is sent
+only to a lane that runs no record, and a lane without a completed load is sent
+no record.
+
+2.3 Record port
+---------------
+
+A beat transfers when ``rec_valid`` and ``rec_ready`` are both 1. A record is 1
+to 256 beats, and its first accepted beat starts it. ``rec_ready`` is low while
+a load is in progress, while the row buffer is full, and in reset.
+
+2.4 Token port
+--------------
+
+A transfer happens when ``tok_valid`` and ``tok_ready`` are both 1, and it
+carries one or two tokens in record order. ``tok_valid`` holds its transfer
+until it is taken. When ``tok_ready`` stays low, the token FIFO fills and the
+lane stalls without losing anything.
+
+3. Requests that meet
+=====================
+
+The table below gives the outcome wherever two requests can meet on one
+address or resource, or says that the order is free.
+
+========================================  ====================================================
+Requests                                  Outcome
+========================================  ====================================================
+Two lookups of one bucket in a group      One read serves both. Only the even position inserts.
+Two lookups of one bank, two buckets      The later position is dropped, with no candidate and
+                                          no insert.
+A lookup against a pending insert         The lookup takes the write register's value, also
+                                          for the insert formed by the previous group in the
+                                          same cycle.
+An insert with both entries full          The insert is dropped and the valid bit stays clear.
+An insert to a bucket already held        It replaces the held value and keeps its age.
+Two candidates on one window bank         The chain target wins, then the earlier position. The
+                                          later one is dropped unless both need the same row,
+                                          which they then share.
+A record-row write against a window read  The read wins, and the row is written in a later
+                                          cycle in which its bank is not read. A candidate
+                                          that needs a row not yet written stalls the lane.
+Loader and merger on one slot SRAM        The loader reads, and the merger retries the next
+                                          cycle.
+Fetch write and a read on one SRAM        The write wins. It cannot happen in operation,
+                                          because the fetch writes only a filling slot.
+Invalidation against a fetch              The fetch completes, the slot becomes stale and is
+                                          freed, and the waiting packet starts a new fetch.
+Invalidation against a load               The load completes into the lane, and the record
+                                          that waited for it runs with that image and its
+                                          entropy table. Later records fetch a new copy.
+Invalidation and a distributor decision   The order is free. A record assigned in the same
+in one cycle                              cycle may use the old image.
+Invalidation of a tenant without a slot   No effect.
+An APB write against the core's capture   The core takes the earlier value. The write reaches
+                                          the core with the next transfer.
+``INVALIDATE`` written while busy         Wait states until the previous tenant is taken.
+``ERROR_CLEAR`` and a new error in one    The clear comes first. The error flag is 1 and the
+core cycle                                count 1.
+Two packets of one stream                 The second waits until the first record's last
+                                          egress beat transfers.
+========================================  ====================================================
+
+The following table gives the effect of backpressure on each port.
+
+==============================  =============================================================
+Held port                       Effect
+==============================  =============================================================
+``s_axis_tready`` low           The sender holds its beat. Nothing is lost.
+``m_axis_tready`` low           The merger holds its beat. Tokens back up into the lanes,
+                                which stall, and ingress waits once the lanes are full.
+``m_axi_arready`` low           The fetch holds its burst request.
+``m_axi_rready`` low            Never low outside reset, because the fetch writes the store
+                                at the highest priority.
+``apb_pready`` low              Only for ``INVALIDATE`` while busy, and in APB reset.
+Lane credits exhausted          The loader waits. Twelve credits cover the loop of ten
+                                cycles, so a load runs at one beat a cycle.
+``rec_ready`` low               The distributor holds the beat, and the ingress waits.
+``tok_ready`` low               The lane stalls, and issue resumes when it rises.
+==============================  =============================================================
+
+4. Resets
+=========
+
+Each domain can be reset alone. The table gives what each reset does at the
+ports, and what happens to an access in the first cycle after it ends.
+
+=========================  ===============================================================
+Event                      Outcome
+=========================  ===============================================================
+``rst_n`` low              ``s_axis_tready``, ``m_axis_tvalid`` and ``m_axi_arvalid`` fall
+                           at once. Slots, lanes, fetch, loader, merger and distributor
+                           are cleared, and records in flight are lost. The partners of
+                           the three AXI interfaces reset with ``rst_n``. The APB
+                           registers keep their values.
+First cycle after          An ingress beat waits with ``s_axis_tready`` low until the
+``rst_n`` rises            synchronized reset ends, the core has captured the
+                           configuration, and enable is 1. No slot is resident, so the
+                           first record of each tenant fetches its image. The core sends
+                           its cleared error state, so ``STATUS`` returns to 0.
+``presetn`` low            The APB registers return to their reset values. The core keeps
+                           the configuration it captured and goes on working, and no
+                           transfer is sent until the next write. ``STATUS`` reads 0
+                           until the core's error state next changes.
+First cycle after          An access waits with ``apb_pready`` low until the synchronized
+``presetn`` rises          reset ends, and then completes normally.
+Lane ``rst_n``             The lane leaves reset with the top's core domain. ``ld_credit``,
+                           ``rec_ready`` and ``tok_valid`` are 0 in reset, and the loader's
+                           credits return to 12.
+=========================  ===============================================================
+
+5. Limits and errors
+====================
+
+The table lists the cases outside normal operation and their outcome.
+
+=================================  ==========================================================
+Case                               Outcome
+=================================  ==========================================================
+Packet over 4,096 bytes            Cut into records of 256 beats and a remainder, each with
+                                   the packet's TUSER, sent in order.
+``RRESP`` error on any beat        The fetch fails. Its slot is freed, never resident.
+Invalid header                     The fetch fails in the same way.
+Failed fetch, record waiting       The record is consumed and dropped with no egress.
+                                   ``STATUS`` sets the error flag, records the tenant and
+                                   counts the error. The next record of that tenant fetches
+                                   again.
+Unmapped APB address               PSLVERR, read data 0, write ignored.
+Every slot referenced              The image of the lowest-index idle lane is released, or
+                                   the packet waits for an idle lane.
+=================================  ==========================================================
