@@ -100,7 +100,7 @@ Rows       Content         Layout
 289-672    Prefix region   12,288 bytes, the prefix right-aligned
 =========  ==============  =====================================================
 
-The plan placed the prefix ahead of the tables. The tables now come first and
+The first plan placed the prefix ahead of the tables. The tables now come first and
 the prefix is right-aligned at the end, so each table row has a fixed place
 and a short prefix loads only the rows that hold it. A prefix of n bytes puts
 prefix byte k at region byte 12,288 − n + k, so its last byte is the last byte
@@ -203,9 +203,10 @@ For each group, in its issue cycle, the following steps happen in order.
 
 Step 3 before step 4 is the bypass. A lookup that hits a bucket still in a
 write register, including the insert that the previous group forms in the same
-cycle, takes that value. The hash banks therefore see at most two reads and one
-write a cycle. Stall cycles change none of this state, and entries retire only
-in issue cycles.
+cycle, takes that value. A group forms at most one insert, and each bank that it
+leaves idle can retire one entry, so the write registers drain in the cycles
+that leave their banks free. Stall cycles change none of this state, and
+entries retire only in issue cycles.
 
 4.3 Candidates, window reads and compare
 ----------------------------------------
@@ -214,7 +215,7 @@ The candidate of a hashed position i that was not dropped, at window address
 P = 12,288 + i, is the first qualifying entry of way 3 (only with its valid bit
 set), way 0, way 1 and way 2, in that order. An entry qualifies when its check
 bits equal the position's and its position q satisfies lo ≤ q < P, with
-lo = 12,288 − ``prefix_len``. Stale table entries, an empty or short prefix and
+lo = 12,288 − ``prefix_len``. Old table entries, an empty or short prefix and
 the position itself cannot give a candidate.
 
 A candidate q reads window row q >> 4, and also row (q >> 4) + 1 (mod 1,024)
@@ -271,11 +272,12 @@ A match that reaches 16 bytes is continued by the position 16 bytes on, which
 is an ordinary position of a later group. That position, the chain target,
 ignores its lookup result and takes the carried candidate q' = 12,288 + t − d
 at the highest window priority, even when it is not hashed or its lookup was
-dropped. It still looks up and inserts as in section 4.2. The lane never stalls for a long match, and the positions that
-the match covers are skipped at selection.
+dropped. It still looks up and inserts as in section 4.2. The lane never stalls
+for a long match, and the positions that the match covers are skipped at
+selection.
 
-This replaces the plan's stalling extension, which compared 16 further bytes a
-cycle while the rest of the lane waited. Records made of repeated 16-byte
+The chain replaces the stalling extension of the first plan, which compared 16
+further bytes a cycle while the rest of the lane waited. Records made of repeated 16-byte
 phrases then took more than 2,600 cycles. With the chain they keep two
 positions a cycle like any other record.
 
@@ -499,14 +501,16 @@ streams, so their partners reset with it. ``m_axi_arvalid``, ``s_axis_tready``
 and ``m_axis_tvalid`` are ANDed with ``rst_n`` so that they fall with it,
 before the synchronized reset arrives. When the reset ends, the core asks the
 APB side for the configuration and holds ``s_axis_tready`` low until it has
-captured it, because its copy of ``IMAGE_BASE`` and the enable was lost.
+captured it, because its copy of ``IMAGE_BASE`` and the enable was lost. It
+also sends its cleared error state, so ``STATUS`` reads 0.
 
-A reset of the APB domain alone returns the APB registers to their reset values,
-while the core keeps the configuration it captured and no transfer is sent
-until the next write. ``STATUS`` then reads 0 until the core's error state next
-changes, although the core keeps its flag and count. ``apb_pready`` is low while the APB domain is in reset, which
-includes the two ``pclk`` cycles after ``presetn`` rises, so an access in the
-first cycle after the reset waits and then completes normally.
+A reset of the APB domain alone returns the APB registers to their reset
+values, while the core keeps the configuration it captured and no transfer is
+sent until the next write. ``STATUS`` then reads 0 until the core's error state
+next changes, although the core keeps its flag and count. ``apb_pready`` is low
+while the APB domain is in reset, which includes the two ``pclk`` cycles after
+``presetn`` rises, so an access in the first cycle after the reset waits and
+then completes normally.
 
 6.3 Test
 --------
