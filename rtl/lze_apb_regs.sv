@@ -188,17 +188,17 @@ module lze_apb_regs (
   logic       cfg_start;
 
   lze_sync u_cfg_ack_sync (
-    .clk   (pclk),
-    .rst_n (presetn),
-    .d     (cfg_ack),
-    .q     (cfg_ack_sync)
+    .clk      (pclk),
+    .rst_n    (presetn),
+    .async_in (cfg_ack),
+    .sync_out (cfg_ack_sync)
   );
 
   lze_sync u_cfg_want_sync (
-    .clk   (pclk),
-    .rst_n (presetn),
-    .d     (cfg_want),
-    .q     (cfg_want_sync)
+    .clk      (pclk),
+    .rst_n    (presetn),
+    .async_in (cfg_want),
+    .sync_out (cfg_want_sync)
   );
 
   assign cfg_start = (cfg_state_q == CFG_IDLE) && !cfg_ack_sync && (cfg_dirty_q || cfg_want_sync);
@@ -272,10 +272,10 @@ module lze_apb_regs (
   logic sts_req_sync;
 
   lze_sync u_sts_req_sync (
-    .clk   (pclk),
-    .rst_n (presetn),
-    .d     (sts_req),
-    .q     (sts_req_sync)
+    .clk      (pclk),
+    .rst_n    (presetn),
+    .async_in (sts_req),
+    .sync_out (sts_req_sync)
   );
 
   always_ff @(posedge pclk) begin

@@ -194,7 +194,7 @@ module lze_merger (
       .clk         (clk),
       .enable      (rd_data_valid && (table_wr_ptr_q == 1'(r))),
       .test_enable (test_enable),
-      .gclk        (table_row_clk[r])
+      .gated_clk   (table_row_clk[r])
     );
 
     logic [255:0] row_q;
@@ -251,7 +251,7 @@ module lze_merger (
       .clk         (clk),
       .enable      (pack_accept[l] || pack_take[l]),
       .test_enable (test_enable),
-      .gclk        (pack_clk[l])
+      .gated_clk   (pack_clk[l])
     );
 
     logic [31:0] slots_q [5];
@@ -424,7 +424,7 @@ module lze_merger (
     .clk         (clk),
     .enable      (push && !out_free),
     .test_enable (test_enable),
-    .gclk        (skid_clk)
+    .gated_clk   (skid_clk)
   );
 
   always_ff @(posedge skid_clk) begin

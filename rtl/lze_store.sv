@@ -94,17 +94,17 @@ module lze_store (
 
   for (genvar i = 0; i < 12; i++) begin : g_sram
     lze_sram_256x256 u_sram (
-      .clk       (clk),
-      .ce        (sram_ce[i]),
-      .we        (sram_we[i]),
-      .addr      (sram_addr[i]),
-      .wd        (wr_data),
-      .rd        (sram_rd[i]),
-      .bist_sel  (bist_sel),
-      .bist_ce   (bist_ce),
-      .bist_we   (bist_we),
-      .bist_addr (bist_addr),
-      .bist_wd   (bist_wd)
+      .clk             (clk),
+      .enable          (sram_ce[i]),
+      .write           (sram_we[i]),
+      .address         (sram_addr[i]),
+      .write_data      (wr_data),
+      .read_data       (sram_rd[i]),
+      .bist_select     (bist_sel),
+      .bist_enable     (bist_ce),
+      .bist_write      (bist_we),
+      .bist_address    (bist_addr),
+      .bist_write_data (bist_wd)
     );
     assign bist_rd[256*i +: 256] = sram_rd[i];
   end
@@ -169,14 +169,14 @@ module lze_store (
     .clk         (clk),
     .enable      (ld_pending_q),
     .test_enable (test_enable),
-    .gclk        (ld_out_clk)
+    .gated_clk   (ld_out_clk)
   );
 
   lze_clock_gate u_mg_out_gate (
     .clk         (clk),
     .enable      (mg_pending_q),
     .test_enable (test_enable),
-    .gclk        (mg_out_clk)
+    .gated_clk   (mg_out_clk)
   );
 
   always_ff @(posedge ld_out_clk) begin

@@ -45,10 +45,10 @@ module lze_top_config (
   logic err_clear;
 
   lze_sync u_cfg_req_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (cfg_req),
-    .q     (cfg_req_sync)
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .async_in (cfg_req),
+    .sync_out (cfg_req_sync)
   );
 
   assign capture = cfg_req_sync && !cfg_ack;
@@ -140,10 +140,10 @@ module lze_top_config (
   logic        sts_start;
 
   lze_sync u_sts_ack_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (sts_ack),
-    .q     (sts_ack_sync)
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .async_in (sts_ack),
+    .sync_out (sts_ack_sync)
   );
 
   assign status    = {err_count_q, err_tenant_q, err_flag_q};
