@@ -556,18 +556,44 @@ def load_image_file(path):
         return parse_image(build_image(handle.read()))
 
 
-def case_record(folder, index):
-    fields = read_hex_words(folder + "/records.idx")
-    width = 11
-    row = fields[width * index:width * index + width]
-    length, _stream, _tenant, image_index = row[0:4]
-    row_offset = row[6]
-    records = read_hex_rows(folder + "/records.hex", 16)
-    record = records[16 * row_offset:16 * row_offset + length]
-    images = read_hex_rows(folder + "/images.hex", ROW_BYTES)
-    size = FETCH_ROWS * ROW_BYTES
-    image = parse_image(images[size * image_index:size * image_index + size])
-    return image, record
+CASE_TAG = 0x4B4C5A54
+
+
+@dataclass
+class CaseFileRecord:
+    image: int
+    stream: int
+    data: bytes
+    flags: int
+    drops: tuple
+    tokens: list
+
+
+def read_case(path):
+    """Images (tenant, image bytes) and records of a testbench case file."""
+    words = read_hex_words(path)
+    if words[0] != CASE_TAG:
+        raise ValueError("%s: no case tag" % path)
+    image_count, record_count = words[1], words[2]
+    cursor = 3
+    images = []
+    image_words = FETCH_ROWS * ROW_BYTES // 4
+    for _ in range(image_count):
+        tenant = words[cursor]
+        body = words[cursor + 2:cursor + 2 + image_words]
+        images.append((tenant, b"".join(word.to_bytes(4, "little") for word in body)))
+        cursor += 2 + image_words
+    records = []
+    for _ in range(record_count):
+        image, stream, length, flags, lookups, candidates, inserts, count = words[cursor:cursor + 8]
+        cursor += 8
+        body = words[cursor:cursor + (length + 3) // 4]
+        cursor += (length + 3) // 4
+        data = b"".join(word.to_bytes(4, "little") for word in body)[:length]
+        tokens = words[cursor:cursor + count]
+        cursor += count
+        records.append(CaseFileRecord(image, stream, data, flags, (lookups, candidates, inserts), tokens))
+    return images, records
 
 
 def main(argv=None):
@@ -587,8 +613,8 @@ def main(argv=None):
     command.add_argument("--comparators", type=int, default=2)
     command.add_argument("--trace", action="store_true")
 
-    command = commands.add_parser("case", help="tokens of one record of a generated case")
-    command.add_argument("folder")
+    command = commands.add_parser("case", help="tokens of one record of a testbench case file")
+    command.add_argument("path")
     command.add_argument("index", type=int)
     command.add_argument("--comparators", type=int, default=2)
     command.add_argument("--trace", action="store_true")
@@ -626,7 +652,10 @@ def main(argv=None):
         with open(args.record, "rb") as handle:
             record = handle.read()
     else:
-        image, record = case_record(args.folder, args.index)
+        images, records = read_case(args.path)
+        entry = records[args.index]
+        image = parse_image(images[entry.image][1])
+        record = entry.data
     result = run_record(image, record, args.comparators, args.trace)
     for line in result.trace:
         print(line)

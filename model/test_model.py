@@ -346,5 +346,31 @@ class Corruption(unittest.TestCase):
         self.rejected(self.tokens + [model.literal_token(b"z")])
 
 
+# ----------------------------------------------------------------------------
+# Committed case files
+# ----------------------------------------------------------------------------
+
+class CaseFiles(unittest.TestCase):
+
+    def test_tokens_rebuild_records(self):
+        folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+        names = sorted(name for name in os.listdir(folder) if name.endswith(".hex"))
+        self.assertTrue(names)
+        for name in names:
+            images, records = model.read_case(os.path.join(folder, name))
+            for record in records:
+                image = model.parse_image(images[record.image][1])
+                self.assertEqual(image.valid, not record.flags & 2, name)
+                if not image.valid:
+                    self.assertEqual(record.tokens, [], name)
+                    continue
+                self.assertEqual(model.decode_tokens(record.tokens, image.prefix, len(record.data)),
+                                 record.data, name)
+                result = model.run_record(image, record.data, 2)
+                self.assertEqual(result.tokens, record.tokens, name)
+                drops = (result.dropped_lookups, result.dropped_candidates, result.dropped_inserts)
+                self.assertEqual(drops, record.drops, name)
+
+
 if __name__ == "__main__":
     unittest.main(verbosity=1)
