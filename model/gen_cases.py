@@ -257,7 +257,7 @@ def case_invalidate():
     rng = case.rng()
     prefixes = [full_prefix(rng) for _ in range(4)]
     for version in range(3):
-        case.image(0x50, prefixes[version], "tenant 0x50 version %d" % (version + 1))
+        case.image(0x50, prefixes[version], "version %d, full random prefix" % (version + 1))
     case.image(0x51, prefixes[3], "full random prefix")
     first = copies(rng, prefixes[0], 400)
     case.record(0, 0, first, "copies of version 1, against version 1")
