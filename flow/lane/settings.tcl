@@ -1,0 +1,74 @@
+# ----------------------------------------------------------------------------
+# settings.tcl
+# Lane partition outline, macros, pins, grid and layers
+# ----------------------------------------------------------------------------
+
+set design             lze_lane
+set macro_masters      {fakeram_256x128 fakeram_256x64}
+set block_lefs         {}
+set block_libs         {}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# 2,720 sites by 652 rows. The core fills the die, so that utilization is
+# taken over the whole outline.
+set die_width          146.880
+set die_height         176.040
+set target_utilization 53.0
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# Window banks stand at the far (south) edge as two facing pairs, hash banks
+# on top of them in the same columns, and every SRAM's pin edge faces its
+# pair's channel. The comparators sit in the middle strip between the pairs.
+set window_master      fakeram_256x128
+set hash_master        fakeram_256x64
+set pin_channel        20.520
+set stack_gap          4.320
+set macro_halo         2.160
+set macro_orient       {fakeram_256x128 {R0 MY} fakeram_256x64 {R0 MY}}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# Every port is on the spine (north) edge: records and tokens to the west,
+# where the distributor and merger are, loads to the east, towards the store.
+set pin_edge           top
+set pin_layer          M5
+set pin_sides          {* top}
+set clock_port         clk
+set west_ports         {rst_n rec_* tok_* scan_* test_mode mbist_*}
+set east_ports         {ld_*}
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+set min_signal_layer   M2
+set max_signal_layer   M6
+set min_clock_layer    M4
+set max_supply_layer   M6
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width         0.018
+set rail_pitch         0.540
+set m5_width           0.120
+set m5_spacing         0.072
+set m5_pitch           5.400
+set m5_offset          1.188
+set m6_width           0.288
+set m6_spacing         0.096
+set m6_pitch           5.400
+set m6_offset          1.320
+
+# ----------------------------------------------------------------------------
+# Placement and scan
+# ----------------------------------------------------------------------------
+set tap_distance       20
+set place_density      0.62
+set max_fanout         24
+set scan_chains        {clk {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {scan_in[2] scan_out[2]} {scan_in[3] scan_out[3]}}}
+set async_inputs       {}

@@ -1,0 +1,67 @@
+# ----------------------------------------------------------------------------
+# open.tcl
+# Libraries, level settings and the previous stage
+# ----------------------------------------------------------------------------
+
+set flow_dir   [file dirname [file normalize [info script]]]
+set platform   $::env(PLATFORM_DIR)
+set results    $::env(RESULTS_DIR)
+set level      $::env(FLOW_LEVEL)
+source $flow_dir/$level/settings.tcl
+
+# ----------------------------------------------------------------------------
+# Technology, cells and macros
+# ----------------------------------------------------------------------------
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master $macro_masters {
+    read_lef $platform/lef/$master.lef
+}
+foreach lef $block_lefs {
+    read_lef $lef
+}
+
+# Setup corner (SS, 0.63 V, 100 C)
+foreach vt {RVT LVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA} {
+        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+    }
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+foreach master $macro_masters {
+    read_liberty $platform/lib/NLDM/$master.lib
+}
+foreach lib $block_libs {
+    read_liberty $lib
+}
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+if {[info exists ::env(IN_DB)] && $::env(IN_DB) ne ""} {
+    read_db $::env(IN_DB)
+} else {
+    read_verilog $::env(NETLIST)
+    link_design $design
+}
+read_sdc $::env(SDC_FILE)
+
+# Wire values; the platform leaves M8 and M9 without resistance
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
+
+# Clock gates, scan flops and the smallest cells come from elsewhere
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL*}
+
+# Routing layers need the tracks of the floorplan
+if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
+    set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+}
+
+proc save_stage {name} {
+    write_db  $::results/$name.odb
+    write_def $::results/$name.def
+}
