@@ -346,6 +346,9 @@ def case_phrases():
     case.record(index, 0, phrases(rng, image, 4096, (16,)), "16-byte phrases")
     case.record(index, 1, phrases(rng, image, 4096, (17,)), "17-byte phrases")
     case.record(index, 2, phrases(rng, image, 4096, (16, 17)), "16-byte and 17-byte phrases")
+    chosen = [phrases(rng, image, 16, (16,)) for _ in range(8)]
+    repeated = b"".join(rng.choice(chosen) for _ in range(256))
+    case.record(index, 3, repeated, "eight 16-byte phrases repeated in random order")
     return case
 
 
