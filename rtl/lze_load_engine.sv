@@ -1,0 +1,282 @@
+// ----------------------------------------------------------------------------
+// lze_load_engine.sv
+// Credited image load and record row buffer
+// ----------------------------------------------------------------------------
+
+module lze_load_engine #(
+  parameter int LOAD_DEPTH = 12
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 test_enable,
+
+  // Load port
+  input  logic                 ld_valid,
+  input  logic                 ld_first,
+  input  logic                 ld_last,
+  input  logic [255:0]         ld_data,
+  output logic                 ld_credit,
+
+  // Record port
+  input  logic                 rec_valid,
+  output logic                 rec_ready,
+  input  logic [127:0]         rec_data,
+  input  logic [4:0]           rec_bytes,
+  input  logic                 rec_last,
+
+  // Record state
+  input  logic                 record_done,
+  output logic                 record_active,
+  output logic                 record_start,
+  output logic                 record_end,
+  output logic [12:0]          record_length,
+  output logic [8:0]           rows_received,
+  output logic [8:0]           rows_written,
+  input  logic [8:0]           consume_row,
+  input  logic [1:0]           issue_slot,
+  output logic [1:0][127:0]    issue_rows,
+
+  // Record row writes into the window
+  output logic                 row_write_request,
+  output logic [7:0]           row_write_index,
+  output logic [127:0]         row_write_data,
+  input  logic                 row_write_grant,
+
+  // Image writes into the banks
+  output logic                 load_hash_write,
+  output logic [7:0]           load_hash_address,
+  output logic                 load_window_write,
+  output logic                 load_window_upper,
+  output logic [7:0]           load_window_address,
+  output logic [255:0]         load_data,
+  output logic [13:0]          window_low
+);
+
+  localparam int POINTER_BITS = $clog2(LOAD_DEPTH);
+  localparam int ROW_SLOTS    = 4;
+
+  // --------------------------------------------------------------------------
+  // Declarations
+  // --------------------------------------------------------------------------
+
+  logic                                port_valid;
+  logic                                port_first;
+  logic                                port_last;
+  logic [255:0]                        port_data;
+  logic                                port_clk;
+
+  logic [LOAD_DEPTH-1:0][255:0]        load_entry_data;
+  logic [LOAD_DEPTH-1:0]               load_entry_first;
+  logic [LOAD_DEPTH-1:0]               load_entry_last;
+  logic [LOAD_DEPTH-1:0]               load_entry_clk;
+  logic [POINTER_BITS-1:0]             load_write_pointer;
+  logic [POINTER_BITS-1:0]             load_read_pointer;
+  logic [POINTER_BITS:0]               load_count;
+  logic                                load_pop;
+  logic                                head_first;
+  logic                                head_last;
+  logic                                loading;
+  logic [8:0]                          table_row;
+  logic [8:0]                          prefix_row;
+  logic [13:0]                         prefix_length;
+  logic [8:0]                          prefix_rows;
+
+  logic                                record_accept;
+  logic [8:0]                          row_base;
+  logic                                row_release;
+  logic [ROW_SLOTS-1:0][127:0]         row_buffer;
+  logic [ROW_SLOTS-1:0]                row_clk;
+  logic [8:0]                          rows_received_next;
+  logic [8:0]                          row_base_next;
+  logic [8:0]                          occupancy_next;
+  logic                                record_end_next;
+  logic                                loading_next;
+
+  // --------------------------------------------------------------------------
+  // Load port register
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+      port_first <= 1'b0;
+      port_last  <= 1'b0;
+    end else begin
+      port_valid <= ld_valid;
+      port_first <= ld_valid & ld_first;
+      port_last  <= ld_valid & ld_last;
+    end
+  end
+
+  lze_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (ld_valid),
+    .test_enable (test_enable),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_data <= ld_data;
+  end
+
+  // --------------------------------------------------------------------------
+  // Load buffer, one entry per credit
+  // --------------------------------------------------------------------------
+
+  for (genvar entry = 0; entry < LOAD_DEPTH; entry++) begin : g_load_entry
+    lze_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (port_valid & (load_write_pointer == POINTER_BITS'(entry))),
+      .test_enable (test_enable),
+      .gated_clk   (load_entry_clk[entry])
+    );
+
+    logic [255:0] data;
+    logic         first;
+    logic         last;
+
+    always_ff @(posedge load_entry_clk[entry]) begin
+      data  <= port_data;
+      first <= port_first;
+      last  <= port_last;
+    end
+
+    assign load_entry_data[entry]  = data;
+    assign load_entry_first[entry] = first;
+    assign load_entry_last[entry]  = last;
+  end
+
+  // Beats drain into the banks only between records
+  assign load_pop   = (load_count != '0) & ~record_active;
+  assign head_first = load_entry_first[load_read_pointer];
+  assign head_last  = load_entry_last[load_read_pointer];
+  assign load_data  = load_entry_data[load_read_pointer];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_write_pointer <= '0;
+      load_read_pointer  <= '0;
+      load_count         <= '0;
+      ld_credit          <= 1'b0;
+    end else begin
+      if (port_valid) begin
+        load_write_pointer <= (load_write_pointer == POINTER_BITS'(LOAD_DEPTH - 1)) ? '0 : load_write_pointer + 1'b1;
+      end
+      if (load_pop) begin
+        load_read_pointer <= (load_read_pointer == POINTER_BITS'(LOAD_DEPTH - 1)) ? '0 : load_read_pointer + 1'b1;
+      end
+      load_count <= load_count + (POINTER_BITS + 1)'(port_valid) - (POINTER_BITS + 1)'(load_pop);
+      ld_credit  <= load_pop;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Beat decode: header, 256 table rows, then the prefix rows
+  // --------------------------------------------------------------------------
+
+  assign prefix_length = load_data[13:0];
+  assign prefix_rows   = 9'((15'(prefix_length) + 15'd31) >> 5);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_row  <= 9'd256;
+      prefix_row <= '0;
+      window_low <= 14'd12288;
+    end else if (load_pop) begin
+      if (head_first) begin
+        table_row  <= '0;
+        prefix_row <= 9'd384 - prefix_rows;
+        window_low <= 14'd12288 - prefix_length;
+      end else if (!table_row[8]) begin
+        table_row <= table_row + 9'd1;
+      end else begin
+        prefix_row <= prefix_row + 9'd1;
+      end
+    end
+  end
+
+  assign load_hash_write     = load_pop & ~head_first & ~table_row[8];
+  assign load_hash_address   = table_row[7:0];
+  assign load_window_write   = load_pop & ~head_first & table_row[8];
+  assign load_window_upper   = prefix_row[0];
+  assign load_window_address = prefix_row[8:1];
+
+  // A load runs from its header at the port until its last beat is written
+  assign loading_next = (ld_valid & ld_first) | (loading & ~(load_pop & head_last));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      loading <= 1'b0;
+    end else begin
+      loading <= loading_next;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Record rows
+  // --------------------------------------------------------------------------
+
+  assign record_accept = rec_valid & rec_ready;
+  assign record_start  = record_accept & ~record_active;
+
+  // A row leaves once it is in the window and issue has moved past it
+  assign row_release = (row_base != rows_received) & (row_base < rows_written) & (row_base < consume_row);
+
+  assign rows_received_next = record_done ? 9'd0 : rows_received + 9'(record_accept);
+  assign row_base_next      = record_done ? 9'd0 : row_base + 9'(row_release);
+  assign occupancy_next     = rows_received_next - row_base_next;
+  assign record_end_next    = ~record_done & (record_end | (record_accept & rec_last));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_active <= 1'b0;
+      record_end    <= 1'b0;
+      rows_received <= '0;
+      rows_written  <= '0;
+      row_base      <= '0;
+      rec_ready     <= 1'b0;
+    end else begin
+      record_active <= ~record_done & (record_active | record_start);
+      record_end    <= record_end_next;
+      rows_received <= rows_received_next;
+      row_base      <= row_base_next;
+      rec_ready     <= ~loading_next & ~record_end_next & (occupancy_next < 9'(ROW_SLOTS));
+      if (record_done) begin
+        rows_written <= '0;
+      end else if (row_write_grant) begin
+        rows_written <= rows_written + 9'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_accept & rec_last) begin
+      record_length <= {rows_received[7:0], 4'b0000} + 13'(rec_bytes);
+    end
+  end
+
+  for (genvar slot = 0; slot < ROW_SLOTS; slot++) begin : g_row
+    lze_clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (record_accept & (rows_received[1:0] == 2'(slot))),
+      .test_enable (test_enable),
+      .gated_clk   (row_clk[slot])
+    );
+
+    logic [127:0] row;
+
+    always_ff @(posedge row_clk[slot]) begin
+      row <= rec_data;
+    end
+
+    assign row_buffer[slot] = row;
+  end
+
+  assign issue_rows[0] = row_buffer[issue_slot];
+  assign issue_rows[1] = row_buffer[issue_slot + 2'd1];
+
+  assign row_write_request = (rows_written < rows_received);
+  assign row_write_index   = rows_written[7:0];
+  assign row_write_data    = row_buffer[rows_written[1:0]];
+
+endmodule

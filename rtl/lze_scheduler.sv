@@ -1,0 +1,376 @@
+// ----------------------------------------------------------------------------
+// lze_scheduler.sv
+// Group issue, stall and bank access grants
+// ----------------------------------------------------------------------------
+
+module lze_scheduler #(
+  parameter int COMPARATORS = 2
+) (
+  input  logic                               clk,
+  input  logic                               rst_n,
+  input  logic                               test_enable,
+  output logic                               advance,
+
+  // Record state
+  input  logic                               record_active,
+  input  logic                               record_start,
+  input  logic                               record_end,
+  input  logic [12:0]                        record_length,
+  input  logic [8:0]                         rows_received,
+  input  logic [8:0]                         rows_written,
+  output logic [8:0]                         consume_row,
+  output logic [1:0]                         issue_slot,
+  input  logic [1:0][127:0]                  issue_rows,
+
+  // Record row writes into the window
+  input  logic                               row_write_request,
+  input  logic [7:0]                         row_write_index,
+  input  logic [127:0]                       row_write_data,
+  output logic                               row_write_grant,
+
+  // Image load writes
+  input  logic                               load_hash_write,
+  input  logic [7:0]                         load_hash_address,
+  input  logic                               load_window_write,
+  input  logic                               load_window_upper,
+  input  logic [7:0]                         load_window_address,
+  input  logic [255:0]                       load_data,
+
+  // Lookup issue to the bucket stage
+  output logic                               issue_valid,
+  output logic                               issue_last,
+  output logic [11:0]                        issue_index,
+  output logic [COMPARATORS-1:0][4:0]        issue_remain,
+  output logic [COMPARATORS+14:0][7:0]       issue_bytes,
+  output logic [COMPARATORS-1:0][9:0]        issue_bucket,
+  output logic [COMPARATORS-1:0][1:0]        issue_check,
+  output logic [COMPARATORS-1:0]             issue_lookup,
+  output logic [3:0]                         bank_read,
+  input  logic [3:0]                         retire_write,
+  input  logic [3:0][7:0]                    retire_address,
+  input  logic [3:0][63:0]                   retire_data,
+
+  // Candidates for the window read
+  input  logic                               candidate_valid,
+  input  logic [COMPARATORS-1:0]             candidate_found,
+  input  logic [COMPARATORS-1:0]             candidate_target,
+  input  logic [COMPARATORS-1:0][9:0]        candidate_row_low,
+  input  logic [COMPARATORS-1:0][9:0]        candidate_row_high,
+  input  logic [COMPARATORS-1:0]             candidate_two_rows,
+  output logic [COMPARATORS-1:0]             window_survive,
+  output logic [3:0]                         window_read,
+
+  // Token output room
+  input  logic                               token_room,
+
+  // Hash bank ports
+  output logic [3:0]                         hash_enable,
+  output logic [3:0]                         hash_write,
+  output logic [3:0][7:0]                    hash_address,
+  output logic [3:0][63:0]                   hash_write_data,
+
+  // Window bank ports
+  output logic [3:0]                         window_enable,
+  output logic [3:0]                         window_write,
+  output logic [3:0][7:0]                    window_address,
+  output logic [3:0][127:0]                  window_write_data
+);
+
+  localparam int GROUP_BYTES = COMPARATORS + 15;
+
+  // --------------------------------------------------------------------------
+  // Declarations
+  // --------------------------------------------------------------------------
+
+  logic                                stage_clk;
+  logic                                stall;
+  logic                                starve;
+  logic                                window_wait;
+
+  logic [12:0]                         next_index;
+  logic [8:0]                          need_row;
+  logic [12:0]                         next_index_step;
+  logic [12:0]                         need_index_step;
+  logic                                groups_remain;
+  logic                                bytes_ready;
+  logic                                issue_group;
+  logic [12:0]                         length_left;
+  logic [255:0]                        row_pair;
+  logic [GROUP_BYTES*8-1:0]            row_shifted;
+  logic [COMPARATORS-1:0][4:0]         group_remain;
+  logic                                group_last;
+
+  logic                                s0_valid;
+  logic                                s0_last;
+  logic [11:0]                         s0_index;
+  logic [COMPARATORS-1:0][4:0]         s0_remain;
+  logic [GROUP_BYTES-1:0][7:0]         s0_bytes;
+  logic [COMPARATORS-1:0][9:0]         hash_bucket;
+  logic [COMPARATORS-1:0][1:0]         hash_check;
+
+  logic [COMPARATORS-1:0]              hashed;
+  logic [COMPARATORS-1:0]              shared;
+  logic [COMPARATORS-1:0]              dropped;
+  logic [COMPARATORS-1:0]              own_read;
+  logic [3:0][7:0]                     read_address;
+
+  logic                                prefer_last;
+  int                                  claim_order [COMPARATORS];
+  logic [COMPARATORS-1:0][9:0]         claim_low;
+  logic [COMPARATORS-1:0][9:0]         claim_high;
+  logic [COMPARATORS-1:0]              claim_two;
+  logic [COMPARATORS-1:0]              claim_conflict;
+  logic [COMPARATORS-1:0]              claim_survive;
+  logic [COMPARATORS-1:0]              row_pending;
+  logic [3:0]                          claimed;
+  logic [3:0][9:0]                     claimed_row;
+  logic [1:0]                          row_write_bank;
+
+  // --------------------------------------------------------------------------
+  // Stall, which freezes every stage and issues no read
+  // --------------------------------------------------------------------------
+
+  assign stall   = starve | window_wait | ~token_room;
+  assign advance = ~stall;
+
+  lze_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (advance | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (stage_clk)
+  );
+
+  // --------------------------------------------------------------------------
+  // Stage 0, group issue from the record row buffer
+  // --------------------------------------------------------------------------
+
+  // A group waits for the byte 16 past its last position, or for the record
+  // end, so that every position knows whether a chain may run past it.
+  assign groups_remain = record_active & (~record_end | (next_index < record_length));
+  assign bytes_ready   = record_end | (need_row < rows_received);
+  assign issue_group   = groups_remain & bytes_ready;
+  assign starve        = groups_remain & ~bytes_ready;
+
+  assign next_index_step = next_index + 13'(COMPARATORS);
+  assign need_index_step = next_index_step + 13'(COMPARATORS + 15);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || record_start) begin
+      next_index <= '0;
+      need_row   <= 9'((COMPARATORS + 15) >> 4);
+    end else if (advance & issue_group) begin
+      next_index <= next_index_step;
+      need_row   <= 9'(need_index_step >> 4);
+    end
+  end
+
+  assign consume_row = next_index[12:4];
+  assign issue_slot  = next_index[5:4];
+
+  assign row_pair    = {issue_rows[1], issue_rows[0]};
+  assign row_shifted = (GROUP_BYTES*8)'(row_pair >> {next_index[3:0], 3'b000});
+  assign length_left = record_length - next_index;
+
+  always_comb begin
+    for (int position = 0; position < COMPARATORS; position++) begin
+      if (!record_end) begin
+        group_remain[position] = 5'd17;
+      end else if (length_left <= 13'(position)) begin
+        group_remain[position] = 5'd0;
+      end else if (length_left >= 13'(position + 17)) begin
+        group_remain[position] = 5'd17;
+      end else begin
+        group_remain[position] = 5'(length_left - 13'(position));
+      end
+    end
+  end
+
+  assign group_last = record_end & (next_index_step >= record_length);
+
+  always_ff @(posedge stage_clk) begin
+    if (!rst_n) begin
+      s0_valid <= 1'b0;
+    end else begin
+      s0_valid <= issue_group;
+    end
+  end
+
+  always_ff @(posedge stage_clk) begin
+    s0_last   <= group_last;
+    s0_index  <= next_index[11:0];
+    s0_remain <= group_remain;
+    s0_bytes  <= row_shifted;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 1, hash
+  // --------------------------------------------------------------------------
+
+  for (genvar position = 0; position < COMPARATORS; position++) begin : g_hash
+    lze_hasher u_hasher (
+      .word   ({s0_bytes[position + 3], s0_bytes[position + 2], s0_bytes[position + 1], s0_bytes[position]}),
+      .bucket (hash_bucket[position]),
+      .check  (hash_check[position])
+    );
+  end
+
+  always_ff @(posedge stage_clk) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+    end else begin
+      issue_valid <= s0_valid;
+    end
+  end
+
+  always_ff @(posedge stage_clk) begin
+    issue_last   <= s0_last;
+    issue_index  <= s0_index;
+    issue_remain <= s0_remain;
+    issue_bytes  <= s0_bytes;
+    issue_bucket <= hash_bucket;
+    issue_check  <= hash_check;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 2, hash bank arbitration
+  // --------------------------------------------------------------------------
+
+  // A later position shares an earlier read of its bucket, and is dropped
+  // when an earlier read holds its bank for another bucket.
+  always_comb begin
+    logic [COMPARATORS-1:0] reading;
+    reading = '0;
+    for (int position = 0; position < COMPARATORS; position++) begin
+      hashed[position]  = issue_valid & (issue_remain[position] >= 5'd4);
+      shared[position]  = 1'b0;
+      dropped[position] = 1'b0;
+      for (int earlier = 0; earlier < position; earlier++) begin
+        if (reading[earlier] & (issue_bucket[earlier] == issue_bucket[position])) begin
+          shared[position] = 1'b1;
+        end else if (reading[earlier] & (issue_bucket[earlier][1:0] == issue_bucket[position][1:0])) begin
+          dropped[position] = 1'b1;
+        end
+      end
+      reading[position]      = hashed[position] & ~shared[position] & ~dropped[position];
+      issue_lookup[position] = hashed[position] & ~dropped[position];
+    end
+    own_read = reading;
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_read[bank]    = 1'b0;
+      read_address[bank] = '0;
+      for (int position = COMPARATORS - 1; position >= 0; position--) begin
+        if (own_read[position] & (issue_bucket[position][1:0] == 2'(bank))) begin
+          bank_read[bank]    = advance;
+          read_address[bank] = issue_bucket[position][9:2];
+        end
+      end
+    end
+  end
+
+  // Hash bank ports: image load, lookup read, then retire write
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      hash_enable[bank]     = load_hash_write | bank_read[bank] | retire_write[bank];
+      hash_write[bank]      = load_hash_write | ~bank_read[bank];
+      hash_address[bank]    = retire_address[bank];
+      hash_write_data[bank] = retire_data[bank];
+      if (load_hash_write) begin
+        hash_address[bank]    = load_hash_address;
+        hash_write_data[bank] = load_data[bank * 64 +: 64];
+      end else if (bank_read[bank]) begin
+        hash_address[bank] = read_address[bank];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 5, window bank claims
+  // --------------------------------------------------------------------------
+
+  // The chain target claims its rows first, then the others in group order;
+  // a candidate that needs a bank claimed for another row is dropped.
+  assign prefer_last = (COMPARATORS > 1) & candidate_target[COMPARATORS-1];
+
+  always_comb begin
+    for (int slot = 0; slot < COMPARATORS; slot++) begin
+      if (prefer_last) begin
+        claim_order[slot] = (slot == 0) ? COMPARATORS - 1 : slot - 1;
+      end else begin
+        claim_order[slot] = slot;
+      end
+    end
+  end
+
+  always_comb begin
+    claimed        = '0;
+    claimed_row    = '0;
+    window_survive = '0;
+    for (int slot = 0; slot < COMPARATORS; slot++) begin
+      claim_low[slot]      = candidate_row_low[claim_order[slot]];
+      claim_high[slot]     = candidate_row_high[claim_order[slot]];
+      claim_two[slot]      = candidate_two_rows[claim_order[slot]];
+      claim_conflict[slot] = (claimed[claim_low[slot][1:0]] & (claimed_row[claim_low[slot][1:0]] != claim_low[slot]))
+                           | (claim_two[slot] & claimed[claim_high[slot][1:0]]
+                              & (claimed_row[claim_high[slot][1:0]] != claim_high[slot]));
+      claim_survive[slot]  = candidate_valid & candidate_found[claim_order[slot]] & ~claim_conflict[slot];
+      window_survive[claim_order[slot]] = claim_survive[slot];
+      if (claim_survive[slot]) begin
+        claimed[claim_low[slot][1:0]]     = 1'b1;
+        claimed_row[claim_low[slot][1:0]] = claim_low[slot];
+        if (claim_two[slot]) begin
+          claimed[claim_high[slot][1:0]]     = 1'b1;
+          claimed_row[claim_high[slot][1:0]] = claim_high[slot];
+        end
+      end
+    end
+  end
+
+  assign window_read = claimed & {4{advance}};
+
+  // A candidate row of the record that is buffered but not yet written holds
+  // the lane until the row write takes a free bank cycle.
+  function automatic logic row_unwritten(logic [9:0] row, logic [8:0] written, logic [8:0] received);
+    return (row[9:8] == 2'b11) & ({1'b0, row[7:0]} >= written) & ({1'b0, row[7:0]} < received);
+  endfunction
+
+  always_comb begin
+    for (int position = 0; position < COMPARATORS; position++) begin
+      row_pending[position] = candidate_valid & candidate_found[position]
+                            & (row_unwritten(candidate_row_low[position], rows_written, rows_received)
+                               | (candidate_two_rows[position]
+                                  & row_unwritten(candidate_row_high[position], rows_written, rows_received)));
+    end
+  end
+
+  assign window_wait = |row_pending;
+
+  // Record rows take the banks that no candidate reads
+  assign row_write_bank  = row_write_index[1:0];
+  assign row_write_grant = row_write_request & ~window_read[row_write_bank];
+
+  // Window bank ports: image load, candidate read, then record row write
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      window_enable[bank]     = 1'b0;
+      window_write[bank]      = 1'b0;
+      window_address[bank]    = {2'b11, row_write_index[7:2]};
+      window_write_data[bank] = row_write_data;
+      if (load_window_write & (load_window_upper == 1'(bank >> 1))) begin
+        window_enable[bank]     = 1'b1;
+        window_write[bank]      = 1'b1;
+        window_address[bank]    = load_window_address;
+        window_write_data[bank] = load_data[(bank % 2) * 128 +: 128];
+      end else if (window_read[bank]) begin
+        window_enable[bank]  = 1'b1;
+        window_address[bank] = claimed_row[bank][9:2];
+      end else if (row_write_grant & (row_write_bank == 2'(bank))) begin
+        window_enable[bank] = 1'b1;
+        window_write[bank]  = 1'b1;
+      end
+    end
+  end
+
+endmodule
