@@ -13,9 +13,9 @@ foreach lef $::env(IMAGE_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-# Rails and straps hide the cells, so only the top straps are drawn
+# Rails and dense straps hide the cells, so they are left out of the picture
 set options {}
-foreach layer {M1 M2 M3 M4 M5} {
+foreach layer $::env(IMAGE_HIDE) {
     lappend options -display_option [list Layers/$layer false]
 }
 save_image {*}$options -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE_PNG)

@@ -16,30 +16,32 @@ proc instances_of {master} {
     return [lsort -dictionary $names]
 }
 
-# Snap an origin so that the macro's M4 pins land on M4 tracks (12 nm plus
-# steps of 48 nm). The pins sit on that grid from the macro's own origin, and
-# a flip in y puts them 24 nm off it.
-proc snap_y {y orient} {
-    set shift [expr {$orient in {MX R180} ? 0.024 : 0.0}]
-    return [format %.3f [expr {round(($y - $shift) / 0.048) * 0.048 + $shift}]]
-}
-
-proc snap_x {x} {
-    return [format %.3f [expr {round($x / 0.108) * 0.108}]]
-}
-
-# Place on the grids above, stepping back inside the die where snapping
-# would push a macro over its edge
-proc put_macro {name x y orient} {
+# Place a macro with its origin on a grid, stepping back inside the die where
+# snapping would push it over the edge
+proc put_macro {name x y orient x_grid y_grid y_shift} {
     set inst   [[ord::get_db_block] findInst $name]
-    set width  [expr {[ord::dbu_to_microns [[$inst getMaster] getWidth]]}]
-    set height [expr {[ord::dbu_to_microns [[$inst getMaster] getHeight]]}]
-    set x [snap_x $x]
-    set y [snap_y $y $orient]
-    if {$x + $width > $::die_width} { set x [format %.3f [expr {$x - 0.108}]] }
-    if {$y + $height > $::die_height} { set y [format %.3f [expr {$y - 0.048}]] }
-    place_macro -macro_name $name -orientation $orient -exact -location [list $x $y]
+    set width  [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+    set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
+    set x [expr {round($x / $x_grid) * $x_grid}]
+    set y [expr {round(($y - $y_shift) / $y_grid) * $y_grid + $y_shift}]
+    if {$x + $width > $::die_width + 1e-6} { set x [expr {$x - $x_grid}] }
+    if {$y + $height > $::die_height + 1e-6} { set y [expr {$y - $y_grid}] }
+    place_macro -macro_name $name -orientation $orient -exact \
+        -location [list [format %.3f $x] [format %.3f $y]]
     $inst setPlacementStatus FIRM
+}
+
+# SRAM pins sit on M4 at 12 nm plus steps of 48 nm from the macro's origin,
+# which puts them on M4 tracks for an origin on that grid; a flip in y moves
+# them 24 nm off it
+proc put_sram {name x y orient} {
+    set shift [expr {$orient in {MX R180} ? 0.024 : 0.0}]
+    put_macro $name $x $y $orient 0.108 0.048 $shift
+}
+
+# Hardened blocks keep their rows and M5 pin tracks in step with the top's
+proc put_block {name x y orient} {
+    put_macro $name $x $y $orient 0.432 0.270 0.0
 }
 
 source $flow_dir/$level/macros.tcl

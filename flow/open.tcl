@@ -19,6 +19,9 @@ foreach vt {R L SL} {
 foreach master $macro_masters {
     read_lef $platform/lef/$master.lef
 }
+# Hardened blocks (the lane abstract at the top)
+set block_lefs [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : ""}]
+set block_libs [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : ""}]
 foreach lef $block_lefs {
     read_lef $lef
 }

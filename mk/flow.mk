@@ -68,6 +68,7 @@ lane_SDC    = $(LANE_SDC)
 top_SDC     = $(TOP_SDC)
 lane_BLOCKS =
 top_BLOCKS  = $(lane_DIR)/lze_lane.lef $(lane_DIR)/lze_lane.lib
+block_env   = BLOCK_LEFS="$(filter %.lef,$($(1)_BLOCKS))" BLOCK_LIBS="$(filter %.lib,$($(1)_BLOCKS))"
 
 # layout_stage: level, stage, scripts (the first is run), previous stage
 define layout_stage
@@ -76,7 +77,7 @@ $$($(1)_DIR)/$(2).sha: $(3) $(4) flow/open.tcl flow/$(1)/settings.tcl $$($(1)_SD
 
 $$($(1)_DIR)/$(2).odb: $$($(1)_DIR)/$(2).sha
 	FLOW_LEVEL=$(1) RESULTS_DIR=$$($(1)_DIR) IN_DB=$(filter %.odb,$(4)) NETLIST=$(filter %.v,$(4)) \
-	SDC_FILE=$$($(1)_SDC) LZE_MODE=flow PLATFORM_DIR=$(PLATFORM_DIR) \
+	SDC_FILE=$$($(1)_SDC) LZE_MODE=flow PLATFORM_DIR=$(PLATFORM_DIR) $$(call block_env,$(1)) \
 	$$(call run_layout,$(firstword $(3)),$$($(1)_DIR)/$(2).log)
 endef
 
@@ -106,14 +107,14 @@ $$($(1)_DIR)/reports.sha: flow/report.tcl flow/open.tcl flow/$(1)/settings.tcl $
 
 $$($(1)_DIR)/reports/place_wns.txt: $$($(1)_DIR)/reports.sha
 	FLOW_LEVEL=$(1) RESULTS_DIR=$$($(1)_DIR) IN_DB=$$($(1)_DIR)/8_detail_place.odb \
-	SDC_FILE=$$($(1)_SDC) LZE_MODE=flow PLATFORM_DIR=$(PLATFORM_DIR) \
+	SDC_FILE=$$($(1)_SDC) LZE_MODE=flow PLATFORM_DIR=$(PLATFORM_DIR) $$(call block_env,$(1)) \
 	$$(call run_layout,flow/report.tcl,$$($(1)_DIR)/9_report.log)
 
 $$($(1)_DIR)/%.def: $$($(1)_DIR)/%.odb ;
 
 $$($(1)_DIR)/%.png: $$($(1)_DIR)/%.def flow/image.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_LEFS="$$($(1)_LEFS)" IMAGE_DEF=$$< IMAGE_PNG=$$@ \
-	IMAGE_RESOLUTION=$(2) $$(call run_viewer,flow/image.tcl,$$@.log)
+	IMAGE_RESOLUTION=$(2) IMAGE_HIDE="$(3)" $$(call run_viewer,flow/image.tcl,$$@.log)
 
 .PHONY: check-floorplan-$(1)
 check-floorplan-$(1): $$($(1)_DIR)/8_detail_place.def
@@ -121,8 +122,8 @@ check-floorplan-$(1): $$($(1)_DIR)/8_detail_place.def
 	    --settings flow/$(1)/settings.tcl --lef $$($(1)_LEFS)
 endef
 
-$(eval $(call level_views,lane,0.1))
-$(eval $(call level_views,top,0.25))
+$(eval $(call level_views,lane,0.1,M1 M2 M3 M4 M5))
+$(eval $(call level_views,top,0.25,M1 M2 M3 M4 M5 M6 M8 M9))
 
 # Lane abstract for the top: LEF of the placed lane, and a timing view at SS
 # from constraints without port drivers

@@ -65,19 +65,22 @@ def tcl_words(text):
 
 
 def read_settings(path):
+    """Plain "set name value" lines of a Tcl file; braced values may span lines."""
     settings = {}
     text = open(path).read()
-    # Join continued lines, then take every plain "set name value"
-    text = re.sub(r"\\\n\s*", " ", text)
-    for line in text.splitlines():
-        match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
-        if match:
-            value = match.group(2)
+    for match in re.finditer(r"^[ \t]*set[ \t]+(\w+)[ \t]+", text, re.M):
+        name, i = match.group(1), match.end()
+        if text[i] == "{":
+            depth, j = 1, i + 1
+            while j < len(text) and depth:
+                depth += {"{": 1, "}": -1}.get(text[j], 0)
+                j += 1
+            settings[name] = text[i + 1:j - 1]
+        else:
+            value = text[i:text.index("\n", i) if "\n" in text[i:] else len(text)].strip()
             if value.startswith("[") or "$" in value:
                 continue
-            words = tcl_words(value)
-            settings[match.group(1)] = words[0] if len(words) == 1 else " ".join(
-                "{" + w + "}" if (not w or re.search(r"\s", w)) else w for w in words)
+            settings[name] = value
     return settings
 
 
@@ -309,8 +312,9 @@ def check_orientation(design, cells, settings, report):
     channel = float(settings.get("pin_channel", 0.0))
     boxes = {name: bbox(c, cells) for name, c in macros.items() if c["x"] is not None}
     blocked = []
+    srams = setting_list(settings, "macro_masters")
     for name, component in macros.items():
-        if component["master"] not in allowed or component["x"] is None:
+        if component["master"] not in srams or component["x"] is None:
             continue
         box = boxes[name]
         west = component["orient"] in ("R0", "MX")

@@ -22,6 +22,6 @@ set column_orient {MY R0 MY R0}
 set hash_y [expr {$window_height + $stack_gap}]
 
 foreach bank {0 1 2 3} {
-    put_macro [lindex $window $bank] [lindex $column_x $bank] 0.0     [lindex $column_orient $bank]
-    put_macro [lindex $hash $bank]   [lindex $column_x $bank] $hash_y [lindex $column_orient $bank]
+    put_sram [lindex $window $bank] [lindex $column_x $bank] 0.0     [lindex $column_orient $bank]
+    put_sram [lindex $hash $bank]   [lindex $column_x $bank] $hash_y [lindex $column_orient $bank]
 }

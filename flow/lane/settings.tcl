@@ -5,8 +5,6 @@
 
 set design             lze_lane
 set macro_masters      {fakeram_256x128 fakeram_256x64}
-set block_lefs         {}
-set block_libs         {}
 
 # ----------------------------------------------------------------------------
 # Outline

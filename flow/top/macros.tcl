@@ -1,0 +1,58 @@
+# ----------------------------------------------------------------------------
+# macros.tcl
+# Lanes in the corners, store SRAMs between them
+# ----------------------------------------------------------------------------
+
+set lanes [instances_of $block_master]
+set srams [instances_of $store_master]
+if {[llength $lanes] != 4 || [llength $srams] != 12} {
+    error "top needs 4 lanes and 12 store SRAMs, found [llength $lanes] and [llength $srams]"
+}
+
+set lane_master  [[ord::get_db] findMaster $block_master]
+set lane_width   [ord::dbu_to_microns [$lane_master getWidth]]
+set lane_height  [ord::dbu_to_microns [$lane_master getHeight]]
+set sram_master  [[ord::get_db] findMaster $store_master]
+set sram_width   [ord::dbu_to_microns [$sram_master getWidth]]
+set sram_height  [ord::dbu_to_microns [$sram_master getHeight]]
+
+# ----------------------------------------------------------------------------
+# Lanes
+# ----------------------------------------------------------------------------
+# Lanes 0 and 2 south in R0, lanes 1 and 3 north in MX, all with their ports
+# on the spine. The east lanes sit flush with the east edge.
+set west_x  $clock_strip
+set east_x  [expr {$die_width - $lane_width}]
+set north_y [expr {$die_height - $lane_height}]
+put_block [lindex $lanes 0] $west_x 0.0      R0
+put_block [lindex $lanes 1] $west_x $north_y MX
+put_block [lindex $lanes 2] $east_x 0.0      R0
+put_block [lindex $lanes 3] $east_x $north_y MX
+
+# ----------------------------------------------------------------------------
+# Store
+# ----------------------------------------------------------------------------
+# Slot s is SRAMs 3s to 3s+2, one row of three. Slots 0 and 1 are south of the
+# spine, 2 and 3 north, slots 1 and 2 on the spine. Column A faces east into
+# the first gap, B west into it, and C west into the second gap. North rows are
+# flipped in y, so every SRAM's clock pin is at the end nearer the spine.
+set store_west [expr {$west_x + $lane_width + $lane_channel}]
+set store_east [expr {$east_x - $lane_channel}]
+set gap [expr {($store_east - $store_west - 3 * $sram_width) / 2}]
+set column_x [list $store_west \
+    [expr {$store_west + $sram_width + $gap}] \
+    [expr {$store_west + 2 * ($sram_width + $gap)}]]
+set row_y [list 0.0 \
+    [expr {$lane_height - $sram_height}] \
+    $north_y \
+    [expr {$die_height - $sram_height}]]
+set south_orient {MY R0 R0}
+set north_orient {R180 MX MX}
+
+for {set row 0} {$row < 4} {incr row} {
+    set orients [expr {$row < 2 ? $south_orient : $north_orient}]
+    for {set column 0} {$column < 3} {incr column} {
+        put_sram [lindex $srams [expr {3 * $row + $column}]] \
+            [lindex $column_x $column] [lindex $row_y $row] [lindex $orients $column]
+    }
+}

@@ -1,0 +1,102 @@
+# ----------------------------------------------------------------------------
+# settings.tcl
+# Top outline, lanes, store, pins, grid and layers
+# ----------------------------------------------------------------------------
+
+set design             koel_lze
+set macro_masters      {fakeram7_256x256}
+set block_master       lze_lane
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# 8,704 sites by 1,538 rows. Two lanes of 176.04 um stand in each column, so
+# the spine between them is 63.18 um high.
+set die_width          470.016
+set die_height         415.260
+
+# ----------------------------------------------------------------------------
+# Lanes and store
+# ----------------------------------------------------------------------------
+# The west strip carries the clock trunk from the SW corner to the spine.
+set clock_strip        8.640
+set lane_channel       10.800
+set max_channel        12.0
+set block_orient       {u_lane0 R0 u_lane1 MX u_lane2 R0 u_lane3 MX}
+set store_master       fakeram7_256x256
+set pin_channel        20.0
+set macro_halo         2.160
+set macro_orient       {fakeram7_256x256 {R0 MY MX R180} lze_lane {R0 MX}}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set pin_layer          M5
+set corner_reach       12.0
+set pin_sides {
+    clk         corner_sw
+    rst_n       bottom
+    pclk        bottom
+    presetn     bottom
+    apb_*       bottom
+    scan_*      bottom
+    test_mode   bottom
+    mbist_*     bottom
+    s_axis_*    left
+    m_axis_*    left
+    m_axi_*     top
+}
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+set min_signal_layer   M2
+set max_signal_layer   M7
+set min_clock_layer    M4
+set max_supply_layer   M9
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# Bumps stand on a 50 um checkerboard from (25, 25). M9 straps of VDD and VSS
+# alternate every 5 um, so any 16 um pad covers at least one strap of each
+# net, wherever the bump falls.
+set bump_pitch         50.0
+set bump_origin        25.0
+set bump_pad           16.0
+set rail_width         0.018
+set rail_pitch         0.540
+set m5_width           0.120
+set m5_spacing         0.072
+set m5_pitch           5.400
+set m5_offset          1.188
+set m6_width           0.288
+set m6_spacing         0.096
+set m6_pitch           5.400
+set m6_offset          1.320
+set m7_width           0.544
+set m7_spacing         0.480
+set m7_pitch           10.800
+set m7_offset          2.160
+set m8_width           1.600
+set m8_spacing         3.400
+set m8_pitch           10.000
+set m8_offset          1.200
+set m9_width           1.600
+set m9_spacing         3.400
+set m9_pitch           10.000
+set m9_offset          1.200
+set m6_m7_cut_pitch    0.078
+set m8_m9_cut_pitch    0.114
+
+# ----------------------------------------------------------------------------
+# Placement and scan
+# ----------------------------------------------------------------------------
+set tap_distance       20
+set place_density      0.55
+set max_fanout         24
+set scan_chains {
+    clk  {{scan_in[16] scan_out[16]} {scan_in[17] scan_out[17]} {scan_in[18] scan_out[18]}}
+    pclk {{scan_in[19] scan_out[19]}}
+}
+set async_inputs       {rst_n presetn}
