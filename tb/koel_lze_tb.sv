@@ -1,0 +1,944 @@
+// ----------------------------------------------------------------------------
+// koel_lze_tb.sv
+// Self-checking top-level testbench of koel_lze
+// ----------------------------------------------------------------------------
+
+module koel_lze_tb;
+
+  import lze_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  real    period_ns    = 0.909;
+  real    pclk_ns      = 10.0;
+  longint cycle_limit  = 400000;
+  string  test_name    = "workload";
+
+  logic clk     = 1'b0;
+  logic pclk    = 1'b0;
+  logic rst_n   = 1'b0;
+  logic presetn = 1'b0;
+
+  initial begin
+    realtime high;
+    realtime low;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high = period_ns / 2.0;
+    low  = period_ns - high;
+    forever begin
+      #(low);
+      clk = 1'b1;
+      #(high);
+      clk = 1'b0;
+    end
+  end
+
+  // pclk is started off any clk edge because the two are asynchronous
+  initial begin
+    #3.3;
+    forever begin
+      pclk = 1'b1;
+      #(pclk_ns / 2.0);
+      pclk = 1'b0;
+      #(pclk_ns / 2.0);
+    end
+  end
+
+  always @(negedge clk) begin
+    cycle++;
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run %s passed %0d cycles", test_name, cycle_limit));
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // ==========================================================================
+  // Design ports
+  // ==========================================================================
+
+  logic [11:0]  apb_paddr;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+
+  logic         s_axis_tvalid;
+  logic         s_axis_tready;
+  logic [127:0] s_axis_tdata;
+  logic [15:0]  s_axis_tkeep;
+  logic         s_axis_tlast;
+  logic [15:0]  s_axis_tuser;
+
+  logic         m_axis_tvalid;
+  logic         m_axis_tready;
+  logic [127:0] m_axis_tdata;
+  logic [15:0]  m_axis_tkeep;
+  logic         m_axis_tlast;
+  logic [15:0]  m_axis_tuser;
+
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [39:0]  m_axi_araddr;
+  logic [7:0]   m_axi_arlen;
+  logic [2:0]   m_axi_arsize;
+  logic [1:0]   m_axi_arburst;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+  logic [255:0] m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+
+  logic         scan_en    = 1'b0;
+  logic         test_mode  = 1'b0;
+  logic [19:0]  scan_in    = '0;
+  logic [19:0]  scan_out;
+  logic         mbist_en   = 1'b0;
+  logic         mbist_done;
+  logic         mbist_fail;
+
+  koel_lze dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .apb_paddr     (apb_paddr),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tkeep  (s_axis_tkeep),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tuser  (s_axis_tuser),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tkeep  (m_axis_tkeep),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axi_arvalid (m_axi_arvalid),
+    .m_axi_arready (m_axi_arready),
+    .m_axi_araddr  (m_axi_araddr),
+    .m_axi_arlen   (m_axi_arlen),
+    .m_axi_arsize  (m_axi_arsize),
+    .m_axi_arburst (m_axi_arburst),
+    .m_axi_rvalid  (m_axi_rvalid),
+    .m_axi_rready  (m_axi_rready),
+    .m_axi_rdata   (m_axi_rdata),
+    .m_axi_rresp   (m_axi_rresp),
+    .m_axi_rlast   (m_axi_rlast),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .mbist_en      (mbist_en),
+    .mbist_done    (mbist_done),
+    .mbist_fail    (mbist_fail)
+  );
+
+  // ==========================================================================
+  // Partners
+  // ==========================================================================
+
+  lze_tb_axi_memory u_memory (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .arvalid (m_axi_arvalid),
+    .arready (m_axi_arready),
+    .araddr  (m_axi_araddr),
+    .arlen   (m_axi_arlen),
+    .arsize  (m_axi_arsize),
+    .arburst (m_axi_arburst),
+    .rvalid  (m_axi_rvalid),
+    .rready  (m_axi_rready),
+    .rdata   (m_axi_rdata),
+    .rresp   (m_axi_rresp),
+    .rlast   (m_axi_rlast)
+  );
+
+  lze_tb_ingress u_ingress (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .tvalid (s_axis_tvalid),
+    .tready (s_axis_tready),
+    .tdata  (s_axis_tdata),
+    .tkeep  (s_axis_tkeep),
+    .tlast  (s_axis_tlast),
+    .tuser  (s_axis_tuser)
+  );
+
+  lze_tb_egress u_egress (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .tvalid (m_axis_tvalid),
+    .tready (m_axis_tready),
+    .tdata  (m_axis_tdata),
+    .tkeep  (m_axis_tkeep),
+    .tlast  (m_axis_tlast),
+    .tuser  (m_axis_tuser)
+  );
+
+  lze_tb_apb u_apb (
+    .pclk    (pclk),
+    .presetn (presetn),
+    .paddr   (apb_paddr),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .pwdata  (apb_pwdata),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  // ==========================================================================
+  // Reset gating of the AXI outputs
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    if (!rst_n && (s_axis_tready || m_axis_tvalid || m_axi_arvalid))
+      fail($sformatf("while rst_n is low: s_axis_tready %b m_axis_tvalid %b m_axi_arvalid %b",
+                     s_axis_tready, m_axis_tvalid, m_axi_arvalid));
+  end
+
+  // ==========================================================================
+  // Registers and settings
+  // ==========================================================================
+
+  localparam logic [11:0] CTRL            = 12'h000;
+  localparam logic [11:0] IMAGE_BASE_LO   = 12'h004;
+  localparam logic [11:0] IMAGE_BASE_HI   = 12'h008;
+  localparam logic [11:0] INVALIDATE      = 12'h00C;
+  localparam logic [11:0] STATUS          = 12'h010;
+  localparam logic [11:0] ERROR_CLEAR     = 12'h014;
+
+  localparam logic [39:0] BASE            = 40'h5C_8A00_0000;
+
+  // ==========================================================================
+  // Steps
+  // ==========================================================================
+
+  // Every reset edge lands just after a rising clock edge, so that the partners see it on the
+  // next falling edge and drive their first access for the first cycle after the reset.
+  task automatic core_reset_assert();
+    @(posedge clk);
+    #0.1;
+    rst_n = 1'b0;
+    #0.05;
+    if (s_axis_tready || m_axis_tvalid || m_axi_arvalid)
+      fail($sformatf("rst_n low: s_axis_tready %b m_axis_tvalid %b m_axi_arvalid %b before the next edge",
+                     s_axis_tready, m_axis_tvalid, m_axi_arvalid));
+    u_ingress.flush();
+    u_egress.flush();
+  endtask
+
+  task automatic core_reset_release();
+    @(posedge clk);
+    #0.1;
+    rst_n = 1'b1;
+  endtask
+
+  task automatic apb_reset_assert();
+    @(posedge pclk);
+    #1.0;
+    presetn = 1'b0;
+  endtask
+
+  task automatic apb_reset_release();
+    @(posedge pclk);
+    #1.0;
+    presetn = 1'b1;
+  endtask
+
+  task automatic power_on();
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    repeat (4) @(posedge pclk);
+    apb_reset_release();
+    repeat (8) @(posedge clk);
+    core_reset_release();
+    repeat (4) @(posedge clk);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic configure(logic [39:0] base);
+    u_memory.base = base;
+    u_apb.write(IMAGE_BASE_LO, base[31:0] | 32'h7FFF);
+    u_apb.write(IMAGE_BASE_HI, {24'h0, base[39:32]});
+    u_apb.write(CTRL, 32'h1);
+    u_apb.check(IMAGE_BASE_LO, 32'hFFFF_FFFF, {base[31:15], 15'h0});
+    u_apb.check(IMAGE_BASE_HI, 32'hFFFF_FFFF, {24'h0, base[39:32]});
+    u_apb.check(CTRL, 32'hFFFF_FFFF, 32'h1);
+  endtask
+
+  task automatic host_images();
+    for (int i = 0; i < image_count; i++)
+      if (u_memory.host_image[image_tenant[i]] < 0)
+        u_memory.host_image[image_tenant[i]] = i;
+  endtask
+
+  function automatic packet_c make_packet(int first, int stream);
+    packet_c item;
+    record_c part;
+    int      r;
+    int      total;
+    item  = new;
+    r     = first;
+    total = 0;
+    forever begin
+      part = copy_record(records[r], stream);
+      item.parts.push_back(part);
+      total += part.length;
+      if ((records[r].flags & 1) == 0)
+        break;
+      r++;
+    end
+    item.data = new[total];
+    total = 0;
+    foreach (item.parts[i]) begin
+      foreach (item.parts[i].data[k])
+        item.data[total + k] = item.parts[i].data[k];
+      total += item.parts[i].length;
+    end
+    item.user = {item.parts[0].tenant[7:0], stream[7:0]};
+    return item;
+  endfunction
+
+  function automatic packet_c send(int first, int stream, bit expected = 1);
+    packet_c item;
+    if (first >= records.size()) begin
+      fail($sformatf("record %0d is not in the case file", first));
+      first = 0;
+    end
+    item = make_packet(first, stream);
+    u_ingress.send(item);
+    if (expected && (records[first].flags & 2) == 0)
+      foreach (item.parts[i])
+        u_egress.expect_record(item.parts[i]);
+    return item;
+  endfunction
+
+  task automatic wait_quiet(int limit = 100000);
+    int waited;
+    waited = 0;
+    while (!(u_ingress.idle() && u_egress.open_records() == 0)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("traffic still open after %0d cycles: ingress idle %b, %0d records owed",
+                       limit, u_ingress.idle(), u_egress.open_records()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic send_and_wait(int first, int stream, bit expected = 1);
+    packet_c item;
+    item = send(first, stream, expected);
+    wait_quiet();
+  endtask
+
+  task automatic expect_fetches(int tenant, int count);
+    if (u_memory.fetch_count[tenant] != count)
+      fail($sformatf("tenant %0h fetched %0d times, expected %0d", tenant, u_memory.fetch_count[tenant], count));
+  endtask
+
+  task automatic wait_status(logic [31:0] mask, logic [31:0] value);
+    logic [31:0] data;
+    for (int i = 0; i < 100; i++) begin
+      u_apb.read(STATUS, data);
+      if ((data & mask) == (value & mask))
+        return;
+    end
+    fail($sformatf("STATUS reads %h, expected %h under mask %h", data, value, mask));
+  endtask
+
+  task automatic invalidate(int tenant);
+    logic [31:0] data;
+    u_apb.write(INVALIDATE, tenant);
+    for (int i = 0; i < 100; i++) begin
+      u_apb.read(INVALIDATE, data);
+      if (!data[31])
+        return;
+    end
+    fail("INVALIDATE stays busy");
+  endtask
+
+  function automatic longint record_span(record_c item);
+    return item.last_out - item.first_in;
+  endfunction
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // workload: lanes 0-2 on random 4 KB records, a fetch and a load into lane 3
+  // --------------------------------------------------------------------------
+
+  task automatic run_workload();
+    packet_c peak [$];
+    packet_c load_packet;
+    longint  longest;
+    longint  load_cycles;
+    realtime peak_start;
+    realtime peak_end;
+    int      in_flight;
+
+    configure(BASE);
+    u_memory.latency_min = 24;
+    u_memory.latency_max = 24;
+
+    // lanes 0-2 take the first three images
+    for (int i = 0; i < 3; i++)
+      send_and_wait(i, i);
+
+    // peak: three 4 KB records, then a tenant that needs a fetch and a load
+    for (int i = 0; i < 3; i++)
+      peak.push_back(send(4 + i, i));
+    load_packet = send(3, 3);
+    peak.push_back(send(7, 3));
+    wait_quiet(60000);
+    expect_fetches(image_tenant[3], 1);
+
+    longest = 0;
+    foreach (peak[i])
+      foreach (peak[i].parts[k])
+        if (record_span(peak[i].parts[k]) > longest)
+          longest = record_span(peak[i].parts[k]);
+    load_cycles = load_packet.first_in - u_memory.fetch_end[image_tenant[3]];
+    peak_start  = u_memory.fetch_start_ns[image_tenant[3]];
+    peak_end    = load_packet.parts[0].first_in_ns;
+    in_flight   = 0;
+    for (int i = 0; i < 3; i++)
+      if (peak[i].parts[0].first_in_ns <= peak_start && peak[i].parts[0].last_out_ns >= peak_end)
+        in_flight++;
+
+    foreach (peak[i])
+      note($sformatf("record %0d: first ingress cycle %0d, last egress cycle %0d, %0d cycles, %0d groups",
+                     peak[i].parts[0].index, peak[i].parts[0].first_in, peak[i].parts[0].last_out,
+                     record_span(peak[i].parts[0]), peak[i].parts[0].groups()));
+    note($sformatf("tenant %0h: fetch cycles %0d to %0d, first record beat at cycle %0d",
+                   image_tenant[3], u_memory.fetch_start[image_tenant[3]], u_memory.fetch_end[image_tenant[3]],
+                   load_packet.first_in));
+    note($sformatf("records of lanes 0-2 open over the whole fetch and load: %0d", in_flight));
+    $display("FIGURE record_cycles %0d", longest);
+    $display("FIGURE load_cycles %0d", load_cycles);
+    $display("FIGURE peak_start_ns %0d", longint'(peak_start));
+    $display("FIGURE peak_end_ns %0d", longint'(peak_end));
+    $display("FIGURE peak_records_open %0d", in_flight);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // two_positions: a record free of bank conflicts issues two positions a cycle
+  // --------------------------------------------------------------------------
+
+  task automatic run_two_positions();
+    packet_c long_record;
+    packet_c short_record;
+    packet_c phrase;
+    longint  longest;
+    longint  long_cycles;
+    longint  short_cycles;
+    int      group_step;
+    real     slope;
+
+    configure(BASE);
+    for (int i = 0; i < 2; i++)
+      if (records[i].dropped_lookups != 0 || records[i].dropped_candidates != 0)
+        fail($sformatf("case record %0d has dropped accesses, so it does not show the issue rate", i));
+
+    long_record = send(0, 0);
+    wait_quiet();
+    short_record = send(1, 1);
+    wait_quiet();
+
+    long_cycles  = record_span(long_record.parts[0]);
+    short_cycles = record_span(short_record.parts[0]);
+    group_step   = long_record.parts[0].groups() - short_record.parts[0].groups();
+    slope        = real'(long_cycles - short_cycles) / real'(group_step);
+    note($sformatf("%0d groups in %0d cycles, %0d groups in %0d cycles, %0.3f cycles a group",
+                   long_record.parts[0].groups(), long_cycles, short_record.parts[0].groups(), short_cycles, slope));
+    $display("FIGURE two_positions_cycles %0d", long_cycles);
+    $display("FIGURE two_positions_groups %0d", long_record.parts[0].groups());
+    if (slope > 1.02)
+      fail($sformatf("%0.3f cycles a group, so the lane does not issue two positions a cycle", slope));
+    if (long_cycles > long_record.parts[0].groups() + 160)
+      fail($sformatf("%0d cycles for %0d groups leaves more than 160 cycles of fill and drain",
+                     long_cycles, long_record.parts[0].groups()));
+
+    // dictionary phrases run the match chain all through the record
+    longest = 0;
+    for (int r = 0; r < 3; r++) begin
+      phrase = send(file_base[1] + r, 2 + r);
+      wait_quiet();
+      note($sformatf("phrase record %0d: %0d cycles for %0d groups", r, record_span(phrase.parts[0]),
+                     phrase.parts[0].groups()));
+      if (record_span(phrase.parts[0]) > longest)
+        longest = record_span(phrase.parts[0]);
+    end
+    $display("FIGURE phrase_cycles %0d", longest);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // records: lengths, a 258-byte match, prefixes, periodic data, a repeat
+  // --------------------------------------------------------------------------
+
+  task automatic run_records();
+    configure(BASE);
+
+    // lengths 1, 4,096 and 4,097 and a 258-byte match on lane 0
+    send_and_wait(0, 0);
+    send_and_wait(1, 0);
+    send_and_wait(2, 1);
+    send_and_wait(4, 2);
+
+    // 2-periodic data, a record sent twice, then lanes 1-3 hold full prefixes too
+    send_and_wait(5, 3);
+    send_and_wait(6, 4);
+    send_and_wait(7, 5);
+    send_and_wait(10, 6);
+
+    // an empty prefix takes lane 0 from a full one, then a short prefix
+    send_and_wait(8, 7);
+    send_and_wait(9, 8);
+    for (int i = 0; i < 6; i++)
+      expect_fetches(image_tenant[i], 1);
+
+    // the repeated record again, twice at once
+    void'(send(6, 9));
+    void'(send(7, 10));
+    void'(send(0, 11));
+    wait_quiet();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // prefixes: empty prefixes on lanes that held full ones, and odd lengths
+  // --------------------------------------------------------------------------
+
+  task automatic run_prefixes();
+    packet_c item;
+    int      waited;
+
+    configure(BASE);
+
+    // full prefixes on every lane and slot
+    for (int r = 0; r < 4; r++)
+      send_and_wait(r, r);
+
+    // the first empty prefix releases lane 0; lane 0 stays busy, so the second releases lane 1
+    item = send(4, 4);
+    waited = 0;
+    while (!item.done && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    u_egress.hold = 1;
+    void'(send(5, 5));
+    waited = 0;
+    while (u_memory.fetch_count[records[5].tenant] == 0 && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    u_egress.hold = 0;
+    wait_quiet();
+    for (int r = 0; r < 6; r++)
+      expect_fetches(records[r].tenant, 1);
+
+    // prefixes of 1 to 12,287 bytes, eight tenants over four slots
+    for (int r = 0; r < 8; r++)
+      void'(send(file_base[1] + r, 8 + r));
+    wait_quiet(200000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // tenants: five tenants over four lanes
+  // --------------------------------------------------------------------------
+
+  task automatic run_tenants();
+    configure(BASE);
+
+    // one record each for A to D fills every slot and lane
+    for (int t = 0; t < 4; t++)
+      send_and_wait(2 * t, t);
+    for (int t = 0; t < 4; t++)
+      expect_fetches(image_tenant[t], 1);
+
+    // E releases lane 0, A then releases E
+    send_and_wait(8, 4);
+    expect_fetches(image_tenant[4], 1);
+    send_and_wait(1, 5);
+    expect_fetches(image_tenant[0], 2);
+
+    // B to D are still held by their lanes
+    send_and_wait(3, 6);
+    send_and_wait(5, 7);
+    send_and_wait(7, 8);
+    for (int t = 1; t < 4; t++)
+      expect_fetches(image_tenant[t], 1);
+    send_and_wait(9, 9);
+    expect_fetches(image_tenant[4], 2);
+
+    // all ten back to back
+    for (int r = 0; r < 10; r++)
+      void'(send(r, 16 + r));
+    wait_quiet(200000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // invalidate: during a fetch and during a load
+  // --------------------------------------------------------------------------
+
+  task automatic run_invalidate();
+    packet_c item;
+    packet_c loading;
+    int      tenant;
+    longint  written;
+    int      waited;
+
+    configure(BASE);
+    tenant = image_tenant[0];
+
+    // during a fetch: the waiting record must come out against version 2
+    item = send(1, 0);
+    waited = 0;
+    while (u_memory.bursts_done[tenant] < 3 && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    u_memory.host_image[tenant] = 1;
+    invalidate(tenant);
+    written = cycle;
+    if (u_memory.fetch_end[tenant] >= 0 && u_memory.fetch_end[tenant] < written)
+      fail("the fetch ended before the invalidation was written, so the case missed its window");
+    wait_quiet();
+    expect_fetches(tenant, 2);
+
+    // during a load: a lane busy with version 2 forces a load of another lane
+    item = send(2, 1);
+    waited = 0;
+    while (!item.done && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    u_egress.hold = 1;
+    loading = send(3, 2);
+    wait_cycles(60);
+    if (loading.first_in >= 0)
+      fail("the second record entered without a load, so the case missed its window");
+    u_memory.host_image[tenant] = 2;
+    invalidate(tenant);
+    written = cycle;
+    wait_cycles(100);
+    u_egress.hold = 0;
+    wait_quiet();
+    if (loading.first_in >= 0 && loading.first_in < written)
+      fail("the load ended before the invalidation was written, so the case missed its window");
+    expect_fetches(tenant, 2);
+
+    // the next record of the tenant fetches version 3
+    send_and_wait(4, 3);
+    expect_fetches(tenant, 3);
+    send_and_wait(5, 4);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // errors: AXI error responses and bad headers
+  // --------------------------------------------------------------------------
+
+  task automatic run_errors();
+    logic [31:0] data;
+    bit          error;
+    int          waits;
+
+    configure(BASE);
+
+    // SLVERR inside a burst: the record is dropped and the slot freed
+    u_memory.faults.push_back('{tenant: image_tenant[0], burst: 5, beat: 3, resp: 2});
+    send_and_wait(0, 0, 0);
+    expect_fetches(image_tenant[0], 1);
+    wait_status(32'h00FF_FF01, {8'h0, 8'd1, image_tenant[0][7:0], 8'h1});
+    u_memory.faults.delete();
+    send_and_wait(2, 1);
+    send_and_wait(1, 2);
+    expect_fetches(image_tenant[0], 2);
+
+    // DECERR on the last beat of the last burst
+    u_memory.faults.push_back('{tenant: image_tenant[2], burst: FETCH_BURSTS - 1, beat: 15, resp: 3});
+    send_and_wait(4, 3, 0);
+    wait_status(32'h00FF_FF01, {8'h0, 8'd2, image_tenant[2][7:0], 8'h1});
+    u_memory.faults.delete();
+
+    // clear
+    u_apb.write(ERROR_CLEAR, 32'h1);
+    wait_status(32'h00FF_0001, 32'h0);
+
+    // each kind of bad header
+    for (int kind = 1; kind <= 4; kind++) begin
+      u_memory.header_fault[image_tenant[3]] = kind;
+      send_and_wait(6, 4, 0);
+      wait_status(32'h00FF_FF01, {8'h0, 8'(kind), image_tenant[3][7:0], 8'h1});
+    end
+    u_memory.header_fault[image_tenant[3]] = 0;
+    send_and_wait(6, 4);
+    send_and_wait(7, 5);
+    send_and_wait(5, 6);
+    send_and_wait(3, 7);
+    expect_fetches(image_tenant[3], 5);
+
+    // unmapped addresses
+    u_apb.transfer(12'h018, 0, 32'h0, data, error, waits);
+    if (!error)
+      fail("APB read of 018 gave no pslverr");
+    u_apb.transfer(12'h100, 1, 32'h1, data, error, waits);
+    if (!error)
+      fail("APB write to 100 gave no pslverr");
+    u_apb.transfer(12'hFFC, 0, 32'h0, data, error, waits);
+    if (!error)
+      fail("APB read of FFC gave no pslverr");
+    u_apb.check(CTRL, 32'hFFFF_FFFF, 32'h1);
+    u_apb.write(ERROR_CLEAR, 32'h1);
+    wait_status(32'h00FF_0001, 32'h0);
+
+    // images whose stored headers are invalid, around a valid one
+    for (int r = 0; r < 6; r++)
+      send_and_wait(file_base[1] + r, 8 + r);
+    wait_status(32'h00FF_FF01, {8'h0, 8'd5, records[file_base[1] + 5].tenant[7:0], 8'h1});
+    expect_fetches(records[file_base[1]].tenant, 2);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // resets: each domain alone in mid-traffic
+  // --------------------------------------------------------------------------
+
+  task automatic first_cycles_closed(string where);
+    for (int i = 0; i < 3; i++) begin
+      @(posedge clk);
+      if (i == 0 && !s_axis_tvalid)
+        fail($sformatf("%s: the bench offered no beat in the first cycle", where));
+      if (s_axis_tready)
+        fail($sformatf("%s: s_axis_tready high in cycle %0d after rst_n rose", where, i));
+    end
+  endtask
+
+  task automatic run_resets();
+    packet_c item;
+    int      writes;
+    int      waited;
+
+    // nothing enters before the configuration
+    item = send(1, 0);
+    wait_cycles(400);
+    if (item.first_in >= 0)
+      fail("a beat was accepted before CTRL enabled the ingress");
+    configure(BASE);
+    wait_quiet();
+
+    // core reset during a fetch with bursts outstanding
+    item = send(2, 1);
+    waited = 0;
+    while (!(u_memory.bursts_done[image_tenant[1]] >= 5 && u_memory.outstanding >= 2) && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (u_memory.outstanding < 2)
+      fail("no bursts outstanding when the core reset began");
+    writes = u_apb.writes;
+    core_reset_assert();
+    wait_cycles(6);
+    void'(send(3, 2));
+    core_reset_release();
+    first_cycles_closed("reset during a fetch");
+    wait_quiet();
+    if (u_apb.writes != writes)
+      fail("an APB write happened during the core reset case");
+    expect_fetches(image_tenant[1], 2);
+
+    // core reset while records stream in and out
+    item = send(4, 3);
+    waited = 0;
+    while (!(item.beats_sent > 100 && u_egress.beats_done > 0 && u_egress.expected[3].size() > 0 &&
+             u_egress.beat_index[3] > TABLE_BEATS) && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (u_egress.beat_index[3] <= TABLE_BEATS)
+      fail("no tokens had left when the core reset began");
+    core_reset_assert();
+    wait_cycles(3);
+    void'(send(5, 4));
+    core_reset_release();
+    first_cycles_closed("reset during streaming");
+    wait_quiet();
+    if (u_apb.writes != writes)
+      fail("an APB write happened during the core reset case");
+
+    // APB reset while a record runs, and a read in the first pclk cycle after it
+    item = send(0, 5);
+    waited = 0;
+    while (item.beats_sent < 50 && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    apb_reset_assert();
+    repeat (3) @(posedge pclk);
+    apb_reset_release();
+    u_apb.check(CTRL, 32'hFFFF_FFFF, 32'h0);
+    u_apb.check(IMAGE_BASE_LO, 32'hFFFF_FFFF, 32'h0);
+    u_apb.check(IMAGE_BASE_HI, 32'hFFFF_FFFF, 32'h0);
+    u_apb.check(INVALIDATE, 32'h8000_0000, 32'h0);
+    wait_quiet();
+
+    // the core keeps its configuration: a record that needs a fetch still runs
+    send_and_wait(1, 6);
+    expect_fetches(image_tenant[0], 2);
+    configure(BASE);
+    send_and_wait(5, 7);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // backpressure: every stream and the AXI channels stall at random
+  // --------------------------------------------------------------------------
+
+  task automatic run_backpressure();
+    configure(BASE);
+    u_ingress.valid_percent = 60;
+    u_egress.ready_percent  = 45;
+    u_memory.ready_percent  = 50;
+    u_memory.valid_percent  = 60;
+    u_memory.latency_min    = 20;
+    u_memory.latency_max    = 90;
+
+    for (int r = 0; r < 8; r++)
+      void'(send(r, r % 3));
+    wait_cycles(3000);
+    u_egress.hold = 1;
+    wait_cycles(500);
+    u_egress.hold = 0;
+    wait_cycles(1500);
+    u_egress.hold = 1;
+    wait_cycles(800);
+    u_egress.hold = 0;
+    wait_quiet(300000);
+
+    // again with the ingress at full rate and the egress nearly closed
+    u_ingress.valid_percent = 100;
+    u_egress.ready_percent  = 10;
+    for (int r = 0; r < 4; r++)
+      void'(send(r, 3 + r));
+    wait_quiet(300000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // mbist: every SRAM passes, or fails with a planted fault
+  // --------------------------------------------------------------------------
+
+  task automatic run_mbist();
+    bit fault;
+    int waited;
+
+    fault = $test$plusargs("mbist_fault");
+    @(negedge clk);
+    mbist_en = 1'b1;
+    waited = 0;
+    while (!mbist_done && waited < 150000) begin
+      @(posedge clk);
+      if (mbist_fail && !fault)
+        fail("mbist_fail rose without a planted fault");
+      waited++;
+    end
+    if (!mbist_done)
+      fail("mbist_done never rose");
+    note($sformatf("BIST done after %0d cycles, fail %b", waited, mbist_fail));
+    if (mbist_fail != fault)
+      fail($sformatf("mbist_fail is %b with%s a planted fault", mbist_fail, fault ? "" : "out"));
+    wait_cycles(20);
+    if (!mbist_done || mbist_fail != fault)
+      fail("mbist_done or mbist_fail did not hold while mbist_en stayed high");
+    @(negedge clk);
+    mbist_en = 1'b0;
+    wait_cycles(20);
+    if (mbist_done || mbist_fail)
+      fail("mbist_done or mbist_fail still high after mbist_en fell");
+
+    // the lanes and the store work after the test
+    if (!fault) begin
+      configure(BASE);
+      send_and_wait(0, 0);
+      send_and_wait(1, 1);
+    end
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  string case_files [$];
+  int    file_base [$];
+
+  initial begin
+    bit loaded;
+    int base;
+    void'($value$plusargs("test=%s", test_name));
+    note($sformatf("run %s, clk period %0.3f ns", test_name, period_ns));
+    case (test_name)
+      "two_positions": case_files = '{"two_positions", "phrases"};
+      "prefixes":      case_files = '{"empty_prefix", "prefix_lengths"};
+      "errors":        case_files = '{"errors", "bad_header"};
+      "mbist":         case_files = '{"tenants"};
+      default:         case_files = '{test_name};
+    endcase
+    loaded = 1;
+    foreach (case_files[i]) begin
+      base = load_cases($sformatf("tests/cases/%s.hex", case_files[i]));
+      file_base.push_back(base);
+      if (base < 0)
+        loaded = 0;
+    end
+    if (loaded)
+      host_images();
+    power_on();
+    if (loaded) begin
+      case (test_name)
+        "workload":      run_workload();
+        "two_positions": run_two_positions();
+        "records":       run_records();
+        "prefixes":      run_prefixes();
+        "tenants":       run_tenants();
+        "invalidate":    run_invalidate();
+        "errors":        run_errors();
+        "resets":        run_resets();
+        "backpressure":  run_backpressure();
+        "mbist":         run_mbist();
+        default:         fail($sformatf("no run named %s", test_name));
+      endcase
+    end
+    wait_cycles(200);
+    if (!u_ingress.idle() || u_egress.open_records() != 0)
+      fail($sformatf("run ends with %0d records owed", u_egress.open_records()));
+    note($sformatf("%0d egress records, %0d errors", u_egress.records_done, errors));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule

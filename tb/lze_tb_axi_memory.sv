@@ -1,0 +1,231 @@
+// ----------------------------------------------------------------------------
+// lze_tb_axi_memory.sv
+// AXI4 read memory holding the tenants' images
+// ----------------------------------------------------------------------------
+
+module lze_tb_axi_memory
+  import lze_tb_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         arvalid,
+  output logic         arready,
+  input  logic [39:0]  araddr,
+  input  logic [7:0]   arlen,
+  input  logic [2:0]   arsize,
+  input  logic [1:0]   arburst,
+  output logic         rvalid,
+  input  logic         rready,
+  output logic [255:0] rdata,
+  output logic [1:0]   rresp,
+  output logic         rlast
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+
+  logic [39:0] base           = 40'h0;
+  int          ready_percent  = 100;
+  int          valid_percent  = 100;
+  int          latency_min    = 12;
+  int          latency_max    = 12;
+  int          host_image [256];
+  int          header_fault [256];
+
+  typedef struct {
+    int tenant;
+    int burst;
+    int beat;
+    int resp;
+  } fault_t;
+
+  fault_t      faults [$];
+
+  // ==========================================================================
+  // Fetch log
+  // ==========================================================================
+
+  int          fetch_count     [256];
+  longint      fetch_start     [256];
+  longint      fetch_end       [256];
+  realtime     fetch_start_ns  [256];
+  realtime     fetch_end_ns    [256];
+  int          bursts_done     [256];
+  int          fetch_active    = 0;
+  int          last_tenant     = -1;
+  int          outstanding     = 0;
+  int          beats_total     = 0;
+
+  typedef struct {
+    int     tenant;
+    int     burst;
+    longint due;
+  } burst_t;
+
+  burst_t      pending [$];
+  int          beat          = 0;
+  logic [39:0] held_addr     = 40'h0;
+  bit          held          = 0;
+  bit          r_taken       = 0;
+
+  initial begin
+    arready = 1'b0;
+    rvalid  = 1'b0;
+    rdata   = '0;
+    rresp   = 2'b00;
+    rlast   = 1'b0;
+    for (int t = 0; t < 256; t++) begin
+      host_image[t]     = -1;
+      header_fault[t]   = 0;
+      fetch_count[t]    = 0;
+      fetch_start[t]    = -1;
+      fetch_end[t]      = -1;
+      fetch_start_ns[t] = 0.0;
+      fetch_end_ns[t]   = 0.0;
+      bursts_done[t]    = 0;
+    end
+  end
+
+  function automatic bit chance(int percent);
+    return ($urandom % 100) < percent;
+  endfunction
+
+  function automatic void clear_log();
+    for (int t = 0; t < 256; t++)
+      fetch_count[t] = 0;
+  endfunction
+
+  // ==========================================================================
+  // Beat contents
+  // ==========================================================================
+
+  function automatic logic [255:0] beat_data(int tenant, int row);
+    logic [255:0] value;
+    int           image;
+    image = host_image[tenant];
+    if (image < 0 || row >= FETCH_ROWS)
+      return '0;
+    value = image_row[image][row];
+    if (row == 0) begin
+      case (header_fault[tenant])
+        1: value[79:48] = 32'h315A4C4C;
+        2: value[31:16] = 16'd255;
+        3: value[47:32] = 16'd33;
+        4: value[15:0]  = 16'd12289;
+        default: ;
+      endcase
+    end
+    return value;
+  endfunction
+
+  function automatic logic [1:0] beat_resp(int tenant, int burst, int index);
+    foreach (faults[i])
+      if (faults[i].tenant == tenant && faults[i].burst == burst && faults[i].beat == index)
+        return faults[i].resp[1:0];
+    return 2'b00;
+  endfunction
+
+  // ==========================================================================
+  // Address checks and acceptance
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      pending.delete();
+      beat        = 0;
+      outstanding = 0;
+      held        = 0;
+      fetch_active = 0;
+      r_taken     = 0;
+    end else begin
+      r_taken = rvalid && rready;
+      if (held && (!arvalid || araddr != held_addr))
+        fail("m_axi AR changed before it was accepted");
+      held      = arvalid && !arready;
+      held_addr = araddr;
+
+      if (arvalid && arready) begin
+        logic [39:0] offset;
+        int          tenant;
+        int          burst;
+        burst_t      item;
+        offset = araddr - base;
+        tenant = int'(offset / TENANT_STRIDE);
+        burst  = int'((offset % TENANT_STRIDE) / 512);
+        if (arlen != 8'd15 || arsize != 3'd5 || arburst != 2'b01)
+          fail($sformatf("m_axi AR len %0d size %0d burst %0d", arlen, arsize, arburst));
+        if (araddr < base || tenant > 255 || offset % 512 != 0 || burst >= FETCH_BURSTS)
+          fail($sformatf("m_axi AR address %h outside every image (base %h)", araddr, base));
+        if (burst == 0) begin
+          fetch_count[tenant]++;
+          fetch_start[tenant]    = cycle;
+          fetch_start_ns[tenant] = $realtime;
+          bursts_done[tenant]    = 0;
+          fetch_active           = 1;
+          last_tenant            = tenant;
+          note($sformatf("fetch of tenant %0h starts", tenant));
+        end
+        item.tenant = tenant;
+        item.burst  = burst;
+        item.due    = cycle + latency_min + (latency_max > latency_min ? $urandom % (latency_max - latency_min + 1) : 0);
+        pending.push_back(item);
+        outstanding++;
+        if (outstanding > 4)
+          fail($sformatf("m_axi has %0d bursts outstanding", outstanding));
+      end
+
+      if (rvalid && rready) begin
+        beats_total++;
+        if (rlast) begin
+          burst_t item;
+          item = pending.pop_front();
+          outstanding--;
+          bursts_done[item.tenant]++;
+          if (item.burst == FETCH_BURSTS - 1) begin
+            fetch_end[item.tenant]    = cycle;
+            fetch_end_ns[item.tenant] = $realtime;
+            fetch_active              = 0;
+            note($sformatf("fetch of tenant %0h ends", item.tenant));
+          end
+          beat = 0;
+        end else begin
+          beat++;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Drive
+  // ==========================================================================
+
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      arready = 1'b0;
+      rvalid  = 1'b0;
+      rlast   = 1'b0;
+      rresp   = 2'b00;
+    end else begin
+      arready = chance(ready_percent);
+      // a beat stays on the bus until it is taken
+      if (!rvalid || r_taken) begin
+        if (pending.size() > 0 && pending[0].due <= cycle && chance(valid_percent)) begin
+          rvalid = 1'b1;
+          rdata  = beat_data(pending[0].tenant, pending[0].burst * BURST_BEATS + beat);
+          rresp  = beat_resp(pending[0].tenant, pending[0].burst, beat);
+          rlast  = (beat == BURST_BEATS - 1);
+        end else begin
+          rvalid = 1'b0;
+          rlast  = 1'b0;
+          rresp  = 2'b00;
+          rdata  = {8{32'hDEADBEEF}};
+        end
+      end
+    end
+  end
+
+endmodule
