@@ -657,6 +657,20 @@ module koel_lze_tb;
     send_and_wait(4, 3);
     expect_fetches(tenant, 3);
     send_and_wait(5, 4);
+
+    // a second write while busy waits; tenants without a slot are left alone
+    begin
+      logic [31:0] data;
+      bit          error;
+      int          waits;
+      u_apb.write(INVALIDATE, 32'h0000_00EE);
+      u_apb.transfer(INVALIDATE, 1, 32'h0000_00EF, data, error, waits);
+      if (error || waits == 0)
+        fail($sformatf("INVALIDATE written while busy: pslverr %b after %0d wait states", error, waits));
+      invalidate(32'hED);
+    end
+    send_and_wait(5, 5);
+    expect_fetches(image_tenant[3], 1);
   endtask
 
   // --------------------------------------------------------------------------
@@ -705,14 +719,21 @@ module koel_lze_tb;
 
     // unmapped addresses
     u_apb.transfer(12'h018, 0, 32'h0, data, error, waits);
-    if (!error)
-      fail("APB read of 018 gave no pslverr");
+    if (!error || data != 0)
+      fail($sformatf("APB read of 018 gave pslverr %b and data %h", error, data));
     u_apb.transfer(12'h100, 1, 32'h1, data, error, waits);
     if (!error)
       fail("APB write to 100 gave no pslverr");
     u_apb.transfer(12'hFFC, 0, 32'h0, data, error, waits);
-    if (!error)
-      fail("APB read of FFC gave no pslverr");
+    if (!error || data != 0)
+      fail($sformatf("APB read of FFC gave pslverr %b and data %h", error, data));
+    u_apb.transfer(12'h80C, 0, 32'h0, data, error, waits);
+    if (!error || data != 0)
+      fail($sformatf("APB read of 80C, which aliases INVALIDATE in its low bits, gave pslverr %b and data %h",
+                     error, data));
+    u_apb.check(CTRL, 32'hFFFF_FFFF, 32'h1);
+    u_apb.check(ERROR_CLEAR, 32'hFFFF_FFFF, 32'h0);
+    u_apb.write(STATUS, 32'hFFFF_FFFF);
     u_apb.check(CTRL, 32'hFFFF_FFFF, 32'h1);
     u_apb.write(ERROR_CLEAR, 32'h1);
     wait_status(32'h00FF_0001, 32'h0);
@@ -722,6 +743,15 @@ module koel_lze_tb;
       send_and_wait(file_base[1] + r, 8 + r);
     wait_status(32'h00FF_FF01, {8'h0, 8'd5, records[file_base[1] + 5].tenant[7:0], 8'h1});
     expect_fetches(records[file_base[1]].tenant, 2);
+
+    // a core reset alone sends the cleared error state, and the registers keep their values
+    core_reset_assert();
+    wait_cycles(4);
+    core_reset_release();
+    wait_status(32'h00FF_FF01, 32'h0);
+    u_apb.check(CTRL, 32'hFFFF_FFFF, 32'h1);
+    u_apb.check(IMAGE_BASE_LO, 32'hFFFF_FFFF, {BASE[31:15], 15'h0});
+    send_and_wait(2, 14);
   endtask
 
   // --------------------------------------------------------------------------
@@ -767,6 +797,8 @@ module koel_lze_tb;
     core_reset_release();
     first_cycles_closed("reset during a fetch");
     wait_quiet();
+    u_apb.check(CTRL, 32'hFFFF_FFFF, 32'h1);
+    u_apb.check(IMAGE_BASE_HI, 32'hFFFF_FFFF, {24'h0, BASE[39:32]});
     if (u_apb.writes != writes)
       fail("an APB write happened during the core reset case");
     expect_fetches(image_tenant[1], 2);
@@ -804,6 +836,7 @@ module koel_lze_tb;
     u_apb.check(IMAGE_BASE_LO, 32'hFFFF_FFFF, 32'h0);
     u_apb.check(IMAGE_BASE_HI, 32'hFFFF_FFFF, 32'h0);
     u_apb.check(INVALIDATE, 32'h8000_0000, 32'h0);
+    u_apb.check(STATUS, 32'hFFFF_FFFF, 32'h0);
     wait_quiet();
 
     // the core keeps its configuration: a record that needs a fetch still runs
@@ -837,6 +870,27 @@ module koel_lze_tb;
     wait_cycles(800);
     u_egress.hold = 0;
     wait_quiet(300000);
+
+    // enable falls in the middle of a packet and the ingress closes
+    begin
+      packet_c item;
+      int      waited;
+      int      beats;
+      item = send(6, 9);
+      waited = 0;
+      while (item.beats_sent < 40 && waited < 40000) begin
+        @(posedge clk);
+        waited++;
+      end
+      u_apb.write(CTRL, 32'h0);
+      wait_cycles(200);
+      beats = item.beats_sent;
+      wait_cycles(300);
+      if (item.beats_sent != beats)
+        fail($sformatf("%0d ingress beats taken while CTRL.enable was 0", item.beats_sent - beats));
+      u_apb.write(CTRL, 32'h1);
+      wait_quiet(300000);
+    end
 
     // again with the ingress at full rate and the egress nearly closed
     u_ingress.valid_percent = 100;

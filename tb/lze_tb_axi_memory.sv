@@ -68,6 +68,8 @@ module lze_tb_axi_memory
 
   burst_t      pending [$];
   int          beat          = 0;
+  int          fetch_tenant  = -1;
+  int          next_burst    = FETCH_BURSTS;
   logic [39:0] held_addr     = 40'h0;
   bit          held          = 0;
   bit          r_taken       = 0;
@@ -141,8 +143,11 @@ module lze_tb_axi_memory
       held        = 0;
       fetch_active = 0;
       r_taken     = 0;
+      next_burst  = FETCH_BURSTS;
     end else begin
       r_taken = rvalid && rready;
+      if (rvalid && !rready)
+        fail("m_axi_rready low while a beat waits");
       if (held && (!arvalid || araddr != held_addr))
         fail("m_axi AR changed before it was accepted");
       held      = arvalid && !arready;
@@ -160,6 +165,13 @@ module lze_tb_axi_memory
           fail($sformatf("m_axi AR len %0d size %0d burst %0d", arlen, arsize, arburst));
         if (araddr < base || tenant > 255 || offset % 512 != 0 || burst >= FETCH_BURSTS)
           fail($sformatf("m_axi AR address %h outside every image (base %h)", araddr, base));
+        if (burst == 0 && next_burst < FETCH_BURSTS && outstanding > 0)
+          fail($sformatf("fetch of tenant %0h starts while tenant %0h still has bursts owed", tenant, fetch_tenant));
+        else if (burst != 0 && (tenant != fetch_tenant || burst != next_burst))
+          fail($sformatf("m_axi burst %0d of tenant %0h, expected burst %0d of tenant %0h",
+                         burst, tenant, next_burst, fetch_tenant));
+        fetch_tenant = tenant;
+        next_burst   = burst + 1;
         if (burst == 0) begin
           fetch_count[tenant]++;
           fetch_start[tenant]    = cycle;
