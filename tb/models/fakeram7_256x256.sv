@@ -23,10 +23,10 @@ module fakeram7_256x256 (
     end
   end
 
-  function automatic logic [255:0] apply_fault(logic [7:0] address, logic [255:0] data);
+  function automatic logic [255:0] apply_fault(logic [7:0] word_address, logic [255:0] word_data);
     logic [255:0] result;
-    result = data;
-    if (faulty && address == 8'(lze_model_fault_pkg::FAULT_ADDRESS)) begin
+    result = word_data;
+    if (faulty && word_address == 8'(lze_model_fault_pkg::FAULT_ADDRESS)) begin
       result[lze_model_fault_pkg::FAULT_BIT] = 1'b1;
     end
     return result;
