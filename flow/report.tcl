@@ -19,5 +19,5 @@ report_design_area                                 > $reports/place_area.txt
 report_cell_usage -verbose                         > $reports/place_cells.txt
 
 # Congestion from a first global route
-global_route -congestion_report_file $reports/congestion.rpt -allow_congestion
+global_route -verbose -congestion_report_file $reports/congestion.rpt -allow_congestion
 report_wire_length -net * -global_route -summary   > $reports/place_wirelength.txt
