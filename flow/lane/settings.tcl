@@ -9,10 +9,15 @@ set macro_masters      {fakeram_256x128 fakeram_256x64}
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# 2,720 sites by 652 rows. The core fills the die, so that utilization is
-# taken over the whole outline.
-set die_width          146.880
-set die_height         176.040
+# 2,816 sites by 675 rows (1:1.199). The first placement of the lane held
+# 5,771 um2 of cells and 8,580 um2 of macros and taps, 55.4% of the first
+# outline (146.88 by 176.04 um). With about 350 um2 more from the clock tree
+# and SRAM hold repair, this outline puts the routed lane at 53%. The core
+# fills the die, so that utilization is taken over the whole outline, and the
+# width is a multiple of 0.432 um, so that the lane's M5 pins fall on the
+# top's tracks.
+set die_width          152.064
+set die_height         182.250
 set target_utilization 53.0
 
 # ----------------------------------------------------------------------------

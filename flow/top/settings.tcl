@@ -10,10 +10,11 @@ set block_master       lze_lane
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# 8,704 sites by 1,538 rows. Two lanes of 176.04 um stand in each column, so
-# the spine between them is 63.18 um high.
-set die_width          470.016
-set die_height         415.260
+# 8,896 sites by 1,584 rows. Two lanes of 182.25 um stand in each column, so
+# the spine between them is 63.18 um high. The width is a multiple of
+# 0.432 um, so that the east lanes' pins fall on tracks.
+set die_width          480.384
+set die_height         427.680
 
 # ----------------------------------------------------------------------------
 # Lanes and store
