@@ -444,6 +444,10 @@ module koel_lze_tb;
     $display("FIGURE peak_start_ns %0d", longint'(peak_start));
     $display("FIGURE peak_end_ns %0d", longint'(peak_end));
     $display("FIGURE peak_records_open %0d", in_flight);
+
+    // lane 0 alone on its 4 KB record, for a window in which that lane runs at full rate
+    $display("FIGURE lane_start_ns %0d", longint'(peak[0].parts[0].first_in_ns));
+    $display("FIGURE lane_end_ns %0d", longint'(peak[0].parts[0].last_out_ns));
   endtask
 
   // --------------------------------------------------------------------------
@@ -486,7 +490,7 @@ module koel_lze_tb;
 
     // dictionary phrases run the match chain all through the record
     longest = 0;
-    for (int r = 0; r < 3; r++) begin
+    for (int r = 0; file_base[1] + r < records.size(); r++) begin
       phrase = send(file_base[1] + r, 2 + r);
       wait_quiet();
       note($sformatf("phrase record %0d: %0d cycles for %0d groups", r, record_span(phrase.parts[0]),
