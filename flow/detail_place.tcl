@@ -16,4 +16,13 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# New buffers join the supplies
+global_connect
+check_supply_pins
+
+# Every end timed, every register clocked, no loop
+if {![check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -loops -generated_clocks]} {
+    error "detail_place: the timing setup is incomplete (see above)"
+}
+
 save_stage 8_detail_place

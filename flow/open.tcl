@@ -64,6 +64,21 @@ if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
     set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 }
 
+# Every supply pin on its net
+proc check_supply_pins {} {
+    set open_pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach pin [$inst getITerms] {
+            if {[$pin getSigType] in {POWER GROUND} && [$pin getNet] eq "NULL"} {
+                lappend open_pins "[$inst getName]/[[$pin getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $open_pins] > 0} {
+        error "[llength $open_pins] supply pins on no net, such as [lrange $open_pins 0 4]"
+    }
+}
+
 proc save_stage {name} {
     write_db  $::results/$name.odb
     write_def $::results/$name.def

@@ -15,5 +15,6 @@ source $flow_dir/$level/pdn.tcl
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
+check_supply_pins
 
 save_stage 4_pdn
