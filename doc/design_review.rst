@@ -14,11 +14,11 @@ gives each failing case, its severity, the fix, and the run that covers it.
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
 | ID  | Failing case                             | Severity | Fix                                  | Covered by                     |
 +=====+==========================================+==========+======================================+================================+
-| R1  | A 4 KB random record against a full      | high     | Fixed-rate issue. A lookup or        | Workload run                   |
-|     | prefix with two comparators. Delaying    |          | candidate that loses its bank is     | (bench_record_cycles, goal     |
-|     | the later position on any bank conflict  |          | dropped, lookups of one bucket share | 2,600) with the reference      |
-|     | gave 1.46 to 1.55 positions a cycle, and |          | a read, inserts wait in two-entry    | model predicting every token,  |
-|     | with record-row writes and full insert   |          | write registers, record rows use     | and the two_positions run.     |
+| R1  | A 4 KB random record against a full      | high     | Fixed-rate issue. A lookup or        | Workload run (record_cycles,   |
+|     | prefix with two comparators. Delaying    |          | candidate that loses its bank is     | goal 2,600), with the          |
+|     | the later position on any bank conflict  |          | dropped, lookups of one bucket share | reference model predicting     |
+|     | gave 1.46 to 1.55 positions a cycle, and |          | a read, inserts wait in two-entry    | every token, and the           |
+|     | with record-row writes and full insert   |          | write registers, record rows use     | two_positions run.             |
 |     | registers about 3,200 cycles.            |          | idle window cycles, and a stall      |                                |
 |     |                                          |          | freezes every decision.              |                                |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
@@ -40,8 +40,8 @@ gives each failing case, its severity, the fix, and the run that covers it.
 |     | the owed read beats later land in the    |          | ANDed with it.                       | and an access in the first     |
 |     | next tenant's slot.                      |          |                                      | cycle after each reset.        |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
-| R5  | With 8 load-buffer entries and a credit  | medium   | The load skips the entropy table     | Workload run's image load      |
-|     | loop of about 9 cycles, a 673-beat image |          | (641 beats at most), the loop is     | (bench_load_cycles, goal 700). |
+| R5  | With 8 load-buffer entries and a credit  | medium   | The load skips the entropy table     | Workload run (load_cycles,     |
+|     | loop of about 9 cycles, a 673-beat image |          | (641 beats at most), the loop is     | goal 700).                     |
 |     | takes about 764 cycles.                  |          | counted stage by stage (10 cycles),  |                                |
 |     |                                          |          | and the buffer has 12 entries.       |                                |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
@@ -51,23 +51,23 @@ gives each failing case, its severity, the fix, and the run that covers it.
 |     | distance-2 match is lost. Way 3 can also |          | candidate at or beyond the position. |                                |
 |     | give a candidate ahead of the position.  |          |                                      |                                |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
-| R7  | With an empty prefix the table's ways    | medium   | Candidate select keeps only          | Records run (empty prefix on a |
-|     | still hold positions. One below 12,288   |          | candidates from 12,288 minus the     | lane that held a full one, a   |
-|     | reads a previous image's bytes, and one  |          | prefix length up to the position.    | 100-byte prefix, a full        |
-|     | at 12,288 matches the position with      |          |                                      | prefix).                       |
+| R7  | With an empty prefix the table's ways    | medium   | Candidate select keeps only          | Prefixes run (empty prefixes   |
+|     | still hold positions. One below 12,288   |          | candidates from 12,288 minus the     | on lanes that held full ones)  |
+|     | reads a previous image's bytes, and one  |          | prefix length up to the position.    | and the records run.           |
+|     | at 12,288 matches the position with      |          |                                      |                                |
 |     | itself.                                  |          |                                      |                                |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
-| R8  | Loads go only to idle lanes, so four     | medium   | Each lane copy counts at the power   | Workload run and the power     |
-|     | lanes on records and a load never        |          | of the lane its run names. The peak  | window of both levels' sign-   |
-|     | overlap, and the IR maps would rest on   |          | window keeps lanes 0 to 2 on records | off runs.                      |
-|     | three busy lanes at most.                |          | while a fetch and a load into lane 3 |                                |
+| R8  | Loads go only to idle lanes, so four     | medium   | Each lane copy counts at the power   | Workload run                   |
+|     | lanes on records and a load never        |          | of the lane its run names. The peak  | (peak_records_open) and the    |
+|     | overlap, and the IR maps would rest on   |          | window keeps lanes 0 to 2 on records | power window of both levels'   |
+|     | three busy lanes at most.                |          | while a fetch and a load into lane 3 | sign-off runs.                 |
 |     |                                          |          | run.                                 |                                |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
 | R9  | A 142 by 170 um lane with 4,100 um2 of   | medium   | The first outline (147 by 176 um)    | Floorplan check's utilization, |
 |     | cells is at 51.9% before scan, repair,   |          | takes 16% growth and a hold          | placed cell count against the  |
 |     | the clock tree and about 3,400 hold      |          | allowance, is set again from the     | plan, and hold slack at FF.    |
-|     | buffers, which raise it to 55 to 57%.    |          | first full pass, and SRAM clock pins |                                |
-|     |                                          |          | arrive early.                        |                                |
+|     | buffers, which raise it to 55 to 57%.    |          | first full pass, and SRAM clock pins | The first placement set the    |
+|     |                                          |          | arrive early.                        | outline again.                 |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
 | S1  | A lane's stream and slot are released    | high     | The lane stays busy, holding its     | Slot protocol model, and the   |
 |     | when its last token leaves the lane,     |          | stream and its slot reference, until | backpressure run.              |
@@ -76,26 +76,26 @@ gives each failing case, its severity, the fix, and the run that covers it.
 |     | overtake it, and the slot can be evicted |          |                                      |                                |
 |     | under the entropy table read.            |          |                                      |                                |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
-| S2  | A fetch that ends with an RRESP error or | high     | RRESP is checked on every beat and   | Errors run, and the slot       |
-|     | a bad header would leave its slot        |          | the header on row 0. A failed slot   | protocol model's failed        |
-|     | resident, and records would run against  |          | is freed and never resident, the     | fetches.                       |
-|     | a broken image.                          |          | waiting record is dropped, and       |                                |
+| S2  | A fetch that ends with an RRESP error or | high     | RRESP is checked on every beat and   | Errors run (injected RRESP     |
+|     | a bad header would leave its slot        |          | the header on row 0. A failed slot   | errors and bad headers), and   |
+|     | resident, and records would run against  |          | is freed and never resident, the     | the slot protocol model's      |
+|     | a broken image.                          |          | waiting record is dropped, and       | failed fetches.                |
 |     |                                          |          | STATUS shows the error.              |                                |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
-| S3  | A prefix that does not fill whole rows   | high     | Padding comes before the prefix in   | Records, tenants and           |
-|     | has no rule for its padding, so the host |          | its first row, so the last prefix    | backpressure runs, with prefix |
-|     | and the lane can place the prefix at     |          | byte is at window byte 12,287.       | lengths of 100, 1,000 and      |
-|     | different window addresses.              |          |                                      | 3,000 bytes.                   |
+| S3  | A prefix that does not fill whole rows   | high     | Padding comes before the prefix in   | Prefixes run, with prefixes of |
+|     | has no rule for its padding, so the host |          | its first row, so the last prefix    | 1, 15, 17, 33, 100, 4,095,     |
+|     | and the lane can place the prefix at     |          | byte is at window byte 12,287.       | 12,273 and 12,287 bytes.       |
+|     | different window addresses.              |          |                                      |                                |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
 | S4  | A reset of the core alone loses          | high     | After a core reset the core asks for | Resets run.                    |
 |     | IMAGE_BASE and the enable, while the APB |          | the configuration and holds          |                                |
 |     | still reads back the old values and      |          | s_axis_tready low until it has       |                                |
 |     | sends nothing.                           |          | captured it.                         |                                |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
-| S5  | A record of repeated 16-byte phrases     | high     | The match chain continues a match    | Phrase-record run              |
-|     | stalls the lane once a cycle per 16      |          | through ordinary positions 16 bytes  | (bench_record_cycles) and the  |
-|     | bytes of extension and takes more than   |          | on, with no stall.                   | records run's 258-byte match.  |
-|     | 2,600 cycles.                            |          |                                      |                                |
+| S5  | A record of repeated 16-byte phrases     | high     | The match chain continues a match    | Two_positions run on the       |
+|     | stalls the lane once a cycle per 16      |          | through ordinary positions 16 bytes  | phrase records (phrase_cycles) |
+|     | bytes of extension and takes more than   |          | on, with no stall.                   | and the records run's 258-byte |
+|     | 2,600 cycles.                            |          |                                      | match.                         |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
 | S6  | Inserts still waiting in the write       | medium   | Both entries of every write register | Records run (one record sent   |
 |     | registers at a record's end are written  |          | are cleared with the valid vector    | twice) and the reference       |
@@ -106,25 +106,26 @@ gives each failing case, its severity, the fix, and the run that covers it.
 2. Runs
 =======
 
-The runs named above are these. The bench runs read their case files from
-``tests/cases/``, and the reference model predicts the tokens and the dropped
-accesses of every record in them.
+The runs named above are these. The bench runs read their cases from
+``tests/cases/`` (see *Testbench cases*), and the reference model predicts the
+tokens and the dropped accesses of every record in them.
 
 =====================  =============================================================
 Run                    Content
 =====================  =============================================================
-workload               Four full-prefix images, 4 KB random records on lanes 0 to 2
-                       during a fetch and a load into lane 3
-two_positions          Records chosen to give no bank conflict
+workload               Three 4 KB random records on lanes 0 to 2 against full
+                       prefixes, overlapping a fetch and a load into lane 3
+two_positions          Records that give no bank conflict, and the phrase records
 records                Single-byte, 4 KB and 4,097-byte records, a 258-byte match,
                        2-periodic data, a record sent twice, empty and short prefixes
+prefixes               Empty prefixes on lanes that held full ones, and prefixes of
+                       lengths that are not multiples of 16 or 32
 tenants                Five tenants over four slots and lanes
 invalidate             Invalidations during a load and during a fetch
-errors                 RRESP errors and bad headers
+errors                 Injected RRESP errors, and headers that are invalid
 resets                 Each domain reset alone in mid-traffic, and an access in the
                        first cycle after each reset
-backpressure           Egress and fetch backpressure over mixed record lengths
-phrase record          A 4 KB record of repeated 16-byte phrases
+backpressure           Egress backpressure over mixed record lengths
 slot protocol model    Fetch, counts, eviction, invalidation and residency, with an
                        invalidation during a fetch and during a load
 =====================  =============================================================

@@ -530,12 +530,16 @@ core reset must follow it before functional traffic.
 7.1 Top
 -------
 
-The top is rectangular, about 470 by 415 um. A horizontal spine crosses it at
-mid-height from the west edge to the east edge. Lanes 0 and 2 lie south of the
-spine in orientation R0 with their ports on their north edges, and lanes 1 and
-3 lie north of it in orientation MX with their ports on their south edges. The
-store stands in the middle, six SRAMs north and six south of the spine in two
-rows of three, with their pin edges facing the gaps between SRAM columns. The
+The top is rectangular, 480.384 by 427.68 um. A horizontal spine 63.18 um high
+crosses it at mid-height from the west edge to the east edge. Lanes 0 and 2
+lie south of the spine in orientation R0 with their ports on their north
+edges, and lanes 1 and 3 lie north of it in orientation MX with their ports on
+their south edges. The west lanes stand beside an 8.64 um strip at the west
+edge that carries the clock trunk, and the east lanes are flush with the east
+edge. The store stands between them, 10.8 um from each lane. Each slot is one
+row of three SRAMs, slots 0 and 1 south of the spine and 2 and 3 north, with
+the pin edges of each row facing the two gaps between its columns. The north
+rows are flipped, so each SRAM's clock pin is at the end nearer the spine. The
 top routes signals on M1 to M7, and over a lane only on M7, which is vertical,
 so all horizontal top-level buses run in the spine.
 
@@ -562,17 +566,19 @@ at a time.
 7.2 Lane
 --------
 
-The lane is about 147 by 176 um (1:1.2). The window banks stand at the lane's
-far edge as two facing pairs, the hash banks above them, and the comparators
-and rotators between the window pairs. The load engine, record input and token
-output lie along the spine edge beside the ports. Lanes route signals on M1 to
-M6.
+The lane is 152.064 by 182.25 um (1:1.2). The window banks stand at the lane's
+far edge as two facing pairs, the hash banks on top of them in the same
+columns, and the comparators and rotators in the strip between the pairs. All
+ports are on the spine edge on M5, the record and token ports to the west
+towards the distributor and the merger, and the load port to the east towards
+the store. The load engine, record input and token output lie along the spine
+edge beside them. Lanes route signals on M1 to M6.
 
 7.3 Clock tree
 --------------
 
 The clock enters at the southwest corner. A trunk of matched buffers runs north
-along a narrow strip at the west edge to the spine, then east to the die centre,
+along the clock strip at the west edge to the spine, then east to the die centre,
 and branches from there to the four lane clock pins, at the middle of their
 spine edges, and to the store. No lane's tree crosses another lane. The trunk
 runs on M6 and M7 with a wide rule. The top's own registers are balanced to the
@@ -609,24 +615,28 @@ image over AXI4 and the loader loads another into lane 3.
 9.1 Lane outline
 ----------------
 
-The lane's area is derived below. The macro figures come from the kit's LEF,
-and the cell figures are planned.
+The first outline (146.88 by 176.04 um) was sized from the planned 4,100 um2
+of synthesized cells with 16% growth from scan, repair and the clock tree and
+an allowance for hold buffers. Its first placement held 5,771 um2 of cells,
+55.4% with the macros and taps, so the outline was enlarged. The present
+outline is derived below from that placement.
 
-=========================================================  ===========  =========
+=========================================================  ===========  ==========
 Item                                                        Area (um2)   Basis
-=========================================================  ===========  =========
+=========================================================  ===========  ==========
 Window SRAMs, 4 × 16.72 × 84.0                                  5,618   LEF
 Hash SRAMs, 4 × 16.72 × 42.0                                    2,809   LEF
-Synthesized cells (24,000 cells)                                4,100   planned
-Scan, repair and clock tree, 16% of synthesized                   660   planned
-Hold buffers                                                      540   planned
-Macros and cells                                               13,727   planned
-Outline, 147 × 176                                             25,872
-Utilization                                                     53.1%   planned
-=========================================================  ===========  =========
+Macros and taps                                                 8,580   placement
+Cells                                                           5,771   placement
+Clock tree and SRAM hold repair                                   350   planned
+Total at routing                                               14,701   planned
+Outline, 152.064 × 182.25                                      27,714
+Utilization at placement                                        51.7%   placement
+Utilization at routing                                          53.0%   planned
+=========================================================  ===========  ==========
 
-The outline is set again from the first full pass, so that the routed lane
-(cells, taps and macros over the core) is at 53%.
+The width is a multiple of 0.432 um, so that the lane's M5 pins fall on the
+top's tracks, and the ratio of 1:1.199 stays within the requirement of 1:1.2.
 
 9.2 Top outline
 ---------------
@@ -636,19 +646,20 @@ The top's area is shared out below.
 =========================================================  ===========  =========
 Item                                                        Area (um2)   Basis
 =========================================================  ===========  =========
-Four lanes, 4 × 147 × 176                                     103,488   planned
+Four lanes, 4 × 152.064 × 182.25                              110,855   outline
 Store SRAMs, 12 × 33.25 × 84.0                                 33,516   LEF
-Spine, channels and the top's 16,000 own cells                 58,046   planned
-Outline, 470 × 415                                            195,050   planned
+Spine, strip, channels and the top's 16,000 own cells          61,079   planned
+Outline, 480.384 × 427.68                                     205,450   outline
 =========================================================  ===========  =========
 
-The width is two lanes and the store's 176 um between them (147 + 176 + 147),
-and the height two lanes and a 63 um spine (176 + 63 + 176). The spine carries
-the shared load bus (256 bits), the record bus (128 bits), four token ports and
-the ingress and egress, and holds the top's own logic. Lanes stand only across
-the spine or across the store from each other, so no plain channel lies between
-two lanes, and the limit of 12 um applies to any channel beside a lane that
-holds no logic.
+The width is the clock strip, two lanes, two channels of 10.8 um and the
+store's 146.016 um (8.64 + 152.064 + 10.8 + 146.016 + 10.8 + 152.064). The
+height is two lanes and the 63.18 um spine (182.25 + 63.18 + 182.25). The
+spine carries the shared load bus (256 bits), the record bus (128 bits), four
+token ports and the ingress and egress, and holds the top's own logic. Lanes
+face each other only across the spine or across the store, so the only plain
+channels beside a lane are the 10.8 um channels to the store, within the limit
+of 12 um.
 
 9.3 IR drop
 -----------
@@ -685,8 +696,8 @@ Limit                                      595 ps      requirement
 Margin                                      35 ps      planned
 ========================================  ==========  =========
 
-The trunk runs about 210 um north to the spine, 235 um east to the centre and
-190 um to each lane pin, about 635 um in all. The 35 ps margin is small, so the
+The trunk runs about 214 um north to the spine, 236 um east to the centre and
+187 to 196 um on to each lane pin, about 646 um on the longest path. The 35 ps margin is small, so the
 trunk runs on M6 and M7 with a wide rule.
 
 9.5 Record cycles
@@ -718,29 +729,43 @@ keeps long matches out of this budget.
 9.6 Load cycles
 ---------------
 
-An image load must take at most 700 cycles, counted from the loader's read of
-the header to the bank write of the last beat. A full image is 641 beats at one
-a cycle, and the last beat is written six cycles after its read, so the load
-takes 647 cycles and leaves a margin of 53. The loader never meets the fetch on
-an SRAM and always wins against the merger, so no contention adds to this. The
-requirements' figure of about 680 cycles included the entropy table, which the
-load no longer sends.
+The load figure counts from the last read beat of a fetch to the first ingress
+transfer of the record that waited for that image, so it covers residency, the
+load into the lane and the lane's return to records. It must stay within 700
+cycles for a full image, and its budget is below.
+
+==========================================================  ========  =========
+Part                                                          Cycles  Basis
+==========================================================  ========  =========
+Slot made resident, distributor decision, loader start             3  planned
+641 beats at one a cycle, the last written 6 cycles later        647  derived
+Load end to the first record beat taken at the ingress             3  planned
+Total                                                            653  planned
+Margin                                                            47  planned
+==========================================================  ========  =========
+
+The loader never meets the fetch on an SRAM and always wins against the
+merger, so no contention adds to this. The requirements' figure of about 680
+cycles included the entropy table, which the load no longer sends.
 
 10. Verification
 ================
 
 The reference model (Python) implements section 4 and the image builder, and
-predicts the tokens and the dropped accesses of each record. The self-checking testbench at
-the top is written from this specification. Its workload run is a sustained
-workload that gives the activity for power and prints the throughput figures
-below, which the top's goals bound.
+predicts the tokens and the dropped accesses of each record. The testbench
+cases are generated from it (see *Testbench cases*). The self-checking
+testbench at the top is written from this specification and the interface
+description. Its workload run is a sustained workload that gives the activity
+for power and prints the throughput figures below, which the top's goals bound.
 
-=========================  ======================================================  =======
-Figure                     What it counts                                           Goal
-=========================  ======================================================  =======
-``bench_record_cycles``    Longest 4 KB random record, full prefix, resident        2,600
-``bench_load_cycles``      One full image load (641 beats)                            700
-=========================  ======================================================  =======
+=====================  ==========================================================  =======
+Figure                 What it counts                                               Goal
+=====================  ==========================================================  =======
+``record_cycles``      Longest 4 KB random record of the peak, full prefix,            2,600
+                       image resident, first ingress to last egress transfer
+``load_cycles``        Last fetch beat to the first ingress transfer of the              700
+                       record that waited for the full image
+=====================  ==========================================================  =======
 
 The slot protocol (fetch, reference count, eviction, invalidation and lane
 residency, with an invalidation during a fetch and during a load) is
