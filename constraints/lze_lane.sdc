@@ -1,0 +1,98 @@
+# ----------------------------------------------------------------------------
+# lze_lane.sdc
+# Lane partition constraints, by mode
+# ----------------------------------------------------------------------------
+
+# Mode: func, shift or bist for sign-off; flow leaves the test controls free
+# for placement and repair; views is func without port drivers, for the
+# timing views that the top reads.
+if {![info exists ::LZE_MODE]} {
+    set ::LZE_MODE [expr {[info exists ::env(LZE_MODE)] ? $::env(LZE_MODE) : "func"}]
+}
+set mode $::LZE_MODE
+if {$mode ni {func shift bist flow views}} {
+    error "lze_lane.sdc: unknown mode '$mode'"
+}
+
+# ============================================================================
+# Core clock
+# ============================================================================
+set core_period [expr {$mode eq "shift" ? 10000.0 : 909.0}]
+
+create_clock -name clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+
+# ============================================================================
+# On-chip variation
+# ============================================================================
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The window and hash SRAMs have a typical view only, so they take 10%.
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late  -cell_delay 1.10 $sram_cells
+
+# ============================================================================
+# Test controls
+# ============================================================================
+# Scan enable, test mode and BIST enable are static within a mode, so each
+# is held at its mode's value. The flow mode leaves them free.
+if {$mode ne "flow"} {
+    set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+    set_case_analysis [expr {$mode eq "shift"}] [get_ports test_mode]
+    set_case_analysis [expr {$mode eq "bist"}]  [get_ports mbist_en]
+}
+
+# ============================================================================
+# Port drive and load
+# ============================================================================
+if {$mode ne "views"} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# ============================================================================
+# Spine ports
+# ============================================================================
+# Every lane port is registered at the lane edge. The spine's part of a
+# crossing (its register, up to 330 um of repeated wire to the farthest lane
+# pin, and skew) takes 60% of the period, and the lane keeps 40% less the
+# setup uncertainty for its pin-to-register or register-to-pin path.
+source /opt/signoff/sdc.tcl
+set core       [at_mean_arrival clk]
+set spine_part [expr {0.60 * $core_period}]
+
+set reset_in  [get_ports rst_n]
+set load_in   [get_ports {ld_valid ld_first ld_last ld_data}]
+set load_out  [get_ports ld_credit]
+set record_in [get_ports {rec_valid rec_data rec_bytes rec_last}]
+set record_out [get_ports rec_ready]
+set token_in  [get_ports tok_ready]
+set token_out [get_ports {tok_valid tok_data tok_two tok_last}]
+
+foreach ports [list $reset_in $load_in $record_in $token_in] {
+    set_input_delay -max $spine_part {*}$core $ports
+    set_input_delay -min 0           {*}$core $ports
+}
+foreach ports [list $load_out $record_out $token_out] {
+    set_output_delay -max $spine_part {*}$core $ports
+    set_output_delay -min 0           {*}$core $ports
+}
+
+# ============================================================================
+# Scan and BIST ports
+# ============================================================================
+set test_in  [get_ports scan_in]
+set test_out [get_ports {scan_out mbist_done mbist_fail}]
+if {$mode eq "flow"} {
+    set test_in [concat $test_in [get_ports {scan_en test_mode mbist_en}]]
+}
+
+set_input_delay  -max $spine_part {*}$core $test_in
+set_input_delay  -min 0           {*}$core $test_in
+set_output_delay -max $spine_part {*}$core $test_out
+set_output_delay -min 0           {*}$core $test_out
