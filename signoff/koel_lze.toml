@@ -1,0 +1,142 @@
+# ----------------------------------------------------------------------------
+# koel_lze.toml
+# Top-level sign-off configuration
+# ----------------------------------------------------------------------------
+
+include = ["signoff/koel_lze.limits.toml", "signoff/koel_lze.bumps.toml"]
+design  = "design.json"
+
+# ============================================================================
+# Flow outputs
+# ============================================================================
+[files]
+synth = "build/koel_lze/synth/koel_lze.v"
+def   = "build/koel_lze/final/koel_lze.def"
+gds   = "build/koel_lze/final/koel_lze.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/koel_lze.sdc"]
+vars = { LZE_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/koel_lze.sdc"]
+vars = { LZE_MODE = "shift" }
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/koel_lze.sdc"]
+vars = { LZE_MODE = "bist" }
+
+# ============================================================================
+# Port budgets beyond the specification's
+# ============================================================================
+# The functional interfaces keep their budgets in ns while shifting.
+[[timing.port]]
+name      = ["s_axis_*", "m_axis_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.410]
+output_ns = [0.0, 0.410]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["m_axi_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
+
+# The tester takes 30% of the period of a chain's clock.
+[[timing.port]]
+name       = ["scan_*", "mbist_*"]
+input_pct  = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver     = "BUFx4_ASAP7_75t_L"
+load_ff    = 10.0
+
+# Clocks and raw resets
+[[timing.port]]
+name    = ["clk", "pclk", "rst_n", "presetn"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# ============================================================================
+# Macros
+# ============================================================================
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["tb/models/lze_model_fault_pkg.sv", "tb/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/lze_model_fault_pkg.sv", "tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/lze_model_fault_pkg.sv", "tb/models/fakeram_256x64.sv"]
+
+# The lane's views come from its own layout. Its timing views are written
+# one corner a session, from constraints without port drivers.
+[[macro]]
+name = "lze_lane"
+lef  = "build/lze_lane/lze_lane.lef"
+gds  = "build/lze_lane/final/lze_lane.gds"
+lib  = { slow = "build/lze_lane/lze_lane.lib", typical = "build/lze_lane/lze_lane_typical.lib", fast = "build/lze_lane/lze_lane_fast.lib" }
+
+# ============================================================================
+# Crossings
+# ============================================================================
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+reason = "core reset pin, asynchronous to clk, into its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+reason = "APB reset pin, asynchronous to pclk, into its two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.cfg_req", "u_apb_regs.sts_ack"]
+reason = "APB request and status acknowledge, each through a two-stage synchronizer in the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config.cfg_ack", "u_config.cfg_want", "u_config.sts_req"]
+reason = "core acknowledge, configuration request and status request, each through a two-stage synchronizer in the APB domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.cfg_enable", "u_apb_regs.cfg_base", "u_apb_regs.cfg_inval", "u_apb_regs.cfg_inval_tenant", "u_apb_regs.cfg_err_clear"]
+reason = "configuration held while the request is high, captured when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config.sts_data"]
+reason = "status held while the request is high, captured when the synchronized request rises"
+
+# ============================================================================
+# Scan
+# ============================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in", "scan_out"]
+stage  = "layout"
+reason = "scan flip-flops and chains are added in the layout, after synthesis"
+
+# ============================================================================
+# Power
+# ============================================================================
+# Lanes 0 to 2 run incompressible records while the store fetches one image
+# and loads another into lane 3.
+[power]
+workload = "test=workload"
+from_ns  = "peak_start_ns"
+to_ns    = "peak_end_ns"
