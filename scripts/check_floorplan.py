@@ -231,7 +231,8 @@ class Report:
 
 def check_utilization(design, cells, settings, report):
     die = design["die"]
-    core = (die[2] - die[0]) * (die[3] - die[1])
+    margin = float(settings.get("core_margin", 0.0))
+    core = (die[2] - die[0]) * (die[3] - die[1] - 2 * margin)
     area = 0.0
     for component in design["components"].values():
         if component["x"] is None or component["master"] not in cells:

@@ -19,9 +19,10 @@ set column_x [list \
     [expr {$die_width - 2 * $bank_width - $pin_channel}] \
     [expr {$die_width - $bank_width}]]
 set column_orient {MY R0 MY R0}
-set hash_y [expr {$window_height + $stack_gap}]
+set window_y $core_margin
+set hash_y   [expr {$window_y + $window_height + $stack_gap}]
 
 foreach bank {0 1 2 3} {
-    put_sram [lindex $window $bank] [lindex $column_x $bank] 0.0     [lindex $column_orient $bank]
+    put_sram [lindex $window $bank] [lindex $column_x $bank] $window_y [lindex $column_orient $bank]
     put_sram [lindex $hash $bank]   [lindex $column_x $bank] $hash_y [lindex $column_orient $bank]
 }

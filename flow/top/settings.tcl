@@ -15,6 +15,7 @@ set block_master       lze_lane
 # 0.432 um, so that the east lanes' pins fall on tracks.
 set die_width          480.384
 set die_height         427.680
+set core_margin        0.270
 
 # ----------------------------------------------------------------------------
 # Lanes and store
