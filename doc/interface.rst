@@ -93,7 +93,7 @@ ones, followed by its tokens four to a beat. Token k of a beat lies in bits
 [32k+31:32k], and TKEEP bits [4k+3:4k] are set for each token present. Only the
 last beat of a record may hold fewer than four tokens, and TLAST marks it. The
 table beats are rows 257 to 288 of the image, the low 16 bytes of each row
-first. TUSER carries the record's stream and tenant IDs on every beat. Beats of
+first. TUSER carries the record's stream and tenant IDs on each beat. Beats of
 different records interleave in round robin over the lanes, and the records of
 one stream leave in the order they arrived.
 
@@ -110,15 +110,16 @@ time. Beat j of burst k is image row 16k + j.
 A fetch fails when any beat has an RRESP other than OKAY, or when row 0 is not a
 valid header (format word ``0x315A4C4B`` in bytes [9:6], 256 in bytes [3:2], 32
 in bytes [5:4], and a prefix length of at most 12,288 in bytes [1:0]). A failed
-fetch still takes the beats of every burst it has issued, and its data is never
+fetch still takes the beats of all bursts it has issued, and its data is never
 used.
 
 1.5 APB registers
 -----------------
 
 The registers are 32 bits wide in the ``pclk`` domain. Read data, PSLVERR and
-PREADY are registered in the setup phase, so an access completes in the first
-access cycle unless a wait state is stated below. An address is mapped only
+PREADY are registered in the setup phase and again in each waited access cycle,
+so an access completes in its first access cycle unless a wait state is stated
+below. An address is mapped only
 when all 12 bits match an offset in the table, and any other address completes
 with PSLVERR, reads 0 and ignores writes. The register map is as follows.
 
@@ -134,8 +135,8 @@ Offset  Name               Access  Reset  Fields
 0x14    ``ERROR_CLEAR``    WO      0      Write 1 to [0] to clear the error flag and count
 ======  =================  ======  =====  ====================================================
 
-A write to ``STATUS`` and a read of ``ERROR_CLEAR`` complete without error and
-have no effect beyond a configuration transfer, and the read returns 0.
+A write to ``STATUS`` has no effect beyond starting a configuration transfer,
+and a read of ``ERROR_CLEAR`` returns 0. Neither is an error.
 
 The core accepts ingress only while enable is 1 in its copy. A write to
 ``INVALIDATE`` sends the tenant to the core, which marks that tenant's filling
@@ -157,7 +158,7 @@ and 19 is the top's ``pclk`` chain. The chains shift when ``scan_en`` and
 ``test_mode`` are 1, in mode shift at 100 MHz on both clocks. ``test_mode``
 holds both synchronized resets inactive.
 
-While ``mbist_en`` is 1 every BIST controller runs March C- (up w0, up r0 w1, up
+While ``mbist_en`` is 1 each BIST controller runs March C- (up w0, up r0 w1, up
 r1 w0, down r0 w1, down r1 w0, down r0) on its SRAMs. ``mbist_done`` rises when
 all have finished and ``mbist_fail`` when any has failed, and both stay until
 ``mbist_en`` falls. The functional ports must be idle during BIST, and a core
@@ -168,7 +169,7 @@ reset must follow it, because BIST overwrites the store and the lanes.
 
 The lane (``lze_lane``) is driven only by the top. All of its ports are
 synchronous to ``clk``, and its ``rst_n`` is the top's synchronized core reset,
-which the lane samples as a synchronous reset. The plan's control and status
+which the lane samples as a synchronous reset. The first plan's control and status
 ports (``ctl_*``, ``sts_*``) are not used, because the load, record and token
 ports carry everything the lane needs and reports.
 
@@ -341,6 +342,6 @@ Failed fetch, record waiting       The record is consumed and dropped with no eg
                                    counts the error. The next record of that tenant fetches
                                    again.
 Unmapped APB address               PSLVERR, read data 0, write ignored.
-Every slot referenced              The image of the lowest-index idle lane is released, or
+All slots referenced               The image of the lowest-index idle lane is released, or
                                    the packet waits for an idle lane.
 =================================  ==========================================================
