@@ -913,6 +913,8 @@ module koel_lze_tb;
     int waited;
 
     fault = $test$plusargs("mbist_fault");
+    if (mbist_done || mbist_fail)
+      fail("mbist_done or mbist_fail high before mbist_en rose");
     @(negedge clk);
     mbist_en = 1'b1;
     waited = 0;
@@ -936,17 +938,16 @@ module koel_lze_tb;
     if (mbist_done || mbist_fail)
       fail("mbist_done or mbist_fail still high after mbist_en fell");
 
-    // the lanes and the store work after the test
+    // BIST overwrites the store and the lanes, so a core reset follows before traffic
     if (!fault) begin
+      core_reset_assert();
+      wait_cycles(4);
+      core_reset_release();
       configure(BASE);
       send_and_wait(0, 0);
       send_and_wait(1, 1);
     end
   endtask
-
-  // ==========================================================================
-  // Main
-  // ==========================================================================
 
   string case_files [$];
   int    file_base [$];
