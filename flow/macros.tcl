@@ -16,7 +16,7 @@ proc instances_of {master} {
     return [lsort -dictionary $names]
 }
 
-# Place a macro with its origin on a grid, stepping back inside the die where
+# Place a macro with its origin on a grid, stepping back inside the core where
 # snapping would push it over the edge
 proc put_macro {name x y orient x_grid y_grid y_shift} {
     set inst   [[ord::get_db_block] findInst $name]
@@ -25,7 +25,8 @@ proc put_macro {name x y orient x_grid y_grid y_shift} {
     set x [expr {round($x / $x_grid) * $x_grid}]
     set y [expr {round(($y - $y_shift) / $y_grid) * $y_grid + $y_shift}]
     if {$x + $width > $::die_width + 1e-6} { set x [expr {$x - $x_grid}] }
-    if {$y + $height > $::die_height + 1e-6} { set y [expr {$y - $y_grid}] }
+    if {$y < $::core_margin - 1e-6} { set y [expr {$y + $y_grid}] }
+    if {$y + $height > $::die_height - $::core_margin + 1e-6} { set y [expr {$y - $y_grid}] }
     place_macro -macro_name $name -orientation $orient -exact \
         -location [list [format %.3f $x] [format %.3f $y]]
     $inst setPlacementStatus FIRM

@@ -23,10 +23,11 @@ set sram_height  [ord::dbu_to_microns [$sram_master getHeight]]
 # on the spine. The east lanes sit flush with the east edge.
 set west_x  $clock_strip
 set east_x  [expr {$die_width - $lane_width}]
-set north_y [expr {$die_height - $lane_height}]
-put_block [lindex $lanes 0] $west_x 0.0      R0
+set south_y $core_margin
+set north_y [expr {$die_height - $core_margin - $lane_height}]
+put_block [lindex $lanes 0] $west_x $south_y R0
 put_block [lindex $lanes 1] $west_x $north_y MX
-put_block [lindex $lanes 2] $east_x 0.0      R0
+put_block [lindex $lanes 2] $east_x $south_y R0
 put_block [lindex $lanes 3] $east_x $north_y MX
 
 # ----------------------------------------------------------------------------
@@ -42,10 +43,10 @@ set gap [expr {($store_east - $store_west - 3 * $sram_width) / 2}]
 set column_x [list $store_west \
     [expr {$store_west + $sram_width + $gap}] \
     [expr {$store_west + 2 * ($sram_width + $gap)}]]
-set row_y [list 0.0 \
-    [expr {$lane_height - $sram_height}] \
+set row_y [list $south_y \
+    [expr {$south_y + $lane_height - $sram_height}] \
     $north_y \
-    [expr {$die_height - $sram_height}]]
+    [expr {$north_y + $lane_height - $sram_height}]]
 set south_orient {MY R0 R0}
 set north_orient {R180 MX MX}
 

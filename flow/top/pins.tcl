@@ -6,8 +6,8 @@
 set lane_master [[ord::get_db] findMaster $block_master]
 set lane_width  [ord::dbu_to_microns [$lane_master getWidth]]
 set lane_height [ord::dbu_to_microns [$lane_master getHeight]]
-set spine_low   [expr {$lane_height + 1.0}]
-set spine_high  [expr {$die_height - $lane_height - 1.0}]
+set spine_low   [expr {$core_margin + $lane_height + 1.0}]
+set spine_high  [expr {$die_height - $core_margin - $lane_height - 1.0}]
 set store_low   [expr {$clock_strip + $lane_width}]
 set store_high  [expr {$die_width - $lane_width}]
 
