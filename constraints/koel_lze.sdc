@@ -110,9 +110,6 @@ for {set chain 0} {$chain < 19} {incr chain} {
 }
 set apb_test_in  [get_ports {scan_in[19]}]
 set apb_test_out [get_ports {scan_out[19]}]
-if {$mode eq "flow"} {
-    set core_test_in [concat $core_test_in [get_ports {scan_en test_mode mbist_en}]]
-}
 
 set core_test_part [expr {0.30 * $core_period}]
 set apb_test_part  [expr {0.30 * $apb_period}]
@@ -125,6 +122,15 @@ set_input_delay  -max $apb_test_part  {*}$apb  $apb_test_in
 set_input_delay  -min 0               {*}$apb  $apb_test_in
 set_output_delay -max $apb_test_part  {*}$apb  $apb_test_out
 set_output_delay -min 0               {*}$apb  $apb_test_out
+
+# The test controls are static in every signed-off mode. Placement times
+# them from the clock edge, so that their trees are repaired for hold but
+# do not compete with the data paths for the period.
+if {$mode eq "flow"} {
+    set test_controls [get_ports {scan_en test_mode mbist_en}]
+    set_input_delay -max 0 {*}$core $test_controls
+    set_input_delay -min 0 {*}$core $test_controls
+}
 
 # ============================================================================
 # Raw resets

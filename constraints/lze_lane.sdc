@@ -88,11 +88,17 @@ foreach ports [list $load_out $record_out $token_out] {
 # ============================================================================
 set test_in  [get_ports scan_in]
 set test_out [get_ports {scan_out mbist_done mbist_fail}]
-if {$mode eq "flow"} {
-    set test_in [concat $test_in [get_ports {scan_en test_mode mbist_en}]]
-}
 
 set_input_delay  -max $spine_part {*}$core $test_in
 set_input_delay  -min 0           {*}$core $test_in
 set_output_delay -max $spine_part {*}$core $test_out
 set_output_delay -min 0           {*}$core $test_out
+
+# The test controls are static in every signed-off mode. Placement times
+# them from the clock edge, so that their trees are repaired for hold but
+# do not compete with the data paths for the period.
+if {$mode eq "flow"} {
+    set test_controls [get_ports {scan_en test_mode mbist_en}]
+    set_input_delay -max 0 {*}$core $test_controls
+    set_input_delay -min 0 {*}$core $test_controls
+}
