@@ -130,7 +130,10 @@ module lze_merger (
   logic         table_rd_ptr_q;
   logic [255:0] table_row_q [2];
   logic         table_take;
-  logic         table_ready;
+  logic [3:0]   table_avail_q;
+  logic         table_busy_next;
+  logic [1:0]   table_lane_next;
+  logic [1:0]   table_rows_next;
   logic [127:0] table_beat;
 
   assign queue_pop = !table_busy_q && (queue_count_q != 3'd0);
@@ -139,8 +142,19 @@ module lze_merger (
   assign rd_slot  = table_slot_q;
   assign rd_addr  = {2'd0, table_issued_q} + 8'd1;
 
-  assign table_ready = table_busy_q && (table_rows_q != 2'd0);
   assign table_beat  = table_half_q ? table_row_q[table_rd_ptr_q][255:128] : table_row_q[table_rd_ptr_q][127:0];
+
+  always_comb begin
+    table_busy_next = table_busy_q;
+    table_lane_next = table_lane_q;
+    if (queue_pop) begin
+      table_busy_next = 1'b1;
+      table_lane_next = queue_q[0];
+    end else if (table_take && (table_beats_q == 6'd63)) begin
+      table_busy_next = 1'b0;
+    end
+    table_rows_next = table_rows_q + 2'(rd_data_valid) - 2'(table_take && table_half_q);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -154,15 +168,21 @@ module lze_merger (
       table_half_q     <= 1'b0;
       table_wr_ptr_q   <= 1'b0;
       table_rd_ptr_q   <= 1'b0;
+      table_avail_q    <= '0;
     end else begin
+      table_busy_q <= table_busy_next;
+      table_lane_q <= table_lane_next;
+      table_rows_q <= table_rows_next;
+
+      // A beat of the table, per lane, kept in flip-flops for the arbiter
+      for (int l = 0; l < 4; l++) begin
+        table_avail_q[l] <= table_busy_next && (table_lane_next == 2'(l)) && (table_rows_next != 2'd0);
+      end
+
       if (queue_pop) begin
-        table_busy_q   <= 1'b1;
-        table_lane_q   <= queue_q[0];
         table_slot_q   <= slot_q[queue_q[0]];
         table_issued_q <= '0;
         table_beats_q  <= '0;
-      end else if (table_take && (table_beats_q == 6'd63)) begin
-        table_busy_q <= 1'b0;
       end
 
       if (rd_valid && rd_grant) begin
@@ -182,8 +202,6 @@ module lze_merger (
           table_rd_ptr_q <= !table_rd_ptr_q;
         end
       end
-
-      table_rows_q <= table_rows_q + 2'(rd_data_valid) - 2'(table_take && table_half_q);
     end
   end
 
@@ -231,7 +249,6 @@ module lze_merger (
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      pack_ready[l]     = (pack_count_q[l] >= 3'd4) || (pack_last_q[l] && (pack_count_q[l] != 3'd0));
       tok_ready[l]      = active_q[l] && !pack_last_q[l] && (pack_count_q[l] < 3'd4);
       pack_accept[l]    = tok_valid[l] && tok_ready[l];
       pack_beat[l]      = {pack_q[l][3], pack_q[l][2], pack_q[l][1], pack_q[l][0]};
@@ -256,8 +273,12 @@ module lze_merger (
 
     logic [31:0] slots_q [5];
 
+    // The slot selects use the count alone and never the egress grant,
+    // which reaches only the clock gate. A full count of five can only be
+    // taken, so slot 0 then takes slot 4. In other taken cycles the slots
+    // load values that the cleared count leaves unused.
     always_ff @(posedge pack_clk[l]) begin
-      if (pack_take[l]) begin
+      if (pack_count_q[l] == 3'd5) begin
         slots_q[0] <= slots_q[4];
       end else begin
         for (int k = 0; k < 5; k++) begin
@@ -274,18 +295,33 @@ module lze_merger (
       assign pack_q[l][k] = slots_q[k];
     end
 
+    logic [2:0] count_next;
+    logic       last_next;
+
+    always_comb begin
+      count_next = pack_count_q[l];
+      last_next  = pack_last_q[l];
+      if (pack_take[l]) begin
+        count_next = (pack_count_q[l] == 3'd5) ? 3'd1 : 3'd0;
+        if (pack_beat_last[l]) begin
+          last_next = 1'b0;
+        end
+      end else if (pack_accept[l]) begin
+        count_next = pack_count_q[l] + (tok_two[l] ? 3'd2 : 3'd1);
+        last_next  = tok_last[l];
+      end
+    end
+
+    // Beat ready is kept in its own flip-flop to shorten the arbiter path
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         pack_count_q[l] <= '0;
         pack_last_q[l]  <= 1'b0;
-      end else if (pack_take[l]) begin
-        pack_count_q[l] <= (pack_count_q[l] == 3'd5) ? 3'd1 : 3'd0;
-        if (pack_beat_last[l]) begin
-          pack_last_q[l] <= 1'b0;
-        end
-      end else if (pack_accept[l]) begin
-        pack_count_q[l] <= pack_count_q[l] + (tok_two[l] ? 3'd2 : 3'd1);
-        pack_last_q[l]  <= tok_last[l];
+        pack_ready[l]   <= 1'b0;
+      end else begin
+        pack_count_q[l] <= count_next;
+        pack_last_q[l]  <= last_next;
+        pack_ready[l]   <= (count_next >= 3'd4) || (last_next && (count_next != 3'd0));
       end
     end
   end
@@ -295,7 +331,7 @@ module lze_merger (
   // ------------------------------------------------------------------------
 
   logic [3:0]   lane_ready;
-  logic [1:0]   rr_q;
+  logic [3:0]   grant;
   logic         pick_valid;
   logic [1:0]   pick_lane;
   logic         pick_table;
@@ -304,55 +340,65 @@ module lze_merger (
   logic         pick_last;
   logic         push;
   logic         skid_valid_q;
+  logic         skid_full_q;
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       if (table_phase_q[l]) begin
-        lane_ready[l] = active_q[l] && table_ready && (table_lane_q == 2'(l));
+        lane_ready[l] = active_q[l] && table_avail_q[l];
       end else begin
         lane_ready[l] = active_q[l] && pack_ready[l];
       end
     end
   end
 
+  // Round robin, one-hot. mask_q marks the lanes after the last one served,
+  // which take priority over the lanes at or before it.
+  logic [3:0] mask_q;
+  logic [3:0] masked;
+  logic [3:0] request;
+
+  assign masked  = lane_ready & mask_q;
+  assign request = (|masked) ? masked : lane_ready;
+
   always_comb begin
-    pick_valid = 1'b0;
-    pick_lane  = rr_q;
-    for (int k = 4; k >= 1; k--) begin
-      if (lane_ready[2'(rr_q + 2'(k))]) begin
-        pick_valid = 1'b1;
-        pick_lane  = 2'(rr_q + 2'(k));
-      end
-    end
+    grant[0] = request[0];
+    grant[1] = request[1] && !request[0];
+    grant[2] = request[2] && !request[1] && !request[0];
+    grant[3] = request[3] && !request[2] && !request[1] && !request[0];
   end
 
-  assign pick_table = table_phase_q[pick_lane];
-  assign push       = pick_valid && !skid_valid_q;
+  assign pick_valid = |lane_ready;
+  assign pick_lane  = {grant[3] | grant[2], grant[3] | grant[1]};
+  assign pick_table = |(grant & table_phase_q);
+  assign push       = pick_valid && !skid_full_q;
   assign table_take = push && pick_table;
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      pack_take[l] = push && !pick_table && (pick_lane == 2'(l));
+      pack_take[l] = push && grant[l] && !table_phase_q[l];
     end
   end
 
+  // AND-OR selection keeps the beat multiplexer two levels deep
   always_comb begin
-    if (pick_table) begin
-      pick_data = table_beat;
-      pick_keep = 16'hffff;
-      pick_last = 1'b0;
-    end else begin
-      pick_data = pack_beat[pick_lane];
-      pick_keep = pack_keep[pick_lane];
-      pick_last = pack_beat_last[pick_lane];
+    pick_data = table_beat & {128{pick_table}};
+    pick_keep = {16{pick_table}};
+    pick_last = 1'b0;
+    for (int l = 0; l < 4; l++) begin
+      if (grant[l] && !table_phase_q[l]) begin
+        pick_data = pick_data | pack_beat[l];
+        pick_keep = pick_keep | pack_keep[l];
+        pick_last = pick_last | pack_beat_last[l];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rr_q <= '0;
+      mask_q <= '0;
     end else if (push) begin
-      rr_q <= pick_lane;
+      mask_q <= {grant[2] | grant[1] | grant[0], grant[1] | grant[0], grant[0], 1'b0};
     end
   end
 
@@ -360,7 +406,9 @@ module lze_merger (
   // Output stage with skid register
   // ------------------------------------------------------------------------
   // The arbiter sees only the skid register's state, so m_axis_tready
-  // reaches no further than the output multiplexers.
+  // reaches no further than the output multiplexers. skid_full_q copies
+  // skid_valid_q for the arbiter, because the copy that selects the output
+  // data has a fan-out of some 160.
 
   logic         out_valid_q;
   logic [1:0]   out_lane_q;
@@ -384,6 +432,7 @@ module lze_merger (
     if (!rst_n) begin
       out_valid_q  <= 1'b0;
       skid_valid_q <= 1'b0;
+      skid_full_q  <= 1'b0;
       out_lane_q   <= '0;
       skid_lane_q  <= '0;
       out_last_q   <= 1'b0;
@@ -394,6 +443,7 @@ module lze_merger (
         out_lane_q   <= skid_lane_q;
         out_last_q   <= skid_last_q;
         skid_valid_q <= 1'b0;
+        skid_full_q  <= 1'b0;
       end else begin
         out_valid_q <= push;
         out_lane_q  <= pick_lane;
@@ -401,6 +451,7 @@ module lze_merger (
       end
     end else if (push) begin
       skid_valid_q <= 1'b1;
+      skid_full_q  <= 1'b1;
       skid_lane_q  <= pick_lane;
       skid_last_q  <= pick_last;
     end
