@@ -66,7 +66,6 @@ module lze_bucket #(
   logic [63:0]                         insert_value;
 
   logic [15:0][63:0]                   valid_bits;
-  logic [1023:0]                       valid_flat;
   logic [15:0]                         valid_enable;
   logic [15:0]                         valid_clk;
   logic [63:0]                         valid_set;
@@ -76,7 +75,6 @@ module lze_bucket #(
   logic [COMPARATORS-1:0]              insert_match;
   logic [COMPARATORS-1:0]              lookup_hit;
   logic [COMPARATORS-1:0]              lookup_hit_entry;
-  logic [COMPARATORS-1:0]              lookup_way3_valid;
 
   logic                                s2_valid;
   logic                                s2_last;
@@ -88,14 +86,16 @@ module lze_bucket #(
   logic [COMPARATORS-1:0]              s2_lookup;
   logic [COMPARATORS-1:0]              s2_hit;
   logic [COMPARATORS-1:0]              s2_hit_entry;
-  logic [COMPARATORS-1:0]              s2_way3_valid;
   logic                                s2_insert;
+  logic [COMPARATORS-1:0]              s2_insert_match;
+  logic [COMPARATORS-1:0][63:0]        s2_valid_group;
 
   logic [3:0]                          read_recent;
   logic [3:0][63:0]                    captured;
   logic [3:0]                          capture_clk;
   logic [3:0][63:0]                    fresh_data;
   logic [COMPARATORS-1:0][63:0]        selected_data;
+  logic [COMPARATORS-1:0]              way3_valid;
 
   assign issue = advance & issue_valid;
   assign clear = record_start | ~rst_n;
@@ -216,7 +216,6 @@ module lze_bucket #(
     assign valid_bits[group] = bits;
   end
 
-  assign valid_flat = valid_bits;
 
   // --------------------------------------------------------------------------
   // Bypass compare at issue, against the state after the insert enters
@@ -233,7 +232,6 @@ module lze_bucket #(
                              & ~(&entry_valid[lookup_bank[position]]);
       lookup_hit[position]        = (|current_hit[position]) | insert_match[position];
       lookup_hit_entry[position]  = ~current_hit[position][0] & (current_hit[position][1] | entry_valid[lookup_bank[position]][0]);
-      lookup_way3_valid[position] = valid_flat[issue_bucket[position]] | insert_match[position];
     end
   end
 
@@ -259,8 +257,11 @@ module lze_bucket #(
     s2_lookup     <= issue_lookup;
     s2_hit        <= lookup_hit;
     s2_hit_entry  <= lookup_hit_entry;
-    s2_way3_valid <= lookup_way3_valid;
     s2_insert     <= issue_lookup[0] & ~issue_index[0];
+    s2_insert_match <= insert_match;
+    for (int position = 0; position < COMPARATORS; position++) begin
+      s2_valid_group[position] <= valid_bits[issue_bucket[position][9:6]];
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -308,6 +309,15 @@ module lze_bucket #(
     end
   end
 
+  // The valid bit is read in two halves, its group of 64 at issue and the
+  // bit here. The previous group's insert enters after the group is read,
+  // so its own bucket is added from the bypass compare.
+  always_comb begin
+    for (int position = 0; position < COMPARATORS; position++) begin
+      way3_valid[position] = s2_valid_group[position][s2_bucket[position][5:0]] | s2_insert_match[position];
+    end
+  end
+
   // Way 3 takes the even position, at window address 12288 + index
   assign insert_value = {s2_check[0], 2'b11, s2_index, selected_data[0][47:0]};
 
@@ -325,7 +335,7 @@ module lze_bucket #(
     bucket_remain     <= s2_remain;
     bucket_bytes      <= s2_bytes;
     bucket_entries    <= selected_data;
-    bucket_way3_valid <= s2_way3_valid;
+    bucket_way3_valid <= way3_valid;
     bucket_check      <= s2_check;
     bucket_lookup     <= s2_lookup;
   end

@@ -52,6 +52,9 @@ module lze_candidate #(
   logic [COMPARATORS-1:0]              is_target;
   logic [COMPARATORS-1:0]              found;
   logic [COMPARATORS-1:0][13:0]        chosen;
+  logic [COMPARATORS-1:0][3:0][9:0]    way_row_high;
+  logic [COMPARATORS-1:0][9:0]         chosen_row_high;
+  logic [9:0]                          chain_row_high;
 
   lze_clock_gate u_stage_gate (
     .clk         (clk),
@@ -64,9 +67,11 @@ module lze_candidate #(
   // Way qualification and priority select
   // --------------------------------------------------------------------------
 
+  // A group starts at a multiple of the comparator count (1 or 2), so the
+  // position's index needs no carry.
   always_comb begin
     for (int position = 0; position < COMPARATORS; position++) begin
-      position_index[position]  = bucket_index + 12'(position);
+      position_index[position]  = bucket_index | 12'(position);
       current_address[position] = {2'b11, position_index[position]};
       for (int order = 0; order < 4; order++) begin
         way_ok[position][order] = (bucket_entries[position][WAY_ORDER[order] * 16 + 14 +: 2] == bucket_check[position])
@@ -77,18 +82,33 @@ module lze_candidate #(
     end
   end
 
+  // The second row of every way is formed beside its compare, so that only
+  // the priority select lies behind the compares.
+  assign chain_row_high = chain_position[13:4] + 10'd1;
+
   always_comb begin
     for (int position = 0; position < COMPARATORS; position++) begin
-      is_target[position] = chain_active & (chain_target == position_index[position]);
-      found[position]     = is_target[position] | (bucket_lookup[position] & (|way_ok[position]));
-      chosen[position]    = bucket_entries[position][WAY_ORDER[3] * 16 +: 14];
+      for (int order = 0; order < 4; order++) begin
+        way_row_high[position][order] = bucket_entries[position][WAY_ORDER[order] * 16 + 4 +: 10] + 10'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int position = 0; position < COMPARATORS; position++) begin
+      is_target[position]       = chain_active & (chain_target == position_index[position]);
+      found[position]           = is_target[position] | (bucket_lookup[position] & (|way_ok[position]));
+      chosen[position]          = bucket_entries[position][WAY_ORDER[3] * 16 +: 14];
+      chosen_row_high[position] = way_row_high[position][3];
       for (int order = 2; order >= 0; order--) begin
         if (way_ok[position][order]) begin
-          chosen[position] = bucket_entries[position][WAY_ORDER[order] * 16 +: 14];
+          chosen[position]          = bucket_entries[position][WAY_ORDER[order] * 16 +: 14];
+          chosen_row_high[position] = way_row_high[position][order];
         end
       end
       if (is_target[position]) begin
-        chosen[position] = chain_position;
+        chosen[position]          = chain_position;
+        chosen_row_high[position] = chain_row_high;
       end
     end
   end
@@ -115,7 +135,7 @@ module lze_candidate #(
     for (int position = 0; position < COMPARATORS; position++) begin
       candidate_position[position] <= chosen[position];
       candidate_row_low[position]  <= chosen[position][13:4];
-      candidate_row_high[position] <= chosen[position][13:4] + 10'd1;
+      candidate_row_high[position] <= chosen_row_high[position];
       candidate_two_rows[position] <= |chosen[position][3:0];
     end
   end

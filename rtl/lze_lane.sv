@@ -51,6 +51,7 @@ module lze_lane #(
   // --------------------------------------------------------------------------
 
   logic                                test_enable;
+  logic                                reset_n;
   logic                                advance;
 
   logic                                record_active;
@@ -150,13 +151,19 @@ module lze_lane #(
   assign scan_out    = 4'b0000;
   assign test_enable = scan_en | test_mode;
 
+  // The reset is registered at the lane edge, like every other spine input,
+  // and reaches the lane's flip-flops one cycle later.
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // --------------------------------------------------------------------------
   // Load and record input
   // --------------------------------------------------------------------------
 
   lze_load_engine u_load (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (reset_n),
     .test_enable         (test_enable),
     .ld_valid            (ld_valid),
     .ld_first            (ld_first),
@@ -199,7 +206,7 @@ module lze_lane #(
     .COMPARATORS (COMPARATORS)
   ) u_sched (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (reset_n),
     .test_enable         (test_enable),
     .advance             (advance),
     .record_active       (record_active),
@@ -260,7 +267,7 @@ module lze_lane #(
     .COMPARATORS (COMPARATORS)
   ) u_bucket (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .test_enable       (test_enable),
     .advance           (advance),
     .record_start      (record_start),
@@ -292,7 +299,7 @@ module lze_lane #(
     .COMPARATORS (COMPARATORS)
   ) u_candidate (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (reset_n),
     .test_enable        (test_enable),
     .advance            (advance),
     .window_low         (window_low),
@@ -329,7 +336,7 @@ module lze_lane #(
     .COMPARATORS (COMPARATORS)
   ) u_matcher (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (reset_n),
     .test_enable        (test_enable),
     .advance            (advance),
     .candidate_valid    (candidate_valid),
@@ -358,7 +365,8 @@ module lze_lane #(
     .COMPARATORS (COMPARATORS)
   ) u_select (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
+    .test_enable    (test_enable),
     .advance        (advance),
     .record_start   (record_start),
     .match_valid    (match_valid),
@@ -389,7 +397,7 @@ module lze_lane #(
 
   lze_lane_bist u_bist (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .mbist_en     (mbist_en),
     .bist_select  (bist_select),
     .bist_enable  (bist_enable),

@@ -89,7 +89,17 @@ module lze_load_engine #(
   logic [8:0]                          rows_received_next;
   logic [8:0]                          row_base_next;
   logic [8:0]                          occupancy_next;
-  logic                                record_end_next;
+  logic                                accepted_last;
+  logic                                accepted_last_next;
+  logic                                last_held;
+  logic                                ready_idle;
+  logic                                ready_accept;
+  logic                                ready_next;
+  logic                                push_valid;
+  logic [127:0]                        push_data;
+  logic [4:0]                          push_bytes;
+  logic                                push_last;
+  logic                                record_port_clk;
   logic                                loading_next;
 
   // --------------------------------------------------------------------------
@@ -213,34 +223,69 @@ module lze_load_engine #(
   end
 
   // --------------------------------------------------------------------------
-  // Record rows
+  // Record port register
   // --------------------------------------------------------------------------
 
   assign record_accept = rec_valid & rec_ready;
-  assign record_start  = record_accept & ~record_active;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_valid <= 1'b0;
+    end else begin
+      push_valid <= record_accept;
+    end
+  end
+
+  lze_clock_gate u_record_port_gate (
+    .clk         (clk),
+    .enable      (record_accept),
+    .test_enable (test_enable),
+    .gated_clk   (record_port_clk)
+  );
+
+  always_ff @(posedge record_port_clk) begin
+    push_data  <= rec_data;
+    push_bytes <= rec_bytes;
+    push_last  <= rec_last;
+  end
+
+  // --------------------------------------------------------------------------
+  // Record row buffer
+  // --------------------------------------------------------------------------
+
+  assign record_start = push_valid & ~record_active;
 
   // A row leaves once it is in the window and issue has moved past it
   assign row_release = (row_base != rows_received) & (row_base < rows_written) & (row_base < consume_row);
 
-  assign rows_received_next = record_done ? 9'd0 : rows_received + 9'(record_accept);
+  assign rows_received_next = record_done ? 9'd0 : rows_received + 9'(push_valid);
   assign row_base_next      = record_done ? 9'd0 : row_base + 9'(row_release);
   assign occupancy_next     = rows_received_next - row_base_next;
-  assign record_end_next    = ~record_done & (record_end | (record_accept & rec_last));
+  assign accepted_last_next = ~record_done & (accepted_last | (record_accept & rec_last));
+
+  // Ready leaves room for the beat in the port register as well. The port's
+  // valid and last only pick between two precomputed answers.
+  assign last_held    = accepted_last & ~record_done;
+  assign ready_idle   = ~last_held & (occupancy_next < 9'(ROW_SLOTS));
+  assign ready_accept = ~last_held & ~rec_last & (occupancy_next < 9'(ROW_SLOTS - 1));
+  assign ready_next   = ~loading_next & (record_accept ? ready_accept : ready_idle);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       record_active <= 1'b0;
       record_end    <= 1'b0;
+      accepted_last <= 1'b0;
       rows_received <= '0;
       rows_written  <= '0;
       row_base      <= '0;
       rec_ready     <= 1'b0;
     end else begin
       record_active <= ~record_done & (record_active | record_start);
-      record_end    <= record_end_next;
+      record_end    <= ~record_done & (record_end | (push_valid & push_last));
+      accepted_last <= accepted_last_next;
       rows_received <= rows_received_next;
       row_base      <= row_base_next;
-      rec_ready     <= ~loading_next & ~record_end_next & (occupancy_next < 9'(ROW_SLOTS));
+      rec_ready     <= ready_next;
       if (record_done) begin
         rows_written <= '0;
       end else if (row_write_grant) begin
@@ -250,23 +295,23 @@ module lze_load_engine #(
   end
 
   always_ff @(posedge clk) begin
-    if (record_accept & rec_last) begin
-      record_length <= {rows_received[7:0], 4'b0000} + 13'(rec_bytes);
+    if (push_valid & push_last) begin
+      record_length <= {rows_received[7:0], 4'b0000} + 13'(push_bytes);
     end
   end
 
   for (genvar slot = 0; slot < ROW_SLOTS; slot++) begin : g_row
+    logic [127:0] row;
+
     lze_clock_gate u_row_gate (
       .clk         (clk),
-      .enable      (record_accept & (rows_received[1:0] == 2'(slot))),
+      .enable      (push_valid & (rows_received[1:0] == 2'(slot))),
       .test_enable (test_enable),
       .gated_clk   (row_clk[slot])
     );
 
-    logic [127:0] row;
-
     always_ff @(posedge row_clk[slot]) begin
-      row <= rec_data;
+      row <= push_data;
     end
 
     assign row_buffer[slot] = row;

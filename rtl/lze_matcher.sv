@@ -105,7 +105,7 @@ module lze_matcher #(
 
   always_comb begin
     for (int position = 0; position < COMPARATORS; position++) begin
-      distance[position] = {2'b11, candidate_index + 12'(position)} - candidate_position[position];
+      distance[position] = {2'b11, candidate_index | 12'(position)} - candidate_position[position];
     end
   end
 

@@ -116,11 +116,10 @@ module lze_scheduler #(
 
   logic                                prefer_last;
   int                                  claim_order [COMPARATORS];
-  logic [COMPARATORS-1:0][9:0]         claim_low;
-  logic [COMPARATORS-1:0][9:0]         claim_high;
-  logic [COMPARATORS-1:0]              claim_two;
+  logic [COMPARATORS-1:0][3:0]         need_bank;
+  logic [COMPARATORS-1:0][3:0][9:0]    bank_row;
   logic [COMPARATORS-1:0]              claim_conflict;
-  logic [COMPARATORS-1:0]              claim_survive;
+  logic [3:0]                          needed;
   logic [COMPARATORS-1:0]              row_pending;
   logic [3:0]                          claimed;
   logic [3:0][9:0]                     claimed_row;
@@ -290,6 +289,19 @@ module lze_scheduler #(
   // Stage 5, window bank claims
   // --------------------------------------------------------------------------
 
+  // Banks and rows that each candidate needs
+  always_comb begin
+    for (int position = 0; position < COMPARATORS; position++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        need_bank[position][bank] = candidate_valid & candidate_found[position]
+                                  & ((candidate_row_low[position][1:0] == 2'(bank))
+                                     | (candidate_two_rows[position] & (candidate_row_high[position][1:0] == 2'(bank))));
+        bank_row[position][bank]  = (candidate_row_low[position][1:0] == 2'(bank)) ? candidate_row_low[position]
+                                                                                   : candidate_row_high[position];
+      end
+    end
+  end
+
   // The chain target claims its rows first, then the others in group order;
   // a candidate that needs a bank claimed for another row is dropped.
   assign prefer_last = (COMPARATORS > 1) & candidate_target[COMPARATORS-1];
@@ -305,26 +317,44 @@ module lze_scheduler #(
   end
 
   always_comb begin
-    claimed        = '0;
-    claimed_row    = '0;
+    logic [3:0] taken;
+    taken          = '0;
     window_survive = '0;
     for (int slot = 0; slot < COMPARATORS; slot++) begin
-      claim_low[slot]      = candidate_row_low[claim_order[slot]];
-      claim_high[slot]     = candidate_row_high[claim_order[slot]];
-      claim_two[slot]      = candidate_two_rows[claim_order[slot]];
-      claim_conflict[slot] = (claimed[claim_low[slot][1:0]] & (claimed_row[claim_low[slot][1:0]] != claim_low[slot]))
-                           | (claim_two[slot] & claimed[claim_high[slot][1:0]]
-                              & (claimed_row[claim_high[slot][1:0]] != claim_high[slot]));
-      claim_survive[slot]  = candidate_valid & candidate_found[claim_order[slot]] & ~claim_conflict[slot];
-      window_survive[claim_order[slot]] = claim_survive[slot];
-      if (claim_survive[slot]) begin
-        claimed[claim_low[slot][1:0]]     = 1'b1;
-        claimed_row[claim_low[slot][1:0]] = claim_low[slot];
-        if (claim_two[slot]) begin
-          claimed[claim_high[slot][1:0]]     = 1'b1;
-          claimed_row[claim_high[slot][1:0]] = claim_high[slot];
+      claim_conflict[slot] = 1'b0;
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int earlier = 0; earlier < slot; earlier++) begin
+          if (need_bank[claim_order[slot]][bank] & need_bank[claim_order[earlier]][bank]
+              & (bank_row[claim_order[slot]][bank] != bank_row[claim_order[earlier]][bank])) begin
+            claim_conflict[slot] = 1'b1;
+          end
         end
       end
+      window_survive[claim_order[slot]] = (need_bank[claim_order[slot]] != 4'b0000) & ~claim_conflict[slot];
+      if (window_survive[claim_order[slot]]) begin
+        taken = taken | need_bank[claim_order[slot]];
+      end
+    end
+    claimed = taken;
+  end
+
+  // A bank's row comes from the first candidate in claim order that needs
+  // it; a later one that needs the bank either shares the row or is dropped.
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      claimed_row[bank] = bank_row[claim_order[COMPARATORS-1]][bank];
+      for (int slot = COMPARATORS - 2; slot >= 0; slot--) begin
+        if (need_bank[claim_order[slot]][bank]) begin
+          claimed_row[bank] = bank_row[claim_order[slot]][bank];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    needed = '0;
+    for (int position = 0; position < COMPARATORS; position++) begin
+      needed = needed | need_bank[position];
     end
   end
 
@@ -347,9 +377,10 @@ module lze_scheduler #(
 
   assign window_wait = |row_pending;
 
-  // Record rows take the banks that no candidate reads
+  // Record rows take the banks that no candidate of an advancing group
+  // needs, which keeps the claim result off this path.
   assign row_write_bank  = row_write_index[1:0];
-  assign row_write_grant = row_write_request & ~window_read[row_write_bank];
+  assign row_write_grant = row_write_request & ~(needed[row_write_bank] & advance);
 
   // Window bank ports: image load, candidate read, then record row write
   always_comb begin

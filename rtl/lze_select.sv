@@ -8,6 +8,7 @@ module lze_select #(
 ) (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               test_enable,
   input  logic                               advance,
   input  logic                               record_start,
 
@@ -63,6 +64,9 @@ module lze_select #(
   logic [2:0][7:0]           work_literal_bytes;
   logic [2:0]                work_tokens;
   logic [PUSH-1:0][32:0]     push_tokens;
+  logic [2:0]                queued_count;
+  logic                      queued_clk;
+  logic [PUSH-1:0][32:0]     queued_tokens;
 
   logic [COMPARATORS-1:0]    in_record;
   logic [COMPARATORS-1:0]    chain_step;
@@ -119,7 +123,7 @@ module lze_select #(
       if (chain_step[position]) begin
         if ((chain_part[position] == 5'd16) && (work_count != 5'd16) && (match_remain[position] == 5'd17)) begin
           work_count               = work_count + 5'd1;
-          work_target              = match_index + 12'(position + 16);
+          work_target              = (match_index | 12'(position)) + 12'd16;
           work_position            = work_position + 14'd16;
         end else begin
           push_tokens[work_tokens] = match_token(chain_part[position] == match_remain[position],
@@ -156,7 +160,7 @@ module lze_select #(
             work_active           = 1'b1;
             work_distance         = match_distance[position];
             work_count            = 5'd1;
-            work_target           = match_index + 12'(position + 16);
+            work_target           = (match_index | 12'(position)) + 12'd16;
             work_position         = match_position[position] + 14'd16;
           end else begin
             push_tokens[work_tokens] = match_token(match_length[position] == match_remain[position],
@@ -219,17 +223,36 @@ module lze_select #(
   assign record_done = step & match_last;
 
   // --------------------------------------------------------------------------
-  // Token queue
+  // Token queue, behind a push register
   // --------------------------------------------------------------------------
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queued_count <= '0;
+    end else begin
+      queued_count <= step ? work_tokens : 3'd0;
+    end
+  end
+
+  lze_clock_gate u_queued_gate (
+    .clk         (clk),
+    .enable      (step),
+    .test_enable (test_enable),
+    .gated_clk   (queued_clk)
+  );
+
+  always_ff @(posedge queued_clk) begin
+    queued_tokens <= push_tokens;
+  end
+
   lze_token_fifo #(
-    .DEPTH (8),
+    .DEPTH (10),
     .PUSH  (PUSH)
   ) u_token_fifo (
     .clk         (clk),
     .rst_n       (rst_n),
-    .push_count  (step ? work_tokens : 3'd0),
-    .push_tokens (push_tokens),
+    .push_count  (queued_count),
+    .push_tokens (queued_tokens),
     .room        (token_room),
     .tok_valid   (tok_valid),
     .tok_ready   (tok_ready),

@@ -25,23 +25,43 @@ module lze_token_fifo #(
 
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
+  // --------------------------------------------------------------------------
+  // Declarations
+  // --------------------------------------------------------------------------
+
   logic [DEPTH-1:0][32:0]   entries;
   logic [DEPTH-1:0][32:0]   entries_next;
   logic [COUNT_BITS-1:0]    count;
-  logic [COUNT_BITS-1:0]    count_next;
   logic [COUNT_BITS-1:0]    kept;
-  logic [1:0]               pop_count;
+  logic [COUNT_BITS-1:0]    count_next;
+  logic [1:0]               removed;
+  logic [1:0]               taken;
+  logic                     head_valid;
+  logic                     head_two;
+  logic [2:0][2:0]          head_next;
+  logic                     pop;
+  logic [63:0]              pop_tokens;
+  logic [63:0]              port_data_held;
+  logic [2:0]               pop_head;
 
-  // Entry 0 is always the head, so the port is driven straight from flops
-  assign pop_count = (tok_valid & tok_ready) ? (tok_two ? 2'd2 : 2'd1) : 2'd0;
-  assign kept      = count - COUNT_BITS'(pop_count);
+  // --------------------------------------------------------------------------
+  // Queue
+  // --------------------------------------------------------------------------
+
+  // The queue drops the tokens that the port took in the previous cycle, so
+  // the port's ready drives only the output registers and not the queue.
+  // Room is kept for two groups, the one in the push register and the one
+  // in select.
+  assign kept = count - COUNT_BITS'(removed);
 
   always_comb begin
     for (int slot = 0; slot < DEPTH; slot++) begin
       entries_next[slot] = entries[slot];
       if (slot < int'(kept)) begin
-        if (slot + int'(pop_count) < DEPTH) begin
-          entries_next[slot] = entries[slot + int'(pop_count)];
+        for (int shift = 0; shift < 3; shift++) begin
+          if ((int'(removed) == shift) && (slot + shift < DEPTH)) begin
+            entries_next[slot] = entries[slot + shift];
+          end
         end
       end else begin
         for (int token = 0; token < PUSH; token++) begin
@@ -59,25 +79,53 @@ module lze_token_fifo #(
     entries <= entries_next;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      count     <= '0;
-      room      <= 1'b1;
-      tok_valid <= 1'b0;
-      tok_two   <= 1'b0;
-      tok_last  <= 1'b0;
-    end else begin
-      count     <= count_next;
-      room      <= (count_next <= COUNT_BITS'(DEPTH - PUSH));
-      tok_valid <= (count_next != '0);
-      tok_two   <= (count_next >= COUNT_BITS'(2));
-      tok_last  <= ((count_next != '0) & entries_next[0][32])
-                 | ((count_next >= COUNT_BITS'(2)) & entries_next[1][32]);
+  // --------------------------------------------------------------------------
+  // Port, with the next tokens ready for each of the three port outcomes
+  // --------------------------------------------------------------------------
+
+  assign pop   = head_valid & tok_ready;
+  assign taken = pop ? (head_two ? 2'd2 : 2'd1) : 2'd0;
+
+  always_comb begin
+    for (int shift = 0; shift < 3; shift++) begin
+      head_next[shift] = '0;
+      head_next[shift][0] = (count_next > COUNT_BITS'(shift));
+      head_next[shift][1] = (count_next > COUNT_BITS'(shift + 1));
+      head_next[shift][2] = (head_next[shift][0] & entries_next[shift][32])
+                          | (head_next[shift][1] & entries_next[shift + 1][32]);
     end
   end
 
-  always_comb begin
-    tok_data = {entries[1][31:0], entries[0][31:0]};
+  // Ready selects last, between outcomes formed without it
+  assign pop_tokens     = head_two ? {entries_next[3][31:0], entries_next[2][31:0]}
+                                   : {entries_next[2][31:0], entries_next[1][31:0]};
+  assign port_data_held = {entries_next[1][31:0], entries_next[0][31:0]};
+  assign pop_head   = head_two ? head_next[2] : head_next[1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count      <= '0;
+      removed    <= '0;
+      room       <= 1'b1;
+      head_valid <= 1'b0;
+      head_two   <= 1'b0;
+      tok_valid  <= 1'b0;
+      tok_two    <= 1'b0;
+      tok_last   <= 1'b0;
+    end else begin
+      count      <= count_next;
+      removed    <= taken;
+      room       <= (count_next <= COUNT_BITS'(DEPTH - 2 * PUSH));
+      head_valid <= pop ? pop_head[0] : head_next[0][0];
+      head_two   <= pop ? pop_head[1] : head_next[0][1];
+      tok_valid  <= pop ? pop_head[0] : head_next[0][0];
+      tok_two    <= pop ? pop_head[1] : head_next[0][1];
+      tok_last   <= pop ? pop_head[2] : head_next[0][2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tok_data <= pop ? pop_tokens : port_data_held;
   end
 
 endmodule
