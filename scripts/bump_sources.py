@@ -7,8 +7,8 @@
 
 Bumps stand on a checkerboard at the pitch and origin of the top's settings,
 VDD where the column and row indexes add up to an even number. Each bump
-feeds the M9 straps of its net that cross its square pad, at points spaced
-along each strap's centre line inside the pad and the die.
+feeds the M9 straps of its net, as the grid's DEF draws them, whose centre
+lines cross its square pad, at points spaced along each centre line.
 """
 
 import argparse
@@ -24,25 +24,34 @@ def read_settings(path):
     values = {}
     for name, value in re.findall(r"^\s*set\s+(\w+)\s+([-\d.]+)\s*$", path.read_text(), re.M):
         values[name] = float(value)
-    wanted = ["die_width", "die_height", "bump_pitch", "bump_origin", "bump_pad",
-              "m9_width", "m9_spacing", "m9_pitch", "m9_offset"]
-    missing = [name for name in wanted if name not in values]
+    missing = [name for name in ("bump_pitch", "bump_origin", "bump_pad") if name not in values]
     if missing:
         sys.exit(f"bump_sources: {path} does not set {', '.join(missing)}")
     return values
 
 
-def strap_centres(settings, net):
-    """x of each M9 strap of the net: VDD at the offset, VSS one width and spacing later."""
-    first = settings["m9_offset"] + settings["m9_width"] / 2
-    if net == "VSS":
-        first += settings["m9_width"] + settings["m9_spacing"]
-    centres = []
-    x = first
-    while x + settings["m9_width"] / 2 <= settings["die_width"]:
-        centres.append(round(x, 4))
-        x += settings["m9_pitch"]
-    return centres
+def read_straps(path):
+    """The die's size and, for each net, the (x, low y, high y) of its vertical M9 straps, in um."""
+    text = path.read_text()
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
+    die = [float(value) / scale for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    section = re.search(r"^SPECIALNETS.*?^END SPECIALNETS", text, re.M | re.S)
+    if not section:
+        sys.exit(f"bump_sources: {path} has no SPECIALNETS")
+    straps = {net: [] for net in NETS}
+    for net, body in re.findall(r"^\s*- (\S+)(.*?);\s*$", section[0], re.M | re.S):
+        if net not in straps:
+            continue
+        for x1, y1, x2, y2 in re.findall(r"M9 \d+ \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\S+) (\S+) \)", body):
+            x2 = x1 if x2 == "*" else x2
+            y2 = y1 if y2 == "*" else y2
+            if x1 == x2:
+                low, high = sorted((int(y1), int(y2)))
+                straps[net].append((int(x1) / scale, low / scale, high / scale))
+    for net in NETS:
+        if not straps[net]:
+            sys.exit(f"bump_sources: {path} has no vertical M9 strap of {net}")
+    return die[2] - die[0], die[3] - die[1], straps
 
 
 def span(low, high, step):
@@ -50,9 +59,8 @@ def span(low, high, step):
     return [round(low + (high - low) * k / count, 4) for k in range(count + 1)]
 
 
-def feed_points(settings):
+def feed_points(settings, width, height, straps):
     pitch, origin, half = settings["bump_pitch"], settings["bump_origin"], settings["bump_pad"] / 2
-    width, height = settings["die_width"], settings["die_height"]
     points = {net: [] for net in NETS}
     bumps = {net: 0 for net in NETS}
     column = 0
@@ -61,12 +69,12 @@ def feed_points(settings):
         while origin + row * pitch <= height:
             x, y = origin + column * pitch, origin + row * pitch
             net = NETS[(column + row) % 2]
-            low, high = max(0.0, y - half), min(height, y + half)
-            straps = [centre for centre in strap_centres(settings, net) if abs(centre - x) <= half]
-            if not straps:
+            crossing = [(centre, max(low, y - half), min(high, y + half)) for centre, low, high in straps[net]
+                        if abs(centre - x) <= half and low < y + half and high > y - half]
+            if not crossing:
                 sys.exit(f"bump_sources: the {net} bump at ({x:g}, {y:g}) covers no {net} strap")
             bumps[net] += 1
-            points[net] += [(centre, along) for centre in straps for along in span(low, high, POINT_STEP_UM)]
+            points[net] += [(centre, along) for centre, low, high in crossing for along in span(low, high, POINT_STEP_UM)]
             row += 1
         column += 1
     return points, bumps
@@ -75,17 +83,19 @@ def feed_points(settings):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--settings", type=Path, default=Path("flow/top/settings.tcl"))
+    parser.add_argument("--def", dest="grid", type=Path, required=True, help="the top's DEF after the power grid")
     parser.add_argument("--out", type=Path, default=Path("signoff/koel_lze.bumps.toml"))
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
-    points, bumps = feed_points(settings)
+    width, height, straps = read_straps(args.grid)
+    points, bumps = feed_points(settings, width, height, straps)
     lines = [
         "# " + "-" * 76,
         f"# {args.out.name}",
         "# Top supply feed points, one group a bump",
         "# " + "-" * 76,
-        f"# Generated by scripts/bump_sources.py from {args.settings}; do not edit.",
+        f"# Generated by scripts/bump_sources.py from {args.settings} and {args.grid}; do not edit.",
         f"# {bumps['VDD']} VDD and {bumps['VSS']} VSS bumps at a {settings['bump_pitch']:g} um pitch,",
         f"# each fed on the M9 straps inside its {settings['bump_pad']:g} um pad.",
         "",
