@@ -49,6 +49,20 @@ module lze_merger (
   logic [15:0] user_q [4];
   logic [3:0]  table_end;
 
+  logic [3:0] active_next;
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      if (start_valid && (start_lane == 2'(l))) begin
+        active_next[l] = 1'b1;
+      end else if (done[l]) begin
+        active_next[l] = 1'b0;
+      end else begin
+        active_next[l] = active_q[l];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active_q      <= '0;
@@ -249,7 +263,6 @@ module lze_merger (
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      tok_ready[l]      = active_q[l] && !pack_last_q[l] && (pack_count_q[l] < 3'd4);
       pack_accept[l]    = tok_valid[l] && tok_ready[l];
       pack_beat[l]      = {pack_q[l][3], pack_q[l][2], pack_q[l][1], pack_q[l][0]};
       pack_keep[l]      = {{4{pack_count_q[l] > 3'd3}}, {4{pack_count_q[l] > 3'd2}}, {4{pack_count_q[l] > 3'd1}}, 4'hf};
@@ -312,16 +325,19 @@ module lze_merger (
       end
     end
 
-    // Beat ready is kept in its own flip-flop to shorten the arbiter path
+    // Beat ready and tok_ready are flip-flops, the first for the arbiter's
+    // path and the second because the lane port is registered at both ends.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         pack_count_q[l] <= '0;
         pack_last_q[l]  <= 1'b0;
         pack_ready[l]   <= 1'b0;
+        tok_ready[l]    <= 1'b0;
       end else begin
         pack_count_q[l] <= count_next;
         pack_last_q[l]  <= last_next;
         pack_ready[l]   <= (count_next >= 3'd4) || (last_next && (count_next != 3'd0));
+        tok_ready[l]    <= active_next[l] && !last_next && (count_next < 3'd4);
       end
     end
   end
