@@ -3,8 +3,8 @@
 # Lane partition constraints, by mode
 # ----------------------------------------------------------------------------
 
-# Mode: func, shift or bist for sign-off; flow leaves the test controls free
-# for placement and repair; views is func without port drivers, for the
+# Mode: func, shift or bist for sign-off. flow leaves the test controls free
+# for placement and repair, and views is flow without port drivers, for the
 # timing views that the top reads.
 if {![info exists ::LZE_MODE]} {
     set ::LZE_MODE [expr {[info exists ::env(LZE_MODE)] ? $::env(LZE_MODE) : "func"}]
@@ -40,8 +40,8 @@ set_timing_derate -late  -cell_delay 1.10 $sram_cells
 # Test controls
 # ============================================================================
 # Scan enable, test mode and BIST enable are static within a mode, so each
-# is held at its mode's value. The flow mode leaves them free.
-if {$mode ne "flow"} {
+# is held at its mode's value. Placement and the timing views leave them free.
+if {$mode ni {flow views}} {
     set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
     set_case_analysis [expr {$mode eq "shift"}] [get_ports test_mode]
     set_case_analysis [expr {$mode eq "bist"}]  [get_ports mbist_en]
@@ -97,7 +97,7 @@ set_output_delay -min 0           {*}$core $test_out
 # The test controls are static in every signed-off mode. Placement times
 # them from the clock edge, so that their trees are repaired for hold but
 # do not compete with the data paths for the period.
-if {$mode eq "flow"} {
+if {$mode in {flow views}} {
     set test_controls [get_ports {scan_en test_mode mbist_en}]
     set_input_delay -max 0 {*}$core $test_controls
     set_input_delay -min 0 {*}$core $test_controls
