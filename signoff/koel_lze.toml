@@ -6,6 +6,13 @@
 include = ["signoff/koel_lze.limits.toml", "signoff/koel_lze.bumps.toml"]
 design  = "design.json"
 
+# The lane's views, one timing view a corner
+[vars]
+lane_build   = "build/lze_lane"
+lane_slow    = "build/lze_lane/lze_lane.lib"
+lane_typical = "build/lze_lane/lze_lane_typical.lib"
+lane_fast    = "build/lze_lane/lze_lane_fast.lib"
+
 # ============================================================================
 # Flow outputs
 # ============================================================================
@@ -85,9 +92,9 @@ model = ["tb/models/lze_model_fault_pkg.sv", "tb/models/fakeram_256x64.sv"]
 # one corner a session, from constraints without port drivers.
 [[macro]]
 name = "lze_lane"
-lef  = "build/lze_lane/lze_lane.lef"
-gds  = "build/lze_lane/final/lze_lane.gds"
-lib  = { slow = "build/lze_lane/lze_lane.lib", typical = "build/lze_lane/lze_lane_typical.lib", fast = "build/lze_lane/lze_lane_fast.lib" }
+lef  = "$lane_build/lze_lane.lef"
+gds  = "$lane_build/final/lze_lane.gds"
+lib  = { slow = "$lane_slow", typical = "$lane_typical", fast = "$lane_fast" }
 
 # ============================================================================
 # Crossings
