@@ -73,7 +73,7 @@ module lze_lane_bist (
             finishing <= 1'b1;
           end
           element <= element + 3'd1;
-          address <= (element == 3'd2) ? 8'd255 : 8'd0;
+          address <= (element >= 3'd2) ? 8'd255 : 8'd0;
         end else begin
           address <= element_down ? address - 8'd1 : address + 8'd1;
         end

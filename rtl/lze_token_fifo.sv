@@ -83,6 +83,8 @@ module lze_token_fifo #(
   // Port, with the next tokens ready for each of the three port outcomes
   // --------------------------------------------------------------------------
 
+  // A transfer never carries tokens of two records
+
   assign pop   = head_valid & tok_ready;
   assign taken = pop ? (head_two ? 2'd2 : 2'd1) : 2'd0;
 
@@ -90,7 +92,7 @@ module lze_token_fifo #(
     for (int shift = 0; shift < 3; shift++) begin
       head_next[shift] = '0;
       head_next[shift][0] = (count_next > COUNT_BITS'(shift));
-      head_next[shift][1] = (count_next > COUNT_BITS'(shift + 1));
+      head_next[shift][1] = (count_next > COUNT_BITS'(shift + 1)) & ~entries_next[shift][32];
       head_next[shift][2] = (head_next[shift][0] & entries_next[shift][32])
                           | (head_next[shift][1] & entries_next[shift + 1][32]);
     end
