@@ -57,3 +57,24 @@ for {set row 0} {$row < 4} {incr row} {
             [lindex $column_x $column] [lindex $row_y $row] [lindex $orients $column]
     }
 }
+
+# ----------------------------------------------------------------------------
+# Strips kept for the clock trunk and repeaters
+# ----------------------------------------------------------------------------
+# Soft blockages keep global placement out of the west clock strip and the
+# plain channels beside the lanes; the tree builder and repair may still put
+# buffers there.
+proc soft_blockage {x1 y1 x2 y2} {
+    set blockage [odb::dbBlockage_create [ord::get_db_block] \
+        [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
+        [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]]
+    $blockage setSoft
+}
+
+set top_y [expr {$die_height - $core_margin}]
+soft_blockage 0.0 $core_margin $west_x $top_y
+foreach y [list $south_y $north_y] {
+    set y2 [expr {$y + $lane_height}]
+    soft_blockage [expr {$west_x + $lane_width}] $y $store_west $y2
+    soft_blockage $store_east $y $east_x $y2
+}
