@@ -214,24 +214,49 @@ The load port has no ready. The sender holds ``LOAD_DEPTH`` = 12 credits after
 reset, spends one for each beat, and regains one for each ``ld_credit`` pulse.
 A load is the header beat with ``ld_first``, the 256 hash-table rows, and the
 prefix rows that hold prefix bytes, in ascending order, with ``ld_last`` on the
-last beat. The lane takes the prefix length from the header. A load is sent
+last beat. The lane takes the prefix length from header bits [13:0] and trusts
+the beat order, because the top has already checked the header. A load is sent
 only to a lane that runs no record, and a lane without a completed load is sent
-no record.
+no record. Load beats that arrive while a record runs wait in the load buffer
+and are written after the record.
 
 2.3 Record port
 ---------------
 
 A beat transfers when ``rec_valid`` and ``rec_ready`` are both 1. A record is 1
-to 256 beats, and its first accepted beat starts it. ``rec_ready`` is low while
-a load is in progress, while the row buffer is full, and in reset.
+to 256 beats, and its first accepted beat starts it. The lane holds one record
+at a time and takes it at up to one row a cycle into a write FIFO, whatever the
+rate at which it issues positions. ``rec_ready`` is registered, and it is low in
+these cases:
+
+* in reset,
+* during a load, from the cycle in which an ``ld_first`` beat is at the port
+  until the ``ld_last`` beat is written into the banks,
+* from the cycle after a record's ``rec_last`` beat is accepted until that
+  record's last token has been formed,
+* while the write FIFO is full.
 
 2.4 Token port
 --------------
 
 A transfer happens when ``tok_valid`` and ``tok_ready`` are both 1, and it
 carries one or two tokens in record order. ``tok_valid`` holds its transfer
-until it is taken. When ``tok_ready`` stays low, the token FIFO fills and the
-lane stalls without losing anything.
+until it is taken. A transfer never holds tokens of two records, so ``tok_two``
+is 0 when token 0 is the record's last, and ``tok_last`` marks the transfer that
+holds it. When ``tok_ready`` stays low, the token queue fills and the lane
+stalls without losing anything.
+
+2.5 Reset and BIST
+------------------
+
+The lane registers ``rst_n`` once at its edge, like every other spine input, so
+its reset takes effect one cycle after ``rst_n`` falls and ends one cycle after
+it rises. ``ld_credit``, ``rec_ready`` and ``tok_valid`` are 0 in reset.
+
+The lane's BIST selects the SRAMs one cycle after ``mbist_en`` rises and runs
+for 2,562 cycles. ``mbist_fail`` can rise at any compare and ``mbist_done``
+rises one cycle after the last. Both clear when ``mbist_en`` falls, and the
+lane's image must then be loaded again.
 
 3. Requests that meet
 =====================
@@ -253,9 +278,13 @@ An insert to a bucket already held        It replaces the held value and keeps i
 Two candidates on one window bank         The chain target wins, then the earlier position. The
                                           later one is dropped unless both need the same row,
                                           which they then share.
-A record-row write against a window read  The read wins, and the row is written in a later
-                                          cycle in which its bank is not read. A candidate
-                                          that needs a row not yet written stalls the lane.
+A record-row write against a window read  Candidate reads of S5 come first, then the refill
+                                          read of S0, then the write, which waits in the
+                                          write FIFO for a free cycle of its bank. A row
+                                          that a candidate or S0 needs and that is not yet
+                                          written stalls the lane.
+A load beat while a record runs           The beat waits in the load buffer and is written
+                                          after the record. The top never sends it.
 Loader and merger on one slot SRAM        The loader reads, and the merger retries the next
                                           cycle.
 Fetch write and a read on one SRAM        The write wins. It cannot happen in operation,
@@ -291,7 +320,9 @@ Held port                       Effect
 ``apb_pready`` low              Only for ``INVALIDATE`` while busy, and in APB reset.
 Lane credits exhausted          The loader waits. Twelve credits cover the loop of ten
                                 cycles, so a load runs at one beat a cycle.
-``rec_ready`` low               The distributor holds the beat, and the ingress waits.
+``rec_ready`` low               The distributor holds the beat, and the ingress waits. The
+                                lane writes rows whenever their banks are free, so this
+                                holds the ingress for part of a record's issue time only.
 ``tok_ready`` low               The lane stalls, and issue resumes when it rises.
 ==============================  =============================================================
 
@@ -320,9 +351,8 @@ First cycle after          An ingress beat waits with ``s_axis_tready`` low unti
                            until the core's error state next changes.
 First cycle after          An access waits with ``apb_pready`` low until the synchronized
 ``presetn`` rises          reset ends, and then completes normally.
-Lane ``rst_n``             The lane leaves reset with the top's core domain. ``ld_credit``,
-                           ``rec_ready`` and ``tok_valid`` are 0 in reset, and the loader's
-                           credits return to 12.
+Lane ``rst_n``             The lane follows the top's synchronized core reset one cycle
+                           late (section 2.5), and the loader's credits return to 12.
 =========================  ===============================================================
 
 5. Limits and errors

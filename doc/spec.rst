@@ -191,8 +191,9 @@ For each group, in its issue cycle, the following steps happen in order.
 3. The previous group's insert enters the write register of its bank. If an
    entry of that bank holds the same bucket, the new value replaces that
    entry's value and keeps its age. Otherwise it takes a free entry as the
-   youngest. If both entries are full, the insert is dropped. The bucket's
-   valid bit is set only when the insert is accepted.
+   youngest. An entry retired in step 2 no longer matches, so an insert to its
+   bucket takes a free entry. If both entries are full, the insert is dropped.
+   The bucket's valid bit is set only when the insert is accepted.
 4. Each looked-up bucket takes the write register's value if an entry of its
    bank holds that bucket after step 3, and the SRAM contents otherwise. Its
    valid bit is taken after step 3.
@@ -276,7 +277,9 @@ dropped. It still looks up and inserts as in section 4.2. The lane never stalls
 for a long match, and the positions that the match covers are skipped at
 selection.
 
-The chain replaces the stalling extension of the first plan, which compared 16
+The carried candidate needs no range check, because it lies 16 bytes on from a
+candidate that passed one. The chain replaces the stalling extension of the
+first plan, which compared 16
 further bytes a cycle while the rest of the lane waited. Records made of repeated 16-byte
 phrases then took more than 2,600 cycles. With the chain they keep two
 positions a cycle like any other record.
@@ -294,7 +297,7 @@ enters S0 every cycle unless the lane stalls.
 =====  =============================================================================
 Stage  Work
 =====  =============================================================================
-S0     Issue, with 16 record bytes of each position taken from the row buffer
+S0     Issue, with each position's bytes taken from three record rows in flip-flops
 S1     Hash
 S2     Hash-bank arbitration, bucket read and bypass compare
 S3     Bucket data select (SRAM or write register) and insert formation
@@ -310,17 +313,31 @@ The bypass compare in S2 covers both write-register entries and the insert that
 S3 forms in the same cycle, so S3 holds only the 64-bit select. The lane stalls,
 with all stages holding and no SRAM read issued, in three cases:
 
-* S0 lacks record bytes it needs (up to byte i+15 of its last position, or the
-  record end).
-* A candidate row at S5 is a record row not yet written into the window.
-* The token FIFO has no room for a group's worst case of three tokens.
+* S0 lacks a record row it needs, up to byte i+16 of the group's last position
+  or the record end, because the row is not yet written or not yet read back.
+* A candidate row at S5 is a record row that has arrived but is not yet written.
+  Rows past the record's last row are not waited for, because the compare stops
+  at the record end.
+* The token queue (10 entries, behind a register) has room for fewer than two
+  groups' worst case of C + 1 tokens each.
 
-SRAM read data is captured in the cycle after the read even in a stall. Record
-rows enter the row buffer from the record port and are written into the window
-in order, each in a cycle in which S5 does not read its bank. A row leaves the
-buffer once it is written and S0 has consumed it. A stall freezes all
-decisions, so the tokens depend only on the record and its image, and not on
-the lane that ran it or on what ran before.
+SRAM read data is captured in the cycle after the read even in a stall, so a
+stall loses nothing. A stall freezes all decisions, so the tokens depend only on
+the record and its image, and not on the lane that ran it or on what ran before.
+
+Record rows enter a short write FIFO from the record port. Row r is written into
+window row 768 + r in any cycle in which its bank is claimed neither by a
+candidate read of S5 nor by the refill read of S0. S0 holds the three record
+rows that its next positions need and reads the next row back from the window
+when it moves past the first. The window banks therefore serve candidate reads
+first, then the refill, then the record-row write. The write FIFO never waits
+for S0, so a lane takes its record at the ingress rate as far as its banks
+allow, and the distributor moves on to the next packet while the lane works.
+
+In the first form of the design, S0 took its bytes from a small row buffer that
+drained only as S0 consumed it. Each record then held the ingress for its whole
+issue time, so the lanes could not overlap and the peak workload of section 8
+could not occur. The change moves only stall cycles, and no decision or token.
 
 4.7 Image load and the credit loop
 ----------------------------------
@@ -517,12 +534,17 @@ then completes normally.
 
 Each clock domain has scan chains of its own, so no chain needs a lockup latch.
 The top has 20 chains: 0 to 15 are the lanes' (lane n holds 4n to 4n+3), 16 to
-18 are the top's ``clk`` chains and 19 is its ``pclk`` chain. ``mbist_en``
-starts the March C- controllers of the store and of the four lanes, which run on
-all their SRAMs in parallel through the wrappers' BIST multiplexers. The
-sequence is up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, down r0. Done
-and fail are sticky until ``mbist_en`` falls. BIST overwrites the SRAMs, so a
-core reset must follow it before functional traffic.
+18 are the top's ``clk`` chains and 19 is its ``pclk`` chain.
+
+``mbist_en`` starts the March C- controllers of the store and of the four lanes,
+which run on all their SRAMs in parallel through the wrappers' BIST
+multiplexers. The sequence is up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0,
+down r0, ten accesses an address, so a 256-word macro takes 2,562 cycles with
+the controller's start and its last compare. The multiplexers follow
+``mbist_en`` one cycle late and cut off the functional ports while it is 1.
+Fail can rise at any compare, done rises after the last, and both are sticky
+until ``mbist_en`` falls. BIST overwrites the SRAMs, so a core reset must follow
+it before functional traffic.
 
 7. Floorplan
 ============
@@ -710,19 +732,19 @@ budget is below.
 ========================================================  ========  =========
 Part                                                        Cycles  Basis
 ========================================================  ========  =========
-Ingress to the lane's row buffer                                 3  planned
-First two rows before group 0 can issue                          2  planned
+Ingress to the lane's write FIFO                                 3  planned
+First rows written and read back before group 0 issues           5  planned
 Issue of 4,096 positions, two a cycle                        2,048  derived
 S0 to S9 after the last group                                   10  planned
-Token FIFO, token port, merger and egress register               4  planned
+Token queue, token port, merger and egress register              4  planned
 Last beat behind three other lanes' beats                        3  planned
-Total without stalls                                         2,070  planned
-Margin for stalls and egress backpressure                      530  planned
+Total without stalls                                         2,073  planned
+Margin for stalls and egress backpressure                      527  planned
 ========================================================  ========  =========
 
 Fixed-rate issue makes the 2,048 cycles hold whatever the bank conflicts,
 because a conflict drops an access instead of delaying the group. The margin
-covers stalls on record rows not yet written, a token FIFO filled while the
+covers stalls on record rows not yet written, a token queue filled while the
 entropy table goes out, and egress shared with the other lanes. The match chain
 keeps long matches out of this budget.
 
@@ -747,6 +769,30 @@ Margin                                                            47  planned
 The loader never meets the fetch on an SRAM and always wins against the
 merger, so no contention adds to this. The requirements' figure of about 680
 cycles included the entropy table, which the load no longer sends.
+
+9.7 Lane port budgets
+---------------------
+
+Every lane port is registered at the lane's edge, so a crossing between a spine
+register and a lane port register is shared out as a part of the period. The
+spine's part is estimated below at SS.
+
+========================================================  ========  =========
+Part                                                         Delay  Basis
+========================================================  ========  =========
+Spine register clock to output                               55 ps  estimate
+Broadcast wire to the farthest lane pin, 330 um             230 ps  estimate
+Skew between a spine register and the lane's registers      100 ps  limit
+Spine total                                                 385 ps  estimate
+Spine share, 60% of 909 ps                                  545 ps  budget
+Lane share, 909 − 545 − 27 ps                               337 ps  budget
+========================================================  ========  =========
+
+The spine keeps 160 ps above its estimate. The lane's share holds its input
+buffer, the wire to the port register and its setup, about 100 ps when the
+register stands beside the pin, and the same split holds for outputs, for the
+test ports and in every mode. The top's test ports give the tester 30% of the
+period of their chain's clock.
 
 10. Verification
 ================
