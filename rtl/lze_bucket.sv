@@ -21,6 +21,7 @@ module lze_bucket #(
   input  logic [COMPARATORS-1:0][9:0]        issue_bucket,
   input  logic [COMPARATORS-1:0][1:0]        issue_check,
   input  logic [COMPARATORS-1:0]             issue_lookup,
+  input  logic [3:0]                         group_read,
   input  logic [3:0]                         bank_read,
 
   // Hash banks
@@ -56,6 +57,7 @@ module lze_bucket #(
   logic [3:0][1:0]                     entry_clk;
 
   logic [3:0]                          retire_entry;
+  logic [3:0]                          retire_pick;
   logic [3:0][1:0]                     kept;
   logic [3:0][1:0]                     merge;
   logic [3:0][1:0]                     allocate;
@@ -114,7 +116,8 @@ module lze_bucket #(
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       retire_entry[bank]   = (&entry_valid[bank]) ? entry_older[bank] : ~entry_valid[bank][0];
-      retire_write[bank]   = issue & ~bank_read[bank] & (|entry_valid[bank]);
+      retire_pick[bank]    = issue_valid & ~group_read[bank] & (|entry_valid[bank]);
+      retire_write[bank]   = advance & retire_pick[bank];
       retire_address[bank] = entry_address[bank][retire_entry[bank]];
       retire_data[bank]    = entry_value[bank][retire_entry[bank]];
     end
@@ -124,19 +127,21 @@ module lze_bucket #(
   // Insert of the previous group, after the retire
   // --------------------------------------------------------------------------
 
-  assign insert_enter = issue & s2_valid & s2_insert;
+  // Retire and insert are decided as if the group issues, and the stall
+  // only gates the writes, which keeps it off the decision path.
+  assign insert_enter = issue_valid & s2_valid & s2_insert;
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       insert_here[bank] = insert_enter & (s2_bucket[0][1:0] == 2'(bank));
       for (int entry = 0; entry < 2; entry++) begin
-        kept[bank][entry]  = entry_valid[bank][entry] & ~(retire_write[bank] & (retire_entry[bank] == 1'(entry)));
+        kept[bank][entry]  = entry_valid[bank][entry] & ~(retire_pick[bank] & (retire_entry[bank] == 1'(entry)));
         merge[bank][entry] = kept[bank][entry] & (entry_address[bank][entry] == s2_bucket[0][9:2]);
       end
       allocate[bank][0]   = ~(|merge[bank]) & ~kept[bank][0];
       allocate[bank][1]   = ~(|merge[bank]) & kept[bank][0] & ~kept[bank][1];
-      load_entry[bank][0] = insert_here[bank] & (merge[bank][0] | allocate[bank][0]);
-      load_entry[bank][1] = insert_here[bank] & (merge[bank][1] | allocate[bank][1]);
+      load_entry[bank][0] = advance & insert_here[bank] & (merge[bank][0] | allocate[bank][0]);
+      load_entry[bank][1] = advance & insert_here[bank] & (merge[bank][1] | allocate[bank][1]);
     end
   end
 

@@ -85,6 +85,7 @@ module lze_lane #(
   logic [COMPARATORS-1:0][9:0]         issue_bucket;
   logic [COMPARATORS-1:0][1:0]         issue_check;
   logic [COMPARATORS-1:0]              issue_lookup;
+  logic [3:0]                          group_read;
   logic [3:0]                          bank_read;
   logic [3:0]                          retire_write;
   logic [3:0][7:0]                     retire_address;
@@ -121,13 +122,20 @@ module lze_lane #(
   logic                                match_valid;
   logic                                match_last;
   logic [11:0]                         match_index;
-  logic [COMPARATORS-1:0][4:0]         match_remain;
   logic [COMPARATORS-1:0][7:0]         match_literal;
-  logic [COMPARATORS-1:0]              match_found;
   logic [COMPARATORS-1:0]              match_target;
   logic [COMPARATORS-1:0][4:0]         match_length;
   logic [COMPARATORS-1:0][13:0]        match_distance;
   logic [COMPARATORS-1:0][13:0]        match_position;
+  logic [COMPARATORS-1:0]              match_present;
+  logic [COMPARATORS-1:0]              match_long;
+  logic [COMPARATORS-1:0]              match_single;
+  logic [COMPARATORS-1:0]              match_two_left;
+  logic [COMPARATORS-1:0]              match_useful;
+  logic [COMPARATORS-1:0]              match_full;
+  logic [COMPARATORS-1:0]              match_over_two;
+  logic [COMPARATORS-1:0]              match_empty;
+  logic [COMPARATORS-1:0]              match_ends;
   logic                                token_room;
 
   logic [3:0]                          hash_enable;
@@ -236,6 +244,7 @@ module lze_lane #(
     .issue_bucket        (issue_bucket),
     .issue_check         (issue_check),
     .issue_lookup        (issue_lookup),
+    .group_read          (group_read),
     .bank_read           (bank_read),
     .retire_write        (retire_write),
     .retire_address      (retire_address),
@@ -279,6 +288,7 @@ module lze_lane #(
     .issue_bucket      (issue_bucket),
     .issue_check       (issue_check),
     .issue_lookup      (issue_lookup),
+    .group_read        (group_read),
     .bank_read         (bank_read),
     .bank_data         (hash_data),
     .retire_write      (retire_write),
@@ -352,13 +362,20 @@ module lze_lane #(
     .match_valid        (match_valid),
     .match_last         (match_last),
     .match_index        (match_index),
-    .match_remain       (match_remain),
     .match_literal      (match_literal),
-    .match_found        (match_found),
     .match_target       (match_target),
     .match_length       (match_length),
     .match_distance     (match_distance),
-    .match_position     (match_position)
+    .match_position     (match_position),
+    .match_present      (match_present),
+    .match_long         (match_long),
+    .match_single       (match_single),
+    .match_two_left     (match_two_left),
+    .match_useful       (match_useful),
+    .match_full         (match_full),
+    .match_over_two     (match_over_two),
+    .match_empty        (match_empty),
+    .match_ends         (match_ends)
   );
 
   lze_select #(
@@ -372,13 +389,20 @@ module lze_lane #(
     .match_valid    (match_valid),
     .match_last     (match_last),
     .match_index    (match_index),
-    .match_remain   (match_remain),
     .match_literal  (match_literal),
-    .match_found    (match_found),
     .match_target   (match_target),
     .match_length   (match_length),
     .match_distance (match_distance),
     .match_position (match_position),
+    .match_present  (match_present),
+    .match_long     (match_long),
+    .match_single   (match_single),
+    .match_two_left (match_two_left),
+    .match_useful   (match_useful),
+    .match_full     (match_full),
+    .match_over_two (match_over_two),
+    .match_empty    (match_empty),
+    .match_ends     (match_ends),
     .chain_active   (chain_active),
     .chain_target   (chain_target),
     .chain_position (chain_position),

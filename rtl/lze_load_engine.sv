@@ -88,7 +88,8 @@ module lze_load_engine #(
   logic [ROW_SLOTS-1:0]                row_clk;
   logic [8:0]                          rows_received_next;
   logic [8:0]                          row_base_next;
-  logic [8:0]                          occupancy_next;
+  logic [2:0]                          occupancy;
+  logic [2:0]                          occupancy_next;
   logic                                accepted_last;
   logic                                accepted_last_next;
   logic                                last_held;
@@ -256,18 +257,18 @@ module lze_load_engine #(
   assign record_start = push_valid & ~record_active;
 
   // A row leaves once it is in the window and issue has moved past it
-  assign row_release = (row_base != rows_received) & (row_base < rows_written) & (row_base < consume_row);
+  assign row_release = (occupancy != 3'd0) & (row_base < rows_written) & (row_base < consume_row);
 
   assign rows_received_next = record_done ? 9'd0 : rows_received + 9'(push_valid);
   assign row_base_next      = record_done ? 9'd0 : row_base + 9'(row_release);
-  assign occupancy_next     = rows_received_next - row_base_next;
+  assign occupancy_next     = occupancy + 3'(push_valid) - 3'(row_release);
   assign accepted_last_next = ~record_done & (accepted_last | (record_accept & rec_last));
 
   // Ready leaves room for the beat in the port register as well. The port's
   // valid and last only pick between two precomputed answers.
   assign last_held    = accepted_last & ~record_done;
-  assign ready_idle   = ~last_held & (occupancy_next < 9'(ROW_SLOTS));
-  assign ready_accept = ~last_held & ~rec_last & (occupancy_next < 9'(ROW_SLOTS - 1));
+  assign ready_idle   = ~last_held & (occupancy_next < 3'(ROW_SLOTS));
+  assign ready_accept = ~last_held & ~rec_last & (occupancy_next < 3'(ROW_SLOTS - 1));
   assign ready_next   = ~loading_next & (record_accept ? ready_accept : ready_idle);
 
   always_ff @(posedge clk) begin
@@ -278,6 +279,7 @@ module lze_load_engine #(
       rows_received <= '0;
       rows_written  <= '0;
       row_base      <= '0;
+      occupancy     <= '0;
       rec_ready     <= 1'b0;
     end else begin
       record_active <= ~record_done & (record_active | record_start);
@@ -285,6 +287,7 @@ module lze_load_engine #(
       accepted_last <= accepted_last_next;
       rows_received <= rows_received_next;
       row_base      <= row_base_next;
+      occupancy     <= record_done ? 3'd0 : occupancy_next;
       rec_ready     <= ready_next;
       if (record_done) begin
         rows_written <= '0;

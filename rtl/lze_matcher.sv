@@ -29,13 +29,22 @@ module lze_matcher #(
   output logic                               match_valid,
   output logic                               match_last,
   output logic [11:0]                        match_index,
-  output logic [COMPARATORS-1:0][4:0]        match_remain,
   output logic [COMPARATORS-1:0][7:0]        match_literal,
-  output logic [COMPARATORS-1:0]             match_found,
   output logic [COMPARATORS-1:0]             match_target,
   output logic [COMPARATORS-1:0][4:0]        match_length,
   output logic [COMPARATORS-1:0][13:0]       match_distance,
-  output logic [COMPARATORS-1:0][13:0]       match_position
+  output logic [COMPARATORS-1:0][13:0]       match_position,
+
+  // Compare outcomes that select needs, formed here to keep select short
+  output logic [COMPARATORS-1:0]             match_present,
+  output logic [COMPARATORS-1:0]             match_long,
+  output logic [COMPARATORS-1:0]             match_single,
+  output logic [COMPARATORS-1:0]             match_two_left,
+  output logic [COMPARATORS-1:0]             match_useful,
+  output logic [COMPARATORS-1:0]             match_full,
+  output logic [COMPARATORS-1:0]             match_over_two,
+  output logic [COMPARATORS-1:0]             match_empty,
+  output logic [COMPARATORS-1:0]             match_ends
 );
 
   localparam int GROUP_BYTES = COMPARATORS + 15;
@@ -248,14 +257,22 @@ module lze_matcher #(
   always_ff @(posedge stage_clk) begin
     match_last     <= s7_last;
     match_index    <= s7_index;
-    match_remain   <= s7_remain;
-    match_found    <= s7_found;
     match_target   <= s7_target;
     match_distance <= s7_distance;
     match_position <= s7_position;
     for (int position = 0; position < COMPARATORS; position++) begin
-      match_literal[position] <= s7_bytes[position];
-      match_length[position]  <= s7_found[position] ? equal_length[position] : 5'd0;
+      match_literal[position]  <= s7_bytes[position];
+      match_length[position]   <= s7_found[position] ? equal_length[position] : 5'd0;
+      match_present[position]  <= (s7_remain[position] != 5'd0);
+      match_long[position]     <= (s7_remain[position] == 5'd17);
+      match_single[position]   <= (s7_remain[position] == 5'd1);
+      match_two_left[position] <= (s7_remain[position] == 5'd2);
+      match_useful[position]   <= s7_found[position] & (&byte_equal[position][3:0]);
+      match_full[position]     <= s7_found[position] & (&byte_equal[position]);
+      match_over_two[position] <= s7_found[position] & (&byte_equal[position][2:0]);
+      match_empty[position]    <= ~(s7_found[position] & byte_equal[position][0]);
+      match_ends[position]     <= s7_found[position] & (s7_remain[position] != 5'd17)
+                                & (&(byte_equal[position] | ~s7_mask[position]));
     end
   end
 

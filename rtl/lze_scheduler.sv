@@ -45,6 +45,7 @@ module lze_scheduler #(
   output logic [COMPARATORS-1:0][9:0]        issue_bucket,
   output logic [COMPARATORS-1:0][1:0]        issue_check,
   output logic [COMPARATORS-1:0]             issue_lookup,
+  output logic [3:0]                         group_read,
   output logic [3:0]                         bank_read,
   input  logic [3:0]                         retire_write,
   input  logic [3:0][7:0]                    retire_address,
@@ -258,28 +259,30 @@ module lze_scheduler #(
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      bank_read[bank]    = 1'b0;
+      group_read[bank]   = 1'b0;
       read_address[bank] = '0;
       for (int position = COMPARATORS - 1; position >= 0; position--) begin
         if (own_read[position] & (issue_bucket[position][1:0] == 2'(bank))) begin
-          bank_read[bank]    = advance;
+          group_read[bank]   = 1'b1;
           read_address[bank] = issue_bucket[position][9:2];
         end
       end
     end
   end
 
+  assign bank_read = group_read & {4{advance}};
+
   // Hash bank ports: image load, lookup read, then retire write
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       hash_enable[bank]     = load_hash_write | bank_read[bank] | retire_write[bank];
-      hash_write[bank]      = load_hash_write | ~bank_read[bank];
+      hash_write[bank]      = load_hash_write | ~group_read[bank];
       hash_address[bank]    = retire_address[bank];
       hash_write_data[bank] = retire_data[bank];
       if (load_hash_write) begin
         hash_address[bank]    = load_hash_address;
         hash_write_data[bank] = load_data[bank * 64 +: 64];
-      end else if (bank_read[bank]) begin
+      end else if (group_read[bank]) begin
         hash_address[bank] = read_address[bank];
       end
     end

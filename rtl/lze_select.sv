@@ -16,13 +16,20 @@ module lze_select #(
   input  logic                               match_valid,
   input  logic                               match_last,
   input  logic [11:0]                        match_index,
-  input  logic [COMPARATORS-1:0][4:0]        match_remain,
   input  logic [COMPARATORS-1:0][7:0]        match_literal,
-  input  logic [COMPARATORS-1:0]             match_found,
   input  logic [COMPARATORS-1:0]             match_target,
   input  logic [COMPARATORS-1:0][4:0]        match_length,
   input  logic [COMPARATORS-1:0][13:0]       match_distance,
   input  logic [COMPARATORS-1:0][13:0]       match_position,
+  input  logic [COMPARATORS-1:0]             match_present,
+  input  logic [COMPARATORS-1:0]             match_long,
+  input  logic [COMPARATORS-1:0]             match_single,
+  input  logic [COMPARATORS-1:0]             match_two_left,
+  input  logic [COMPARATORS-1:0]             match_useful,
+  input  logic [COMPARATORS-1:0]             match_full,
+  input  logic [COMPARATORS-1:0]             match_over_two,
+  input  logic [COMPARATORS-1:0]             match_empty,
+  input  logic [COMPARATORS-1:0]             match_ends,
 
   // Chain carry to candidate select
   output logic                               chain_active,
@@ -75,6 +82,8 @@ module lze_select #(
   logic [COMPARATORS-1:0]    literal_only;
   logic [COMPARATORS-1:0][4:0] chain_part;
   logic [COMPARATORS-1:0][8:0] chain_length;
+  logic [COMPARATORS-1:0]    chain_capped;
+  logic [COMPARATORS-1:0]    chain_ends;
   logic [COMPARATORS-1:0]    take_match;
 
   function automatic logic [32:0] literal_token(logic [1:0] count, logic [2:0][7:0] bytes);
@@ -104,7 +113,7 @@ module lze_select #(
     push_tokens        = '0;
 
     for (int position = 0; position < COMPARATORS; position++) begin
-      in_record[position]      = match_valid & (match_remain[position] != 5'd0);
+      in_record[position]      = match_valid & match_present[position];
       chain_step[position]     = in_record[position] & work_active & match_target[position];
       skip[position]           = in_record[position] & ~chain_step[position] & (work_active | (work_cover != 4'd0));
       fresh[position]          = 1'b0;
@@ -112,25 +121,22 @@ module lze_select #(
       take_match[position]     = 1'b0;
 
       // The 258-byte limit bites only on the last step after 256 bytes
-      if ((work_count == 5'd16) && (match_length[position] > 5'd2)) begin
-        chain_part[position] = 5'd2;
-      end else begin
-        chain_part[position] = match_length[position];
-      end
+      chain_capped[position] = (work_count == 5'd16) & match_over_two[position];
+      chain_part[position]   = chain_capped[position] ? 5'd2 : match_length[position];
+      chain_ends[position]   = chain_capped[position] ? match_two_left[position] : match_ends[position];
       chain_length[position] = {work_count, 4'b0000} + 9'(chain_part[position]);
 
       // Chain target
       if (chain_step[position]) begin
-        if ((chain_part[position] == 5'd16) && (work_count != 5'd16) && (match_remain[position] == 5'd17)) begin
+        if (match_full[position] & (work_count != 5'd16) & match_long[position]) begin
           work_count               = work_count + 5'd1;
           work_target              = (match_index | 12'(position)) + 12'd16;
           work_position            = work_position + 14'd16;
         end else begin
-          push_tokens[work_tokens] = match_token(chain_part[position] == match_remain[position],
-                                                 chain_length[position], work_distance);
+          push_tokens[work_tokens] = match_token(chain_ends[position], chain_length[position], work_distance);
           work_tokens              = work_tokens + 3'd1;
           work_active              = 1'b0;
-          if (chain_part[position] == 5'd0) begin
+          if (match_empty[position]) begin
             fresh[position]        = 1'b1;
             literal_only[position] = 1'b1;
             work_cover             = 4'd0;
@@ -148,7 +154,7 @@ module lze_select #(
 
       // New position
       if (fresh[position]) begin
-        take_match[position] = ~literal_only[position] & match_found[position] & (match_length[position] >= 5'd4);
+        take_match[position] = ~literal_only[position] & match_useful[position];
         if (take_match[position]) begin
           if (work_literal_count != 2'd0) begin
             push_tokens[work_tokens] = literal_token(work_literal_count, work_literal_bytes);
@@ -156,15 +162,15 @@ module lze_select #(
             work_literal_count       = 2'd0;
             work_literal_bytes       = '0;
           end
-          if ((match_length[position] == 5'd16) && (match_remain[position] == 5'd17)) begin
+          if (match_full[position] & match_long[position]) begin
             work_active           = 1'b1;
             work_distance         = match_distance[position];
             work_count            = 5'd1;
             work_target           = (match_index | 12'(position)) + 12'd16;
             work_position         = match_position[position] + 14'd16;
           end else begin
-            push_tokens[work_tokens] = match_token(match_length[position] == match_remain[position],
-                                                   9'(match_length[position]), match_distance[position]);
+            push_tokens[work_tokens] = match_token(match_ends[position], 9'(match_length[position]),
+                                                   match_distance[position]);
             work_tokens              = work_tokens + 3'd1;
             work_cover               = 4'(match_length[position] - 5'd1);
           end
@@ -173,7 +179,7 @@ module lze_select #(
           work_cover                             = 4'd0;
           if (work_literal_count == 2'd2) begin
             push_tokens[work_tokens]      = literal_token(2'd3, work_literal_bytes);
-            push_tokens[work_tokens][32]  = (match_remain[position] == 5'd1);
+            push_tokens[work_tokens][32]  = match_single[position];
             work_tokens                   = work_tokens + 3'd1;
             work_literal_count            = 2'd0;
             work_literal_bytes            = '0;
