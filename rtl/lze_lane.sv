@@ -61,9 +61,6 @@ module lze_lane #(
   logic [12:0]                         record_length;
   logic [8:0]                          rows_received;
   logic [8:0]                          rows_written;
-  logic [8:0]                          consume_row;
-  logic [1:0]                          issue_slot;
-  logic [1:0][127:0]                   issue_rows;
   logic                                row_write_request;
   logic [7:0]                          row_write_index;
   logic [127:0]                        row_write_data;
@@ -190,9 +187,6 @@ module lze_lane #(
     .record_length       (record_length),
     .rows_received       (rows_received),
     .rows_written        (rows_written),
-    .consume_row         (consume_row),
-    .issue_slot          (issue_slot),
-    .issue_rows          (issue_rows),
     .row_write_request   (row_write_request),
     .row_write_index     (row_write_index),
     .row_write_data      (row_write_data),
@@ -223,9 +217,6 @@ module lze_lane #(
     .record_length       (record_length),
     .rows_received       (rows_received),
     .rows_written        (rows_written),
-    .consume_row         (consume_row),
-    .issue_slot          (issue_slot),
-    .issue_rows          (issue_rows),
     .row_write_request   (row_write_request),
     .row_write_index     (row_write_index),
     .row_write_data      (row_write_data),
@@ -265,7 +256,8 @@ module lze_lane #(
     .window_enable       (window_enable),
     .window_write        (window_write),
     .window_address      (window_address),
-    .window_write_data   (window_write_data)
+    .window_write_data   (window_write_data),
+    .window_data         (window_data)
   );
 
   // --------------------------------------------------------------------------

@@ -32,9 +32,6 @@ module lze_load_engine #(
   output logic [12:0]          record_length,
   output logic [8:0]           rows_received,
   output logic [8:0]           rows_written,
-  input  logic [8:0]           consume_row,
-  input  logic [1:0]           issue_slot,
-  output logic [1:0][127:0]    issue_rows,
 
   // Record row writes into the window
   output logic                 row_write_request,
@@ -82,12 +79,9 @@ module lze_load_engine #(
   logic [8:0]                          prefix_rows;
 
   logic                                record_accept;
-  logic [8:0]                          row_base;
-  logic                                row_release;
   logic [ROW_SLOTS-1:0][127:0]         row_buffer;
   logic [ROW_SLOTS-1:0]                row_clk;
   logic [8:0]                          rows_received_next;
-  logic [8:0]                          row_base_next;
   logic [2:0]                          occupancy;
   logic [2:0]                          occupancy_next;
   logic                                accepted_last;
@@ -251,17 +245,13 @@ module lze_load_engine #(
   end
 
   // --------------------------------------------------------------------------
-  // Record row buffer
+  // Record write FIFO, drained into the window whatever issue does
   // --------------------------------------------------------------------------
 
   assign record_start = push_valid & ~record_active;
 
-  // A row leaves once it is in the window and issue has moved past it
-  assign row_release = (occupancy != 3'd0) & (row_base < rows_written) & (row_base < consume_row);
-
   assign rows_received_next = record_done ? 9'd0 : rows_received + 9'(push_valid);
-  assign row_base_next      = record_done ? 9'd0 : row_base + 9'(row_release);
-  assign occupancy_next     = occupancy + 3'(push_valid) - 3'(row_release);
+  assign occupancy_next     = occupancy + 3'(push_valid) - 3'(row_write_grant);
   assign accepted_last_next = ~record_done & (accepted_last | (record_accept & rec_last));
 
   // Ready leaves room for the beat in the port register as well. The port's
@@ -278,7 +268,6 @@ module lze_load_engine #(
       accepted_last <= 1'b0;
       rows_received <= '0;
       rows_written  <= '0;
-      row_base      <= '0;
       occupancy     <= '0;
       rec_ready     <= 1'b0;
     end else begin
@@ -286,7 +275,6 @@ module lze_load_engine #(
       record_end    <= ~record_done & (record_end | (push_valid & push_last));
       accepted_last <= accepted_last_next;
       rows_received <= rows_received_next;
-      row_base      <= row_base_next;
       occupancy     <= record_done ? 3'd0 : occupancy_next;
       rec_ready     <= ready_next;
       if (record_done) begin
@@ -319,9 +307,6 @@ module lze_load_engine #(
 
     assign row_buffer[slot] = row;
   end
-
-  assign issue_rows[0] = row_buffer[issue_slot];
-  assign issue_rows[1] = row_buffer[issue_slot + 2'd1];
 
   assign row_write_request = (rows_written < rows_received);
   assign row_write_index   = rows_written[7:0];

@@ -18,9 +18,6 @@ module lze_scheduler #(
   input  logic [12:0]                        record_length,
   input  logic [8:0]                         rows_received,
   input  logic [8:0]                         rows_written,
-  output logic [8:0]                         consume_row,
-  output logic [1:0]                         issue_slot,
-  input  logic [1:0][127:0]                  issue_rows,
 
   // Record row writes into the window
   input  logic                               row_write_request,
@@ -74,7 +71,8 @@ module lze_scheduler #(
   output logic [3:0]                         window_enable,
   output logic [3:0]                         window_write,
   output logic [3:0][7:0]                    window_address,
-  output logic [3:0][127:0]                  window_write_data
+  output logic [3:0][127:0]                  window_write_data,
+  input  logic [3:0][127:0]                  window_data
 );
 
   localparam int GROUP_BYTES = COMPARATORS + 15;
@@ -87,6 +85,21 @@ module lze_scheduler #(
   logic                                stall;
   logic                                starve;
   logic                                window_wait;
+
+  logic [8:0]                          current_row;
+  logic                                refill_request;
+  logic [1:0]                          refill_bank;
+  logic                                refill_read;
+  logic [8:0]                          fill_row;
+  logic [1:0]                          fill_slot;
+  logic                                fill_pending;
+  logic [1:0]                          fill_pending_slot;
+  logic [1:0]                          fill_pending_bank;
+  logic [8:0]                          rows_present;
+  logic [2:0]                          slot_clk;
+  logic [2:0][127:0]                   row_slots;
+  logic [1:0]                          row_slot;
+  logic [1:0]                          row_slot_next;
 
   logic [12:0]                         next_index;
   logic [8:0]                          need_row;
@@ -141,13 +154,66 @@ module lze_scheduler #(
   );
 
   // --------------------------------------------------------------------------
-  // Stage 0, group issue from the record row buffer
+  // Record rows of issue, read back from the window
+  // --------------------------------------------------------------------------
+
+  // Issue holds rows R to R+2 of the record in three slots, R being the row
+  // of its next position. A row is read back from the window once it is
+  // written and its slot is free, in a cycle in which no advancing candidate
+  // needs its bank.
+  assign current_row    = next_index[12:4];
+  assign refill_request = record_active & (fill_row < rows_written) & ({1'b0, fill_row} < {1'b0, current_row} + 10'd3);
+  assign refill_bank    = fill_row[1:0];
+  assign refill_read    = refill_request & ~(needed[refill_bank] & advance);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || record_start) begin
+      fill_row     <= '0;
+      fill_slot    <= '0;
+      fill_pending <= 1'b0;
+      rows_present <= '0;
+    end else begin
+      fill_pending <= refill_read;
+      if (refill_read) begin
+        fill_row  <= fill_row + 9'd1;
+        fill_slot <= (fill_slot == 2'd2) ? 2'd0 : fill_slot + 2'd1;
+      end
+      if (fill_pending) begin
+        rows_present <= rows_present + 9'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_pending_slot <= fill_slot;
+    fill_pending_bank <= refill_bank;
+  end
+
+  for (genvar slot = 0; slot < 3; slot++) begin : g_row_slot
+    logic [127:0] row;
+
+    lze_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (fill_pending & (fill_pending_slot == 2'(slot))),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clk[slot])
+    );
+
+    always_ff @(posedge slot_clk[slot]) begin
+      row <= window_data[fill_pending_bank];
+    end
+
+    assign row_slots[slot] = row;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 0, group issue
   // --------------------------------------------------------------------------
 
   // A group waits for the byte 16 past its last position, or for the record
   // end, so that every position knows whether a chain may run past it.
   assign groups_remain = record_active & (~record_end | (next_index < record_length));
-  assign bytes_ready   = record_end | (need_row < rows_received);
+  assign bytes_ready   = (need_row < rows_present) | (record_end & (rows_present == rows_received));
   assign issue_group   = groups_remain & bytes_ready;
   assign starve        = groups_remain & ~bytes_ready;
 
@@ -158,16 +224,18 @@ module lze_scheduler #(
     if (!rst_n || record_start) begin
       next_index <= '0;
       need_row   <= 9'((COMPARATORS + 15) >> 4);
+      row_slot   <= '0;
     end else if (advance & issue_group) begin
       next_index <= next_index_step;
       need_row   <= 9'(need_index_step >> 4);
+      if (next_index_step[4] != next_index[4]) begin
+        row_slot <= row_slot_next;
+      end
     end
   end
 
-  assign consume_row = next_index[12:4];
-  assign issue_slot  = next_index[5:4];
-
-  assign row_pair    = {issue_rows[1], issue_rows[0]};
+  assign row_slot_next = (row_slot == 2'd2) ? 2'd0 : row_slot + 2'd1;
+  assign row_pair      = {row_slots[row_slot_next], row_slots[row_slot]};
   assign row_shifted = (GROUP_BYTES*8)'(row_pair >> {next_index[3:0], 3'b000});
   assign length_left = record_length - next_index;
 
@@ -380,10 +448,12 @@ module lze_scheduler #(
 
   assign window_wait = |row_pending;
 
-  // Record rows take the banks that no candidate of an advancing group
-  // needs, which keeps the claim result off this path.
+  // Record rows take the banks that neither an advancing candidate nor the
+  // read-back needs. Needed banks rather than claimed ones keep the claim
+  // result off this path.
   assign row_write_bank  = row_write_index[1:0];
-  assign row_write_grant = row_write_request & ~(needed[row_write_bank] & advance);
+  assign row_write_grant = row_write_request & ~(needed[row_write_bank] & advance)
+                         & ~(refill_read & (refill_bank == row_write_bank));
 
   // Window bank ports: image load, candidate read, then record row write
   always_comb begin
@@ -400,6 +470,9 @@ module lze_scheduler #(
       end else if (window_read[bank]) begin
         window_enable[bank]  = 1'b1;
         window_address[bank] = claimed_row[bank][9:2];
+      end else if (refill_read & (refill_bank == 2'(bank))) begin
+        window_enable[bank]  = 1'b1;
+        window_address[bank] = {2'b11, fill_row[7:2]};
       end else if (row_write_grant & (row_write_bank == 2'(bank))) begin
         window_enable[bank] = 1'b1;
         window_write[bank]  = 1'b1;
