@@ -11,7 +11,7 @@ MODEL_CC     ?= cc
 MODEL_CFLAGS := -std=c11 -O2 -mcx16
 
 # Models of the protocol as specified; each must report no error.
-MODEL_PASS   := slot_messages
+MODEL_PASS   := slot_messages slot_pipeline
 
 # Each entry turns one protocol constant of a model back to the rejected
 # choice; that variant must report an error.
@@ -20,7 +20,9 @@ MODEL_FAULTS := slot_messages.INVALIDATE_FLAG \
                 slot_messages.RECORD_AFTER_LOAD \
                 slot_messages.RECHECK_AFTER_LOAD \
                 slot_messages.RELEASE_IDLE_IMAGE \
-                slot_messages.APB_RESET_ACK_HIGH
+                slot_messages.APB_RESET_ACK_HIGH \
+                slot_pipeline.LOOK_YIELDS_TO_INVALIDATE \
+                slot_pipeline.INVALIDATE_AFTER_WRITES
 
 .PHONY: model
 model: $(MODEL_PASS:%=$(MODEL_OUT)/%.pass) $(MODEL_FAULTS:%=$(MODEL_OUT)/fault/%.fail)
