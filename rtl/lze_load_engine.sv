@@ -83,6 +83,7 @@ module lze_load_engine #(
   logic [ROW_SLOTS-1:0]                row_clk;
   logic [8:0]                          rows_received_next;
   logic [2:0]                          occupancy;
+  logic [1:0]                          write_slot;
   logic [2:0]                          occupancy_next;
   logic                                accepted_last;
   logic                                accepted_last_next;
@@ -268,6 +269,7 @@ module lze_load_engine #(
       accepted_last <= 1'b0;
       rows_received <= '0;
       rows_written  <= '0;
+      write_slot    <= '0;
       occupancy     <= '0;
       rec_ready     <= 1'b0;
     end else begin
@@ -279,8 +281,10 @@ module lze_load_engine #(
       rec_ready     <= ready_next;
       if (record_done) begin
         rows_written <= '0;
+        write_slot   <= '0;
       end else if (row_write_grant) begin
         rows_written <= rows_written + 9'd1;
+        write_slot   <= write_slot + 2'd1;
       end
     end
   end
@@ -310,6 +314,8 @@ module lze_load_engine #(
 
   assign row_write_request = (rows_written < rows_received);
   assign row_write_index   = rows_written[7:0];
-  assign row_write_data    = row_buffer[rows_written[1:0]];
+  // The FIFO head has a pointer of its own, equal to the written count's
+  // low bits, so that the count does not drive the 128-bit select.
+  assign row_write_data    = row_buffer[write_slot];
 
 endmodule

@@ -138,6 +138,7 @@ module lze_scheduler #(
   logic [3:0]                          claimed;
   logic [3:0][9:0]                     claimed_row;
   logic [1:0]                          row_write_bank;
+  logic [3:0][7:0]                     spare_address;
 
   // --------------------------------------------------------------------------
   // Stall, which freezes every stage and issues no read
@@ -455,12 +456,18 @@ module lze_scheduler #(
   assign row_write_grant = row_write_request & ~(needed[row_write_bank] & advance)
                          & ~(refill_read & (refill_bank == row_write_bank));
 
-  // Window bank ports: image load, candidate read, then record row write
+  // Window bank ports: image load, candidate read, read-back, then record
+  // row write. The stall picks between two addresses formed without it.
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
+      if (refill_request & (refill_bank == 2'(bank))) begin
+        spare_address[bank] = {2'b11, fill_row[7:2]};
+      end else begin
+        spare_address[bank] = {2'b11, row_write_index[7:2]};
+      end
       window_enable[bank]     = 1'b0;
       window_write[bank]      = 1'b0;
-      window_address[bank]    = {2'b11, row_write_index[7:2]};
+      window_address[bank]    = (needed[bank] & advance) ? claimed_row[bank][9:2] : spare_address[bank];
       window_write_data[bank] = row_write_data;
       if (load_window_write & (load_window_upper == 1'(bank >> 1))) begin
         window_enable[bank]     = 1'b1;
@@ -468,11 +475,9 @@ module lze_scheduler #(
         window_address[bank]    = load_window_address;
         window_write_data[bank] = load_data[(bank % 2) * 128 +: 128];
       end else if (window_read[bank]) begin
-        window_enable[bank]  = 1'b1;
-        window_address[bank] = claimed_row[bank][9:2];
+        window_enable[bank] = 1'b1;
       end else if (refill_read & (refill_bank == 2'(bank))) begin
-        window_enable[bank]  = 1'b1;
-        window_address[bank] = {2'b11, fill_row[7:2]};
+        window_enable[bank] = 1'b1;
       end else if (row_write_grant & (row_write_bank == 2'(bank))) begin
         window_enable[bank] = 1'b1;
         window_write[bank]  = 1'b1;
