@@ -527,7 +527,7 @@ invariant "no deadlock: the head can be taken or something is in flight"
 cover "a slot goes stale while a lane loads it"
   load_active & slots[load_slot].state = Stale;
 
-cover "an invalidation lands in a fetch's last cycle"
+cover "an invalidation lands during a fetch"
   phase = WaitFetch & fetch_active & slots[fetch_slot].doomed;
 
 cover "an idle lane's image is released"
