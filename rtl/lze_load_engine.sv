@@ -154,9 +154,19 @@ module lze_load_engine #(
 
   // Beats drain into the banks only between records
   assign load_pop   = (load_count != '0) & ~record_active;
-  assign head_first = load_entry_first[load_read_pointer];
-  assign head_last  = load_entry_last[load_read_pointer];
-  assign load_data  = load_entry_data[load_read_pointer];
+
+  always_comb begin
+    head_first = 1'b0;
+    head_last  = 1'b0;
+    load_data  = '0;
+    for (int entry = 0; entry < LOAD_DEPTH; entry++) begin
+      if (load_read_pointer == POINTER_BITS'(entry)) begin
+        head_first = load_entry_first[entry];
+        head_last  = load_entry_last[entry];
+        load_data  = load_entry_data[entry];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -128,8 +128,8 @@ module lze_scheduler #(
   logic [COMPARATORS-1:0]              own_read;
   logic [3:0][7:0]                     read_address;
 
-  logic                                prefer_last;
-  int                                  claim_order [COMPARATORS];
+  logic [COMPARATORS-1:0][COMPARATORS-1:0] outranks;
+  logic [COMPARATORS-1:0][3:0]         first_need;
   logic [COMPARATORS-1:0][3:0]         need_bank;
   logic [COMPARATORS-1:0][3:0][9:0]    bank_row;
   logic [COMPARATORS-1:0]              claim_conflict;
@@ -236,7 +236,19 @@ module lze_scheduler #(
   end
 
   assign row_slot_next = (row_slot == 2'd2) ? 2'd0 : row_slot + 2'd1;
-  assign row_pair      = {row_slots[row_slot_next], row_slots[row_slot]};
+
+  always_comb begin
+    row_pair = '0;
+    for (int slot = 0; slot < 3; slot++) begin
+      if (row_slot == 2'(slot)) begin
+        row_pair[127:0] = row_slots[slot];
+      end
+      if (row_slot_next == 2'(slot)) begin
+        row_pair[255:128] = row_slots[slot];
+      end
+    end
+  end
+
   assign row_shifted = (GROUP_BYTES*8)'(row_pair >> {next_index[3:0], 3'b000});
   assign length_left = record_length - next_index;
 
@@ -375,49 +387,51 @@ module lze_scheduler #(
   end
 
   // The chain target claims its rows first, then the others in group order;
-  // a candidate that needs a bank claimed for another row is dropped.
-  assign prefer_last = (COMPARATORS > 1) & candidate_target[COMPARATORS-1];
-
+  // a candidate that needs a bank claimed for another row is dropped. With
+  // at most two candidates the one ranked first always keeps its rows, so
+  // each pair is settled on its own.
   always_comb begin
-    for (int slot = 0; slot < COMPARATORS; slot++) begin
-      if (prefer_last) begin
-        claim_order[slot] = (slot == 0) ? COMPARATORS - 1 : slot - 1;
-      end else begin
-        claim_order[slot] = slot;
+    for (int position = 0; position < COMPARATORS; position++) begin
+      for (int other = 0; other < COMPARATORS; other++) begin
+        outranks[other][position] = (other != position)
+                                  & (candidate_target[other] | (~candidate_target[position] & (other < position)));
       end
     end
   end
 
   always_comb begin
-    logic [3:0] taken;
-    taken          = '0;
-    window_survive = '0;
-    for (int slot = 0; slot < COMPARATORS; slot++) begin
-      claim_conflict[slot] = 1'b0;
-      for (int bank = 0; bank < 4; bank++) begin
-        for (int earlier = 0; earlier < slot; earlier++) begin
-          if (need_bank[claim_order[slot]][bank] & need_bank[claim_order[earlier]][bank]
-              & (bank_row[claim_order[slot]][bank] != bank_row[claim_order[earlier]][bank])) begin
-            claim_conflict[slot] = 1'b1;
+    claimed = '0;
+    for (int position = 0; position < COMPARATORS; position++) begin
+      claim_conflict[position] = 1'b0;
+      for (int other = 0; other < COMPARATORS; other++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          if (outranks[other][position] & need_bank[other][bank] & need_bank[position][bank]
+              & (bank_row[other][bank] != bank_row[position][bank])) begin
+            claim_conflict[position] = 1'b1;
           end
         end
       end
-      window_survive[claim_order[slot]] = (need_bank[claim_order[slot]] != 4'b0000) & ~claim_conflict[slot];
-      if (window_survive[claim_order[slot]]) begin
-        taken = taken | need_bank[claim_order[slot]];
+      window_survive[position] = (need_bank[position] != 4'b0000) & ~claim_conflict[position];
+      if (window_survive[position]) begin
+        claimed = claimed | need_bank[position];
       end
     end
-    claimed = taken;
   end
 
-  // A bank's row comes from the first candidate in claim order that needs
-  // it; a later one that needs the bank either shares the row or is dropped.
+  // A bank's row comes from the first ranked candidate that needs it; a
+  // later one that needs the bank either shares the row or is dropped.
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      claimed_row[bank] = bank_row[claim_order[COMPARATORS-1]][bank];
-      for (int slot = COMPARATORS - 2; slot >= 0; slot--) begin
-        if (need_bank[claim_order[slot]][bank]) begin
-          claimed_row[bank] = bank_row[claim_order[slot]][bank];
+      claimed_row[bank] = '0;
+      for (int position = 0; position < COMPARATORS; position++) begin
+        first_need[position][bank] = need_bank[position][bank];
+        for (int other = 0; other < COMPARATORS; other++) begin
+          if (outranks[other][position] & need_bank[other][bank]) begin
+            first_need[position][bank] = 1'b0;
+          end
+        end
+        if (first_need[position][bank]) begin
+          claimed_row[bank] = bank_row[position][bank];
         end
       end
     end
