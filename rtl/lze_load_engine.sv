@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------------
 // lze_load_engine.sv
-// Credited image load and record row buffer
+// Credited image load and record write FIFO
 // ----------------------------------------------------------------------------
 
 module lze_load_engine #(
@@ -50,7 +50,7 @@ module lze_load_engine #(
 );
 
   localparam int POINTER_BITS = $clog2(LOAD_DEPTH);
-  localparam int ROW_SLOTS    = 4;
+  localparam int FIFO_ROWS    = 4;
 
   // --------------------------------------------------------------------------
   // Declarations
@@ -79,8 +79,8 @@ module lze_load_engine #(
   logic [8:0]                          prefix_rows;
 
   logic                                record_accept;
-  logic [ROW_SLOTS-1:0][127:0]         row_buffer;
-  logic [ROW_SLOTS-1:0]                row_clk;
+  logic [FIFO_ROWS-1:0][127:0]         fifo_rows;
+  logic [FIFO_ROWS-1:0]                fifo_clk;
   logic [8:0]                          rows_received_next;
   logic [2:0]                          occupancy;
   logic [1:0]                          write_slot;
@@ -268,8 +268,8 @@ module lze_load_engine #(
   // Ready leaves room for the beat in the port register as well. The port's
   // valid and last only pick between two precomputed answers.
   assign last_held    = accepted_last & ~record_done;
-  assign ready_idle   = ~last_held & (occupancy_next < 3'(ROW_SLOTS));
-  assign ready_accept = ~last_held & ~rec_last & (occupancy_next < 3'(ROW_SLOTS - 1));
+  assign ready_idle   = ~last_held & (occupancy_next < 3'(FIFO_ROWS));
+  assign ready_accept = ~last_held & ~rec_last & (occupancy_next < 3'(FIFO_ROWS - 1));
   assign ready_next   = ~loading_next & (record_accept ? ready_accept : ready_idle);
 
   always_ff @(posedge clk) begin
@@ -305,27 +305,28 @@ module lze_load_engine #(
     end
   end
 
-  for (genvar slot = 0; slot < ROW_SLOTS; slot++) begin : g_row
+  for (genvar slot = 0; slot < FIFO_ROWS; slot++) begin : g_fifo_row
     logic [127:0] row;
 
     lze_clock_gate u_row_gate (
       .clk         (clk),
       .enable      (push_valid & (rows_received[1:0] == 2'(slot))),
       .test_enable (test_enable),
-      .gated_clk   (row_clk[slot])
+      .gated_clk   (fifo_clk[slot])
     );
 
-    always_ff @(posedge row_clk[slot]) begin
+    always_ff @(posedge fifo_clk[slot]) begin
       row <= push_data;
     end
 
-    assign row_buffer[slot] = row;
+    assign fifo_rows[slot] = row;
   end
 
   assign row_write_request = (rows_written < rows_received);
   assign row_write_index   = rows_written[7:0];
+
   // The FIFO head has a pointer of its own, equal to the written count's
   // low bits, so that the count does not drive the 128-bit select.
-  assign row_write_data    = row_buffer[write_slot];
+  assign row_write_data = fifo_rows[write_slot];
 
 endmodule
