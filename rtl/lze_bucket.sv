@@ -46,58 +46,58 @@ module lze_bucket #(
   // Declarations
   // --------------------------------------------------------------------------
 
-  logic                                issue;
-  logic                                stage_clk;
-  logic                                clear;
+  logic  issue;
+  logic  stage_clk;
+  logic  clear;
 
-  logic [3:0][1:0]                     entry_valid;
-  logic [3:0]                          entry_older;
-  logic [3:0][1:0][7:0]                entry_address;
-  logic [3:0][1:0][63:0]               entry_value;
-  logic [3:0][1:0]                     entry_clk;
+  logic [3:0][1:0]       entry_valid;
+  logic [3:0]            entry_older;
+  logic [3:0][1:0][7:0]  entry_address;
+  logic [3:0][1:0][63:0] entry_value;
+  logic [3:0][1:0]       entry_clk;
 
-  logic [3:0]                          retire_entry;
-  logic [3:0]                          retire_pick;
-  logic [3:0][1:0]                     kept;
-  logic [3:0][1:0]                     merge;
-  logic [3:0][1:0]                     allocate;
-  logic [3:0][1:0]                     load_entry;
-  logic [3:0]                          insert_here;
-  logic                                insert_enter;
-  logic                                insert_accepted;
-  logic [63:0]                         insert_value;
+  logic [3:0]      retire_entry;
+  logic [3:0]      retire_pick;
+  logic [3:0][1:0] kept;
+  logic [3:0][1:0] merge;
+  logic [3:0][1:0] allocate;
+  logic [3:0][1:0] load_entry;
+  logic [3:0]      insert_here;
+  logic            insert_enter;
+  logic            insert_accepted;
+  logic [63:0]     insert_value;
 
-  logic [15:0][63:0]                   valid_bits;
-  logic [15:0]                         valid_enable;
-  logic [15:0]                         valid_clk;
-  logic [63:0]                         valid_set;
+  logic [15:0][63:0] valid_bits;
+  logic [15:0]       valid_enable;
+  logic [15:0]       valid_clk;
+  logic [63:0]       valid_set;
 
-  logic [COMPARATORS-1:0][1:0]         lookup_bank;
-  logic [COMPARATORS-1:0][1:0]         current_hit;
-  logic [COMPARATORS-1:0]              insert_match;
-  logic [COMPARATORS-1:0]              lookup_hit;
-  logic [COMPARATORS-1:0]              lookup_hit_entry;
+  logic [COMPARATORS-1:0][1:0] lookup_bank;
+  logic [COMPARATORS-1:0][1:0] current_hit;
+  logic [COMPARATORS-1:0]      insert_match;
+  logic [COMPARATORS-1:0]      lookup_hit;
+  logic [COMPARATORS-1:0]      lookup_hit_entry;
 
-  logic                                s2_valid;
-  logic                                s2_last;
-  logic [11:0]                         s2_index;
-  logic [COMPARATORS-1:0][4:0]         s2_remain;
-  logic [COMPARATORS+14:0][7:0]        s2_bytes;
-  logic [COMPARATORS-1:0][9:0]         s2_bucket;
-  logic [COMPARATORS-1:0][1:0]         s2_check;
-  logic [COMPARATORS-1:0]              s2_lookup;
-  logic [COMPARATORS-1:0]              s2_hit;
-  logic [COMPARATORS-1:0]              s2_hit_entry;
-  logic                                s2_insert;
-  logic [COMPARATORS-1:0]              s2_insert_match;
-  logic [COMPARATORS-1:0][63:0]        s2_valid_group;
+  logic                         s2_valid;
+  logic                         s2_last;
+  logic [11:0]                  s2_index;
+  logic [COMPARATORS-1:0][4:0]  s2_remain;
+  logic [COMPARATORS+14:0][7:0] s2_bytes;
+  logic [COMPARATORS-1:0][9:0]  s2_bucket;
+  logic [COMPARATORS-1:0][1:0]  s2_check;
+  logic [COMPARATORS-1:0]       s2_lookup;
+  logic [COMPARATORS-1:0]       s2_hit;
+  logic [COMPARATORS-1:0]       s2_hit_entry;
+  logic                         s2_insert;
+  logic [COMPARATORS-1:0]       s2_insert_match;
+  logic [COMPARATORS-1:0][63:0] s2_valid_group;
 
-  logic [3:0]                          read_recent;
-  logic [3:0][63:0]                    captured;
-  logic [3:0]                          capture_clk;
-  logic [3:0][63:0]                    fresh_data;
-  logic [COMPARATORS-1:0][63:0]        selected_data;
-  logic [COMPARATORS-1:0]              way3_valid;
+  logic [3:0]                   read_recent;
+  logic [3:0][63:0]             captured;
+  logic [3:0]                   capture_clk;
+  logic [3:0][63:0]             fresh_data;
+  logic [COMPARATORS-1:0][63:0] selected_data;
+  logic [COMPARATORS-1:0]       way3_valid;
 
   assign issue = advance & issue_valid;
   assign clear = record_start | ~rst_n;

@@ -45,16 +45,16 @@ module lze_candidate #(
   // Way priority: the record's own way 3 first, then the image ways 0 to 2
   localparam int WAY_ORDER [4] = '{3, 0, 1, 2};
 
-  logic                                stage_clk;
-  logic [COMPARATORS-1:0][11:0]        position_index;
-  logic [COMPARATORS-1:0][13:0]        current_address;
-  logic [COMPARATORS-1:0][3:0]         way_ok;
-  logic [COMPARATORS-1:0]              is_target;
-  logic [COMPARATORS-1:0]              found;
-  logic [COMPARATORS-1:0][13:0]        chosen;
-  logic [COMPARATORS-1:0][3:0][9:0]    way_row_high;
-  logic [COMPARATORS-1:0][9:0]         chosen_row_high;
-  logic [9:0]                          chain_row_high;
+  logic                             stage_clk;
+  logic [COMPARATORS-1:0][11:0]     position_index;
+  logic [COMPARATORS-1:0][13:0]     current_address;
+  logic [COMPARATORS-1:0][3:0]      way_ok;
+  logic [COMPARATORS-1:0]           is_target;
+  logic [COMPARATORS-1:0]           found;
+  logic [COMPARATORS-1:0][13:0]     chosen;
+  logic [COMPARATORS-1:0][3:0][9:0] way_row_high;
+  logic [COMPARATORS-1:0][9:0]      chosen_row_high;
+  logic [9:0]                       chain_row_high;
 
   lze_clock_gate u_stage_gate (
     .clk         (clk),

@@ -56,47 +56,47 @@ module lze_load_engine #(
   // Declarations
   // --------------------------------------------------------------------------
 
-  logic                                port_valid;
-  logic                                port_first;
-  logic                                port_last;
-  logic [255:0]                        port_data;
-  logic                                port_clk;
+  logic         port_valid;
+  logic         port_first;
+  logic         port_last;
+  logic [255:0] port_data;
+  logic         port_clk;
 
-  logic [LOAD_DEPTH-1:0][255:0]        load_entry_data;
-  logic [LOAD_DEPTH-1:0]               load_entry_first;
-  logic [LOAD_DEPTH-1:0]               load_entry_last;
-  logic [LOAD_DEPTH-1:0]               load_entry_clk;
-  logic [POINTER_BITS-1:0]             load_write_pointer;
-  logic [POINTER_BITS-1:0]             load_read_pointer;
-  logic [POINTER_BITS:0]               load_count;
-  logic                                load_pop;
-  logic                                head_first;
-  logic                                head_last;
-  logic                                loading;
-  logic [8:0]                          table_row;
-  logic [8:0]                          prefix_row;
-  logic [13:0]                         prefix_length;
-  logic [8:0]                          prefix_rows;
+  logic [LOAD_DEPTH-1:0][255:0] load_entry_data;
+  logic [LOAD_DEPTH-1:0]        load_entry_first;
+  logic [LOAD_DEPTH-1:0]        load_entry_last;
+  logic [LOAD_DEPTH-1:0]        load_entry_clk;
+  logic [POINTER_BITS-1:0]      load_write_pointer;
+  logic [POINTER_BITS-1:0]      load_read_pointer;
+  logic [POINTER_BITS:0]        load_count;
+  logic                         load_pop;
+  logic                         head_first;
+  logic                         head_last;
+  logic                         loading;
+  logic [8:0]                   table_row;
+  logic [8:0]                   prefix_row;
+  logic [13:0]                  prefix_length;
+  logic [8:0]                   prefix_rows;
 
-  logic                                record_accept;
-  logic [FIFO_ROWS-1:0][127:0]         fifo_rows;
-  logic [FIFO_ROWS-1:0]                fifo_clk;
-  logic [8:0]                          rows_received_next;
-  logic [2:0]                          occupancy;
-  logic [1:0]                          write_slot;
-  logic [2:0]                          occupancy_next;
-  logic                                accepted_last;
-  logic                                accepted_last_next;
-  logic                                last_held;
-  logic                                ready_idle;
-  logic                                ready_accept;
-  logic                                ready_next;
-  logic                                push_valid;
-  logic [127:0]                        push_data;
-  logic [4:0]                          push_bytes;
-  logic                                push_last;
-  logic                                record_port_clk;
-  logic                                loading_next;
+  logic                        record_accept;
+  logic [FIFO_ROWS-1:0][127:0] fifo_rows;
+  logic [FIFO_ROWS-1:0]        fifo_clk;
+  logic [8:0]                  rows_received_next;
+  logic [2:0]                  occupancy;
+  logic [1:0]                  write_slot;
+  logic [2:0]                  occupancy_next;
+  logic                        accepted_last;
+  logic                        accepted_last_next;
+  logic                        last_held;
+  logic                        ready_idle;
+  logic                        ready_accept;
+  logic                        ready_next;
+  logic                        push_valid;
+  logic [127:0]                push_data;
+  logic [4:0]                  push_bytes;
+  logic                        push_last;
+  logic                        record_port_clk;
+  logic                        loading_next;
 
   // --------------------------------------------------------------------------
   // Load port register

@@ -53,53 +53,53 @@ module lze_matcher #(
   // Declarations
   // --------------------------------------------------------------------------
 
-  logic                                stage_clk;
+  logic  stage_clk;
 
-  logic                                s5_valid;
-  logic                                s5_last;
-  logic [11:0]                         s5_index;
-  logic [COMPARATORS-1:0][4:0]         s5_remain;
-  logic [GROUP_BYTES-1:0][7:0]         s5_bytes;
-  logic [COMPARATORS-1:0]              s5_found;
-  logic [COMPARATORS-1:0]              s5_target;
-  logic [COMPARATORS-1:0][13:0]        s5_position;
-  logic [COMPARATORS-1:0][13:0]        s5_distance;
-  logic [COMPARATORS-1:0][13:0]        distance;
+  logic                         s5_valid;
+  logic                         s5_last;
+  logic [11:0]                  s5_index;
+  logic [COMPARATORS-1:0][4:0]  s5_remain;
+  logic [GROUP_BYTES-1:0][7:0]  s5_bytes;
+  logic [COMPARATORS-1:0]       s5_found;
+  logic [COMPARATORS-1:0]       s5_target;
+  logic [COMPARATORS-1:0][13:0] s5_position;
+  logic [COMPARATORS-1:0][13:0] s5_distance;
+  logic [COMPARATORS-1:0][13:0] distance;
 
-  logic [3:0]                          read_recent;
-  logic [3:0][127:0]                   captured;
-  logic [3:0]                          capture_clk;
-  logic [3:0][127:0]                   fresh_data;
+  logic [3:0]        read_recent;
+  logic [3:0][127:0] captured;
+  logic [3:0]        capture_clk;
+  logic [3:0][127:0] fresh_data;
 
-  logic                                s6_valid;
-  logic                                s6_last;
-  logic [11:0]                         s6_index;
-  logic [COMPARATORS-1:0][4:0]         s6_remain;
-  logic [GROUP_BYTES-1:0][7:0]         s6_bytes;
-  logic [COMPARATORS-1:0]              s6_found;
-  logic [COMPARATORS-1:0]              s6_target;
-  logic [COMPARATORS-1:0][13:0]        s6_position;
-  logic [COMPARATORS-1:0][13:0]        s6_distance;
-  logic [3:0][127:0]                   s6_data;
+  logic                         s6_valid;
+  logic                         s6_last;
+  logic [11:0]                  s6_index;
+  logic [COMPARATORS-1:0][4:0]  s6_remain;
+  logic [GROUP_BYTES-1:0][7:0]  s6_bytes;
+  logic [COMPARATORS-1:0]       s6_found;
+  logic [COMPARATORS-1:0]       s6_target;
+  logic [COMPARATORS-1:0][13:0] s6_position;
+  logic [COMPARATORS-1:0][13:0] s6_distance;
+  logic [3:0][127:0]            s6_data;
 
-  logic [COMPARATORS-1:0][255:0]       row_pair;
-  logic [COMPARATORS-1:0][255:0]       row_shifted;
-  logic [COMPARATORS-1:0][15:0]        compare_mask;
+  logic [COMPARATORS-1:0][255:0] row_pair;
+  logic [COMPARATORS-1:0][255:0] row_shifted;
+  logic [COMPARATORS-1:0][15:0]  compare_mask;
 
-  logic                                s7_valid;
-  logic                                s7_last;
-  logic [11:0]                         s7_index;
-  logic [COMPARATORS-1:0][4:0]         s7_remain;
-  logic [GROUP_BYTES-1:0][7:0]         s7_bytes;
-  logic [COMPARATORS-1:0]              s7_found;
-  logic [COMPARATORS-1:0]              s7_target;
-  logic [COMPARATORS-1:0][13:0]        s7_position;
-  logic [COMPARATORS-1:0][13:0]        s7_distance;
-  logic [COMPARATORS-1:0][15:0][7:0]   s7_window;
-  logic [COMPARATORS-1:0][15:0]        s7_mask;
+  logic                              s7_valid;
+  logic                              s7_last;
+  logic [11:0]                       s7_index;
+  logic [COMPARATORS-1:0][4:0]       s7_remain;
+  logic [GROUP_BYTES-1:0][7:0]       s7_bytes;
+  logic [COMPARATORS-1:0]            s7_found;
+  logic [COMPARATORS-1:0]            s7_target;
+  logic [COMPARATORS-1:0][13:0]      s7_position;
+  logic [COMPARATORS-1:0][13:0]      s7_distance;
+  logic [COMPARATORS-1:0][15:0][7:0] s7_window;
+  logic [COMPARATORS-1:0][15:0]      s7_mask;
 
-  logic [COMPARATORS-1:0][15:0]        byte_equal;
-  logic [COMPARATORS-1:0][4:0]         equal_length;
+  logic [COMPARATORS-1:0][15:0] byte_equal;
+  logic [COMPARATORS-1:0][4:0]  equal_length;
 
   lze_clock_gate u_stage_gate (
     .clk         (clk),

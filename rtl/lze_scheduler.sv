@@ -81,64 +81,64 @@ module lze_scheduler #(
   // Declarations
   // --------------------------------------------------------------------------
 
-  logic                                stage_clk;
-  logic                                stall;
-  logic                                starve;
-  logic                                window_wait;
+  logic  stage_clk;
+  logic  stall;
+  logic  starve;
+  logic  window_wait;
 
-  logic [8:0]                          current_row;
-  logic                                refill_request;
-  logic [1:0]                          refill_bank;
-  logic                                refill_read;
-  logic [8:0]                          fill_row;
-  logic [1:0]                          fill_slot;
-  logic                                fill_pending;
-  logic [1:0]                          fill_pending_slot;
-  logic [1:0]                          fill_pending_bank;
-  logic [8:0]                          rows_present;
-  logic [2:0]                          slot_clk;
-  logic [2:0][127:0]                   row_slots;
-  logic [1:0]                          row_slot;
-  logic [1:0]                          row_slot_next;
+  logic [8:0]        current_row;
+  logic              refill_request;
+  logic [1:0]        refill_bank;
+  logic              refill_read;
+  logic [8:0]        fill_row;
+  logic [1:0]        fill_slot;
+  logic              fill_pending;
+  logic [1:0]        fill_pending_slot;
+  logic [1:0]        fill_pending_bank;
+  logic [8:0]        rows_present;
+  logic [2:0]        slot_clk;
+  logic [2:0][127:0] row_slots;
+  logic [1:0]        row_slot;
+  logic [1:0]        row_slot_next;
 
-  logic [12:0]                         next_index;
-  logic [8:0]                          need_row;
-  logic [12:0]                         next_index_step;
-  logic [12:0]                         need_index_step;
-  logic                                groups_remain;
-  logic                                bytes_ready;
-  logic                                issue_group;
-  logic [12:0]                         length_left;
-  logic [255:0]                        row_pair;
-  logic [GROUP_BYTES*8-1:0]            row_shifted;
-  logic [COMPARATORS-1:0][4:0]         group_remain;
-  logic                                group_last;
+  logic [12:0]                 next_index;
+  logic [8:0]                  need_row;
+  logic [12:0]                 next_index_step;
+  logic [12:0]                 need_index_step;
+  logic                        groups_remain;
+  logic                        bytes_ready;
+  logic                        issue_group;
+  logic [12:0]                 length_left;
+  logic [255:0]                row_pair;
+  logic [GROUP_BYTES*8-1:0]    row_shifted;
+  logic [COMPARATORS-1:0][4:0] group_remain;
+  logic                        group_last;
 
-  logic                                s0_valid;
-  logic                                s0_last;
-  logic [11:0]                         s0_index;
-  logic [COMPARATORS-1:0][4:0]         s0_remain;
-  logic [GROUP_BYTES-1:0][7:0]         s0_bytes;
-  logic [COMPARATORS-1:0][9:0]         hash_bucket;
-  logic [COMPARATORS-1:0][1:0]         hash_check;
+  logic                        s0_valid;
+  logic                        s0_last;
+  logic [11:0]                 s0_index;
+  logic [COMPARATORS-1:0][4:0] s0_remain;
+  logic [GROUP_BYTES-1:0][7:0] s0_bytes;
+  logic [COMPARATORS-1:0][9:0] hash_bucket;
+  logic [COMPARATORS-1:0][1:0] hash_check;
 
-  logic [COMPARATORS-1:0]              hashed;
-  logic [COMPARATORS-1:0]              shared;
-  logic [COMPARATORS-1:0]              dropped;
-  logic [COMPARATORS-1:0]              own_read;
-  logic [3:0][7:0]                     read_address;
+  logic [COMPARATORS-1:0] hashed;
+  logic [COMPARATORS-1:0] shared;
+  logic [COMPARATORS-1:0] dropped;
+  logic [COMPARATORS-1:0] own_read;
+  logic [3:0][7:0]        read_address;
 
   logic [COMPARATORS-1:0][COMPARATORS-1:0] outranks;
-  logic [COMPARATORS-1:0][3:0]         first_need;
-  logic [COMPARATORS-1:0][3:0]         need_bank;
-  logic [COMPARATORS-1:0][3:0][9:0]    bank_row;
-  logic [COMPARATORS-1:0]              claim_conflict;
-  logic [3:0]                          needed;
-  logic [COMPARATORS-1:0]              row_pending;
-  logic [3:0]                          claimed;
-  logic [3:0][9:0]                     claimed_row;
-  logic [1:0]                          row_write_bank;
-  logic [3:0][7:0]                     spare_address;
+  logic [COMPARATORS-1:0][3:0]             first_need;
+  logic [COMPARATORS-1:0][3:0]             need_bank;
+  logic [COMPARATORS-1:0][3:0][9:0]        bank_row;
+  logic [COMPARATORS-1:0]                  claim_conflict;
+  logic [3:0]                              needed;
+  logic [COMPARATORS-1:0]                  row_pending;
+  logic [3:0]                              claimed;
+  logic [3:0][9:0]                         claimed_row;
+  logic [1:0]                              row_write_bank;
+  logic [3:0][7:0]                         spare_address;
 
   // --------------------------------------------------------------------------
   // Stall, which freezes every stage and issues no read

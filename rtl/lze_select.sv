@@ -53,38 +53,38 @@ module lze_select #(
   // Declarations
   // --------------------------------------------------------------------------
 
-  logic                      step;
-  logic [13:0]               chain_distance;
-  logic [4:0]                chain_count;
-  logic [3:0]                covered;
-  logic [1:0]                literal_count;
-  logic [2:0][7:0]           literal_bytes;
+  logic            step;
+  logic [13:0]     chain_distance;
+  logic [4:0]      chain_count;
+  logic [3:0]      covered;
+  logic [1:0]      literal_count;
+  logic [2:0][7:0] literal_bytes;
 
   // Working state while the group's positions are taken in order
-  logic                      work_active;
-  logic [13:0]               work_distance;
-  logic [4:0]                work_count;
-  logic [11:0]               work_target;
-  logic [13:0]               work_position;
-  logic [3:0]                work_cover;
-  logic [1:0]                work_literal_count;
-  logic [2:0][7:0]           work_literal_bytes;
-  logic [2:0]                work_tokens;
-  logic [PUSH-1:0][32:0]     push_tokens;
-  logic [2:0]                queued_count;
-  logic                      queued_clk;
-  logic [PUSH-1:0][32:0]     queued_tokens;
+  logic                  work_active;
+  logic [13:0]           work_distance;
+  logic [4:0]            work_count;
+  logic [11:0]           work_target;
+  logic [13:0]           work_position;
+  logic [3:0]            work_cover;
+  logic [1:0]            work_literal_count;
+  logic [2:0][7:0]       work_literal_bytes;
+  logic [2:0]            work_tokens;
+  logic [PUSH-1:0][32:0] push_tokens;
+  logic [2:0]            queued_count;
+  logic                  queued_clk;
+  logic [PUSH-1:0][32:0] queued_tokens;
 
-  logic [COMPARATORS-1:0]    in_record;
-  logic [COMPARATORS-1:0]    chain_step;
-  logic [COMPARATORS-1:0]    skip;
-  logic [COMPARATORS-1:0]    fresh;
-  logic [COMPARATORS-1:0]    literal_only;
+  logic [COMPARATORS-1:0]      in_record;
+  logic [COMPARATORS-1:0]      chain_step;
+  logic [COMPARATORS-1:0]      skip;
+  logic [COMPARATORS-1:0]      fresh;
+  logic [COMPARATORS-1:0]      literal_only;
   logic [COMPARATORS-1:0][4:0] chain_part;
   logic [COMPARATORS-1:0][8:0] chain_length;
-  logic [COMPARATORS-1:0]    chain_capped;
-  logic [COMPARATORS-1:0]    chain_ends;
-  logic [COMPARATORS-1:0]    take_match;
+  logic [COMPARATORS-1:0]      chain_capped;
+  logic [COMPARATORS-1:0]      chain_ends;
+  logic [COMPARATORS-1:0]      take_match;
 
   function automatic logic [32:0] literal_token(logic [1:0] count, logic [2:0][7:0] bytes);
     return {1'b0, 1'b0, 5'b00000, count, bytes};

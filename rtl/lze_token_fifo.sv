@@ -29,20 +29,20 @@ module lze_token_fifo #(
   // Declarations
   // --------------------------------------------------------------------------
 
-  logic [DEPTH-1:0][32:0]   entries;
-  logic [DEPTH-1:0][32:0]   entries_next;
-  logic [COUNT_BITS-1:0]    count;
-  logic [COUNT_BITS-1:0]    kept;
-  logic [COUNT_BITS-1:0]    count_next;
-  logic [1:0]               removed;
-  logic [1:0]               taken;
-  logic                     head_valid;
-  logic                     head_two;
-  logic [2:0][2:0]          head_next;
-  logic                     pop;
-  logic [63:0]              pop_tokens;
-  logic [63:0]              port_data_held;
-  logic [2:0]               pop_head;
+  logic [DEPTH-1:0][32:0] entries;
+  logic [DEPTH-1:0][32:0] entries_next;
+  logic [COUNT_BITS-1:0]  count;
+  logic [COUNT_BITS-1:0]  kept;
+  logic [COUNT_BITS-1:0]  count_next;
+  logic [1:0]             removed;
+  logic [1:0]             taken;
+  logic                   head_valid;
+  logic                   head_two;
+  logic [2:0][2:0]        head_next;
+  logic                   pop;
+  logic [63:0]            pop_tokens;
+  logic [63:0]            port_data_held;
+  logic [2:0]             pop_head;
 
   // --------------------------------------------------------------------------
   // Queue
