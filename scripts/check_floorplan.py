@@ -229,6 +229,19 @@ class Report:
             self.failed += 1
 
 
+def check_outline(design, settings, report):
+    die = design["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    wanted = (float(settings.get("die_width", 0)), float(settings.get("die_height", 0)))
+    ok = abs(width - wanted[0]) < 0.001 and abs(height - wanted[1]) < 0.001
+    detail = f"{width:.3f} by {height:.3f} um, settings {wanted[0]:.3f} by {wanted[1]:.3f} um"
+    if "max_aspect" in settings:
+        aspect = max(width, height) / min(width, height)
+        ok = ok and aspect <= float(settings["max_aspect"]) + 1e-9
+        detail += f", aspect 1:{aspect:.3f} (at most 1:{settings['max_aspect']})"
+    report.result("outline", ok, detail)
+
+
 def check_utilization(design, cells, settings, report):
     die = design["die"]
     margin = float(settings.get("core_margin", 0.0))
@@ -582,6 +595,7 @@ def main():
         return 2
 
     report = Report()
+    check_outline(design, settings, report)
     check_utilization(design, cells, settings, report)
     check_keepouts(design, cells, settings, report)
     check_orientation(design, cells, settings, report)

@@ -17,6 +17,7 @@ set macro_masters      {fakeram_256x128 fakeram_256x64}
 # tracks. The core keeps one row free at the south and north edges.
 set die_width          152.064
 set die_height         182.250
+set max_aspect         1.2
 set target_utilization 53.0
 set core_margin        0.270
 

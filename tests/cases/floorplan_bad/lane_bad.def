@@ -2,9 +2,10 @@
 # lane_bad.def
 # Lane floorplan that breaks the floorplan rules
 # ----------------------------------------------------------------------------
-# Faults: hash bank 3 turned R180 with its pins to the die edge, a cell in the
-# keep-out of window bank 1, tok_valid on the south edge, a chain on M7 pins,
-# scan_in[3] open, and one flip-flop on no chain. Utilization is far below 53%.
+# Faults: the first outline (146.88 by 176.04 um) in place of the settings',
+# hash bank 3 turned R180 with its pins to the die edge, a cell in the keep-out
+# of window bank 1, tok_valid on the south edge, a chain on M7 pins, scan_in[3]
+# open, and one flip-flop on no chain. Utilization is far below 53%.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
