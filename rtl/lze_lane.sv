@@ -94,8 +94,7 @@ module lze_lane #(
   logic [COMPARATORS-1:0][4:0]  bucket_remain;
   logic [COMPARATORS+14:0][7:0] bucket_bytes;
   logic [COMPARATORS-1:0][63:0] bucket_entries;
-  logic [COMPARATORS-1:0]       bucket_way3_valid;
-  logic [COMPARATORS-1:0][1:0]  bucket_check;
+  logic [COMPARATORS-1:0][3:0]  bucket_way_ok;
   logic [COMPARATORS-1:0]       bucket_lookup;
 
   logic        chain_active;
@@ -272,6 +271,7 @@ module lze_lane #(
     .test_enable       (test_enable),
     .advance           (advance),
     .record_start      (record_start),
+    .window_low        (window_low),
     .issue_valid       (issue_valid),
     .issue_last        (issue_last),
     .issue_index       (issue_index),
@@ -292,8 +292,7 @@ module lze_lane #(
     .bucket_remain     (bucket_remain),
     .bucket_bytes      (bucket_bytes),
     .bucket_entries    (bucket_entries),
-    .bucket_way3_valid (bucket_way3_valid),
-    .bucket_check      (bucket_check),
+    .bucket_way_ok     (bucket_way_ok),
     .bucket_lookup     (bucket_lookup)
   );
 
@@ -304,7 +303,6 @@ module lze_lane #(
     .rst_n              (reset_n),
     .test_enable        (test_enable),
     .advance            (advance),
-    .window_low         (window_low),
     .chain_active       (chain_active),
     .chain_target       (chain_target),
     .chain_position     (chain_position),
@@ -314,8 +312,7 @@ module lze_lane #(
     .bucket_remain      (bucket_remain),
     .bucket_bytes       (bucket_bytes),
     .bucket_entries     (bucket_entries),
-    .bucket_way3_valid  (bucket_way3_valid),
-    .bucket_check       (bucket_check),
+    .bucket_way_ok      (bucket_way_ok),
     .bucket_lookup      (bucket_lookup),
     .candidate_valid    (candidate_valid),
     .candidate_last     (candidate_last),
