@@ -1,0 +1,470 @@
+// ----------------------------------------------------------------------------
+// lze_distributor.sv
+// Ingress buffer, record placement and record bus
+// ----------------------------------------------------------------------------
+
+module lze_distributor (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          test_enable,
+
+  // Ingress
+  input  logic          s_axis_tvalid,
+  output logic          s_axis_tready,
+  input  logic [127:0]  s_axis_tdata,
+  input  logic [15:0]   s_axis_tkeep,
+  input  logic          s_axis_tlast,
+  input  logic [15:0]   s_axis_tuser,
+
+  // Configuration
+  input  logic          captured,
+  input  logic          enable,
+  input  logic          inval_valid,
+
+  // Slot table
+  output logic [7:0]    look_tenant,
+  input  logic          look_resident,
+  input  logic [1:0]    look_resident_slot,
+  input  logic          look_filling,
+  input  logic          alloc_ready,
+  input  logic [1:0]    alloc_slot,
+  input  logic [3:0]    lane_holds,
+  input  logic [7:0]    lane_slot,
+  output logic          alloc_valid,
+  output logic [1:0]    alloc_write_slot,
+  output logic [7:0]    alloc_tenant,
+  output logic          hold_valid,
+  output logic [1:0]    hold_lane,
+  output logic [1:0]    hold_slot,
+  output logic          release_valid,
+  output logic [1:0]    release_lane,
+  output logic          touch_valid,
+  output logic [1:0]    touch_slot,
+
+  // Fetch
+  output logic          fetch_start,
+  output logic [1:0]    fetch_slot,
+  output logic [7:0]    fetch_tenant,
+  input  logic          fetch_busy,
+  input  logic          fetch_end_valid,
+  input  logic          fetch_end_ok,
+
+  // Loader
+  output logic          load_start,
+  output logic [1:0]    load_lane,
+  output logic [1:0]    load_slot,
+  input  logic          load_busy,
+  input  logic          load_done,
+
+  // Merger
+  output logic          record_start,
+  output logic [1:0]    record_lane,
+  output logic [1:0]    record_slot,
+  output logic [15:0]   record_user,
+  input  logic [3:0]    record_done,
+
+  // Record bus to the lanes
+  output logic [3:0]    rec_valid,
+  input  logic [3:0]    rec_ready,
+  output logic [127:0]  rec_data,
+  output logic [4:0]    rec_bytes,
+  output logic          rec_last
+);
+
+  // ------------------------------------------------------------------------
+  // Ingress buffer
+  // ------------------------------------------------------------------------
+  // Two entries behind a registered tready. The ready for the next cycle is
+  // formed from this cycle's count after its push and pop, so a full buffer
+  // never meets a transfer.
+
+  logic [127:0] buf_data_q [2];
+  logic [15:0]  buf_keep_q [2];
+  logic [1:0]   buf_last_q;
+  logic [15:0]  buf_user_q [2];
+  logic [1:0]   buf_count_q;
+  logic         buf_wr_ptr_q;
+  logic         buf_rd_ptr_q;
+  logic         buf_push;
+  logic         buf_pop;
+  logic [1:0]   buf_count_next;
+  logic         head_valid;
+  logic [127:0] head_data;
+  logic [15:0]  head_keep;
+  logic         head_last;
+  logic [15:0]  head_user;
+  logic [1:0]   buf_clk;
+
+  assign buf_push       = s_axis_tvalid && s_axis_tready;
+  assign buf_count_next = buf_count_q + 2'(buf_push) - 2'(buf_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buf_count_q   <= '0;
+      buf_wr_ptr_q  <= 1'b0;
+      buf_rd_ptr_q  <= 1'b0;
+      s_axis_tready <= 1'b0;
+    end else begin
+      buf_count_q   <= buf_count_next;
+      s_axis_tready <= captured && enable && (buf_count_next != 2'd2);
+      if (buf_push) begin
+        buf_wr_ptr_q <= !buf_wr_ptr_q;
+      end
+      if (buf_pop) begin
+        buf_rd_ptr_q <= !buf_rd_ptr_q;
+      end
+    end
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : g_buf
+    lze_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (buf_push && (buf_wr_ptr_q == 1'(e))),
+      .test_enable (test_enable),
+      .gated_clk   (buf_clk[e])
+    );
+
+    logic [127:0] data_q;
+    logic [15:0]  keep_q;
+    logic         last_q;
+    logic [15:0]  user_q;
+
+    always_ff @(posedge buf_clk[e]) begin
+      data_q <= s_axis_tdata;
+      keep_q <= s_axis_tkeep;
+      last_q <= s_axis_tlast;
+      user_q <= s_axis_tuser;
+    end
+
+    assign buf_data_q[e] = data_q;
+    assign buf_keep_q[e] = keep_q;
+    assign buf_last_q[e] = last_q;
+    assign buf_user_q[e] = user_q;
+  end
+
+  assign head_valid = (buf_count_q != 2'd0);
+  assign head_data  = buf_data_q[buf_rd_ptr_q];
+  assign head_keep  = buf_keep_q[buf_rd_ptr_q];
+  assign head_last  = buf_last_q[buf_rd_ptr_q];
+
+  // ------------------------------------------------------------------------
+  // Packet and record boundaries
+  // ------------------------------------------------------------------------
+  // TUSER is taken on the first beat of a packet. A packet is cut into
+  // records of 256 beats, and each later piece keeps the packet's TUSER.
+
+  logic        packet_start_q;
+  logic [15:0] packet_user_q;
+  logic [7:0]  record_beats_q;
+  logic        head_record_last;
+
+  assign head_user        = packet_start_q ? buf_user_q[buf_rd_ptr_q] : packet_user_q;
+  assign head_record_last = head_last || (record_beats_q == 8'd255);
+  assign look_tenant      = head_user[15:8];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      packet_start_q <= 1'b1;
+      packet_user_q  <= '0;
+      record_beats_q <= '0;
+    end else if (buf_pop) begin
+      if (packet_start_q) begin
+        packet_user_q <= buf_user_q[buf_rd_ptr_q];
+      end
+      packet_start_q <= head_last;
+      if (head_record_last) begin
+        record_beats_q <= '0;
+      end else begin
+        record_beats_q <= record_beats_q + 8'd1;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Lanes
+  // ------------------------------------------------------------------------
+  // A lane is busy from the commit of its record until the merger has sent
+  // the record's last beat.
+
+  logic [3:0] busy_q;
+  logic [7:0] busy_stream_q [4];
+  logic       stream_busy;
+
+  always_comb begin
+    stream_busy = 1'b0;
+    for (int l = 0; l < 4; l++) begin
+      if (busy_q[l] && (busy_stream_q[l] == head_user[7:0])) begin
+        stream_busy = 1'b1;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Decision
+  // ------------------------------------------------------------------------
+  // The look stage decides from the tables as this cycle finds them and
+  // registers the decision; the commit stage writes the tables a cycle
+  // later. No decision is registered in a cycle in which the core applies
+  // an invalidation, because the commit would then act on a changed table.
+
+  typedef enum logic [2:0] {
+    LOOK,
+    COMMIT,
+    WAIT_FETCH,
+    WAIT_LOAD,
+    STREAM,
+    DROP
+  } phase_t;
+
+  typedef enum logic [1:0] {
+    ACT_SEND,
+    ACT_LOAD,
+    ACT_ALLOCATE,
+    ACT_RELEASE
+  } action_t;
+
+  phase_t     phase_q;
+  action_t    action_q;
+  logic [1:0] slot_q;
+  logic [1:0] lane_q;
+
+  logic       decide;
+  action_t    decide_action;
+  logic [1:0] decide_slot;
+  logic [1:0] decide_lane;
+
+  logic       send_found;
+  logic [1:0] send_lane;
+  logic       empty_found;
+  logic [1:0] empty_lane;
+  logic       idle_found;
+  logic [1:0] idle_lane;
+  logic       release_found;
+  logic [1:0] release_pick;
+
+  always_comb begin
+    send_found    = 1'b0;
+    send_lane     = '0;
+    empty_found   = 1'b0;
+    empty_lane    = '0;
+    idle_found    = 1'b0;
+    idle_lane     = '0;
+    release_found = 1'b0;
+    release_pick  = '0;
+    for (int l = 3; l >= 0; l--) begin
+      if (!busy_q[l]) begin
+        idle_found = 1'b1;
+        idle_lane  = 2'(l);
+        if (lane_holds[l]) begin
+          release_found = 1'b1;
+          release_pick  = 2'(l);
+          if (lane_slot[2*l +: 2] == look_resident_slot) begin
+            send_found = 1'b1;
+            send_lane  = 2'(l);
+          end
+        end else begin
+          empty_found = 1'b1;
+          empty_lane  = 2'(l);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    decide        = 1'b0;
+    decide_action = ACT_SEND;
+    decide_slot   = look_resident_slot;
+    decide_lane   = send_lane;
+    if ((phase_q == LOOK) && head_valid && !stream_busy && !inval_valid) begin
+      if (look_resident) begin
+        if (send_found) begin
+          decide = 1'b1;
+        end else if (idle_found && !load_busy) begin
+          decide        = 1'b1;
+          decide_action = ACT_LOAD;
+          decide_lane   = empty_found ? empty_lane : idle_lane;
+        end
+      end else if (!look_filling) begin
+        if (alloc_ready && !fetch_busy) begin
+          decide        = 1'b1;
+          decide_action = ACT_ALLOCATE;
+          decide_slot   = alloc_slot;
+        end else if (!alloc_ready && release_found) begin
+          decide        = 1'b1;
+          decide_action = ACT_RELEASE;
+          decide_lane   = release_pick;
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Phases
+  // ------------------------------------------------------------------------
+
+  logic commit;
+  logic record_end;
+
+  assign commit = (phase_q == COMMIT);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase_q  <= LOOK;
+      action_q <= ACT_SEND;
+      slot_q   <= '0;
+      lane_q   <= '0;
+    end else begin
+      case (phase_q)
+        LOOK: begin
+          if (decide) begin
+            phase_q  <= COMMIT;
+            action_q <= decide_action;
+            slot_q   <= decide_slot;
+            lane_q   <= decide_lane;
+          end
+        end
+        COMMIT: begin
+          case (action_q)
+            ACT_SEND:     phase_q <= STREAM;
+            ACT_LOAD:     phase_q <= WAIT_LOAD;
+            ACT_ALLOCATE: phase_q <= WAIT_FETCH;
+            default:      phase_q <= LOOK;
+          endcase
+        end
+        WAIT_FETCH: begin
+          if (fetch_end_valid) begin
+            phase_q <= fetch_end_ok ? LOOK : DROP;
+          end
+        end
+        WAIT_LOAD: begin
+          if (load_done) begin
+            phase_q <= LOOK;
+          end
+        end
+        default: begin
+          if (record_end) begin
+            phase_q <= LOOK;
+          end
+        end
+      endcase
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Table, fetch, loader and merger writes of the commit stage
+  // ------------------------------------------------------------------------
+
+  assign alloc_valid      = commit && (action_q == ACT_ALLOCATE);
+  assign alloc_write_slot = slot_q;
+  assign alloc_tenant     = head_user[15:8];
+  assign hold_valid       = commit && (action_q == ACT_LOAD);
+  assign hold_lane        = lane_q;
+  assign hold_slot        = slot_q;
+  assign release_valid    = commit && (action_q == ACT_RELEASE);
+  assign release_lane     = lane_q;
+  assign touch_valid      = commit && ((action_q == ACT_SEND) || (action_q == ACT_LOAD));
+  assign touch_slot       = slot_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_start  <= 1'b0;
+      fetch_slot   <= '0;
+      fetch_tenant <= '0;
+      load_start   <= 1'b0;
+      load_lane    <= '0;
+      load_slot    <= '0;
+      record_start <= 1'b0;
+      record_lane  <= '0;
+      record_slot  <= '0;
+      record_user  <= '0;
+    end else begin
+      fetch_start  <= alloc_valid;
+      load_start   <= hold_valid;
+      record_start <= commit && (action_q == ACT_SEND);
+      if (commit) begin
+        fetch_slot   <= slot_q;
+        fetch_tenant <= head_user[15:8];
+        load_lane    <= lane_q;
+        load_slot    <= slot_q;
+        record_lane  <= lane_q;
+        record_slot  <= slot_q;
+        record_user  <= head_user;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy_q <= '0;
+      for (int l = 0; l < 4; l++) begin
+        busy_stream_q[l] <= '0;
+      end
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        if (commit && (action_q == ACT_SEND) && (lane_q == 2'(l))) begin
+          busy_q[l]        <= 1'b1;
+          busy_stream_q[l] <= head_user[7:0];
+        end else if (record_done[l]) begin
+          busy_q[l] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Record bus
+  // ------------------------------------------------------------------------
+  // A beat leaves the buffer into the bus register when the register is
+  // empty or its beat is taken in this cycle. A record of a failed fetch
+  // leaves the buffer the same way and is dropped.
+
+  logic         bus_full_q;
+  logic         bus_taken;
+  logic         bus_load;
+  logic         bus_clk;
+  logic [4:0]   head_bytes;
+
+  assign bus_taken  = |(rec_valid & rec_ready);
+  assign bus_load   = (phase_q == STREAM) && head_valid && (!bus_full_q || bus_taken);
+  assign buf_pop    = bus_load || ((phase_q == DROP) && head_valid);
+  assign record_end = buf_pop && head_record_last;
+
+  // Valid bytes from the contiguous keep
+  always_comb begin
+    head_bytes = 5'd0;
+    for (int k = 0; k < 16; k++) begin
+      if (head_keep[k]) begin
+        head_bytes = 5'(k + 1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bus_full_q <= 1'b0;
+      rec_valid  <= '0;
+    end else if (bus_load) begin
+      bus_full_q <= 1'b1;
+      for (int l = 0; l < 4; l++) begin
+        rec_valid[l] <= (lane_q == 2'(l));
+      end
+    end else if (bus_taken) begin
+      bus_full_q <= 1'b0;
+      rec_valid  <= '0;
+    end
+  end
+
+  lze_clock_gate u_bus_gate (
+    .clk         (clk),
+    .enable      (bus_load),
+    .test_enable (test_enable),
+    .gated_clk   (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk) begin
+    rec_data  <= head_data;
+    rec_bytes <= head_bytes;
+    rec_last  <= head_record_last;
+  end
+
+endmodule

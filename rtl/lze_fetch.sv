@@ -1,0 +1,220 @@
+// ----------------------------------------------------------------------------
+// lze_fetch.sv
+// AXI4 read master that fills a slot with an image
+// ----------------------------------------------------------------------------
+
+module lze_fetch (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          test_enable,
+
+  // Start and end
+  input  logic          start_valid,
+  input  logic [1:0]    start_slot,
+  input  logic [7:0]    start_tenant,
+  input  logic [24:0]   base,
+  output logic          busy,
+  output logic          end_valid,
+  output logic [1:0]    end_slot,
+  output logic          end_ok,
+  output logic [7:0]    end_tenant,
+
+  // AXI4 read master
+  output logic          m_axi_arvalid,
+  input  logic          m_axi_arready,
+  output logic [39:0]   m_axi_araddr,
+  output logic [7:0]    m_axi_arlen,
+  output logic [2:0]    m_axi_arsize,
+  output logic [1:0]    m_axi_arburst,
+  input  logic          m_axi_rvalid,
+  output logic          m_axi_rready,
+  input  logic [255:0]  m_axi_rdata,
+  input  logic [1:0]    m_axi_rresp,
+  input  logic          m_axi_rlast,
+
+  // Store write port
+  output logic          wr_valid,
+  output logic [1:0]    wr_slot,
+  output logic [9:0]    wr_row,
+  output logic [255:0]  wr_data
+);
+
+  localparam int BURSTS = 43;
+
+  assign m_axi_arlen   = 8'd15;
+  assign m_axi_arsize  = 3'd5;
+  assign m_axi_arburst = 2'b01;
+
+  // ------------------------------------------------------------------------
+  // Fetch state
+  // ------------------------------------------------------------------------
+
+  logic        active_q;
+  logic [24:0] image_base_q;
+  logic [5:0]  issued_q;
+  logic [5:0]  completed_q;
+  logic        failed_q;
+  logic        ar_fire;
+  logic        ar_next;
+  logic        r_fire;
+  logic        r_valid_q;
+  logic        r_error_q;
+  logic        r_last_q;
+  logic        fetch_done;
+
+  assign busy    = active_q;
+  assign ar_fire = m_axi_arvalid && m_axi_arready;
+  assign r_fire  = m_axi_rvalid && m_axi_rready;
+
+  // After an error or a bad header no further burst is issued, and the
+  // fetch ends once every burst it has issued has returned.
+  assign ar_next = active_q
+                && !failed_q
+                && (issued_q != 6'(BURSTS))
+                && ((issued_q - completed_q) < 6'd4)
+                && (!m_axi_arvalid || m_axi_arready);
+
+  assign fetch_done = active_q
+                   && (issued_q == completed_q)
+                   && ((issued_q == 6'(BURSTS)) || failed_q)
+                   && !m_axi_arvalid
+                   && !r_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active_q     <= 1'b0;
+      image_base_q <= '0;
+      end_slot     <= '0;
+      end_tenant   <= '0;
+    end else if (start_valid) begin
+      active_q     <= 1'b1;
+      image_base_q <= base + {17'd0, start_tenant};
+      end_slot     <= start_slot;
+      end_tenant   <= start_tenant;
+    end else if (fetch_done) begin
+      active_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      end_valid <= 1'b0;
+      end_ok    <= 1'b0;
+    end else begin
+      end_valid <= fetch_done;
+      end_ok    <= !failed_q;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Read address
+  // ------------------------------------------------------------------------
+  // Issued counts bursts whose address has been presented, so at most four
+  // are on their way from the address register to the last beat.
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axi_arvalid <= 1'b0;
+      m_axi_araddr  <= '0;
+      issued_q      <= '0;
+    end else begin
+      if (start_valid) begin
+        issued_q <= '0;
+      end else if (ar_next) begin
+        issued_q <= issued_q + 6'd1;
+      end
+      if (ar_next) begin
+        m_axi_arvalid <= 1'b1;
+        m_axi_araddr  <= {image_base_q, issued_q, 9'd0};
+      end else if (ar_fire) begin
+        m_axi_arvalid <= 1'b0;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Read data
+  // ------------------------------------------------------------------------
+  // Beats are registered at the port and written into the slot the next
+  // cycle; the store gives the fetch write the first claim on every SRAM.
+
+  logic       r_clk;
+  logic [9:0] row_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axi_rready <= 1'b0;
+      r_valid_q    <= 1'b0;
+      r_error_q    <= 1'b0;
+      r_last_q     <= 1'b0;
+    end else begin
+      m_axi_rready <= 1'b1;
+      r_valid_q    <= r_fire;
+      r_error_q    <= r_fire && (m_axi_rresp != 2'b00);
+      r_last_q     <= r_fire && m_axi_rlast;
+    end
+  end
+
+  lze_clock_gate u_r_gate (
+    .clk         (clk),
+    .enable      (r_fire),
+    .test_enable (test_enable),
+    .gated_clk   (r_clk)
+  );
+
+  always_ff @(posedge r_clk) begin
+    wr_data <= m_axi_rdata;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_q       <= '0;
+      completed_q <= '0;
+    end else if (start_valid) begin
+      row_q       <= '0;
+      completed_q <= '0;
+    end else if (r_valid_q) begin
+      row_q <= row_q + 10'd1;
+      if (r_last_q) begin
+        completed_q <= completed_q + 6'd1;
+      end
+    end
+  end
+
+  assign wr_valid = r_valid_q && active_q;
+  assign wr_slot  = end_slot;
+  assign wr_row   = row_q;
+
+  // ------------------------------------------------------------------------
+  // Errors and header check
+  // ------------------------------------------------------------------------
+
+  logic header_bad;
+
+  always_comb begin
+    header_bad = 1'b0;
+    if (wr_data[15:0] > 16'd12288) begin
+      header_bad = 1'b1;
+    end
+    if (wr_data[31:16] != 16'd256) begin
+      header_bad = 1'b1;
+    end
+    if (wr_data[47:32] != 16'd32) begin
+      header_bad = 1'b1;
+    end
+    if (wr_data[79:48] != 32'h315A4C4B) begin
+      header_bad = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      failed_q <= 1'b0;
+    end else if (start_valid) begin
+      failed_q <= 1'b0;
+    end else if (r_valid_q && (r_error_q || ((row_q == 10'd0) && header_bad))) begin
+      failed_q <= 1'b1;
+    end
+  end
+
+endmodule
