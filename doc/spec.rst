@@ -311,7 +311,7 @@ S9     Select and format into the token FIFO
 
 The bypass compare in S2 covers both write-register entries and the insert that
 S3 forms in the same cycle, so S3 holds only the 64-bit select. The lane stalls,
-with all stages holding and no SRAM read issued, in three cases:
+with all stages holding and no bucket or candidate read issued, in three cases:
 
 * S0 lacks a record row it needs, up to byte i+16 of the group's last position
   or the record end, because the row is not yet written or not yet read back.
@@ -325,12 +325,13 @@ SRAM read data is captured in the cycle after the read even in a stall, so a
 stall loses nothing. A stall freezes all decisions, so the tokens depend only on
 the record and its image, and not on the lane that ran it or on what ran before.
 
-Record rows enter a short write FIFO from the record port. Row r is written into
-window row 768 + r in any cycle in which its bank is claimed neither by a
-candidate read of S5 nor by the refill read of S0. S0 holds the three record
-rows that its next positions need and reads the next row back from the window
-when it moves past the first. The window banks therefore serve candidate reads
-first, then the refill, then the record-row write. The write FIFO never waits
+Record rows enter a four-row write FIFO from the record port. S0 holds the three
+record rows that its next positions need, and reads the next row back from the
+window once that row is written and S0 has moved past the first. The window
+banks serve an image load first, then the candidate reads of S5, then the
+refill, then the record-row write. The refill and the write take only a bank
+that no candidate at S5 needs, and any bank in a stall. Row r of the record is
+written into window row 768 + r, in order from the head of the FIFO. The write FIFO never waits
 for S0, so a lane takes its record at the ingress rate as far as its banks
 allow, and the distributor moves on to the next packet while the lane works.
 
@@ -390,10 +391,20 @@ until the lane loads another image.
 A fetch makes a slot filling and, when it ends well, resident. A resident slot
 with a count of 0 is evicted when a new tenant needs a slot and none is free,
 least recently used first. An invalidation from the APB marks the tenant's
-slot stale. A stale slot takes no new reference and no lane is matched to it
-again, so the next record of that tenant fetches a new copy. A stale slot is
-freed when its count reaches 0. A filling slot that is invalidated finishes its
-fetch and then becomes stale.
+filling or resident slot stale. A stale slot takes no new reference and no lane
+is matched to it again, so the next record of that tenant fetches a new copy. A
+stale slot is freed as soon as its count is 0, at once if it is 0 when it is
+invalidated. A filling slot that is invalidated finishes its fetch and then
+becomes stale.
+
+A record is bound to its image when the distributor sends its first beat to a
+lane. A record bound before the core captures an invalidation keeps the old
+copy, in its lane and in its entropy table alike. A record bound after it uses
+a copy fetched after the INVALIDATE write.
+
+A lane whose load has been read out of the store may be released while its last
+load beats are still on their way, because their data has left the store. A
+later load to that lane queues behind them in its load buffer.
 
 5.2 Distributor
 ---------------
@@ -408,16 +419,28 @@ and handles one packet at a time, as follows.
 2. It looks for a filling or resident slot with the tenant's tag.
 
    * Resident: the lowest-index idle lane that holds the slot takes the record.
-     If no idle lane holds it, an idle lane is loaded with it first, preferring
-     a lane that holds no slot and then the lowest index. The old slot's count
-     falls and the new slot's count rises when the load starts.
+     If no idle lane holds it, an idle lane is loaded with it, preferring a lane
+     that holds no slot and then the lowest index. The old slot's count falls
+     and the new slot's count rises when the load starts. The distributor then
+     waits until the loader has read the image's last row and starts again at
+     step 2, because the slot may have become stale meanwhile.
    * Filling: it waits.
    * None: it allocates the lowest-index free slot, or else the least recently
-     used resident or stale slot with a count of 0. If no slot can be freed it
+     used resident slot with a count of 0. If no slot can be freed it
      releases the image of the lowest-index idle lane that holds a slot and
      tries again, and with no idle lane it waits. It then starts the fetch and
      waits.
-3. It streams the packet's beats to the chosen lane's record port.
+3. It streams the packet's beats to the chosen lane's record port. A record's
+   first beat goes only to a lane whose load has been read out, so it cannot
+   reach the lane ahead of the image header.
+
+The distributor decides from the slot and lane tables in one cycle and writes
+them in the next. It makes no decision while it writes one, and none in a cycle
+in which the core captures an invalidation. The slot table applies the writes
+of one cycle in this order: the distributor's, then the fetch end, then the
+invalidation on the result. A fetch that ends in the cycle of its invalidation
+therefore ends stale and is freed, and a slot that a load references in that
+cycle becomes stale with its new count.
 
 A packet longer than 4,096 bytes is split. After 256 beats the lane receives
 ``rec_last``, and the rest of the packet is handled as a new packet with the
@@ -430,9 +453,11 @@ leave, because both carry one stream ID.
 One fetch runs at a time as 43 INCR bursts of 16 beats of 32 bytes, with up to
 four outstanding. Burst k reads ``IMAGE_BASE + tenant × 32,768 + k × 512``, so no
 burst crosses a 4 KB boundary. An error response (``RRESP`` other than OKAY) on
-any beat, or an invalid header in beat 0, fails the fetch. A failed fetch still
-completes its bursts, its slot is freed at the end without becoming resident,
-and the packet waiting for that tenant is consumed and dropped without egress.
+any beat, or an invalid header in beat 0, fails the fetch. The fetch then
+issues no further burst, accepts every outstanding beat, and ends after the
+last of them. Its slot is freed without becoming resident, and the packet
+waiting at the ingress head for that tenant is consumed and dropped without
+egress.
 The failure sets the sticky error flag, the tenant and the error count in
 ``STATUS``. The next packet of that tenant starts a new fetch.
 
@@ -465,19 +490,68 @@ cycle for tokens and 0.03 for tables, so the egress runs at about 80%.
 ----------------------------
 
 The APB registers live in the ``pclk`` domain. The core captures a copy of the
-enable, ``IMAGE_BASE[39:15]``, a pending invalidation with its tenant and a
-pending error clear through a request and acknowledge handshake with held
-data. A transfer starts after any APB write to 0x00 to 0x14, or when the core
-asks for one. A write made during a transfer takes effect at the APB at once
-and reaches the core with the next transfer, so the core never sees a mixture
-of two writes. The core captures the held data within three ``clk`` cycles of
-the request, well inside one ``pclk`` period, so the data cannot change under
-the capture even when an APB reset ends the transfer. An invalidation crosses
-as a flag that a single transfer carries and clears, rather than as a sequence
-number, because an APB reset alone would put a sequence number out of step
-with the core and lose the next invalidation. ``STATUS`` crosses back the same
-way whenever the core's error state changes, and an error in the cycle of a
-clear is counted after the clear.
+enable, ``IMAGE_BASE[39:15]``, an invalidation flag with its tenant and an
+error-clear flag through a four-phase request and acknowledge handshake with
+held data. A transfer starts after any APB write to 0x00 to 0x14, or when the
+core asks for one. A write made during a transfer takes effect at the APB at
+once and reaches the core with the next transfer, so the core never sees a
+mixture of two writes. The core captures the held data within three ``clk``
+cycles of the request, well inside one ``pclk`` period, so the data cannot
+change under the capture even when an APB reset ends the transfer.
+
+A write to ``INVALIDATE`` sets the invalidation flag and a write of 1 to
+``ERROR_CLEAR`` sets the error-clear flag. Each is cleared when the transfer
+that carries it is acknowledged, and the core acts once for each transfer that
+carries it. ``INVALIDATE`` reads busy while its flag is set. Flags are used
+rather than sequence numbers, because an APB reset alone would put a sequence
+number out of step with the core's copy and lose the next invalidation, or make
+a false one. For the same reason the APB side's synchronized copy of the
+acknowledge resets to 1, so that after an APB reset no transfer starts before
+the core's acknowledge has been seen low. Otherwise a transfer started while
+the core still held the previous acknowledge would complete without a capture.
+
+``STATUS`` crosses back the same way whenever the core's error state changes,
+and an error in the cycle of a clear is counted after the clear.
+
+5.7 Slot protocol model
+-----------------------
+
+The slot protocol of sections 5.1 to 5.3 and 5.6 was model-checked before its
+RTL was written, with two Murphi models described in *Slot protocol models*.
+One holds the units as state machines that exchange messages, at 2 slots, 2
+lanes, 3 tenants and 2 streams, with fetches of 2 bursts and loads of 2 beats.
+The other holds the distributor's decide and commit cycles with the slot table
+writes of the same cycles. They check ownership, data, freshness, stream order
+and deadlock, and both pass with the rules above. They leave out the core
+reset and the configuration capture after it, the enable, the ``STATUS``
+crossing and count, data values, store port contention and the packet split.
+An APB reset is modelled only while no invalidation is pending, so an
+invalidation still pending at an APB reset may be lost and must be written
+again.
+
+Each rule that the models forced has a counterexample, which the table below
+lists with the testbench case that repeats it at full size.
+
+====  ==============================================================  ==========================
+ID    Counterexample without the rule                                  Testbench case
+====  ==============================================================  ==========================
+C1    A record sent as its load starts reaches the lane ahead of the   ``reload_lane``
+      header and runs on the lane's previous image
+C2    An invalidation during a load, and the record still goes to      ``invalidate_during_load``
+      the loaded lane on the stale copy
+C3    After an APB reset alone a sequence number matches the core's    ``apb_reset_invalidate``
+      again, and the next invalidation is lost
+C4    An APB reset clears the synchronized acknowledge, and the next   ``apb_reset_after_busy``
+      transfer completes without a capture
+C5    Every slot is referenced by idle lanes, and a new tenant waits   ``five_tenants``
+      for ever
+C6    A lane freed at its last token lets its slot be refilled under   ``egress_held``
+      the merger
+C7    An invalidation captured in the decision cycle frees the slot    ``invalidate_sweep_decision``
+      that the commit then loads from
+C8    An invalidation in the fetch's last cycle only marks the         ``invalidate_sweep_fetch_end``
+      filling slot, which the fetch end then makes resident
+====  ==============================================================  ==========================
 
 6. Clocks, resets and modes
 ===========================
@@ -523,7 +597,10 @@ also sends its cleared error state, so ``STATUS`` reads 0.
 
 A reset of the APB domain alone returns the APB registers to their reset
 values, while the core keeps the configuration it captured and no transfer is
-sent until the next write. ``STATUS`` then reads 0 until the core's error state
+sent until the next write. That write carries the reset values of the other
+registers with it, so the host must write ``IMAGE_BASE_LO`` and
+``IMAGE_BASE_HI`` again before ``CTRL``, and a fetch that starts before then
+uses the partly written base. ``STATUS`` then reads 0 until the core's error state
 next changes, although the core keeps its flag and count. ``apb_pready`` is low
 while the APB domain is in reset, which includes the two ``pclk`` cycles after
 ``presetn`` rises, so an access in the first cycle after the reset waits and
