@@ -6,8 +6,10 @@
 include = ["signoff/koel_lze.limits.toml", "signoff/koel_lze.bumps.toml"]
 design  = "design.json"
 
-# The lane's views, one timing view a corner
+# Flow outputs, and the lane's views with one timing view a corner
 [vars]
+top_build    = "build/koel_lze"
+top_def      = "build/koel_lze/final/koel_lze.def"
 lane_build   = "build/lze_lane"
 lane_slow    = "build/lze_lane/lze_lane.lib"
 lane_typical = "build/lze_lane/lze_lane_typical.lib"
@@ -17,9 +19,9 @@ lane_fast    = "build/lze_lane/lze_lane_fast.lib"
 # Flow outputs
 # ============================================================================
 [files]
-synth = "build/koel_lze/synth/koel_lze.v"
-def   = "build/koel_lze/final/koel_lze.def"
-gds   = "build/koel_lze/final/koel_lze.gds"
+synth = "$top_build/koel_lze.v"
+def   = "$top_def"
+gds   = "$top_build/final/koel_lze.gds"
 
 # ============================================================================
 # Modes

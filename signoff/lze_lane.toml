@@ -9,10 +9,14 @@ design  = "designs/lze_lane.json"
 # ============================================================================
 # Flow outputs
 # ============================================================================
+[vars]
+lane_build = "build/lze_lane"
+lane_def   = "build/lze_lane/final/lze_lane.def"
+
 [files]
-synth = "build/lze_lane/synth/lze_lane.v"
-def   = "build/lze_lane/final/lze_lane.def"
-gds   = "build/lze_lane/final/lze_lane.gds"
+synth = "$lane_build/lze_lane.v"
+def   = "$lane_def"
+gds   = "$lane_build/final/lze_lane.gds"
 
 # ============================================================================
 # Modes
