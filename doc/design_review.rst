@@ -22,17 +22,17 @@ gives each failing case, its severity, the fix, and the run that covers it.
 |     | registers about 3,200 cycles.            |          | idle window cycles, and a stall      |                                |
 |     |                                          |          | freezes every decision.              |                                |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
-| R2  | Tenants A to D fill the four slots and   | high     | The count is the number of lanes     | Slot protocol model, and the   |
-|     | lanes. A record of E evicts A, whose     |          | that hold or load the slot's image.  | tenants run (five tenants over |
-|     | count is 0 once its table is read, and a |          | A new tenant first releases an idle  | four lanes).                   |
-|     | later record of A on lane 0 finds no     |          | lane's image.                        |                                |
-|     | entropy table in the store.              |          |                                      |                                |
+| R2  | Tenants A to D fill the four slots and   | high     | The count is the number of lanes     | Slot protocol model            |
+|     | lanes. A record of E evicts A, whose     |          | that hold or load the slot's image.  | (counterexample C5), the       |
+|     | count is 0 once its table is read, and a |          | A new tenant first releases an idle  | tenants run, and the           |
+|     | later record of A on lane 0 finds no     |          | lane's image.                        | five_tenants and reload_lane   |
+|     | entropy table in the store.              |          |                                      | cases.                         |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
 | R3  | An image is invalidated while it loads   | high     | Lanes name their image by slot. An   | Slot protocol model with both  |
-|     | into a lane, or while its slot fills.    |          | invalidation marks the slot stale,   | races, and the invalidate run. |
-|     | The lane ends up holding the old prefix, |          | resident or filling. A stale slot    |                                |
-|     | and the next record is sent with the new |          | takes no new reference and is freed  |                                |
-|     | entropy table.                           |          | at a count of 0.                     |                                |
+|     | into a lane, or while its slot fills.    |          | invalidation marks the slot stale,   | races (C2, C7, C8), the        |
+|     | The lane ends up holding the old prefix, |          | resident or filling. A stale slot    | invalidate run, and the        |
+|     | and the next record is sent with the new |          | takes no new reference and is freed  | invalidate_during_load and     |
+|     | entropy table.                           |          | at a count of 0.                     | invalidate_during_fetch cases. |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
 | R4  | rst_n falls with four bursts             | high     | rst_n is the ARESETn of all three    | Resets run, each domain alone  |
 |     | outstanding. The port registers still    |          | AXI interfaces, and m_axi_arvalid,   | in mid-traffic with partner    |
@@ -69,28 +69,29 @@ gives each failing case, its severity, the fix, and the run that covers it.
 |     | buffers, which raise it to 55 to 57%.    |          | first full pass, and SRAM clock pins | The first placement set the    |
 |     |                                          |          | arrive early.                        | outline again.                 |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
-| S1  | A lane's stream and slot are released    | high     | The lane stays busy, holding its     | Slot protocol model, and the   |
-|     | when its last token leaves the lane,     |          | stream and its slot reference, until | backpressure run.              |
-|     | while the merger still sends the record. |          | the record's last egress beat        |                                |
+| S1  | A lane's stream and slot are released    | high     | The lane stays busy, holding its     | Slot protocol model (C6), the  |
+|     | when its last token leaves the lane,     |          | stream and its slot reference, until | egress_held case and the       |
+|     | while the merger still sends the record. |          | the record's last egress beat        | backpressure run.              |
 |     | The next record of the stream can then   |          | transfers.                           |                                |
 |     | overtake it, and the slot can be evicted |          |                                      |                                |
 |     | under the entropy table read.            |          |                                      |                                |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
-| S2  | A fetch that ends with an RRESP error or | high     | RRESP is checked on every beat and   | Errors run (injected RRESP     |
-|     | a bad header would leave its slot        |          | the header on row 0. A failed slot   | errors and bad headers), and   |
-|     | resident, and records would run against  |          | is freed and never resident, the     | the slot protocol model's      |
-|     | a broken image.                          |          | waiting record is dropped, and       | failed fetches.                |
-|     |                                          |          | STATUS shows the error.              |                                |
+| S2  | A fetch that ends with an RRESP error or | high     | RRESP is checked on every beat and   | Errors run and the             |
+|     | a bad header would leave its slot        |          | the header on row 0. A failed slot   | fetch_errors case (RRESP       |
+|     | resident, and records would run against  |          | is freed and never resident, the     | errors on first, middle and    |
+|     | a broken image.                          |          | waiting record is dropped, and       | last beats, bad headers), and  |
+|     |                                          |          | STATUS shows the error.              | the slot protocol model's      |
+|     |                                          |          |                                      | failed fetches.                |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
 | S3  | A prefix that does not fill whole rows   | high     | Padding comes before the prefix in   | Prefixes run, with prefixes of |
 |     | has no rule for its padding, so the host |          | its first row, so the last prefix    | 1, 15, 17, 33, 100, 4,095,     |
 |     | and the lane can place the prefix at     |          | byte is at window byte 12,287.       | 12,273 and 12,287 bytes.       |
 |     | different window addresses.              |          |                                      |                                |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
-| S4  | A reset of the core alone loses          | high     | After a core reset the core asks for | Resets run.                    |
-|     | IMAGE_BASE and the enable, while the APB |          | the configuration and holds          |                                |
-|     | still reads back the old values and      |          | s_axis_tready low until it has       |                                |
-|     | sends nothing.                           |          | captured it.                         |                                |
+| S4  | A reset of the core alone loses          | high     | After a core reset the core asks for | Resets run, and the            |
+|     | IMAGE_BASE and the enable, while the APB |          | the configuration and holds          | apb_reset_invalidate and       |
+|     | still reads back the old values and      |          | s_axis_tready low until it has       | apb_reset_after_busy cases for |
+|     | sends nothing.                           |          | captured it.                         | the APB side.                  |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
 | S5  | A record of repeated 16-byte phrases     | high     | The match chain continues a match    | Two_positions run on the       |
 |     | stalls the lane once a cycle per 16      |          | through ordinary positions 16 bytes  | phrase records (phrase_cycles) |
@@ -127,5 +128,7 @@ resets                 Each domain reset alone in mid-traffic, and an access in 
                        first cycle after each reset
 backpressure           Egress backpressure over mixed record lengths
 slot protocol model    Fetch, counts, eviction, invalidation and residency, with an
-                       invalidation during a fetch and during a load
+                       invalidation during a fetch and during a load (``make model``)
+protocol cases         One testbench case for each counterexample of the slot
+                       protocol model, as the specification lists them
 =====================  =============================================================

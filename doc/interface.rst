@@ -76,13 +76,15 @@ one record. A longer packet is cut after each 256 beats, and each piece is a
 record of its own with the packet's TUSER, so the egress shows one record per
 piece.
 
-``s_axis_tready`` is low in these cases:
+The ingress feeds a buffer of two beats behind a registered ready.
+``s_axis_tready`` is low in the first three cases below, and falls once the
+buffer is full in the others:
 
 * ``rst_n`` is low, or the core is in reset.
 * After a core reset, until the core has captured the configuration.
 * ``CTRL.enable`` is 0 in the core's copy, also in the middle of a packet.
 * The packet at the head waits, for a lane busy with its stream, for its image
-  fetch, or for an idle lane.
+  fetch and load, or for an idle lane.
 * The chosen lane cannot take the beat (``rec_ready`` low).
 
 1.3 Egress
@@ -107,11 +109,14 @@ has the address ``IMAGE_BASE + tenant × 32,768 + k × 512``, so no burst crosse
 a 4 KB boundary. Up to four bursts are outstanding, and one fetch runs at a
 time. Beat j of burst k is image row 16k + j.
 
+``m_axi_rready`` is registered and high in every cycle outside reset, because
+the fetch writes the store at the highest priority.
+
 A fetch fails when any beat has an RRESP other than OKAY, or when row 0 is not a
 valid header (format word ``0x315A4C4B`` in bytes [9:6], 256 in bytes [3:2], 32
-in bytes [5:4], and a prefix length of at most 12,288 in bytes [1:0]). A failed
-fetch still takes the beats of all bursts it has issued, and its data is never
-used.
+in bytes [5:4], and a prefix length of at most 12,288 in bytes [1:0]). After
+the failing beat the fetch issues no further burst. It accepts the beats of all
+bursts already issued and then ends, and its data is never loaded or sent.
 
 1.5 APB registers
 -----------------
@@ -140,14 +145,19 @@ and a read of ``ERROR_CLEAR`` returns 0. Neither is an error.
 
 The core accepts ingress only while enable is 1 in its copy. A write to
 ``INVALIDATE`` sends the tenant to the core, which marks that tenant's filling
-or resident slot stale. Busy is 1 from that write until the core has taken the
-tenant. A write to ``INVALIDATE`` while busy is 1 is held with wait states
-until busy falls, and then completes. Reads of ``INVALIDATE`` never wait.
+or resident slot stale. Busy is 1 from that write until the transfer that
+carries it is acknowledged. A write to ``INVALIDATE`` while busy is 1 is held
+with wait states until busy falls, and then completes. Reads of ``INVALIDATE``
+never wait. A record whose first beat reaches a lane after busy has fallen
+uses a copy of the image fetched after the write.
 
 The core copies enable, ``IMAGE_BASE`` and any pending invalidation or error
 clear through a handshake that starts after each mapped write. A value written
 at the APB reaches the core within two handshakes, and the core never takes a
-mixture of two writes.
+mixture of two writes. Each transfer carries the whole register set, so after
+an APB reset alone the first write also sends the reset values of the others.
+The host must then write ``IMAGE_BASE_LO`` and ``IMAGE_BASE_HI`` before
+``CTRL``, and write again an invalidation that was pending at the reset.
 
 1.6 Test and BIST
 -----------------
@@ -285,17 +295,26 @@ A record-row write against a window read  Candidate reads of S5 come first, then
                                           written stalls the lane.
 A load beat while a record runs           The beat waits in the load buffer and is written
                                           after the record. The top never sends it.
+A release while load beats are in flight  The lane is released once the loader has read the
+                                          last row. A later load to it queues behind the
+                                          last beats in the load buffer.
 Loader and merger on one slot SRAM        The loader reads, and the merger retries the next
                                           cycle.
 Fetch write and a read on one SRAM        The write wins. It cannot happen in operation,
                                           because the fetch writes only a filling slot.
 Invalidation against a fetch              The fetch completes, the slot becomes stale and is
                                           freed, and the waiting packet starts a new fetch.
-Invalidation against a load               The load completes into the lane, and the record
-                                          that waited for it runs with that image and its
-                                          entropy table. Later records fetch a new copy.
-Invalidation and a distributor decision   The order is free. A record assigned in the same
-in one cycle                              cycle may use the old image.
+                                          This holds also when the fetch ends in the cycle
+                                          of the capture.
+Invalidation against a load               The load completes into the lane. The distributor
+                                          looks again once the load is read out, finds the
+                                          slot stale, and the waiting record runs on a new
+                                          copy. A record whose first beat had already
+                                          reached a lane keeps the old copy and its table.
+Invalidation and a distributor decision   The distributor makes no decision in the capture
+in one cycle                              cycle, so its next decision sees the slot stale.
+Invalidation and a load reference in one  The slot becomes stale with its new count and is
+cycle                                     freed when the lane releases it.
 Invalidation of a tenant without a slot   No effect.
 An APB write against the core's capture   The core takes the earlier value. The write reaches
                                           the core with the next transfer.
@@ -347,8 +366,9 @@ First cycle after          An ingress beat waits with ``s_axis_tready`` low unti
                            its cleared error state, so ``STATUS`` returns to 0.
 ``presetn`` low            The APB registers return to their reset values. The core keeps
                            the configuration it captured and goes on working, and no
-                           transfer is sent until the next write. ``STATUS`` reads 0
-                           until the core's error state next changes.
+                           transfer is sent until the next write, which carries all
+                           registers. A pending invalidation may be lost. ``STATUS``
+                           reads 0 until the core's error state next changes.
 First cycle after          An access waits with ``apb_pready`` low until the synchronized
 ``presetn`` rises          reset ends, and then completes normally.
 Lane ``rst_n``             The lane follows the top's synchronized core reset one cycle
@@ -365,7 +385,9 @@ Case                               Outcome
 =================================  ==========================================================
 Packet over 4,096 bytes            Cut into records of 256 beats and a remainder, each with
                                    the packet's TUSER, sent in order.
-``RRESP`` error on any beat        The fetch fails. Its slot is freed, never resident.
+``RRESP`` error on any beat        The fetch fails, issues no further burst, and ends
+                                   when the bursts already issued have returned. Its
+                                   slot is freed, never resident.
 Invalid header                     The fetch fails in the same way.
 Failed fetch, record waiting       The record is consumed and dropped with no egress.
                                    ``STATUS`` sets the error flag, records the tenant and

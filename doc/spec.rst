@@ -828,17 +828,19 @@ keeps long matches out of this budget.
 9.6 Load cycles
 ---------------
 
-The load figure counts from the last read beat of a fetch to the first ingress
-transfer of the record that waited for that image, so it covers residency, the
-load into the lane and the lane's return to records. It must stay within 700
-cycles for a full image, and its budget is below.
+The load figure counts from the last read beat of a fetch to the first beat of
+the record that waited for that image taken at the lane's record port, so it
+covers residency, the load into the lane and the lane's return to records. The
+ingress transfer itself can come earlier, because the distributor buffers two
+beats. The figure must stay within 700 cycles for a full image, and its budget
+is below.
 
 ==========================================================  ========  =========
 Part                                                          Cycles  Basis
 ==========================================================  ========  =========
 Slot made resident, distributor decision, loader start             3  planned
 641 beats at one a cycle, the last written 6 cycles later        647  derived
-Load end to the first record beat taken at the ingress             3  planned
+Second look, first record beat after the last bank write           3  planned
 Total                                                            653  planned
 Margin                                                            47  planned
 ==========================================================  ========  =========
@@ -886,8 +888,8 @@ Figure                 What it counts                                           
 =====================  ==========================================================  =======
 ``record_cycles``      Longest 4 KB random record of the peak, full prefix,            2,600
                        image resident, first ingress to last egress transfer
-``load_cycles``        Last fetch beat to the first ingress transfer of the              700
-                       record that waited for the full image
+``load_cycles``        Last fetch beat to the first beat of the waiting record           700
+                       at the lane's record port, full image
 =====================  ==========================================================  =======
 
 The slot protocol (fetch, reference count, eviction, invalidation and lane
