@@ -88,10 +88,10 @@ gives each failing case, its severity, the fix, and the run that covers it.
 |     | and the lane can place the prefix at     |          | byte is at window byte 12,287.       | 12,273 and 12,287 bytes.       |
 |     | different window addresses.              |          |                                      |                                |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
-| S4  | A reset of the core alone loses          | high     | After a core reset the core asks for | Resets run, and the            |
-|     | IMAGE_BASE and the enable, while the APB |          | the configuration and holds          | apb_reset_invalidate and       |
-|     | still reads back the old values and      |          | s_axis_tready low until it has       | apb_reset_after_busy cases for |
-|     | sends nothing.                           |          | captured it.                         | the APB side.                  |
+| S4  | A reset of the core alone loses          | high     | After a core reset the core asks for | Resets run (a core reset alone |
+|     | IMAGE_BASE and the enable, while the APB |          | the configuration and holds          | in mid-traffic, then traffic   |
+|     | still reads back the old values and      |          | s_axis_tready low until it has       | without a new APB write).      |
+|     | sends nothing.                           |          | captured it.                         |                                |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
 | S5  | A record of repeated 16-byte phrases     | high     | The match chain continues a match    | Two_positions run on the       |
 |     | stalls the lane once a cycle per 16      |          | through ordinary positions 16 bytes  | phrase records (phrase_cycles) |
