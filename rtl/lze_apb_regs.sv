@@ -187,12 +187,19 @@ module lze_apb_regs (
   logic       cfg_want_sync;
   logic       cfg_start;
 
+  // The acknowledge crosses inverted, so its synchronized copy resets to 1.
+  // After an APB reset alone no transfer then starts before the core has
+  // dropped the acknowledge of the transfer that the reset cut short.
+  logic cfg_ack_low;
+
   lze_sync u_cfg_ack_sync (
     .clk      (pclk),
     .rst_n    (presetn),
-    .async_in (cfg_ack),
-    .sync_out (cfg_ack_sync)
+    .async_in (!cfg_ack),
+    .sync_out (cfg_ack_low)
   );
+
+  assign cfg_ack_sync = !cfg_ack_low;
 
   lze_sync u_cfg_want_sync (
     .clk      (pclk),

@@ -139,12 +139,19 @@ module lze_top_config (
   logic [16:0] status;
   logic        sts_start;
 
+  // The acknowledge crosses inverted, so its synchronized copy resets to 1
+  // and a core reset alone never starts a transfer under an old
+  // acknowledge.
+  logic sts_ack_low;
+
   lze_sync u_sts_ack_sync (
     .clk      (clk),
     .rst_n    (rst_n),
-    .async_in (sts_ack),
-    .sync_out (sts_ack_sync)
+    .async_in (!sts_ack),
+    .sync_out (sts_ack_low)
   );
+
+  assign sts_ack_sync = !sts_ack_low;
 
   assign status    = {err_count_q, err_tenant_q, err_flag_q};
   assign sts_start = (sts_state_q == STS_IDLE) && !sts_ack_sync && (sts_fresh_q || (status != sts_data));
