@@ -229,6 +229,24 @@ module lze_select #(
   assign record_done = step & match_last;
 
   // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  // The carried candidate must reach candidate select before its position
+  // does, and a group must fit the room that the queue keeps for it.
+  always_ff @(posedge clk) begin
+    if (rst_n && step) begin
+      assert (work_tokens <= 3'(PUSH))
+        else $error("lze_select: a group formed more tokens than the queue keeps room for");
+      for (int position = 0; position < COMPARATORS; position++) begin
+        assert (!(chain_active && match_present[position] && ((match_index | 12'(position)) == chain_target))
+                || match_target[position])
+          else $error("lze_select: the chain target reached select without its carried candidate");
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Token queue, behind a push register
   // --------------------------------------------------------------------------
 
