@@ -42,7 +42,7 @@ gives each failing case, its severity, the fix, and the run that covers it.
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
 | R5  | With 8 load-buffer entries and a credit  | medium   | The load skips the entropy table     | Workload run (load_cycles,     |
 |     | loop of about 9 cycles, a 673-beat image |          | (641 beats at most), the loop is     | goal 700).                     |
-|     | takes about 764 cycles.                  |          | counted stage by stage (10 cycles),  |                                |
+|     | takes about 764 cycles.                  |          | counted stage by stage (9 cycles),   |                                |
 |     |                                          |          | and the buffer has 12 entries.       |                                |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
 | R6  | On 2-periodic data the insert of         | medium   | The bypass compare covers the insert | Records run (a 2-periodic      |

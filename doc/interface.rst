@@ -179,9 +179,9 @@ reset must follow it, because BIST overwrites the store and the lanes.
 
 The lane (``lze_lane``) is driven only by the top. All of its ports are
 synchronous to ``clk``, and its ``rst_n`` is the top's synchronized core reset,
-which the lane samples as a synchronous reset. The first plan's control and status
-ports (``ctl_*``, ``sts_*``) are not used, because the load, record and token
-ports carry everything the lane needs and reports.
+which the lane samples as a synchronous reset. The first plan's control and
+status ports (``ctl_*``, ``sts_*``) are not used, because the load, record and
+token ports carry everything the lane needs and reports.
 
 2.1 Ports
 ---------
@@ -337,7 +337,7 @@ Held port                       Effect
 ``m_axi_rready`` low            Never low outside reset, because the fetch writes the store
                                 at the highest priority.
 ``apb_pready`` low              Only for ``INVALIDATE`` while busy, and in APB reset.
-Lane credits exhausted          The loader waits. Twelve credits cover the loop of ten
+Lane credits exhausted          The loader waits. Twelve credits cover the loop of nine
                                 cycles, so a load runs at one beat a cycle.
 ``rec_ready`` low               The distributor holds the beat, and the ingress waits. The
                                 lane writes rows whenever their banks are free, so this

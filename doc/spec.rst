@@ -100,8 +100,8 @@ Rows       Content         Layout
 289-672    Prefix region   12,288 bytes, the prefix right-aligned
 =========  ==============  =====================================================
 
-The first plan placed the prefix ahead of the tables. The tables now come first and
-the prefix is right-aligned at the end, so each table row has a fixed place
+The first plan placed the prefix ahead of the tables. The tables now come first
+and the prefix is right-aligned at the end, so each table row has a fixed place
 and a short prefix loads only the rows that hold it. A prefix of n bytes puts
 prefix byte k at region byte 12,288 − n + k, so its last byte is the last byte
 of row 672. Any padding comes before the prefix in its first row. Region byte x
@@ -279,10 +279,9 @@ selection.
 
 The carried candidate needs no range check, because it lies 16 bytes on from a
 candidate that passed one. The chain replaces the stalling extension of the
-first plan, which compared 16
-further bytes a cycle while the rest of the lane waited. Records made of repeated 16-byte
-phrases then took more than 2,600 cycles. With the chain they keep two
-positions a cycle like any other record.
+first plan, which compared 16 further bytes a cycle while the rest of the lane
+waited. Records made of repeated 16-byte phrases then took more than 2,600
+cycles. With the chain they keep two positions a cycle like any other record.
 
 With two positions a cycle, position i + 16 is eight groups behind i. It is at
 S1 or earlier when i is at S9, so the carried candidate reaches candidate select
@@ -306,7 +305,7 @@ S5     Window bank arbitration and window read
 S6     Window data capture
 S7     Align to 16 bytes
 S8     Compare
-S9     Select and format into the token FIFO
+S9     Select and format into the token queue
 =====  =============================================================================
 
 The bypass compare in S2 covers both write-register entries and the insert that
@@ -325,15 +324,16 @@ SRAM read data is captured in the cycle after the read even in a stall, so a
 stall loses nothing. A stall freezes all decisions, so the tokens depend only on
 the record and its image, and not on the lane that ran it or on what ran before.
 
-Record rows enter a four-row write FIFO from the record port. S0 holds the three
-record rows that its next positions need, and reads the next row back from the
-window once that row is written and S0 has moved past the first. The window
-banks serve an image load first, then the candidate reads of S5, then the
-refill, then the record-row write. The refill and the write take only a bank
-that no candidate at S5 needs, and any bank in a stall. Row r of the record is
-written into window row 768 + r, in order from the head of the FIFO. The write FIFO never waits
-for S0, so a lane takes its record at the ingress rate as far as its banks
-allow, and the distributor moves on to the next packet while the lane works.
+Record rows enter a four-row write FIFO from the record port. S0 holds the
+three record rows that its next positions need, and reads the next row back
+from the window once that row is written and S0 has moved past the first. The
+window banks serve an image load first, then the candidate reads of S5, then
+the refill, then the record-row write. The refill and the write take only a
+bank that no candidate at S5 needs, and any bank in a stall. Row r of the
+record is written into window row 768 + r, in order from the head of the FIFO.
+The write FIFO never waits for S0, so a lane takes its record at the ingress
+rate as far as its banks allow, and the distributor moves on to the next packet
+while the lane works.
 
 In the first form of the design, S0 took its bytes from a small row buffer that
 drained only as S0 consumed it. Each record then held the ingress for its whole
@@ -352,29 +352,30 @@ which lie in different banks. The lane therefore takes one beat a cycle.
 
 The loader sends a beat only while it holds a credit for the lane, and the lane
 returns a credit when a load-buffer entry is freed. The loop that a credit
-travels is counted below, one cycle a stage, with no contention.
+travels is counted below with no contention. Each row names the register that
+is loaded at the end of that cycle.
 
 =====  ========================  ===================================================
-Cycle  Stage                     Event
+Cycle  Stage                     Register loaded
 =====  ========================  ===================================================
-0      Loader read request       The loader spends a credit and registers the read
-1      SRAM read                 The slot SRAM is read
-2      Store output register     Read data captured
-3      Spine register            Data driven along the spine
-4      Lane port register        Data captured at the lane's port
-5      Lane buffer               Beat written into a load-buffer entry
-6      Bank write                Beat written into its banks, entry freed
-7      Credit register           ``ld_credit`` pulses
-8      Spine credit register     Credit carried along the spine
-9      Loader counter            Credit count incremented
-10                               The same credit can be spent again
+0      Loader read request       Read request, as the loader spends a credit
+1      SRAM read                 The slot SRAM's output
+2      Store output register     Read data
+3      Spine register            Load bus to the four lanes
+4      Lane port register        ``ld_*`` at the lane's edge
+5      Lane buffer               A load-buffer entry
+6      Bank write                The beat's window or hash banks, entry freed
+6      Credit register           ``ld_credit``, in the same cycle as the bank write
+7      Spine credit register     The credit at the loader
+8      Loader counter            The lane's credit count
+9                                The same credit is spent again
 =====  ========================  ===================================================
 
-The store read to lane write path is cycles 0 to 6, seven cycles. The whole loop
-is ten cycles, so the loader needs ten credits to send a beat every cycle. The
-load buffer has ``LOAD_DEPTH`` = 12 entries and the loader starts with 12
-credits a lane. The two spare credits leave room for one more register on
-either path without any loss of rate.
+The store read to lane write path is cycles 0 to 6, seven cycles. The credit
+loop is nine cycles, so the loader needs nine credits to send a beat every
+cycle. The load buffer has ``LOAD_DEPTH`` = 12 entries and the loader starts
+with 12 credits a lane, which leaves three spare for a register that is added
+on either path later.
 
 5. Top function
 ===============
@@ -451,15 +452,14 @@ leave, because both carry one stream ID.
 ---------
 
 One fetch runs at a time as 43 INCR bursts of 16 beats of 32 bytes, with up to
-four outstanding. Burst k reads ``IMAGE_BASE + tenant × 32,768 + k × 512``, so no
-burst crosses a 4 KB boundary. An error response (``RRESP`` other than OKAY) on
-any beat, or an invalid header in beat 0, fails the fetch. The fetch then
+four outstanding. Burst k reads ``IMAGE_BASE + tenant × 32,768 + k × 512``, so
+no burst crosses a 4 KB boundary. An error response (``RRESP`` other than OKAY)
+on any beat, or an invalid header in beat 0, fails the fetch. The fetch then
 issues no further burst, accepts every outstanding beat, and ends after the
 last of them. Its slot is freed without becoming resident, and the packet
 waiting at the ingress head for that tenant is consumed and dropped without
-egress.
-The failure sets the sticky error flag, the tenant and the error count in
-``STATUS``. The next packet of that tenant starts a new fetch.
+egress. The failure sets the sticky error flag, the tenant and the error count
+in ``STATUS``. The next packet of that tenant starts a new fetch.
 
 5.4 Loader and store
 --------------------
@@ -600,11 +600,11 @@ values, while the core keeps the configuration it captured and no transfer is
 sent until the next write. That write carries the reset values of the other
 registers with it, so the host must write ``IMAGE_BASE_LO`` and
 ``IMAGE_BASE_HI`` again before ``CTRL``, and a fetch that starts before then
-uses the partly written base. ``STATUS`` then reads 0 until the core's error state
-next changes, although the core keeps its flag and count. ``apb_pready`` is low
-while the APB domain is in reset, which includes the two ``pclk`` cycles after
-``presetn`` rises, so an access in the first cycle after the reset waits and
-then completes normally.
+uses the partly written base. ``STATUS`` then reads 0 until the core's error
+state next changes, although the core keeps its flag and count. ``apb_pready``
+is low while the APB domain is in reset, which includes the two ``pclk`` cycles
+after ``presetn`` rises, so an access in the first cycle after the reset waits
+and then completes normally.
 
 6.3 Test
 --------
@@ -677,11 +677,11 @@ edge beside them. Lanes route signals on M1 to M6.
 --------------
 
 The clock enters at the southwest corner. A trunk of matched buffers runs north
-along the clock strip at the west edge to the spine, then east to the die centre,
-and branches from there to the four lane clock pins, at the middle of their
-spine edges, and to the store. No lane's tree crosses another lane. The trunk
-runs on M6 and M7 with a wide rule. The top's own registers are balanced to the
-lanes' registers within the 100 ps skew limit.
+along the clock strip at the west edge to the spine, then east to the die
+centre, and branches from there to the four lane clock pins, at the middle of
+their spine edges, and to the store. No lane's tree crosses another lane. The
+trunk runs on M6 and M7 with a wide rule. The top's own registers are balanced
+to the lanes' registers within the 100 ps skew limit.
 
 An SRAM input needs 50 ps of hold at each corner. Four delay cells an input
 would cost about 3,400 cells in each lane and 13,000 at the store, so each SRAM
@@ -796,8 +796,8 @@ Margin                                      35 ps      planned
 ========================================  ==========  =========
 
 The trunk runs about 214 um north to the spine, 236 um east to the centre and
-187 to 196 um on to each lane pin, about 646 um on the longest path. The 35 ps margin is small, so the
-trunk runs on M6 and M7 with a wide rule.
+187 to 196 um on to each lane pin, about 646 um on the longest path. The 35 ps
+margin is small, so the trunk runs on M6 and M7 with a wide rule.
 
 9.5 Record cycles
 -----------------
