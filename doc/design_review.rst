@@ -64,10 +64,11 @@ gives each failing case, its severity, the fix, and the run that covers it.
 |     |                                          |          | run.                                 |                                |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
 | R9  | A 142 by 170 um lane with 4,100 um2 of   | medium   | The first outline (147 by 176 um)    | Floorplan check's utilization, |
-|     | cells is at 51.9% before scan, repair,   |          | takes 16% growth and a hold          | placed cell count against the  |
-|     | the clock tree and about 3,400 hold      |          | allowance, is set again from the     | plan, and hold slack at FF.    |
-|     | buffers, which raise it to 55 to 57%.    |          | first full pass, and SRAM clock pins | The first placement set the    |
-|     |                                          |          | arrive early.                        | outline again.                 |
+|     | cells is at 51.9% before scan, repair,   |          | took 16% growth and a hold           | placed cell count against the  |
+|     | the clock tree and about 3,400 hold      |          | allowance, the outline is set again  | plan, and hold slack at FF.    |
+|     | buffers, which raise it to 55 to 57%.    |          | from placement (152.064 by 182.25 um |                                |
+|     |                                          |          | after the first), and SRAM clock     |                                |
+|     |                                          |          | pins arrive early.                   |                                |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
 | S1  | A lane's stream and slot are released    | high     | The lane stays busy, holding its     | Slot protocol model (C6), the  |
 |     | when its last token leaves the lane,     |          | stream and its slot reference, until | egress_held case and the       |
@@ -93,10 +94,10 @@ gives each failing case, its severity, the fix, and the run that covers it.
 |     | still reads back the old values and      |          | s_axis_tready low until it has       | without a new APB write).      |
 |     | sends nothing.                           |          | captured it.                         |                                |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
-| S5  | A record of repeated 16-byte phrases     | high     | The match chain continues a match    | Two_positions run on the       |
-|     | stalls the lane once a cycle per 16      |          | through ordinary positions 16 bytes  | phrase records (phrase_cycles) |
-|     | bytes of extension and takes more than   |          | on, with no stall.                   | and the records run's 258-byte |
-|     | 2,600 cycles.                            |          |                                      | match.                         |
+| S5  | A record of repeated 16-byte phrases     | high     | The match chain continues a match    | The two_positions run on the   |
+|     | stalls the lane once a cycle per 16      |          | through ordinary positions 16 bytes  | phrase records                 |
+|     | bytes of extension and takes more than   |          | on, with no stall.                   | (phrase_cycles), and the       |
+|     | 2,600 cycles.                            |          |                                      | records run's 258-byte match.  |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
 | S6  | Inserts still waiting in the write       | medium   | Both entries of every write register | Records run (one record sent   |
 |     | registers at a record's end are written  |          | are cleared with the valid vector    | twice) and the reference       |
