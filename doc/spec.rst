@@ -583,8 +583,9 @@ A register bank with an enable sits behind the clock-gate wrapper
 All flip-flops are mux-D scan flip-flops with a synchronous reset, because no
 ASAP7 scan flip-flop has an asynchronous one. ``rst_n`` and ``presetn`` each
 pass a two-stage synchronizer, and ``test_mode`` holds the synchronized reset
-inactive. The lanes take the top's synchronized core reset. No port accepts a
-transfer while the logic behind it is in reset.
+inactive. The lanes take the top's synchronized core reset through one register
+at their edge, so they follow it one cycle late. No port accepts a transfer
+while the logic behind it is in reset.
 
 A reset of the core domain alone clears the slots, lanes, fetch, loader, merger
 and distributor. ``rst_n`` is also the ARESETn of the AXI4 master and of both
@@ -600,8 +601,8 @@ values, while the core keeps the configuration it captured and no transfer is
 sent until the next write. That write carries the reset values of the other
 registers with it, so the host must write ``IMAGE_BASE_LO`` and
 ``IMAGE_BASE_HI`` again before ``CTRL``, and a fetch that starts before then
-uses the partly written base. ``STATUS`` then reads 0 until the core's error
-state next changes, although the core keeps its flag and count. ``apb_pready``
+uses the partly written base. After the APB reset ``STATUS`` reads 0 until the
+core's error state next changes, although the core keeps its flag and count. ``apb_pready``
 is low while the APB domain is in reset, which includes the two ``pclk`` cycles
 after ``presetn`` rises, so an access in the first cycle after the reset waits
 and then completes normally.
@@ -691,14 +692,16 @@ limit, and hold repair covers the rest.
 8. Power grid
 =============
 
-Flip-chip bumps at a 50 um pitch cover the top, VDD and VSS alternating in a
-checkerboard, so each rail's nearest bumps are 70.7 um apart. Each bump is
+Flip-chip bumps at a 50 um pitch cover the top from (25, 25) um, VDD and VSS
+alternating in a checkerboard (VDD where the column and row indices add up to
+an even number), so each rail's nearest bumps are 70.7 um apart. Each bump is
 modelled as the feed points on the M9 straps within a 16 um square centred on
-it. M8 (horizontal) and M9 (vertical) carry power only and are strapped densely
-for both rails. M7 straps connect them down to the lanes' M6 pins and the top's
-own grid, and leave tracks for the top's vertical signals. A lane's grid uses
-M1 and M2 rails and M5 and M6 straps, with its pins on M6, and reaches its
-SRAMs' M4 supply pins from M5.
+it. M8 (horizontal) and M9 (vertical) carry power only, with 1.6 um straps at a
+10 um pitch for each rail and the two rails 5 um apart, so any 16 um square
+covers a strap of each. M7 straps at a 10.8 um pitch connect them down to the
+lanes' M6 pins and the top's own grid, and leave tracks for the top's vertical
+signals. A lane's grid uses M1 and M2 rails and M5 and M6 straps at a 5.4 um
+pitch, with its pins on M6, and reaches its SRAMs' M4 supply pins from M5.
 
 The SRAM powers of the requirements (4.0, 2.5 and 1.5 mW for a macro accessed
 every cycle) are added to each macro instance, because the peak workload keeps
