@@ -58,21 +58,21 @@ set_load 10 [all_outputs]
 # ============================================================================
 # Spine ports
 # ============================================================================
-# Every lane port is registered at the lane edge. The spine's part of a
-# crossing (its register, up to 330 um of repeated wire to the farthest lane
-# pin, and skew) takes 60% of the period, and the lane keeps 40% less the
-# setup uncertainty for its pin-to-register or register-to-pin path.
+# The spine takes 60% of the period for its register, up to 330 um of
+# repeated wire to the farthest lane pin, and skew. A lane port therefore
+# keeps 40%, less the setup uncertainty, for the path between its pin and
+# its register at the lane edge.
 source /opt/signoff/sdc.tcl
 set core       [at_mean_arrival clk]
 set spine_part [expr {0.60 * $core_period}]
 
-set reset_in  [get_ports rst_n]
-set load_in   [get_ports {ld_valid ld_first ld_last ld_data}]
-set load_out  [get_ports ld_credit]
-set record_in [get_ports {rec_valid rec_data rec_bytes rec_last}]
+set reset_in   [get_ports rst_n]
+set load_in    [get_ports {ld_valid ld_first ld_last ld_data}]
+set load_out   [get_ports ld_credit]
+set record_in  [get_ports {rec_valid rec_data rec_bytes rec_last}]
 set record_out [get_ports rec_ready]
-set token_in  [get_ports tok_ready]
-set token_out [get_ports {tok_valid tok_data tok_two tok_last}]
+set token_in   [get_ports tok_ready]
+set token_out  [get_ports {tok_valid tok_data tok_two tok_last}]
 
 foreach ports [list $reset_in $load_in $record_in $token_in] {
     set_input_delay -max $spine_part {*}$core $ports
