@@ -54,17 +54,17 @@ module lze_lane #(
   logic  reset_n;
   logic  advance;
 
-  logic         record_active;
-  logic         record_start;
-  logic         record_end;
-  logic         record_done;
-  logic [12:0]  record_length;
-  logic [8:0]   rows_received;
-  logic [8:0]   rows_written;
-  logic         row_write_request;
-  logic [7:0]   row_write_index;
-  logic [127:0] row_write_data;
-  logic         row_write_grant;
+  logic              record_active;
+  logic              record_start;
+  logic              record_end;
+  logic              record_done;
+  logic [12:0]       record_length;
+  logic [8:0]        rows_received;
+  logic [8:0]        rows_written;
+  logic [3:0]        row_write_request;
+  logic [3:0][7:0]   row_write_index;
+  logic [3:0][127:0] row_write_data;
+  logic [3:0]        row_write_grant;
 
   logic         load_hash_write;
   logic [7:0]   load_hash_address;

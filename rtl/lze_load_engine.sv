@@ -34,10 +34,10 @@ module lze_load_engine #(
   output logic [8:0]           rows_written,
 
   // Record row writes into the window
-  output logic                 row_write_request,
-  output logic [7:0]           row_write_index,
-  output logic [127:0]         row_write_data,
-  input  logic                 row_write_grant,
+  output logic [3:0]           row_write_request,
+  output logic [3:0][7:0]      row_write_index,
+  output logic [3:0][127:0]    row_write_data,
+  input  logic [3:0]           row_write_grant,
 
   // Image writes into the banks
   output logic                 load_hash_write,
@@ -78,25 +78,26 @@ module lze_load_engine #(
   logic [13:0]                  prefix_length;
   logic [8:0]                   prefix_rows;
 
-  logic                        record_accept;
-  logic [FIFO_ROWS-1:0][127:0] fifo_rows;
-  logic [FIFO_ROWS-1:0]        fifo_clk;
-  logic [8:0]                  rows_received_next;
-  logic [2:0]                  occupancy;
-  logic [1:0]                  write_slot;
-  logic [2:0]                  occupancy_next;
-  logic                        accepted_last;
-  logic                        accepted_last_next;
-  logic                        last_held;
-  logic                        ready_idle;
-  logic                        ready_accept;
-  logic                        ready_next;
-  logic                        push_valid;
-  logic [127:0]                push_data;
-  logic [4:0]                  push_bytes;
-  logic                        push_last;
-  logic                        record_port_clk;
-  logic                        loading_next;
+  logic                 record_accept;
+  logic [FIFO_ROWS-1:0] fifo_clk;
+  logic [8:0]           rows_received_next;
+  logic [2:0]           occupancy;
+  logic [FIFO_ROWS-1:0] pending;
+  logic [FIFO_ROWS-1:0] pending_next;
+  logic [2:0]           written_steps;
+  logic [2:0]           occupancy_next;
+  logic                 accepted_last;
+  logic                 accepted_last_next;
+  logic                 last_held;
+  logic                 ready_idle;
+  logic                 ready_accept;
+  logic                 ready_next;
+  logic                 push_valid;
+  logic [127:0]         push_data;
+  logic [4:0]           push_bytes;
+  logic                 push_last;
+  logic                 record_port_clk;
+  logic                 loading_next;
 
   // --------------------------------------------------------------------------
   // Load port register
@@ -259,10 +260,36 @@ module lze_load_engine #(
   // Record write FIFO, drained into the window whatever issue does
   // --------------------------------------------------------------------------
 
+  // Four consecutive rows lie in the four banks, so the FIFO keeps row r in
+  // slot r mod 4 and each slot is written as soon as its own bank is free.
+  // The written count covers the rows written from the record start
+  // without a gap; a slot takes a new row only when that count has passed
+  // its old one.
   assign record_start = push_valid & ~record_active;
 
+  always_comb begin
+    for (int slot = 0; slot < FIFO_ROWS; slot++) begin
+      pending_next[slot] = (pending[slot] & ~row_write_grant[slot])
+                         | (push_valid & (rows_received[1:0] == 2'(slot)));
+    end
+  end
+
+  // Rows that join the written count this cycle
+  always_comb begin
+    logic  gap;
+    gap           = 1'b0;
+    written_steps = '0;
+    for (int step = 0; step < FIFO_ROWS; step++) begin
+      if ((3'(step) < occupancy) & ~gap & ~pending_next[2'(rows_written[1:0] + 2'(step))]) begin
+        written_steps = written_steps + 3'd1;
+      end else begin
+        gap = 1'b1;
+      end
+    end
+  end
+
   assign rows_received_next = record_done ? 9'd0 : rows_received + 9'(push_valid);
-  assign occupancy_next     = occupancy + 3'(push_valid) - 3'(row_write_grant);
+  assign occupancy_next     = occupancy + 3'(push_valid) - written_steps;
   assign accepted_last_next = ~record_done & (accepted_last | (record_accept & rec_last));
 
   // Ready leaves room for the beat in the port register as well. The port's
@@ -279,23 +306,18 @@ module lze_load_engine #(
       accepted_last <= 1'b0;
       rows_received <= '0;
       rows_written  <= '0;
-      write_slot    <= '0;
       occupancy     <= '0;
+      pending       <= '0;
       rec_ready     <= 1'b0;
     end else begin
       record_active <= ~record_done & (record_active | record_start);
       record_end    <= ~record_done & (record_end | (push_valid & push_last));
       accepted_last <= accepted_last_next;
       rows_received <= rows_received_next;
+      rows_written  <= record_done ? 9'd0 : rows_written + 9'(written_steps);
       occupancy     <= record_done ? 3'd0 : occupancy_next;
+      pending       <= record_done ? '0 : pending_next;
       rec_ready     <= ready_next;
-      if (record_done) begin
-        rows_written <= '0;
-        write_slot   <= '0;
-      end else if (row_write_grant) begin
-        rows_written <= rows_written + 9'd1;
-        write_slot   <= write_slot + 2'd1;
-      end
     end
   end
 
@@ -307,6 +329,7 @@ module lze_load_engine #(
 
   for (genvar slot = 0; slot < FIFO_ROWS; slot++) begin : g_fifo_row
     logic [127:0] row;
+    logic [7:0]   index;
 
     lze_clock_gate u_row_gate (
       .clk         (clk),
@@ -316,17 +339,13 @@ module lze_load_engine #(
     );
 
     always_ff @(posedge fifo_clk[slot]) begin
-      row <= push_data;
+      row   <= push_data;
+      index <= rows_received[7:0];
     end
 
-    assign fifo_rows[slot] = row;
+    assign row_write_request[slot] = pending[slot];
+    assign row_write_index[slot]   = index;
+    assign row_write_data[slot]    = row;
   end
-
-  assign row_write_request = (rows_written < rows_received);
-  assign row_write_index   = rows_written[7:0];
-
-  // The FIFO head has a pointer of its own, equal to the written count's
-  // low bits, so that the count does not drive the 128-bit select.
-  assign row_write_data = fifo_rows[write_slot];
 
 endmodule

@@ -20,10 +20,10 @@ module lze_scheduler #(
   input  logic [8:0]                         rows_written,
 
   // Record row writes into the window
-  input  logic                               row_write_request,
-  input  logic [7:0]                         row_write_index,
-  input  logic [127:0]                       row_write_data,
-  output logic                               row_write_grant,
+  input  logic [3:0]                         row_write_request,
+  input  logic [3:0][7:0]                    row_write_index,
+  input  logic [3:0][127:0]                  row_write_data,
+  output logic [3:0]                         row_write_grant,
 
   // Image load writes
   input  logic                               load_hash_write,
@@ -137,7 +137,6 @@ module lze_scheduler #(
   logic [COMPARATORS-1:0]                  row_pending;
   logic [3:0]                              claimed;
   logic [3:0][9:0]                         claimed_row;
-  logic [1:0]                              row_write_bank;
   logic [3:0][7:0]                         spare_address;
 
   // --------------------------------------------------------------------------
@@ -466,9 +465,12 @@ module lze_scheduler #(
   // Record rows take the banks that neither an advancing candidate nor the
   // read-back needs. Needed banks rather than claimed ones keep the claim
   // result off this path.
-  assign row_write_bank  = row_write_index[1:0];
-  assign row_write_grant = row_write_request & ~(needed[row_write_bank] & advance)
-                         & ~(refill_read & (refill_bank == row_write_bank));
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      row_write_grant[bank] = row_write_request[bank] & ~(needed[bank] & advance)
+                            & ~(refill_read & (refill_bank == 2'(bank)));
+    end
+  end
 
   // Window bank ports: image load, candidate read, read-back, then record
   // row write. The stall picks between two addresses formed without it.
@@ -477,12 +479,12 @@ module lze_scheduler #(
       if (refill_request & (refill_bank == 2'(bank))) begin
         spare_address[bank] = {2'b11, fill_row[7:2]};
       end else begin
-        spare_address[bank] = {2'b11, row_write_index[7:2]};
+        spare_address[bank] = {2'b11, row_write_index[bank][7:2]};
       end
       window_enable[bank]     = 1'b0;
       window_write[bank]      = 1'b0;
       window_address[bank]    = (needed[bank] & advance) ? claimed_row[bank][9:2] : spare_address[bank];
-      window_write_data[bank] = row_write_data;
+      window_write_data[bank] = row_write_data[bank];
       if (load_window_write & (load_window_upper == 1'(bank >> 1))) begin
         window_enable[bank]     = 1'b1;
         window_write[bank]      = 1'b1;
@@ -492,7 +494,7 @@ module lze_scheduler #(
         window_enable[bank] = 1'b1;
       end else if (refill_read & (refill_bank == 2'(bank))) begin
         window_enable[bank] = 1'b1;
-      end else if (row_write_grant & (row_write_bank == 2'(bank))) begin
+      end else if (row_write_grant[bank]) begin
         window_enable[bank] = 1'b1;
         window_write[bank]  = 1'b1;
       end
