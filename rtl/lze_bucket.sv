@@ -11,7 +11,6 @@ module lze_bucket #(
   input  logic                               test_enable,
   input  logic                               advance,
   input  logic                               record_start,
-  input  logic [13:0]                        window_low,
 
   // Lookup issue, stage 2
   input  logic                               issue_valid,
@@ -329,16 +328,14 @@ module lze_bucket #(
     end
   end
 
-  // Ways that qualify, in priority order (way 3, 0, 1, 2): check bits equal
-  // and a position from the prefix start up to the current position. Both
-  // sources are judged beside each other, so the SRAM data sees only the
-  // compare and one select before the register.
-  function automatic logic [3:0] qualify(logic [63:0] ways, logic [1:0] check, logic [13:0] low,
-                                         logic [13:0] current);
+  // Ways with equal check bits and a position before the current one, in
+  // priority order (way 3, 0, 1, 2). Candidate select adds the test against
+  // the prefix start. Both sources are judged beside each other, so the
+  // SRAM data sees only the compare and one select before the register.
+  function automatic logic [3:0] qualify(logic [63:0] ways, logic [1:0] check, logic [13:0] current);
     logic [3:0] result;
     for (int order = 0; order < 4; order++) begin
       result[order] = (ways[WAY_ORDER[order] * 16 + 14 +: 2] == check)
-                    & (ways[WAY_ORDER[order] * 16 +: 14] >= low)
                     & (ways[WAY_ORDER[order] * 16 +: 14] < current);
     end
     return result;
@@ -350,9 +347,9 @@ module lze_bucket #(
     for (int position = 0; position < COMPARATORS; position++) begin
       current_address[position] = {2'b11, s2_index | 12'(position)};
       held_ok[position]         = qualify(entry_value[s2_bucket[position][1:0]][s2_hit_entry[position]],
-                                          s2_check[position], window_low, current_address[position]);
+                                          s2_check[position], current_address[position]);
       read_ok[position]         = qualify(fresh_data[s2_bucket[position][1:0]],
-                                          s2_check[position], window_low, current_address[position]);
+                                          s2_check[position], current_address[position]);
       way_ok[position]          = s2_hit[position] ? held_ok[position] : read_ok[position];
       way_ok[position][0]       = way_ok[position][0] & way3_valid[position];
     end

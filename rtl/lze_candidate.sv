@@ -10,6 +10,7 @@ module lze_candidate #(
   input  logic                               rst_n,
   input  logic                               test_enable,
   input  logic                               advance,
+  input  logic [13:0]                        window_low,
 
   // Chain carry from the select stage
   input  logic                               chain_active,
@@ -47,6 +48,7 @@ module lze_candidate #(
   logic [COMPARATORS-1:0][11:0]     position_index;
   logic [COMPARATORS-1:0]           is_target;
   logic [COMPARATORS-1:0]           found;
+  logic [COMPARATORS-1:0][3:0]      way_ok;
   logic [COMPARATORS-1:0][13:0]     chosen;
   logic [COMPARATORS-1:0][3:0][9:0] way_row_high;
   logic [COMPARATORS-1:0][9:0]      chosen_row_high;
@@ -71,6 +73,16 @@ module lze_candidate #(
     end
   end
 
+  // A way qualifies when it also lies at or after the prefix start
+  always_comb begin
+    for (int position = 0; position < COMPARATORS; position++) begin
+      for (int order = 0; order < 4; order++) begin
+        way_ok[position][order] = bucket_way_ok[position][order]
+                                & (bucket_entries[position][WAY_ORDER[order] * 16 +: 14] >= window_low);
+      end
+    end
+  end
+
   // The second row of every way is formed beside the select
   assign chain_row_high = chain_position[13:4] + 10'd1;
 
@@ -85,11 +97,11 @@ module lze_candidate #(
   always_comb begin
     for (int position = 0; position < COMPARATORS; position++) begin
       is_target[position]       = chain_active & (chain_target == position_index[position]);
-      found[position]           = is_target[position] | (bucket_lookup[position] & (|bucket_way_ok[position]));
+      found[position]           = is_target[position] | (bucket_lookup[position] & (|way_ok[position]));
       chosen[position]          = bucket_entries[position][WAY_ORDER[3] * 16 +: 14];
       chosen_row_high[position] = way_row_high[position][3];
       for (int order = 2; order >= 0; order--) begin
-        if (bucket_way_ok[position][order]) begin
+        if (way_ok[position][order]) begin
           chosen[position]          = bucket_entries[position][WAY_ORDER[order] * 16 +: 14];
           chosen_row_high[position] = way_row_high[position][order];
         end
