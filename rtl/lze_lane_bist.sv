@@ -21,7 +21,7 @@ module lze_lane_bist (
   output logic                 mbist_fail
 );
 
-  // Elements: up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0
+  // March C- elements: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, down r0
   localparam logic [2:0] ELEMENT_LAST = 3'd5;
 
   logic       running;
@@ -81,7 +81,7 @@ module lze_lane_bist (
     end
   end
 
-  // Write data: element 0 and 2 and 4 write zeros, 1 and 3 write ones
+  // Elements 1 and 3 write ones, the others zeros
   assign bist_enable  = running;
   assign bist_write   = write_only | write_phase;
   assign bist_address = address;
