@@ -372,6 +372,7 @@ module koel_lze_tb;
 
   task automatic invalidate(int tenant);
     logic [31:0] data;
+    trace($sformatf("INVALIDATE %0h written", tenant));
     u_apb.write(INVALIDATE, tenant);
     for (int i = 0; i < 100; i++) begin
       u_apb.read(INVALIDATE, data);
@@ -380,6 +381,15 @@ module koel_lze_tb;
     end
     fail("INVALIDATE stays busy");
   endtask
+
+  // The distributor may take the first beats of a packet while it decides, so the load shows as
+  // the first transfer after the fetch has ended.
+  function automatic longint first_transfer_after(packet_c item, longint after);
+    foreach (item.transfers[i])
+      if (item.transfers[i] > after)
+        return item.transfers[i];
+    return -1;
+  endfunction
 
   function automatic longint record_span(record_c item);
     return item.last_out - item.first_in;
@@ -398,6 +408,7 @@ module koel_lze_tb;
     packet_c load_packet;
     longint  longest;
     longint  load_cycles;
+    longint  load_end;
     realtime peak_start;
     realtime peak_end;
     int      in_flight;
@@ -418,27 +429,37 @@ module koel_lze_tb;
     wait_quiet(60000);
     expect_fetches(image_tenant[3], 1);
 
+    // the figure covers lanes 0-2; record 7 waits for record 3's stream and is only noted
     longest = 0;
-    foreach (peak[i])
-      foreach (peak[i].parts[k])
-        if (record_span(peak[i].parts[k]) > longest)
-          longest = record_span(peak[i].parts[k]);
-    load_cycles = load_packet.first_in - u_memory.fetch_end[image_tenant[3]];
-    peak_start  = u_memory.fetch_start_ns[image_tenant[3]];
-    peak_end    = load_packet.parts[0].first_in_ns;
-    in_flight   = 0;
+    for (int i = 0; i < 3; i++)
+      if (record_span(peak[i].parts[0]) > longest)
+        longest = record_span(peak[i].parts[0]);
+    load_end    = first_transfer_after(load_packet, u_memory.fetch_end[image_tenant[3]]);
+    load_cycles = load_end - u_memory.fetch_end[image_tenant[3]];
+
+    // the window runs from the fetch into the load while all three records are open
+    peak_start = u_memory.fetch_start_ns[image_tenant[3]];
+    peak_end   = peak_start + period_ns * (load_end - u_memory.fetch_start[image_tenant[3]]);
+    for (int i = 0; i < 3; i++)
+      if (peak[i].parts[0].last_out_ns < peak_end)
+        peak_end = peak[i].parts[0].last_out_ns;
+    in_flight = 0;
     for (int i = 0; i < 3; i++)
       if (peak[i].parts[0].first_in_ns <= peak_start && peak[i].parts[0].last_out_ns >= peak_end)
         in_flight++;
+    if (peak_end <= peak_start)
+      fail("no window holds the fetch and the three records at once");
 
     foreach (peak[i])
       note($sformatf("record %0d: first ingress cycle %0d, last egress cycle %0d, %0d cycles, %0d groups",
                      peak[i].parts[0].index, peak[i].parts[0].first_in, peak[i].parts[0].last_out,
                      record_span(peak[i].parts[0]), peak[i].parts[0].groups()));
-    note($sformatf("tenant %0h: fetch cycles %0d to %0d, first record beat at cycle %0d",
+    note($sformatf("tenant %0h: fetch cycles %0d to %0d, record beats into the lane from cycle %0d",
                    image_tenant[3], u_memory.fetch_start[image_tenant[3]], u_memory.fetch_end[image_tenant[3]],
-                   load_packet.first_in));
-    note($sformatf("records of lanes 0-2 open over the whole fetch and load: %0d", in_flight));
+                   load_end));
+    note($sformatf("records of lanes 0-2 open over the whole window: %0d", in_flight));
+    foreach (load_packet.transfers[i])
+      trace($sformatf("record 3 beat %0d taken at cycle %0d", i, load_packet.transfers[i]));
     $display("FIGURE record_cycles %0d", longest);
     $display("FIGURE load_cycles %0d", load_cycles);
     $display("FIGURE peak_start_ns %0d", longint'(peak_start));
@@ -469,6 +490,8 @@ module koel_lze_tb;
       if (records[i].dropped_lookups != 0 || records[i].dropped_candidates != 0)
         fail($sformatf("case record %0d has dropped accesses, so it does not show the issue rate", i));
 
+    // the first record fetches and loads the image, and is not measured
+    send_and_wait(1, 1);
     long_record = send(0, 0);
     wait_quiet();
     short_record = send(1, 1);
@@ -490,6 +513,7 @@ module koel_lze_tb;
 
     // dictionary phrases run the match chain all through the record
     longest = 0;
+    send_and_wait(file_base[1], 2);
     for (int r = 0; file_base[1] + r < records.size(); r++) begin
       phrase = send(file_base[1] + r, 2 + r);
       wait_quiet();
@@ -645,15 +669,15 @@ module koel_lze_tb;
     u_egress.hold = 1;
     loading = send(3, 2);
     wait_cycles(60);
-    if (loading.first_in >= 0)
-      fail("the second record entered without a load, so the case missed its window");
+    if (loading.done)
+      fail("the second record entered a lane without a load, so the case missed its window");
     u_memory.host_image[tenant] = 2;
     invalidate(tenant);
     written = cycle;
     wait_cycles(100);
     u_egress.hold = 0;
     wait_quiet();
-    if (loading.first_in >= 0 && loading.first_in < written)
+    if (loading.last_in >= 0 && loading.last_in < written)
       fail("the load ended before the invalidation was written, so the case missed its window");
     expect_fetches(tenant, 2);
 
@@ -844,10 +868,11 @@ module koel_lze_tb;
     wait_quiet();
 
     // the core keeps its configuration: a record that needs a fetch still runs
-    send_and_wait(1, 6);
-    expect_fetches(image_tenant[0], 2);
+    send_and_wait(3, 6);
+    expect_fetches(image_tenant[1], 3);
     configure(BASE);
-    send_and_wait(5, 7);
+    send_and_wait(1, 7);
+    expect_fetches(image_tenant[0], 2);
   endtask
 
   // --------------------------------------------------------------------------
@@ -956,6 +981,7 @@ module koel_lze_tb;
     bit loaded;
     int base;
     void'($value$plusargs("test=%s", test_name));
+    verbose = $test$plusargs("verbose");
     note($sformatf("run %s, clk period %0.3f ns", test_name, period_ns));
     case (test_name)
       "two_positions": case_files = '{"two_positions", "phrases"};

@@ -161,6 +161,7 @@ module lze_tb_egress
     item  = expected[stream][0];
     index = beat_index[stream];
     if (index == 0) begin
+      trace($sformatf("egress record %0d tenant %0h stream %0d: first beat", item.index, item.tenant, stream));
       item.first_out = cycle;
       load_prefix(stream, item);
     end
@@ -218,6 +219,7 @@ module lze_tb_egress
       if (decoded[stream] != item.length && !data_fault[stream])
         fail($sformatf("stream %0d record %0d: tokens decode to %0d bytes, record holds %0d",
                        stream, item.index, decoded[stream], item.length));
+      trace($sformatf("egress record %0d tenant %0h stream %0d: last beat", item.index, item.tenant, stream));
       item.last_out    = cycle;
       item.last_out_ns = $realtime;
       item.done        = 1;

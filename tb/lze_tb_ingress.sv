@@ -74,8 +74,11 @@ module lze_tb_ingress
       taken = 1;
       beats_done++;
       last_transfer = cycle;
-      if (beat == 0)
+      current.transfers.push_back(cycle);
+      if (beat == 0) begin
         current.first_in = cycle;
+        trace($sformatf("ingress packet tenant %0h stream %0d: first beat", current.user[15:8], current.user[7:0]));
+      end
       foreach (current.parts[i]) begin
         if (beat == 256 * i) begin
           current.parts[i].first_in    = cycle;
@@ -86,6 +89,7 @@ module lze_tb_ingress
       end
       current.beats_sent = beat + 1;
       if (beat == beats_of(current) - 1) begin
+        trace($sformatf("ingress packet tenant %0h stream %0d: last beat", current.user[15:8], current.user[7:0]));
         current.last_in = cycle;
         current.done    = 1;
         packets_done++;

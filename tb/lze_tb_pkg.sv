@@ -37,7 +37,7 @@ package lze_tb_pkg;
 
   longint cycle       = 0;
   int     errors      = 0;
-  bit     quiet_after = 0;
+  bit     verbose     = 0;
 
   logic [255:0] image_row    [MAX_IMAGES][FETCH_ROWS];
   int           image_tenant [MAX_IMAGES];
@@ -81,6 +81,7 @@ package lze_tb_pkg;
     record_c        parts [$];
     longint         first_in = -1;
     longint         last_in  = -1;
+    longint         transfers [$];
     int             beats_sent = 0;
     bit             done = 0;
     bit             aborted = 0;
@@ -100,6 +101,11 @@ package lze_tb_pkg;
       $display("BENCH FAIL");
       $finish;
     end
+  endfunction
+
+  function automatic void trace(string message);
+    if (verbose)
+      note(message);
   endfunction
 
   function automatic void note(string message);
