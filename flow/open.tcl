@@ -26,12 +26,14 @@ foreach lef $block_lefs {
     read_lef $lef
 }
 
-# Setup corner (SS, 0.63 V, 100 C)
+# One corner a session: SS (0.63 V, 100 C) unless CORNER names TT or FF. A
+# session with several corners gives the fast view the slow clock-to-output.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 foreach vt {RVT LVT SLVT} {
     foreach group {INVBUF SIMPLE AO OA} {
-        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
     }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
 foreach master $macro_masters {
     read_liberty $platform/lib/NLDM/$master.lib

@@ -125,15 +125,25 @@ endef
 $(eval $(call level_views,lane,0.1,M1 M2 M3 M4 M5))
 $(eval $(call level_views,top,0.25,M1 M2 M3 M4 M5 M6 M8 M9))
 
-# Lane abstract for the top: LEF of the placed lane, and a timing view at SS
-# from constraints without port drivers
-$(lane_DIR)/abstract.sha: flow/abstract.tcl flow/open.tcl flow/lane/settings.tcl $(lane_DIR)/8_detail_place.odb $(LANE_SDC) FORCE
-	$(call stamp,$@,flow/abstract.tcl flow/open.tcl flow/lane/settings.tcl $(lane_DIR)/8_detail_place.odb $(LANE_SDC))
+# Lane abstract for the top: LEF of the placed lane, and a timing view for
+# each corner, each from a session of its own and from constraints without
+# port drivers
+lane_VIEW_INPUTS = flow/abstract.tcl flow/open.tcl flow/lane/settings.tcl $(lane_DIR)/8_detail_place.odb $(LANE_SDC)
 
-$(lane_DIR)/lze_lane.lef $(lane_DIR)/lze_lane.lib &: $(lane_DIR)/abstract.sha
-	FLOW_LEVEL=lane RESULTS_DIR=$(lane_DIR) IN_DB=$(lane_DIR)/8_detail_place.odb \
+$(lane_DIR)/abstract.sha: $(lane_VIEW_INPUTS) FORCE
+	$(call stamp,$@,$(lane_VIEW_INPUTS))
+
+define lane_view
+$(2): $(lane_DIR)/abstract.sha
+	FLOW_LEVEL=lane RESULTS_DIR=$(lane_DIR) IN_DB=$(lane_DIR)/8_detail_place.odb CORNER=$(1) \
 	SDC_FILE=$(LANE_SDC) LZE_MODE=views PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(call run_layout,flow/abstract.tcl,$(lane_DIR)/abstract.log)
+	$$(call run_layout,flow/abstract.tcl,$(lane_DIR)/abstract_$(1).log)
+endef
+
+$(lane_DIR)/lze_lane.lef: $(lane_DIR)/lze_lane.lib
+$(eval $(call lane_view,SS,$(lane_DIR)/lze_lane.lib))
+$(eval $(call lane_view,TT,$(lane_DIR)/lze_lane_typical.lib))
+$(eval $(call lane_view,FF,$(lane_DIR)/lze_lane_fast.lib))
 
 # The check must be seen to fail on a floorplan that breaks its rules
 .PHONY: check-floorplan-bad
@@ -153,7 +163,8 @@ check-floorplan-bad:
 synth-lane: $(lane_DIR)/lze_lane.v
 
 place-lane: $(lane_DIR)/8_detail_place.odb $(lane_DIR)/reports/place_wns.txt \
-            $(lane_DIR)/8_detail_place.png $(lane_DIR)/lze_lane.lef check-floorplan-lane
+            $(lane_DIR)/8_detail_place.png $(lane_DIR)/lze_lane.lef $(lane_DIR)/lze_lane_typical.lib \
+            $(lane_DIR)/lze_lane_fast.lib check-floorplan-lane
 
 synth-top: $(top_DIR)/koel_lze.v
 
