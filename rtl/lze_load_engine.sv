@@ -72,7 +72,8 @@ module lze_load_engine #(
   logic                         load_pop;
   logic                         head_first;
   logic                         head_last;
-  logic                         loading;
+  logic [1:0]                   loads_open;
+  logic [1:0]                   loads_open_next;
   logic [8:0]                   table_row;
   logic [8:0]                   prefix_row;
   logic [13:0]                  prefix_length;
@@ -218,14 +219,17 @@ module lze_load_engine #(
   assign load_window_upper   = prefix_row[0];
   assign load_window_address = prefix_row[8:1];
 
-  // A load runs from its header at the port until its last beat is written
-  assign loading_next = (ld_valid & ld_first) | (loading & ~(load_pop & head_last));
+  // A load runs from its header at the port until its last beat is written.
+  // Loads are counted, so a second load that follows at once keeps the lane
+  // busy after the first one ends.
+  assign loads_open_next = loads_open + 2'(ld_valid & ld_first) - 2'(load_pop & head_last);
+  assign loading_next    = (loads_open_next != 2'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      loading <= 1'b0;
+      loads_open <= '0;
     end else begin
-      loading <= loading_next;
+      loads_open <= loads_open_next;
     end
   end
 
