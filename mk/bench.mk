@@ -9,7 +9,7 @@ BENCH_PERIOD_NS := 0.909
 BENCH_THREADS   := 4
 
 # Runs by name, each with its plusargs
-BENCH_RUNS := workload two_positions records prefixes tenants invalidate errors resets backpressure mbist mbist_fault
+BENCH_RUNS := workload two_positions records prefixes tenants invalidate errors resets backpressure mbist mbist_fault mbist_store
 
 BENCH_ARGS_workload      := +test=workload
 BENCH_ARGS_two_positions := +test=two_positions
@@ -22,6 +22,7 @@ BENCH_ARGS_resets        := +test=resets
 BENCH_ARGS_backpressure  := +test=backpressure
 BENCH_ARGS_mbist         := +test=mbist
 BENCH_ARGS_mbist_fault   := +test=mbist +mbist_fault=u_lane0
+BENCH_ARGS_mbist_store   := +test=mbist +mbist_fault=u_store
 
 # Models and design, packages first
 BENCH_MODELS := tb/models/lze_model_fault_pkg.sv $(filter-out %_pkg.sv,$(wildcard tb/models/*.sv))

@@ -601,6 +601,9 @@ module koel_lze_tb;
   // --------------------------------------------------------------------------
 
   task automatic run_tenants();
+    packet_c busy [$];
+    int      waited;
+
     configure(BASE);
 
     // one record each for A to D fills every slot and lane
@@ -623,6 +626,24 @@ module koel_lze_tb;
       expect_fetches(image_tenant[t], 1);
     send_and_wait(9, 9);
     expect_fetches(image_tenant[4], 2);
+
+    // with every lane busy and every slot referenced, A waits for an idle lane
+    u_egress.hold = 1;
+    for (int t = 1; t < 5; t++)
+      busy.push_back(send(2 * t + 1, 10 + t));
+    waited = 0;
+    while (!busy[3].done && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!busy[3].done)
+      fail("the four lanes did not take their records while the egress was held");
+    void'(send(0, 15));
+    wait_cycles(500);
+    expect_fetches(image_tenant[0], 2);
+    u_egress.hold = 0;
+    wait_quiet();
+    expect_fetches(image_tenant[0], 3);
 
     // all ten back to back
     for (int r = 0; r < 10; r++)
@@ -699,6 +720,13 @@ module koel_lze_tb;
     end
     send_and_wait(5, 5);
     expect_fetches(image_tenant[3], 1);
+
+    // five other tenants make the lanes drop the stale slot, which must then be freed and reused
+    for (int t = 0; t < 5; t++)
+      send_and_wait(file_base[1] + 2 * t, 6 + t);
+    for (int t = 0; t < 5; t++)
+      send_and_wait(file_base[1] + 2 * t + 1, 6 + t);
+    send_and_wait(4, 11);
   endtask
 
   // --------------------------------------------------------------------------
@@ -987,6 +1015,7 @@ module koel_lze_tb;
       "two_positions": case_files = '{"two_positions", "phrases"};
       "prefixes":      case_files = '{"empty_prefix", "prefix_lengths"};
       "errors":        case_files = '{"errors", "bad_header"};
+      "invalidate":    case_files = '{"invalidate", "tenants"};
       "mbist":         case_files = '{"tenants"};
       default:         case_files = '{test_name};
     endcase

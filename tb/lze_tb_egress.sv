@@ -35,6 +35,7 @@ module lze_tb_egress
   int      decoded        [256];
   bit      token_fault    [256];
   bit      data_fault     [256];
+  bit      table_fault    [256];
   byte unsigned window    [256][WINDOW_BYTES];
 
   bit          held       = 0;
@@ -59,6 +60,7 @@ module lze_tb_egress
     decoded[stream]     = 0;
     token_fault[stream] = 0;
     data_fault[stream]  = 0;
+    table_fault[stream] = 0;
   endfunction
 
   function automatic void expect_record(record_c item);
@@ -169,9 +171,11 @@ module lze_tb_egress
       fail($sformatf("stream %0d record %0d: TUSER tenant %0h, expected %0h", stream, item.index, tuser[15:8], item.tenant));
 
     if (index < TABLE_BEATS) begin
-      if (tdata != entropy_beat(item.image, index))
+      if (tdata != entropy_beat(item.image, index) && !table_fault[stream]) begin
         fail($sformatf("stream %0d record %0d: entropy beat %0d is %h, expected %h",
                        stream, item.index, index, tdata, entropy_beat(item.image, index)));
+        table_fault[stream] = 1;
+      end
       if (tkeep != 16'hFFFF)
         fail($sformatf("stream %0d record %0d: entropy beat %0d has tkeep %h", stream, item.index, index, tkeep));
       if (tlast)
