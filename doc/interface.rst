@@ -95,9 +95,11 @@ ones, followed by its tokens four to a beat. Token k of a beat lies in bits
 [32k+31:32k], and TKEEP bits [4k+3:4k] are set for each token present. Only the
 last beat of a record may hold fewer than four tokens, and TLAST marks it. The
 table beats are rows 257 to 288 of the image, the low 16 bytes of each row
-first. TUSER carries the record's stream and tenant IDs on each beat. Beats of
-different records interleave in round robin over the lanes, and the records of
-one stream leave in the order they arrived.
+first. TUSER carries the record's stream and tenant IDs on each beat. The
+tables go out one at a time, in the order in which the records started, and a
+record's token beats follow its own table. Beats of different records
+interleave in round robin over the lanes, and the records of one stream leave
+in the order they arrived.
 
 A record whose image fetch failed sends nothing.
 
@@ -171,8 +173,9 @@ holds both synchronized resets inactive.
 While ``mbist_en`` is 1 each BIST controller runs March C- (up w0, up r0 w1, up
 r1 w0, down r0 w1, down r1 w0, down r0) on its SRAMs. ``mbist_done`` rises when
 all have finished and ``mbist_fail`` when any has failed, and both stay until
-``mbist_en`` falls. The functional ports must be idle during BIST, and a core
-reset must follow it, because BIST overwrites the store and the lanes.
+``mbist_en`` falls. A run takes 2,562 cycles in a lane and 2,563 at the store
+from ``mbist_en`` to done. The functional ports must be idle during BIST, and a
+core reset must follow it, because BIST overwrites the store and the lanes.
 
 2. Lane
 =======
@@ -371,6 +374,8 @@ First cycle after          An ingress beat waits with ``s_axis_tready`` low unti
                            reads 0 until the core's error state next changes.
 First cycle after          An access waits with ``apb_pready`` low until the synchronized
 ``presetn`` rises          reset ends, and then completes normally.
+Both resets together       The core's request is answered with the reset values, so
+                           ``s_axis_tready`` stays low until ``CTRL`` is written.
 Lane ``rst_n``             The lane follows the top's synchronized core reset one cycle
                            late (section 2.5), and the loader's credits return to 12.
 =========================  ===============================================================
@@ -389,7 +394,8 @@ Packet over 4,096 bytes            Cut into records of 256 beats and a remainder
                                    when the bursts already issued have returned. Its
                                    slot is freed, never resident.
 Invalid header                     The fetch fails in the same way.
-Failed fetch, record waiting       The record is consumed and dropped with no egress.
+Failed fetch, record waiting       The record is consumed to its TLAST or its 256th
+                                   beat and dropped with no egress.
                                    ``STATUS`` sets the error flag, records the tenant and
                                    counts the error. The next record of that tenant fetches
                                    again.

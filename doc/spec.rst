@@ -22,8 +22,8 @@ distributor, the token merger, the APB register file and the test logic.
 Each lane advances two positions a cycle at a fixed rate. A 4 KB record takes
 at most 2,600 cycles from its first ingress transfer to its last egress
 transfer with its image resident, and an image load takes at most 700 cycles.
-The figures in this document are planned unless a run record gives them as
-measured, and those that rest on the typical-only SRAM models are estimates.
+The figures in this document are planned unless they are marked as measured,
+and those that rest on the typical-only SRAM models are estimates.
 
 2. Units
 ========
@@ -324,14 +324,17 @@ SRAM read data is captured in the cycle after the read even in a stall, so a
 stall loses nothing. A stall freezes all decisions, so the tokens depend only on
 the record and its image, and not on the lane that ran it or on what ran before.
 
-Record rows enter a four-row write FIFO from the record port. S0 holds the
-three record rows that its next positions need, and reads the next row back
-from the window once that row is written and S0 has moved past the first. The
-window banks serve an image load first, then the candidate reads of S5, then
-the refill, then the record-row write. The refill and the write take only a
-bank that no candidate at S5 needs, and any bank in a stall. Row r of the
-record is written into window row 768 + r, in order from the head of the FIFO.
-The write FIFO never waits for S0, so a lane takes its record at the ingress
+Record rows enter a write buffer of four rows from the record port, row r in
+slot r mod 4, so that each slot serves one bank. Row r is written into window
+row 768 + r in the first cycle in which its bank is free, so rows can be written
+out of order and several in one cycle. For the stall and refill rules a row
+counts as written only once all rows before it are. S0 holds the three record
+rows that its next positions need, and reads the next row back from the window
+once that row is written and S0 has moved past the first. The window banks
+serve an image load first, then the candidate reads of S5, then the refill,
+then the record-row writes. The refill and the writes take only a bank that no
+candidate at S5 needs, and any bank in a stall. The write buffer never waits
+for S0, so a lane takes its record at the ingress
 rate as far as its banks allow, and the distributor moves on to the next packet
 while the lane works.
 
@@ -391,12 +394,13 @@ until the lane loads another image.
 
 A fetch makes a slot filling and, when it ends well, resident. A resident slot
 with a count of 0 is evicted when a new tenant needs a slot and none is free,
-least recently used first. An invalidation from the APB marks the tenant's
-filling or resident slot stale. A stale slot takes no new reference and no lane
-is matched to it again, so the next record of that tenant fetches a new copy. A
-stale slot is freed as soon as its count is 0, at once if it is 0 when it is
-invalidated. A filling slot that is invalidated finishes its fetch and then
-becomes stale.
+least recently used first, where a slot is used by each record sent to a lane
+that holds it and by each load from it. An invalidation from the APB marks the
+tenant's filling or resident slot stale. A stale slot takes no new reference
+and no lane is matched to it again, so the next record of that tenant fetches a
+new copy. A stale slot is freed as soon as its count is 0, at once if it is 0
+when it is invalidated. A filling slot that is invalidated finishes its fetch
+and then becomes stale.
 
 A record is bound to its image when the distributor sends its first beat to a
 lane. A record bound before the core captures an invalidation keeps the old
@@ -432,8 +436,8 @@ and handles one packet at a time, as follows.
      tries again, and with no idle lane it waits. It then starts the fetch and
      waits.
 3. It streams the packet's beats to the chosen lane's record port. A record's
-   first beat goes only to a lane whose load has been read out, so it cannot
-   reach the lane ahead of the image header.
+   first beat goes only to a lane whose last load beat has left the spine
+   register, so it cannot reach the lane ahead of the image or its header.
 
 The distributor decides from the slot and lane tables in one cycle and writes
 them in the next. It makes no decision while it writes one, and none in a cycle
@@ -456,10 +460,12 @@ four outstanding. Burst k reads ``IMAGE_BASE + tenant × 32,768 + k × 512``, so
 no burst crosses a 4 KB boundary. An error response (``RRESP`` other than OKAY)
 on any beat, or an invalid header in beat 0, fails the fetch. The fetch then
 issues no further burst, accepts every outstanding beat, and ends after the
-last of them. Its slot is freed without becoming resident, and the packet
-waiting at the ingress head for that tenant is consumed and dropped without
-egress. The failure sets the sticky error flag, the tenant and the error count
-in ``STATUS``. The next packet of that tenant starts a new fetch.
+last of them. Its slot is freed without becoming resident, and the record
+waiting at the ingress head for that tenant is consumed up to its end (TLAST or
+its 256th beat) and dropped without egress. The rest of a longer packet is a
+new record and fetches again. The failure sets the sticky error flag, the
+tenant and the error count in ``STATUS``. The next packet of that tenant starts
+a new fetch.
 
 5.4 Loader and store
 --------------------
@@ -479,8 +485,10 @@ The merger sends each record as its slot's entropy table in 64 beats (rows 257
 to 288, the low 16 bytes of each row first), followed by the record's tokens
 four to a beat. Token k lies in bits [32k+31:32k] with four TKEEP bits of its
 own, only the last beat may be partial, and TLAST marks the last beat. Each
-beat carries the record's {tenant, stream} in TUSER. Records interleave beat by
-beat, in round robin over the lanes that have a beat ready. When a record's last
+beat carries the record's {tenant, stream} in TUSER. Entropy tables go out one
+at a time, in the order in which the records started, and a record has no beat
+ready until its table has been sent. Records interleave beat by beat, in round
+robin over the lanes that have a beat ready. When a record's last
 beat transfers, its lane becomes idle and its stream is free.
 
 At peak, four lanes on incompressible records each need about 0.17 beats a
@@ -505,8 +513,8 @@ that carries it is acknowledged, and the core acts once for each transfer that
 carries it. ``INVALIDATE`` reads busy while its flag is set. Flags are used
 rather than sequence numbers, because an APB reset alone would put a sequence
 number out of step with the core's copy and lose the next invalidation, or make
-a false one. For the same reason the APB side's synchronized copy of the
-acknowledge resets to 1, so that after an APB reset no transfer starts before
+a false one. For the same reason the synchronized copy of the acknowledge
+resets to 1 on each side, so that after an APB reset no transfer starts before
 the core's acknowledge has been seen low. Otherwise a transfer started while
 the core still held the previous acknowledge would complete without a capture.
 
@@ -602,10 +610,14 @@ sent until the next write. That write carries the reset values of the other
 registers with it, so the host must write ``IMAGE_BASE_LO`` and
 ``IMAGE_BASE_HI`` again before ``CTRL``, and a fetch that starts before then
 uses the partly written base. After the APB reset ``STATUS`` reads 0 until the
-core's error state next changes, although the core keeps its flag and count. ``apb_pready``
-is low while the APB domain is in reset, which includes the two ``pclk`` cycles
-after ``presetn`` rises, so an access in the first cycle after the reset waits
-and then completes normally.
+core's error state next changes, although the core keeps its flag and count.
+``apb_pready`` is low while the APB domain is in reset, which includes the two
+``pclk`` cycles after ``presetn`` rises, so an access in the first cycle after
+the reset waits and then completes normally.
+
+When both domains are reset together, the core's request for the configuration
+is answered with the reset values, so ``s_axis_tready`` stays low until
+``CTRL`` is written.
 
 6.3 Test
 --------
@@ -617,8 +629,8 @@ The top has 20 chains: 0 to 15 are the lanes' (lane n holds 4n to 4n+3), 16 to
 ``mbist_en`` starts the March C- controllers of the store and of the four lanes,
 which run on all their SRAMs in parallel through the wrappers' BIST
 multiplexers. The sequence is up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0,
-down r0, ten accesses an address, so a 256-word macro takes 2,562 cycles with
-the controller's start and its last compare. The multiplexers follow
+down r0, ten accesses an address, so a run over 256 words takes 2,562 cycles in
+a lane and 2,563 at the store from ``mbist_en`` to done. The multiplexers follow
 ``mbist_en`` one cycle late and cut off the functional ports while it is 1.
 Fail can rise at any compare, done rises after the last, and both are sticky
 until ``mbist_en`` falls. BIST overwrites the SRAMs, so a core reset must follow
@@ -826,17 +838,19 @@ Fixed-rate issue makes the 2,048 cycles hold whatever the bank conflicts,
 because a conflict drops an access instead of delaying the group. The margin
 covers stalls on record rows not yet written, a token queue filled while the
 entropy table goes out, and egress shared with the other lanes. The match chain
-keeps long matches out of this budget.
+keeps long matches out of this budget. The workload run in RTL simulation
+measured 2,146 cycles, so stalls and the shared egress took 73 cycles of the
+margin.
 
 9.6 Load cycles
 ---------------
 
-The load figure counts from the last read beat of a fetch to the first beat of
-the record that waited for that image taken at the lane's record port, so it
-covers residency, the load into the lane and the lane's return to records. The
-ingress transfer itself can come earlier, because the distributor buffers two
-beats. The figure must stay within 700 cycles for a full image, and its budget
-is below.
+The load figure counts from the last read beat of a fetch to the first ingress
+transfer of the waiting record after it, so it covers residency, the load into
+the lane and the lane's return to records. The distributor buffers two beats,
+so the first two transfers of that record come before the fetch ends and are
+not counted. The figure must stay within 700 cycles for a full image, and its
+budget is below.
 
 ==========================================================  ========  =========
 Part                                                          Cycles  Basis
@@ -849,7 +863,8 @@ Margin                                                            47  planned
 ==========================================================  ========  =========
 
 The loader never meets the fetch on an SRAM and always wins against the
-merger, so no contention adds to this. The requirements' figure of about 680
+merger, so no contention adds to this. The workload run in RTL simulation
+measured 656 cycles. The requirements' figure of about 680
 cycles included the entropy table, which the load no longer sends.
 
 9.7 Lane port budgets
@@ -885,15 +900,19 @@ cases are generated from it (see *Testbench cases*). The self-checking
 testbench at the top is written from this specification and the interface
 description. Its workload run is a sustained workload that gives the activity
 for power and prints the throughput figures below, which the top's goals bound.
+The measured values come from that run on the RTL at commit 7ffbee1, which
+also kept the three records of lanes 0 to 2 open over the whole fetch and load
+into lane 3.
 
-=====================  ==========================================================  =======
-Figure                 What it counts                                               Goal
-=====================  ==========================================================  =======
-``record_cycles``      Longest 4 KB random record of the peak, full prefix,            2,600
-                       image resident, first ingress to last egress transfer
-``load_cycles``        Last fetch beat to the first beat of the waiting record           700
-                       at the lane's record port, full image
-=====================  ==========================================================  =======
+=====================  ====================================================  ========  =======
+Figure                 What it counts                                        Measured     Goal
+=====================  ====================================================  ========  =======
+``record_cycles``      Longest 4 KB random record of the peak, full             2,146    2,600
+                       prefix, image resident, first ingress to last
+                       egress transfer
+``load_cycles``        Last fetch beat to the first ingress transfer of           656      700
+                       the waiting record after it, full image
+=====================  ====================================================  ========  =======
 
 The slot protocol (fetch, reference count, eviction, invalidation and lane
 residency, with an invalidation during a fetch and during a load) is
