@@ -15,10 +15,10 @@ gives each failing case, its severity, the fix, and the run that covers it.
 | ID  | Failing case                             | Severity | Fix                                  | Covered by                     |
 +=====+==========================================+==========+======================================+================================+
 | R1  | A 4 KB random record against a full      | high     | Fixed-rate issue. A lookup or        | Workload run (record_cycles,   |
-|     | prefix with two comparators. Delaying    |          | candidate that loses its bank is     | goal 2,600), with the          |
-|     | the later position on any bank conflict  |          | dropped, lookups of one bucket share | reference model predicting     |
-|     | gave 1.46 to 1.55 positions a cycle, and |          | a read, inserts wait in two-entry    | every token, and the           |
-|     | with record-row writes and full insert   |          | write registers, record rows use     | two_positions run.             |
+|     | prefix with two comparators. Delaying    |          | candidate that loses its bank is     | goal 2,600, measured 2,146 on  |
+|     | the later position on any bank conflict  |          | dropped, lookups of one bucket share | the RTL), with the reference   |
+|     | gave 1.46 to 1.55 positions a cycle, and |          | a read, inserts wait in two-entry    | model predicting every token,  |
+|     | with record-row writes and full insert   |          | write registers, record rows use     | and the two_positions run.     |
 |     | registers about 3,200 cycles.            |          | idle window cycles, and a stall      |                                |
 |     |                                          |          | freezes every decision.              |                                |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
@@ -41,8 +41,8 @@ gives each failing case, its severity, the fix, and the run that covers it.
 |     | next tenant's slot.                      |          |                                      | cycle after each reset.        |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
 | R5  | With 8 load-buffer entries and a credit  | medium   | The load skips the entropy table     | Workload run (load_cycles,     |
-|     | loop of about 9 cycles, a 673-beat image |          | (641 beats at most), the loop is     | goal 700).                     |
-|     | takes about 764 cycles.                  |          | counted stage by stage (9 cycles),   |                                |
+|     | loop of about 9 cycles, a 673-beat image |          | (641 beats at most), the loop is     | goal 700, measured 656 on the  |
+|     | takes about 764 cycles.                  |          | counted stage by stage (9 cycles),   | RTL).                          |
 |     |                                          |          | and the buffer has 12 entries.       |                                |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
 | R6  | On 2-periodic data the insert of         | medium   | The bypass compare covers the insert | Records run (a 2-periodic      |
@@ -58,9 +58,9 @@ gives each failing case, its severity, the fix, and the run that covers it.
 |     | itself.                                  |          |                                      |                                |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
 | R8  | Loads go only to idle lanes, so four     | medium   | Each lane copy counts at the power   | Workload run                   |
-|     | lanes on records and a load never        |          | of the lane its run names. The peak  | (peak_records_open) and the    |
-|     | overlap, and the IR maps would rest on   |          | window keeps lanes 0 to 2 on records | power window of both levels'   |
-|     | three busy lanes at most.                |          | while a fetch and a load into lane 3 | sign-off runs.                 |
+|     | lanes on records and a load never        |          | of the lane its run names. The peak  | (peak_records_open, 3 on the   |
+|     | overlap, and the IR maps would rest on   |          | window keeps lanes 0 to 2 on records | RTL) and the power window of   |
+|     | three busy lanes at most.                |          | while a fetch and a load into lane 3 | both levels' sign-off runs.    |
 |     |                                          |          | run.                                 |                                |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
 | R9  | A 142 by 170 um lane with 4,100 um2 of   | medium   | The first outline (147 by 176 um)    | Floorplan check's utilization, |
