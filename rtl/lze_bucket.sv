@@ -37,11 +37,10 @@ module lze_bucket #(
   output logic [COMPARATORS-1:0][4:0]        bucket_remain,
   output logic [COMPARATORS+14:0][7:0]       bucket_bytes,
   output logic [COMPARATORS-1:0][63:0]       bucket_entries,
-  output logic [COMPARATORS-1:0][3:0]        bucket_way_ok,
+  output logic [COMPARATORS-1:0]             bucket_way3_valid,
+  output logic [COMPARATORS-1:0][1:0]        bucket_check,
   output logic [COMPARATORS-1:0]             bucket_lookup
 );
-
-  localparam int WAY_ORDER [4] = '{3, 0, 1, 2};
 
   // --------------------------------------------------------------------------
   // Declarations
@@ -99,10 +98,6 @@ module lze_bucket #(
   logic [3:0][63:0]             fresh_data;
   logic [COMPARATORS-1:0][63:0] selected_data;
   logic [COMPARATORS-1:0]       way3_valid;
-  logic [COMPARATORS-1:0][13:0] current_address;
-  logic [COMPARATORS-1:0][3:0]  held_ok;
-  logic [COMPARATORS-1:0][3:0]  read_ok;
-  logic [COMPARATORS-1:0][3:0]  way_ok;
 
   assign issue = advance & issue_valid;
   assign clear = record_start | ~rst_n;
@@ -328,33 +323,6 @@ module lze_bucket #(
     end
   end
 
-  // Ways with equal check bits and a position before the current one, in
-  // priority order (way 3, 0, 1, 2). Candidate select adds the test against
-  // the prefix start. Both sources are judged beside each other, so the
-  // SRAM data sees only the compare and one select before the register.
-  function automatic logic [3:0] qualify(logic [63:0] ways, logic [1:0] check, logic [13:0] current);
-    logic [3:0] result;
-    for (int order = 0; order < 4; order++) begin
-      result[order] = (ways[WAY_ORDER[order] * 16 + 14 +: 2] == check)
-                    & (ways[WAY_ORDER[order] * 16 +: 14] < current);
-    end
-    return result;
-  endfunction
-
-  // A group starts at a multiple of the comparator count (1 or 2), so the
-  // position's index needs no carry.
-  always_comb begin
-    for (int position = 0; position < COMPARATORS; position++) begin
-      current_address[position] = {2'b11, s2_index | 12'(position)};
-      held_ok[position]         = qualify(entry_value[s2_bucket[position][1:0]][s2_hit_entry[position]],
-                                          s2_check[position], current_address[position]);
-      read_ok[position]         = qualify(fresh_data[s2_bucket[position][1:0]],
-                                          s2_check[position], current_address[position]);
-      way_ok[position]          = s2_hit[position] ? held_ok[position] : read_ok[position];
-      way_ok[position][0]       = way_ok[position][0] & way3_valid[position];
-    end
-  end
-
   // Way 3 takes the even position, at window address 12288 + index
   assign insert_value = {s2_check[0], 2'b11, s2_index, selected_data[0][47:0]};
 
@@ -372,7 +340,8 @@ module lze_bucket #(
     bucket_remain     <= s2_remain;
     bucket_bytes      <= s2_bytes;
     bucket_entries    <= selected_data;
-    bucket_way_ok     <= way_ok;
+    bucket_way3_valid <= way3_valid;
+    bucket_check      <= s2_check;
     bucket_lookup     <= s2_lookup;
   end
 

@@ -24,7 +24,8 @@ module lze_candidate #(
   input  logic [COMPARATORS-1:0][4:0]        bucket_remain,
   input  logic [COMPARATORS+14:0][7:0]       bucket_bytes,
   input  logic [COMPARATORS-1:0][63:0]       bucket_entries,
-  input  logic [COMPARATORS-1:0][3:0]        bucket_way_ok,
+  input  logic [COMPARATORS-1:0]             bucket_way3_valid,
+  input  logic [COMPARATORS-1:0][1:0]        bucket_check,
   input  logic [COMPARATORS-1:0]             bucket_lookup,
 
   // Candidates, stage 4 register
@@ -46,9 +47,10 @@ module lze_candidate #(
 
   logic                             stage_clk;
   logic [COMPARATORS-1:0][11:0]     position_index;
+  logic [COMPARATORS-1:0][13:0]     current_address;
+  logic [COMPARATORS-1:0][3:0]      way_ok;
   logic [COMPARATORS-1:0]           is_target;
   logic [COMPARATORS-1:0]           found;
-  logic [COMPARATORS-1:0][3:0]      way_ok;
   logic [COMPARATORS-1:0][13:0]     chosen;
   logic [COMPARATORS-1:0][3:0][9:0] way_row_high;
   logic [COMPARATORS-1:0][9:0]      chosen_row_high;
@@ -62,28 +64,26 @@ module lze_candidate #(
   );
 
   // --------------------------------------------------------------------------
-  // Priority select and chain carry
+  // Way qualification and priority select
   // --------------------------------------------------------------------------
 
   // A group starts at a multiple of the comparator count (1 or 2), so the
   // position's index needs no carry.
   always_comb begin
     for (int position = 0; position < COMPARATORS; position++) begin
-      position_index[position] = bucket_index | 12'(position);
-    end
-  end
-
-  // A way qualifies when it also lies at or after the prefix start
-  always_comb begin
-    for (int position = 0; position < COMPARATORS; position++) begin
+      position_index[position]  = bucket_index | 12'(position);
+      current_address[position] = {2'b11, position_index[position]};
       for (int order = 0; order < 4; order++) begin
-        way_ok[position][order] = bucket_way_ok[position][order]
-                                & (bucket_entries[position][WAY_ORDER[order] * 16 +: 14] >= window_low);
+        way_ok[position][order] = (bucket_entries[position][WAY_ORDER[order] * 16 + 14 +: 2] == bucket_check[position])
+                                & (bucket_entries[position][WAY_ORDER[order] * 16 +: 14] >= window_low)
+                                & (bucket_entries[position][WAY_ORDER[order] * 16 +: 14] < current_address[position]);
       end
+      way_ok[position][0] = way_ok[position][0] & bucket_way3_valid[position];
     end
   end
 
-  // The second row of every way is formed beside the select
+  // The second row of every way is formed beside its compare, so that only
+  // the priority select lies behind the compares.
   assign chain_row_high = chain_position[13:4] + 10'd1;
 
   always_comb begin

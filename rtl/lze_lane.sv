@@ -94,7 +94,8 @@ module lze_lane #(
   logic [COMPARATORS-1:0][4:0]  bucket_remain;
   logic [COMPARATORS+14:0][7:0] bucket_bytes;
   logic [COMPARATORS-1:0][63:0] bucket_entries;
-  logic [COMPARATORS-1:0][3:0]  bucket_way_ok;
+  logic [COMPARATORS-1:0]       bucket_way3_valid;
+  logic [COMPARATORS-1:0][1:0]  bucket_check;
   logic [COMPARATORS-1:0]       bucket_lookup;
 
   logic        chain_active;
@@ -291,7 +292,8 @@ module lze_lane #(
     .bucket_remain     (bucket_remain),
     .bucket_bytes      (bucket_bytes),
     .bucket_entries    (bucket_entries),
-    .bucket_way_ok     (bucket_way_ok),
+    .bucket_way3_valid (bucket_way3_valid),
+    .bucket_check      (bucket_check),
     .bucket_lookup     (bucket_lookup)
   );
 
@@ -312,7 +314,8 @@ module lze_lane #(
     .bucket_remain      (bucket_remain),
     .bucket_bytes       (bucket_bytes),
     .bucket_entries     (bucket_entries),
-    .bucket_way_ok      (bucket_way_ok),
+    .bucket_way3_valid  (bucket_way3_valid),
+    .bucket_check       (bucket_check),
     .bucket_lookup      (bucket_lookup),
     .candidate_valid    (candidate_valid),
     .candidate_last     (candidate_last),
