@@ -19,6 +19,7 @@ foreach vt {R L SL} {
 foreach master $macro_masters {
     read_lef $platform/lef/$master.lef
 }
+
 # Hardened blocks (the lane abstract at the top)
 set block_lefs [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : ""}]
 set block_libs [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : ""}]
@@ -55,10 +56,12 @@ read_sdc $::env(SDC_FILE)
 
 # Wire values; the platform leaves M8 and M9 without resistance
 source $platform/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 
-# Clock gates, scan flops and the smallest cells come from elsewhere
+# Repair may not use the platform's smallest cells, which crowd the routing,
+# nor flip-flops without a scan twin. Scan flip-flops come from the swap and
+# clock gates from the RTL alone.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL*}
 
 # Routing layers need the tracks of the floorplan

@@ -17,7 +17,7 @@ proc port_names {patterns} {
 }
 
 # Edge stretches closed to pins on a vertical layer that the grid's straps
-# use: one window per strap pair, with a track of margin either side
+# use: one window per strap pair, with 0.1 um of margin either side
 proc strap_windows {edge length offset pitch width spacing} {
     set windows {}
     for {set x $offset} {$x < $length} {set x [expr {$x + $pitch}]} {
