@@ -13,16 +13,22 @@ MODEL_CFLAGS := -std=c11 -O2 -mcx16
 # Models of the protocol as specified; each must report no error.
 MODEL_PASS   := slot_messages slot_pipeline
 
-# Each entry turns one protocol constant of a model back to the rejected
-# choice; that variant must report an error.
+# Each entry turns one protocol constant of a model to false, a choice the
+# protocol rejects; that variant must report an error.
 MODEL_FAULTS := slot_messages.INVALIDATE_FLAG \
                 slot_messages.BUSY_TO_LAST_BEAT \
                 slot_messages.RECORD_AFTER_LOAD \
                 slot_messages.RECHECK_AFTER_LOAD \
                 slot_messages.RELEASE_IDLE_IMAGE \
                 slot_messages.APB_RESET_ACK_HIGH \
+                slot_messages.WAIT_FOR_STREAM \
+                slot_messages.DROP_OLD_REFERENCE \
+                slot_messages.FREE_FAILED_FETCH \
+                slot_messages.DOOM_FILLING \
                 slot_pipeline.LOOK_YIELDS_TO_INVALIDATE \
-                slot_pipeline.INVALIDATE_AFTER_WRITES
+                slot_pipeline.INVALIDATE_AFTER_WRITES \
+                slot_pipeline.WAIT_FOR_STREAM \
+                slot_pipeline.DROP_OLD_REFERENCE
 
 .PHONY: model
 model: $(MODEL_PASS:%=$(MODEL_OUT)/%.pass) $(MODEL_FAULTS:%=$(MODEL_OUT)/fault/%.fail)

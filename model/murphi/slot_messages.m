@@ -43,6 +43,13 @@ const
   -- With false they are released when the lane sends its last token.
   BUSY_TO_LAST_BEAT  : true;
 
+  -- Choices the specification already makes. Each is turned off in one
+  -- variant only to see the check that guards it fail.
+  WAIT_FOR_STREAM    : true;
+  DROP_OLD_REFERENCE : true;
+  FREE_FAILED_FETCH  : true;
+  DOOM_FILLING       : true;
+
 type
   Slot      : 0..SLOTS-1;
   Lane      : 0..LANES-1;
@@ -212,6 +219,11 @@ begin
   return exists l: Lane do busy[l] & busy_stream[l] = st end;
 end;
 
+function stream_free(): boolean;
+begin
+  return !WAIT_FOR_STREAM | !stream_busy(head.stream);
+end;
+
 function idle_holding(s: Slot): boolean;
 begin
   return exists l: Lane do !busy[l] & !isundefined(image[l]) & image[l] = s end;
@@ -248,25 +260,25 @@ end;
 
 function may_send(s: Slot): boolean;
 begin
-  return head.valid & phase = Look & !stream_busy(head.stream) &
+  return head.valid & phase = Look & stream_free() &
          resident_slot(head.tenant, s) & idle_holding(s);
 end;
 
 function may_load(s: Slot): boolean;
 begin
-  return head.valid & phase = Look & !stream_busy(head.stream) &
+  return head.valid & phase = Look & stream_free() &
          resident_slot(head.tenant, s) & !idle_holding(s) & any_idle() & !loader.active;
 end;
 
 function may_allocate(s: Slot): boolean;
 begin
-  return head.valid & phase = Look & !stream_busy(head.stream) &
+  return head.valid & phase = Look & stream_free() &
          !live_slot_exists(head.tenant) & can_allocate(s);
 end;
 
 function may_release(): boolean;
 begin
-  return RELEASE_IDLE_IMAGE & head.valid & phase = Look & !stream_busy(head.stream) &
+  return RELEASE_IDLE_IMAGE & head.valid & phase = Look & stream_free() &
          !live_slot_exists(head.tenant) & !any_allocatable() &
          exists l: Lane do !busy[l] & !isundefined(image[l]) end;
 end;
@@ -391,7 +403,9 @@ begin
           clear_slot(s);
         end;
       case Filling:
-        slots[s].doomed := true;
+        if DOOM_FILLING then
+          slots[s].doomed := true;
+        end;
       else
       end;
     end;
@@ -475,7 +489,7 @@ ruleset s: Slot do
       end;
     end;
 
-    if !isundefined(image[chosen]) then
+    if !isundefined(image[chosen]) & DROP_OLD_REFERENCE then
       drop_reference(image[chosen]);
     end;
     image[chosen] := s;
@@ -637,7 +651,7 @@ var kind: FillKind;
 begin
   alias s: fetch_end.slot do
     if slots[s].state != Filling then error "fetch end for a slot that is not filling"; end;
-    if !fetch_end.ok then
+    if !fetch_end.ok & FREE_FAILED_FETCH then
       kind := Failed;
       clear_slot(s);
     elsif slots[s].doomed then

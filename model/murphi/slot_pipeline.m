@@ -8,10 +8,10 @@
 -- ============================================================================
 
 const
-  SLOTS                 : 2;
-  LANES                 : 2;
-  TENANTS               : 3;
-  STREAMS               : 2;
+  SLOTS                     : 2;
+  LANES                     : 2;
+  TENANTS                   : 3;
+  STREAMS                   : 2;
 
   -- The distributor registers no decision in a cycle in which the core
   -- captures an invalidation, because the decision would commit a cycle later
@@ -22,6 +22,11 @@ const
   -- fetch end of the same cycle leave it. With false it acts on the table as
   -- the cycle found it and its state write takes priority.
   INVALIDATE_AFTER_WRITES   : true;
+
+  -- Choices the specification already makes. Each is turned off in one
+  -- variant only to see the check that guards it fail.
+  WAIT_FOR_STREAM           : true;
+  DROP_OLD_REFERENCE        : true;
 
 type
   Slot      : 0..SLOTS-1;
@@ -101,6 +106,11 @@ begin
   return exists l: Lane do lanes[l].busy & lanes[l].stream = st end;
 end;
 
+function stream_free(): boolean;
+begin
+  return !WAIT_FOR_STREAM | !stream_busy(head.stream);
+end;
+
 function holds(l: Lane; s: Slot): boolean;
 begin
   return !isundefined(lanes[l].image) & lanes[l].image = s;
@@ -139,7 +149,7 @@ end;
 -- the look stage's decision for the head, ignoring the eviction choice
 function may_decide(): boolean;
 begin
-  return head.valid & phase = Look & !stream_busy(head.stream) &
+  return head.valid & phase = Look & stream_free() &
          ((exists s: Slot do resident_for(head.tenant, s) &
              ((exists l: Lane do !lanes[l].busy & holds(l, s) end) |
               ((exists l: Lane do !lanes[l].busy end) & !load_active))
@@ -251,7 +261,7 @@ begin
       assert slots[s].state = Resident "load started from a slot that is not resident";
       assert slots[s].tag = head.tenant "load started from another tenant's slot";
       assert !lanes[l].busy "load into a busy lane";
-      if !isundefined(lanes[l].image) then
+      if !isundefined(lanes[l].image) & DROP_OLD_REFERENCE then
         drop_reference(lanes[l].image);
       end;
       lanes[l].image := s;
@@ -335,7 +345,7 @@ begin
   -- distributor
   switch phase
   case Look:
-    if head.valid & !stream_busy(head.stream) &
+    if head.valid & stream_free() &
        !(invalidating & LOOK_YIELDS_TO_INVALIDATE) then
       for s: Slot do
         if phase = Look then
