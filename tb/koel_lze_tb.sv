@@ -264,6 +264,12 @@ module koel_lze_tb;
     presetn = 1'b1;
   endtask
 
+  task automatic apb_reset_pulse(int cycles);
+    apb_reset_assert();
+    repeat (cycles) @(posedge pclk);
+    apb_reset_release();
+  endtask
+
   task automatic power_on();
     rst_n   = 1'b0;
     presetn = 1'b0;
@@ -294,7 +300,7 @@ module koel_lze_tb;
         u_memory.host_image[image_tenant[i]] = i;
   endtask
 
-  function automatic packet_c make_packet(int first, int stream);
+  function automatic packet_c make_packet(int first, int stream, int tenant = -1);
     packet_c item;
     record_c part;
     int      r;
@@ -304,6 +310,8 @@ module koel_lze_tb;
     total = 0;
     forever begin
       part = copy_record(records[r], stream);
+      if (tenant >= 0)
+        part.tenant = tenant;
       item.parts.push_back(part);
       total += part.length;
       if ((records[r].flags & 1) == 0)
@@ -321,13 +329,13 @@ module koel_lze_tb;
     return item;
   endfunction
 
-  function automatic packet_c send(int first, int stream, bit expected = 1);
+  function automatic packet_c send(int first, int stream, bit expected = 1, int tenant = -1);
     packet_c item;
     if (first >= records.size()) begin
       fail($sformatf("record %0d is not in the case file", first));
       first = 0;
     end
-    item = make_packet(first, stream);
+    item = make_packet(first, stream, tenant);
     u_ingress.send(item);
     if (expected && (records[first].flags & 2) == 0)
       foreach (item.parts[i])
@@ -349,11 +357,21 @@ module koel_lze_tb;
     end
   endtask
 
-  task automatic send_and_wait(int first, int stream, bit expected = 1);
+  task automatic send_and_wait(int first, int stream, bit expected = 1, int tenant = -1);
     packet_c item;
-    item = send(first, stream, expected);
+    item = send(first, stream, expected, tenant);
     wait_quiet();
   endtask
+
+  // A record that may run on either of two versions of its image (same bytes, other image)
+  function automatic packet_c send_either(int first, int other, int stream);
+    packet_c item;
+    item = make_packet(first, stream);
+    item.parts[0].alternate = copy_record(records[other], stream);
+    u_ingress.send(item);
+    u_egress.expect_record(item.parts[0]);
+    return item;
+  endfunction
 
   task automatic expect_fetches(int tenant, int count);
     if (u_memory.fetch_count[tenant] != count)
@@ -370,14 +388,22 @@ module koel_lze_tb;
     fail($sformatf("STATUS reads %h, expected %h under mask %h", data, value, mask));
   endtask
 
+  longint busy_fall = -1;
+
   task automatic invalidate(int tenant);
-    logic [31:0] data;
     trace($sformatf("INVALIDATE %0h written", tenant));
     u_apb.write(INVALIDATE, tenant);
+    invalidate_wait();
+  endtask
+
+  task automatic invalidate_wait();
+    logic [31:0] data;
     for (int i = 0; i < 100; i++) begin
       u_apb.read(INVALIDATE, data);
-      if (!data[31])
+      if (!data[31]) begin
+        busy_fall = cycle;
         return;
+      end
     end
     fail("INVALIDATE stays busy");
   endtask
@@ -659,16 +685,24 @@ module koel_lze_tb;
     packet_c item;
     packet_c loading;
     int      tenant;
+    int      other;
     longint  written;
     int      waited;
+    int      count;
+    int      version;
+    int      slotless;
+    int      old_copies;
 
     configure(BASE);
-    tenant = image_tenant[0];
+    old_copies = 0;
+    tenant   = image_tenant[0];
+    other    = image_tenant[3];
+    slotless = 8'hEE;
 
     // during a fetch: the waiting record must come out against version 2
     item = send(1, 0);
     waited = 0;
-    while (u_memory.bursts_done[tenant] < 3 && waited < 20000) begin
+    while (u_memory.bursts_done[tenant] < 20 && waited < 20000) begin
       @(posedge clk);
       waited++;
     end
@@ -680,7 +714,8 @@ module koel_lze_tb;
     wait_quiet();
     expect_fetches(tenant, 2);
 
-    // during a load: a lane busy with version 2 forces a load of another lane
+    // during a load: the record waits for a load of version 2 into an idle lane, and once the load
+    // is read out the distributor finds the slot stale, so the record runs on version 3
     item = send(2, 1);
     waited = 0;
     while (!item.done && waited < 20000) begin
@@ -688,7 +723,7 @@ module koel_lze_tb;
       waited++;
     end
     u_egress.hold = 1;
-    loading = send(3, 2);
+    loading = send(4, 2);
     wait_cycles(60);
     if (loading.done)
       fail("the second record entered a lane without a load, so the case missed its window");
@@ -700,9 +735,7 @@ module koel_lze_tb;
     wait_quiet();
     if (loading.last_in >= 0 && loading.last_in < written)
       fail("the load ended before the invalidation was written, so the case missed its window");
-    expect_fetches(tenant, 2);
-
-    // the next record of the tenant fetches version 3
+    expect_fetches(tenant, 3);
     send_and_wait(4, 3);
     expect_fetches(tenant, 3);
     send_and_wait(5, 4);
@@ -712,21 +745,100 @@ module koel_lze_tb;
       logic [31:0] data;
       bit          error;
       int          waits;
-      u_apb.write(INVALIDATE, 32'h0000_00EE);
-      u_apb.transfer(INVALIDATE, 1, 32'h0000_00EF, data, error, waits);
+      u_apb.write(INVALIDATE, slotless);
+      u_apb.transfer(INVALIDATE, 1, slotless + 1, data, error, waits);
       if (error || waits == 0)
         fail($sformatf("INVALIDATE written while busy: pslverr %b after %0d wait states", error, waits));
-      invalidate(32'hED);
+      invalidate(slotless - 1);
     end
     send_and_wait(5, 5);
-    expect_fetches(image_tenant[3], 1);
+    expect_fetches(other, 1);
 
-    // five other tenants make the lanes drop the stale slot, which must then be freed and reused
-    for (int t = 0; t < 5; t++)
-      send_and_wait(file_base[1] + 2 * t, 6 + t);
-    for (int t = 0; t < 5; t++)
-      send_and_wait(file_base[1] + 2 * t + 1, 6 + t);
-    send_and_wait(4, 11);
+    // an invalidation as the first write after an APB reset alone
+    u_memory.host_image[tenant] = 0;
+    invalidate(tenant);
+    send_and_wait(0, 6);
+    apb_reset_pulse(1);
+    u_memory.host_image[tenant] = 1;
+    invalidate(tenant);
+    configure(BASE);
+    send_and_wait(1, 7);
+    expect_fetches(tenant, 5);
+
+    // the configuration first, then the invalidation; tenant 0 stays resident
+    u_memory.host_image[0] = 3;
+    send_and_wait(5, 8, 1, 0);
+    apb_reset_pulse(1);
+    configure(BASE);
+    u_memory.host_image[tenant] = 0;
+    invalidate(tenant);
+    send_and_wait(5, 8, 1, 0);
+    expect_fetches(0, 1);
+    send_and_wait(0, 9);
+    expect_fetches(tenant, 6);
+
+    // an APB reset d pclk cycles after busy falls, and an invalidation e cycles after it
+    version = 0;
+    count   = 6;
+    for (int d = 0; d < 5; d++) begin
+      for (int e = 0; e < 5; e++) begin
+        invalidate(slotless);
+        repeat (d) @(posedge pclk);
+        apb_reset_pulse(1);
+        repeat (e) @(posedge pclk);
+        version = 1 - version;
+        u_memory.host_image[tenant] = version;
+        invalidate(tenant);
+        configure(BASE);
+        send_and_wait(version, 10);
+        count++;
+        expect_fetches(tenant, count);
+      end
+    end
+
+    // the fetch's last beat around the capture of an invalidation: every offset ends on version 2
+    for (int offset = -16; offset <= 16; offset++) begin
+      invalidate(tenant);
+      u_memory.host_image[tenant] = 0;
+      u_memory.hold_last = 1;
+      item = send(1, 11);
+      waited = 0;
+      while (!u_memory.last_waiting && waited < 20000) begin
+        @(posedge clk);
+        waited++;
+      end
+      u_memory.host_image[tenant] = 1;
+      u_apb.post(INVALIDATE, tenant);
+      wait_cycles(28 + offset);
+      u_memory.hold_last = 0;
+      while (u_apb.post_busy)
+        @(posedge clk);
+      invalidate_wait();
+      wait_quiet();
+      count += 2;
+      expect_fetches(tenant, count);
+    end
+
+    // a resident copy in an idle lane and a record offered around the capture of an invalidation
+    for (int offset = -16; offset <= 16; offset += 2) begin
+      invalidate(tenant);
+      u_memory.host_image[tenant] = 0;
+      send_and_wait(0, 12);
+      u_memory.host_image[tenant] = 1;
+      u_apb.post(INVALIDATE, tenant);
+      wait_cycles(28 + offset);
+      item = send_either(1, 0, 12);
+      while (u_apb.post_busy)
+        @(posedge clk);
+      invalidate_wait();
+      written = busy_fall;
+      wait_quiet();
+      if (item.first_in > written && item.parts[0].took_alternate)
+        fail($sformatf("offset %0d: a record that arrived after the invalidation was carried ran on the old copy",
+                       offset));
+      old_copies += item.parts[0].took_alternate;
+    end
+    note($sformatf("records offered around the capture: %0d of 17 ran on the old copy", old_copies));
   endtask
 
   // --------------------------------------------------------------------------

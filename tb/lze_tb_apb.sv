@@ -25,6 +25,11 @@ module lze_tb_apb
 
   int writes = 0;
 
+  // a write started by the bench that runs on its own
+  bit          post_busy    = 0;
+  logic [11:0] post_address = '0;
+  logic [31:0] post_value   = '0;
+
   initial begin
     paddr   = '0;
     psel    = 1'b0;
@@ -91,5 +96,21 @@ module lze_tb_apb
     if ((data & mask) != (value & mask))
       fail($sformatf("APB register %h reads %h, expected %h under mask %h", address, data, value, mask));
   endtask
+
+  task automatic post(input logic [11:0] address, input logic [31:0] value);
+    post_address = address;
+    post_value   = value;
+    post_busy    = 1;
+  endtask
+
+  initial begin
+    forever begin
+      @(posedge pclk);
+      if (post_busy) begin
+        write(post_address, post_value);
+        post_busy = 0;
+      end
+    end
+  end
 
 endmodule

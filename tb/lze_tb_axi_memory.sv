@@ -33,6 +33,7 @@ module lze_tb_axi_memory
   int          valid_percent  = 100;
   int          latency_min    = 12;
   int          latency_max    = 12;
+  bit          hold_last      = 0;
   int          host_image [256];
   int          header_fault [256];
 
@@ -70,6 +71,11 @@ module lze_tb_axi_memory
   int          beat          = 0;
   int          fetch_tenant  = -1;
   int          next_burst    = FETCH_BURSTS;
+  bit          last_waiting  = 0;
+  bit          fetch_failed  = 0;
+  longint      failed_at     = -1;
+  longint      ar_rise       = -1;
+  bit          ar_before     = 0;
   logic [39:0] held_addr     = 40'h0;
   bit          held          = 0;
   bit          r_taken       = 0;
@@ -124,6 +130,10 @@ module lze_tb_axi_memory
     return value;
   endfunction
 
+  function automatic bit header_valid(logic [255:0] row);
+    return row[79:48] == FORMAT_WORD && row[31:16] == 16'd256 && row[47:32] == 16'd32 && row[15:0] <= 16'd12288;
+  endfunction
+
   function automatic logic [1:0] beat_resp(int tenant, int burst, int index);
     foreach (faults[i])
       if (faults[i].tenant == tenant && faults[i].burst == burst && faults[i].beat == index)
@@ -144,10 +154,15 @@ module lze_tb_axi_memory
       fetch_active = 0;
       r_taken     = 0;
       next_burst  = FETCH_BURSTS;
+      fetch_failed = 0;
+      ar_before   = 0;
     end else begin
       r_taken = rvalid && rready;
       if (rvalid && !rready)
         fail("m_axi_rready low while a beat waits");
+      if (arvalid && !ar_before)
+        ar_rise = cycle;
+      ar_before = arvalid;
       if (held && (!arvalid || araddr != held_addr))
         fail("m_axi AR changed before it was accepted");
       held      = arvalid && !arready;
@@ -170,8 +185,13 @@ module lze_tb_axi_memory
         else if (burst != 0 && (tenant != fetch_tenant || burst != next_burst))
           fail($sformatf("m_axi burst %0d of tenant %0h, expected burst %0d of tenant %0h",
                          burst, tenant, next_burst, fetch_tenant));
+        // a request decided in the failing beat's cycle or the next may still go out
+        if (burst != 0 && fetch_failed && ar_rise > failed_at + 1)
+          fail($sformatf("burst %0d of tenant %0h issued after the fetch failed at cycle %0d", burst, tenant, failed_at));
         fetch_tenant = tenant;
         next_burst   = burst + 1;
+        if (burst == 0)
+          fetch_failed = 0;
         if (burst == 0) begin
           fetch_count[tenant]++;
           fetch_start[tenant]    = cycle;
@@ -192,12 +212,16 @@ module lze_tb_axi_memory
 
       if (rvalid && rready) begin
         beats_total++;
+        if (!fetch_failed && (rresp != 2'b00 || (pending[0].burst == 0 && beat == 0 && !header_valid(rdata)))) begin
+          fetch_failed = 1;
+          failed_at    = cycle;
+        end
         if (rlast) begin
           burst_t item;
           item = pending.pop_front();
           outstanding--;
           bursts_done[item.tenant]++;
-          if (item.burst == FETCH_BURSTS - 1) begin
+          if (item.burst == FETCH_BURSTS - 1 || (fetch_failed && outstanding == 0)) begin
             fetch_end[item.tenant]    = cycle;
             fetch_end_ns[item.tenant] = $realtime;
             fetch_active              = 0;
@@ -224,8 +248,10 @@ module lze_tb_axi_memory
     end else begin
       arready = chance(ready_percent);
       // a beat stays on the bus until it is taken
+      last_waiting = pending.size() > 0 && pending[0].burst == FETCH_BURSTS - 1 && beat == BURST_BEATS - 1 &&
+                     pending[0].due <= cycle;
       if (!rvalid || r_taken) begin
-        if (pending.size() > 0 && pending[0].due <= cycle && chance(valid_percent)) begin
+        if (pending.size() > 0 && pending[0].due <= cycle && chance(valid_percent) && !(hold_last && last_waiting)) begin
           rvalid = 1'b1;
           rdata  = beat_data(pending[0].tenant, pending[0].burst * BURST_BEATS + beat);
           rresp  = beat_resp(pending[0].tenant, pending[0].burst, beat);

@@ -162,6 +162,18 @@ module lze_tb_egress
     end
     item  = expected[stream][0];
     index = beat_index[stream];
+
+    // a record that may run on either of two versions is held to the one its first table beat shows
+    if (index == 0 && item.alternate != null &&
+        tdata != entropy_beat(item.image, 0) && tdata == entropy_beat(item.alternate.image, 0)) begin
+      item.alternate.first_in       = item.first_in;
+      item.alternate.first_in_ns    = item.first_in_ns;
+      item.alternate.last_in        = item.last_in;
+      item.alternate.took_alternate = 1;
+      item.took_alternate           = 1;
+      expected[stream][0]           = item.alternate;
+      item                          = item.alternate;
+    end
     if (index == 0) begin
       trace($sformatf("egress record %0d tenant %0h stream %0d: first beat", item.index, item.tenant, stream));
       item.first_out = cycle;

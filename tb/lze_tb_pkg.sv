@@ -69,6 +69,8 @@ package lze_tb_pkg;
     realtime        first_in_ns;
     realtime        last_out_ns;
     bit             done = 0;
+    record_c        alternate = null;
+    bit             took_alternate = 0;
 
     function int groups();
       return (length + COMPARATORS - 1) / COMPARATORS;
