@@ -530,7 +530,10 @@ One holds the units as state machines that exchange messages, at 2 slots, 2
 lanes, 3 tenants and 2 streams, with fetches of 2 bursts and loads of 2 beats.
 The other holds the distributor's decide and commit cycles with the slot table
 writes of the same cycles. They check ownership, data, freshness, stream order
-and deadlock, and both pass with the rules above. They leave out the core
+and deadlock, and both pass with the rules above, the message model over 3.4
+million states in about 40 s. Longer runs by hand, the message model with 3
+lanes and the pipeline model at 4 slots, 4 lanes, 5 tenants and 4 streams,
+found no error either. They leave out the core
 reset and the configuration capture after it, the enable, the ``STATUS``
 crossing and count, data values, store port contention and the packet split.
 An APB reset is modelled only while no invalidation is pending, so an
