@@ -324,7 +324,7 @@ SRAM read data is captured in the cycle after the read even in a stall, so a
 stall loses nothing. A stall freezes all decisions, so the tokens depend only on
 the record and its image, and not on the lane that ran it or on what ran before.
 
-Record rows enter a write buffer of four rows from the record port, row r in
+Record rows enter a write FIFO of four rows from the record port, row r in
 slot r mod 4, so that each slot serves one bank. Row r is written into window
 row 768 + r in the first cycle in which its bank is free, so rows can be written
 out of order and several in one cycle. For the stall and refill rules a row
@@ -333,10 +333,9 @@ rows that its next positions need, and reads the next row back from the window
 once that row is written and S0 has moved past the first. The window banks
 serve an image load first, then the candidate reads of S5, then the refill,
 then the record-row writes. The refill and the writes take only a bank that no
-candidate at S5 needs, and any bank in a stall. The write buffer never waits
-for S0, so a lane takes its record at the ingress
-rate as far as its banks allow, and the distributor moves on to the next packet
-while the lane works.
+candidate at S5 needs, and any bank in a stall. The write FIFO never waits for
+S0, so a lane takes its record at the ingress rate as far as its banks allow,
+and the distributor moves on to the next packet while the lane works.
 
 In the first form of the design, S0 took its bytes from a small row buffer that
 drained only as S0 consumed it. Each record then held the ingress for its whole
