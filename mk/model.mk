@@ -21,6 +21,7 @@ MODEL_FAULTS := slot_messages.INVALIDATE_FLAG \
                 slot_messages.RECHECK_AFTER_LOAD \
                 slot_messages.RELEASE_IDLE_IMAGE \
                 slot_messages.APB_RESET_ACK_HIGH \
+                slot_messages.HELD_SNAPSHOT \
                 slot_messages.WAIT_FOR_STREAM \
                 slot_messages.DROP_OLD_REFERENCE \
                 slot_messages.FREE_FAILED_FETCH \

@@ -35,6 +35,13 @@ const
   -- the last acknowledge high, and it completes without being captured.
   APB_RESET_ACK_HIGH : true;
 
+  -- A transfer carries a copy of the APB registers taken when it starts, and
+  -- INVALIDATE busy clears only when a transfer that carried the invalidation
+  -- is acknowledged. With false the core reads the registers as they are and
+  -- busy clears at any acknowledge, so an INVALIDATE written during a transfer
+  -- that the core has already captured is lost.
+  HELD_SNAPSHOT      : true;
+
   -- A tenant that finds every slot referenced releases an idle lane's image.
   -- With false it waits for a count to fall, which never happens.
   RELEASE_IDLE_IMAGE : true;
@@ -139,17 +146,22 @@ type
   end;
 
   ApbSide : record
-    busy    : boolean;
-    req     : boolean;
-    ack     : boolean;  -- core acknowledge through the synchronizer
-    flag    : boolean;
-    seq     : Parity;
-    tenant  : Tenant;
+    busy        : boolean;  -- INVALIDATE written and not yet carried
+    tenant      : Tenant;
+    seq         : Parity;
+    again       : boolean;  -- a write or the core asks for a transfer
+    req         : boolean;
+    ack         : boolean;  -- core acknowledge through the synchronizer
+    held_flag   : boolean;
+    held_tenant : Tenant;
+    held_seq    : Parity;
   end;
 
   CoreSide : record
-    ack     : boolean;
-    seq     : Parity;
+    ack          : boolean;
+    seq          : Parity;
+    configured   : boolean;
+    wants_config : boolean;
   end;
 
 -- ============================================================================
@@ -327,7 +339,12 @@ end;
 
 function may_start_transfer(): boolean;
 begin
-  return apb.busy & !apb.req & !apb.ack;
+  return apb.again & !apb.req & !apb.ack;
+end;
+
+function may_request_config(): boolean;
+begin
+  return core.wants_config & !apb.again & !apb.req;
 end;
 
 function may_capture(): boolean;
@@ -356,6 +373,7 @@ begin
          may_release() | load_done | fill_result.valid | fetch_end.valid |
          may_issue() | may_return_beat() | may_end_fetch() | may_read_row() |
          may_start_transfer() | may_capture() | may_see_ack() | may_drop_ack() |
+         may_request_config() |
          apb.ack != core.ack |
          (exists l: Lane do
             done[l] | credit_back[l] | may_take_load_beat(l) | may_take_record(l) |
@@ -412,6 +430,51 @@ begin
   end;
 end;
 
+procedure reset_core();
+begin
+  undefine head;
+  head.valid := false;
+  phase := Look;
+  undefine loaded_lane;
+  undefine loaded_slot;
+  undefine busy_stream;
+  undefine image;
+  undefine slots;
+  for s: Slot do
+    slots[s].state := Free;
+    slots[s].count := 0;
+  end;
+  undefine fetch;
+  fetch.active := false;
+  undefine fetch_end;
+  fetch_end.valid := false;
+  undefine fill_result;
+  fill_result.valid := false;
+  undefine loader;
+  loader.active := false;
+  load_done := false;
+  undefine load_beat;
+  undefine lanes;
+  undefine rec;
+  undefine tok;
+  undefine merger;
+  for l: Lane do
+    busy[l] := false;
+    credit[l] := 1;
+    credit_back[l] := false;
+    load_beat[l].valid := false;
+    lanes[l].state := Empty;
+    rec[l].valid := false;
+    tok[l].valid := false;
+    merger[l].active := false;
+    done[l] := false;
+  end;
+  core.ack := false;
+  core.seq := 0;
+  core.configured := false;
+  core.wants_config := true;
+end;
+
 procedure commit(l: Lane; s: Slot);
 begin
   -- a copy older than a completed invalidation must never take a record
@@ -446,7 +509,7 @@ end;
 
 ruleset t: Tenant; st: Stream do
   rule "ingress packet arrives"
-    !head.valid
+    !head.valid & core.configured
   ==>
   begin
     head.valid := true;
@@ -834,11 +897,10 @@ ruleset t: Tenant do
   begin
     apb.busy := true;
     apb.tenant := t;
-    if INVALIDATE_FLAG then
-      apb.flag := true;
-    else
+    if !INVALIDATE_FLAG then
       apb.seq := 1 - apb.seq;
     end;
+    apb.again := true;
 
     for s: Slot do
       if slots[s].state != Free & slots[s].tag = t then
@@ -848,28 +910,67 @@ ruleset t: Tenant do
   end;
 end;
 
+rule "host writes another register"
+  !apb.again
+==>
+begin
+  apb.again := true;
+end;
+
+rule "apb sees the core's configuration request"
+  may_request_config()
+==>
+begin
+  apb.again := true;
+end;
+
 rule "apb starts a transfer"
   may_start_transfer()
 ==>
 begin
   apb.req := true;
+  apb.again := false;
+  apb.held_flag := apb.busy;
+  if apb.busy then
+    apb.held_tenant := apb.tenant;
+  end;
+  apb.held_seq := apb.seq;
 end;
 
 rule "core captures the transfer"
   may_capture()
 ==>
+var flag: boolean;
+    target: Tenant;
+    seq: Parity;
 begin
+  if HELD_SNAPSHOT then
+    flag := apb.held_flag;
+    if flag then
+      target := apb.held_tenant;
+    end;
+    seq := apb.held_seq;
+  else
+    flag := apb.busy;
+    if flag then
+      target := apb.tenant;
+    end;
+    seq := apb.seq;
+  end;
+
   if INVALIDATE_FLAG then
-    if apb.flag then
-      invalidate(apb.tenant);
+    if flag then
+      invalidate(target);
     end;
   else
-    if apb.seq != core.seq then
-      invalidate(apb.tenant);
+    if seq != core.seq & !isundefined(target) then
+      invalidate(target);
     end;
-    core.seq := apb.seq;
+    core.seq := seq;
   end;
   core.ack := true;
+  core.configured := true;
+  core.wants_config := false;
 end;
 
 rule "apb sees the acknowledge"
@@ -877,9 +978,13 @@ rule "apb sees the acknowledge"
 ==>
 begin
   apb.req := false;
-  apb.busy := false;
-  apb.flag := false;
-  undefine apb.tenant;
+  if apb.held_flag | !HELD_SNAPSHOT then
+    apb.busy := false;
+    undefine apb.tenant;
+  end;
+  undefine apb.held_flag;
+  undefine apb.held_tenant;
+  undefine apb.held_seq;
 end;
 
 rule "apb synchronizer follows the acknowledge"
@@ -897,11 +1002,24 @@ begin
 end;
 
 rule "apb reset"
-  !apb.busy & (apb.seq != 0 | apb.ack != APB_RESET_ACK_HIGH)
+  !apb.busy &
+  (apb.seq != 0 | apb.ack != APB_RESET_ACK_HIGH | apb.again | apb.req)
 ==>
 begin
   apb.seq := 0;
+  apb.again := false;
+  apb.req := false;
   apb.ack := APB_RESET_ACK_HIGH;
+  undefine apb.held_flag;
+  undefine apb.held_tenant;
+  undefine apb.held_seq;
+end;
+
+rule "core reset"
+  core.configured | core.ack
+==>
+begin
+  reset_core();
 end;
 
 -- ============================================================================
@@ -910,35 +1028,12 @@ end;
 
 startstate
 begin
-  head.valid := false;
-  phase := Look;
-  for l: Lane do
-    busy[l] := false;
-    credit[l] := 1;
-    credit_back[l] := false;
-    load_beat[l].valid := false;
-    lanes[l].state := Empty;
-    rec[l].valid := false;
-    tok[l].valid := false;
-    merger[l].active := false;
-    done[l] := false;
-  end;
-  for s: Slot do
-    slots[s].state := Free;
-    slots[s].count := 0;
-  end;
-  fetch.active := false;
-  fetch_end.valid := false;
-  fill_result.valid := false;
-  loader.active := false;
-  load_done := false;
+  reset_core();
   apb.busy := false;
+  apb.seq := 0;
+  apb.again := false;
   apb.req := false;
   apb.ack := false;
-  apb.flag := false;
-  apb.seq := 0;
-  core.ack := false;
-  core.seq := 0;
 end;
 
 -- ============================================================================
