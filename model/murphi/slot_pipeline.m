@@ -334,11 +334,10 @@ end;
 -- Clock
 -- ============================================================================
 
--- Every unit reads the state as the cycle found it; the writes of the cycle
--- are merged in the order the slot table applies them.
+-- Every unit reads the state as the cycle found it. The writes of the cycle
+-- are merged in the order in which the slot table applies them.
 procedure clock(invalidating: boolean; outcome: FetchEnd);
 var before: array [Slot] of SlotEntry;
-    waiting: boolean;
 begin
   before := slots;
 
