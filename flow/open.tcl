@@ -22,25 +22,44 @@ foreach master $macro_masters {
 
 # Hardened blocks (the lane abstract at the top)
 set block_lefs [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : ""}]
-set block_libs [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : ""}]
 foreach lef $block_lefs {
     read_lef $lef
 }
 
 # One corner a session: SS (0.63 V, 100 C) unless CORNER names TT or FF. A
 # session with several corners gives the fast view the slow clock-to-output.
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-foreach vt {RVT LVT SLVT} {
-    foreach group {INVBUF SIMPLE AO OA} {
-        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
+# Repair after the tree loads SS and FF together (CORNERS), so that hold is
+# fixed at the fast corner without breaking setup at the slow one.
+proc read_corner_libraries {corner args} {
+    foreach vt {RVT LVT SLVT} {
+        foreach group {INVBUF SIMPLE AO OA} {
+            read_liberty {*}$args [lindex [lsort [glob $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
+        }
+        read_liberty {*}$args $::platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
     }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    foreach master $::macro_masters {
+        read_liberty {*}$args $::platform/lib/NLDM/$master.lib
+    }
 }
-foreach master $macro_masters {
-    read_liberty $platform/lib/NLDM/$master.lib
-}
-foreach lib $block_libs {
-    read_liberty $lib
+
+set block_libs [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : ""}]
+set corners    [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : ""}]
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        read_corner_libraries $corner -corner $corner
+        set view [dict get {SS "" TT _typical FF _fast} $corner]
+        foreach lib $block_libs {
+            read_liberty -corner $corner [string map [list .lib $view.lib] $lib]
+        }
+    }
+    set corner [lindex $corners 0]
+} else {
+    set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+    read_corner_libraries $corner
+    foreach lib $block_libs {
+        read_liberty $lib
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -53,6 +72,12 @@ if {[info exists ::env(IN_DB)] && $::env(IN_DB) ne ""} {
     link_design $design
 }
 read_sdc $::env(SDC_FILE)
+
+# Behind the tree, clocks propagate and port delays count from the mean
+# arrival at the registers; stages after the tree set clock_tree_built first
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
 
 # Wire values; the platform leaves M8 and M9 without resistance
 source $platform/setRC.tcl

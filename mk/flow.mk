@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # flow.mk
-# Synthesis and placement of the lane and the top
+# Lane and top from synthesis to GDS and sign-off
 # ----------------------------------------------------------------------------
 
 include tools/tools.mk
@@ -70,16 +70,20 @@ lane_BLOCKS =
 top_BLOCKS  = $(lane_DIR)/lze_lane.lef $(lane_DIR)/lze_lane.lib
 block_env   = BLOCK_LEFS="$(filter %.lef,$($(1)_BLOCKS))" BLOCK_LIBS="$(filter %.lib,$($(1)_BLOCKS))"
 
-# layout_stage: level, stage, scripts (the first is run), previous stage
+# layout_stage: level, stage, scripts (the first is run), previous stage,
+# corners loaded together (default: SS alone)
 define layout_stage
 $$($(1)_DIR)/$(2).sha: $(3) $(4) flow/open.tcl flow/$(1)/settings.tcl $$($(1)_SDC) $$($(1)_BLOCKS) FORCE
 	$$(call stamp,$$@,$(3) $(4) flow/open.tcl flow/$(1)/settings.tcl $$($(1)_SDC) $$($(1)_BLOCKS))
 
 $$($(1)_DIR)/$(2).odb: $$($(1)_DIR)/$(2).sha
 	FLOW_LEVEL=$(1) RESULTS_DIR=$$($(1)_DIR) IN_DB=$(filter %.odb,$(4)) NETLIST=$(filter %.v,$(4)) \
-	SDC_FILE=$$($(1)_SDC) LZE_MODE=flow PLATFORM_DIR=$(PLATFORM_DIR) $$(call block_env,$(1)) \
+	SDC_FILE=$$($(1)_SDC) LZE_MODE=flow PLATFORM_DIR=$(PLATFORM_DIR) CORNERS="$(5)" $$(call block_env,$(1)) \
 	$$(call run_layout,$(firstword $(3)),$$($(1)_DIR)/$(2).log)
 endef
+
+# Repair after the tree loads the slow and fast corners together
+REPAIR_CORNERS = SS FF
 
 define level_stages
 $(call layout_stage,$(1),1_floorplan,flow/floorplan.tcl,$$($(1)_DIR)/$(2).v)
@@ -90,6 +94,10 @@ $(call layout_stage,$(1),5_scan_swap,flow/scan_swap.tcl,$$($(1)_DIR)/4_pdn.odb)
 $(call layout_stage,$(1),6_global_place,flow/global_place.tcl,$$($(1)_DIR)/5_scan_swap.odb)
 $(call layout_stage,$(1),7_scan_stitch,flow/scan_stitch.tcl,$$($(1)_DIR)/6_global_place.odb)
 $(call layout_stage,$(1),8_detail_place,flow/detail_place.tcl,$$($(1)_DIR)/7_scan_stitch.odb)
+$(call layout_stage,$(1),9_cts,flow/cts.tcl flow/$(1)/cts.tcl tools/tools.mk,$$($(1)_DIR)/8_detail_place.odb,$(REPAIR_CORNERS))
+$(call layout_stage,$(1),10_global_route,flow/global_route.tcl,$$($(1)_DIR)/9_cts.odb,$(REPAIR_CORNERS))
+$(call layout_stage,$(1),11_detail_route,flow/detail_route.tcl,$$($(1)_DIR)/10_global_route.odb)
+$(call layout_stage,$(1),12_final,flow/final.tcl,$$($(1)_DIR)/11_detail_route.odb)
 endef
 
 $(eval $(call level_stages,lane,lze_lane))
@@ -125,17 +133,48 @@ endef
 $(eval $(call level_views,lane,0.1,M1 M2 M3 M4 M5))
 $(eval $(call level_views,top,0.25,M1 M2 M3 M4 M5 M6 M8 M9))
 
-# Lane abstract for the top: LEF of the placed lane, and a timing view for
+# ----------------------------------------------------------------------------
+# Final views: GDS, netlist, parasitics, pictures
+# ----------------------------------------------------------------------------
+KLAYOUT    ?= klayout
+TECH_LEF    = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS   = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS    = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+lane_GDS    = $(CELL_GDS)
+top_GDS     = $(CELL_GDS) $(lane_DIR)/final/lze_lane.gds
+
+# final_views: level, design, picture resolution, layers hidden in the picture
+define final_views
+$$($(1)_DIR)/final/$(2).def: $$($(1)_DIR)/12_final.odb ;
+
+# The SRAMs have no layout in the kit, so their cells stay empty
+$$($(1)_DIR)/final/$(2).gds: $$($(1)_DIR)/final/$(2).def scripts/def_to_gds.py $$($(1)_GDS)
+	$(KLAYOUT) -zz -rd def=$$< -rd lefs="$(TECH_LEF) $(CELL_LEFS) $$($(1)_LEFS)" \
+	    -rd gds="$$($(1)_GDS)" -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd empty='^fakeram' \
+	    -rd out=$$@ -r scripts/def_to_gds.py > $$@.log 2>&1 || (cat $$@.log; exit 1)
+
+$$($(1)_DIR)/final/$(2).png: $$($(1)_DIR)/final/$(2).def flow/image.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_LEFS="$$($(1)_LEFS)" IMAGE_DEF=$$< IMAGE_PNG=$$@ \
+	IMAGE_RESOLUTION=$(3) IMAGE_HIDE="$(4)" $$(call run_viewer,flow/image.tcl,$$@.log)
+
+.PHONY: route-$(1)
+route-$(1): $$($(1)_DIR)/final/$(2).gds $$($(1)_DIR)/final/$(2).png
+endef
+
+$(eval $(call final_views,lane,lze_lane,0.1,M1 M2 M3 M4 M5))
+$(eval $(call final_views,top,koel_lze,0.25,M1 M2 M3 M4 M5 M6 M8 M9))
+
+# Lane abstract for the top: LEF of the routed lane, and a timing view for
 # each corner, each from a session of its own and from constraints without
-# port drivers
-lane_VIEW_INPUTS = flow/abstract.tcl flow/open.tcl flow/lane/settings.tcl $(lane_DIR)/8_detail_place.odb $(LANE_SDC)
+# port drivers, on the lane's extracted wires
+lane_VIEW_INPUTS = flow/abstract.tcl flow/open.tcl flow/lane/settings.tcl $(lane_DIR)/12_final.odb $(LANE_SDC)
 
 $(lane_DIR)/abstract.sha: $(lane_VIEW_INPUTS) FORCE
 	$(call stamp,$@,$(lane_VIEW_INPUTS))
 
 define lane_view
 $(2): $(lane_DIR)/abstract.sha
-	FLOW_LEVEL=lane RESULTS_DIR=$(lane_DIR) IN_DB=$(lane_DIR)/8_detail_place.odb CORNER=$(1) \
+	FLOW_LEVEL=lane RESULTS_DIR=$(lane_DIR) IN_DB=$(lane_DIR)/12_final.odb CORNER=$(1) \
 	SDC_FILE=$(LANE_SDC) LZE_MODE=views PLATFORM_DIR=$(PLATFORM_DIR) \
 	$$(call run_layout,flow/abstract.tcl,$(lane_DIR)/abstract_$(1).log)
 endef
@@ -156,17 +195,41 @@ check-floorplan-bad:
 	fi
 
 # ----------------------------------------------------------------------------
+# Top supply feed points
+# ----------------------------------------------------------------------------
+signoff/koel_lze.bumps.toml: scripts/bump_sources.py flow/top/settings.tcl $(top_DIR)/4_pdn.odb
+	$(PYTHON) scripts/bump_sources.py --settings flow/top/settings.tcl --def $(top_DIR)/4_pdn.def --out $@
+
+# ----------------------------------------------------------------------------
 # Entry points
 # ----------------------------------------------------------------------------
-.PHONY: synth-lane place-lane synth-top place-top
+.PHONY: synth-lane place-lane cts-lane route-lane final-lane views-lane
+.PHONY: synth-top place-top cts-top route-top final-top signoff
 
 synth-lane: $(lane_DIR)/lze_lane.v
 
 place-lane: $(lane_DIR)/8_detail_place.odb $(lane_DIR)/reports/place_wns.txt \
-            $(lane_DIR)/8_detail_place.png $(lane_DIR)/lze_lane.lef $(lane_DIR)/lze_lane_typical.lib \
-            $(lane_DIR)/lze_lane_fast.lib check-floorplan-lane
+            $(lane_DIR)/8_detail_place.png check-floorplan-lane
+
+cts-lane: $(lane_DIR)/9_cts.odb
+
+final-lane: route-lane
+
+views-lane: $(lane_DIR)/lze_lane.lef $(lane_DIR)/lze_lane_typical.lib $(lane_DIR)/lze_lane_fast.lib
 
 synth-top: $(top_DIR)/koel_lze.v
 
 place-top: $(top_DIR)/8_detail_place.odb $(top_DIR)/reports/place_wns.txt \
            $(top_DIR)/8_detail_place.png check-floorplan-top
+
+cts-top: $(top_DIR)/9_cts.odb
+
+final-top: route-top
+
+# Every level from its RTL to GDS, then the sign-off command on the lane and
+# then on the top, which reads the lane's run. One run at a time, since a
+# whole run takes tens of GB.
+SIGNOFF_JOBS ?= 4
+signoff: route-lane views-lane route-top signoff/koel_lze.bumps.toml
+	signoff run signoff/lze_lane.toml --out $(BUILD)/signoff/lze_lane -j $(SIGNOFF_JOBS)
+	signoff run signoff/koel_lze.toml --out $(BUILD)/signoff/koel_lze -j $(SIGNOFF_JOBS)

@@ -76,3 +76,32 @@ set place_density      0.62
 set max_fanout         24
 set scan_chains        {clk {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {scan_in[2] scan_out[2]} {scan_in[3] scan_out[3]}}}
 set async_inputs       {}
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+# Clock wires are estimated on M5, where the tree routes, and not at the
+# platform's thin-wire value. Hold repair keeps 10 ps in hand at FF for the
+# routed wires and for flat timing at the top.
+set clock_wire_layer       M5
+set clock_root_buffer      BUFx12f_ASAP7_75t_L
+set clock_buffers          {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_cluster_size     24
+set clock_cluster_diameter 40
+set hold_margin            10
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+# Global route keeps a quarter of every layer's tracks for the detailed
+# router's access to pins
+set route_adjustment        0.25
+set route_layer_adjustments {}
+# Decap cells go first, so that the rows take a few thousand fill cells
+# rather than hundreds of thousands of one-site fillers
+set fill_cells              {}
+foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}

@@ -103,3 +103,19 @@ set scan_chains {
     pclk {{scan_in[19] scan_out[19]}}
 }
 set async_inputs       {rst_n presetn}
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+# Global route keeps a quarter of every layer's tracks for the detailed
+# router's access to pins
+set route_adjustment        0.25
+set route_layer_adjustments {}
+# Decap cells go first, so that the rows take a few thousand fill cells
+# rather than hundreds of thousands of one-site fillers
+set fill_cells              {}
+foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
