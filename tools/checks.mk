@@ -1,0 +1,16 @@
+# ----------------------------------------------------------------------------
+# checks.mk
+# Simulator and equivalence commands of the project's checks
+# ----------------------------------------------------------------------------
+
+# run_check_simulation: testbench top, files and options, log. Four-state,
+# zero delay, with the cell models' timing checks off.
+run_check_simulation = poppy sim -nospecify --top $(1) $(2) > $(3) 2>&1
+
+# check_parameter: NAME=VALUE for the testbench top
+check_parameter = -G $(1)
+
+# run_equivalence: work folder, top, file list, netlist, synthesis stages,
+# clocks, black boxes, libraries
+run_equivalence = tools/equivalence.sh $(1) $(2) $(3) $(4) $(5) "$(6)" "$(7)" $(8)
+
