@@ -1,0 +1,95 @@
+# ----------------------------------------------------------------------------
+# flat_timing.tcl
+# Flat timing of the top with every lane copy
+# ----------------------------------------------------------------------------
+
+set platform $::env(PLATFORM_DIR)
+set corner   $::env(CORNER)
+set mode     $::env(MODE)
+set report   $::env(REPORT)
+
+# ----------------------------------------------------------------------------
+# Libraries of one corner
+# ----------------------------------------------------------------------------
+foreach vt {RVT LVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA} {
+        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
+    }
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+foreach master $::env(MACROS) {
+    read_liberty $platform/lib/NLDM/$master.lib
+}
+
+# ----------------------------------------------------------------------------
+# Netlists and parasitics
+# ----------------------------------------------------------------------------
+foreach netlist $::env(NETLISTS) {
+    read_verilog $netlist
+}
+link_design $::env(TOP)
+
+if {$::env(TOP_SPEF) ne ""} {
+    read_spef $::env(TOP_SPEF)
+}
+if {$::env(BLOCK_SPEF) ne ""} {
+    foreach instance $::env(BLOCK_INSTANCES) {
+        read_spef -path $instance $::env(BLOCK_SPEF)
+    }
+}
+
+report_parasitic_annotation > $report.annotation
+
+# The tree is propagated once it is built; a placed layout has ideal clocks
+set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
+set ::LZE_MODE $mode
+read_sdc $::env(SDC)
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Slack
+# ----------------------------------------------------------------------------
+set out [open $report w]
+foreach {check kind} {setup max hold min} {
+    if {$check ni $::env(CHECKS)} { continue }
+    set worst [worst_slack -$kind]
+    set total [total_negative_slack -$kind]
+    set failing [sta::endpoint_violation_count $kind]
+    puts $out [format "%-6s %-6s %-3s wns %9.1f ps  tns %11.1f ps  failing endpoints %d" \
+        $check $mode $corner [expr {min($worst, 0.0)}] $total $failing]
+    puts $out [format "%-6s %-6s %-3s worst slack %9.1f ps" $check $mode $corner $worst]
+}
+close $out
+
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report.setup_paths
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $report.hold_paths
+
+# ----------------------------------------------------------------------------
+# Core clock insertion and skew over every register and SRAM clock pin
+# ----------------------------------------------------------------------------
+if {$::env(CLOCK_REPORT) ne ""} {
+    set sinks [all_registers -clock clk -clock_pins]
+    set late  {}
+    set early {}
+    foreach pin $sinks {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} { continue }
+        lappend late [list $arrival [get_full_name $pin]]
+        lappend early [list [get_property $pin arrival_min_rise] [get_full_name $pin]]
+    }
+    set late  [lsort -real -index 0 $late]
+    set early [lsort -real -index 0 $early]
+    set clock_out [open $::env(CLOCK_REPORT) w]
+    puts $clock_out [format "corner %s sinks %d of %d" $corner [llength $late] [llength $sinks]]
+    if {[llength $late] > 0} {
+        lassign [lindex $late end] latest latest_pin
+        lassign [lindex $early 0] earliest earliest_pin
+        puts $clock_out [format "insertion %.1f ps at %s" $latest $latest_pin]
+        puts $clock_out [format "earliest %.1f ps at %s" $earliest $earliest_pin]
+        puts $clock_out [format "skew %.1f ps" [expr {$latest - $earliest}]]
+    }
+    close $clock_out
+    report_clock_latency -clocks clk > $::env(CLOCK_REPORT).latency
+}
