@@ -629,6 +629,7 @@ module koel_lze_tb;
   task automatic run_tenants();
     packet_c busy [$];
     int      waited;
+    int      beats;
 
     configure(BASE);
 
@@ -670,6 +671,30 @@ module koel_lze_tb;
     u_egress.hold = 0;
     wait_quiet();
     expect_fetches(image_tenant[0], 3);
+
+    // a lane whose tokens all fit its queue stays busy until its last egress beat, so with the
+    // egress held nothing is fetched or loaded for E and the tiny record's stream waits
+    busy.delete();
+    u_egress.hold = 1;
+    busy.push_back(send(file_base[1], 20));
+    for (int t = 1; t < 4; t++)
+      busy.push_back(send(2 * t + 1, 20 + t));
+    waited = 0;
+    while (!busy[3].done && waited < 10000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!busy[3].done)
+      fail("the four lanes did not take their records while the egress was held");
+    invalidate(image_tenant[4]);
+    void'(send(9, 24));
+    void'(send(file_base[1], 20));
+    beats = u_memory.beats_total;
+    wait_cycles(3000);
+    if (u_memory.beats_total != beats)
+      fail("an image was fetched while every lane waited on the held egress");
+    u_egress.hold = 0;
+    wait_quiet();
 
     // all ten back to back
     for (int r = 0; r < 10; r++)
@@ -866,6 +891,12 @@ module koel_lze_tb;
     u_memory.faults.push_back('{tenant: image_tenant[2], burst: FETCH_BURSTS - 1, beat: 15, resp: 3});
     send_and_wait(4, 3, 0);
     wait_status(32'h00FF_FF01, {8'h0, 8'd2, image_tenant[2][7:0], 8'h1});
+    u_memory.faults.delete();
+
+    // SLVERR on the first beat, so the fetch stops after the bursts already issued
+    u_memory.faults.push_back('{tenant: image_tenant[2], burst: 0, beat: 0, resp: 2});
+    send_and_wait(5, 3, 0);
+    wait_status(32'h00FF_FF01, {8'h0, 8'd3, image_tenant[2][7:0], 8'h1});
     u_memory.faults.delete();
 
     // clear
@@ -1128,6 +1159,7 @@ module koel_lze_tb;
       "prefixes":      case_files = '{"empty_prefix", "prefix_lengths"};
       "errors":        case_files = '{"errors", "bad_header"};
       "invalidate":    case_files = '{"invalidate", "tenants"};
+      "tenants":       case_files = '{"tenants", "records"};
       "mbist":         case_files = '{"tenants"};
       default:         case_files = '{test_name};
     endcase

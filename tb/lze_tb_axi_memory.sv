@@ -225,7 +225,10 @@ module lze_tb_axi_memory
             fetch_end[item.tenant]    = cycle;
             fetch_end_ns[item.tenant] = $realtime;
             fetch_active              = 0;
-            note($sformatf("fetch of tenant %0h ends", item.tenant));
+            if (fetch_failed)
+              note($sformatf("fetch of tenant %0h fails after %0d bursts", item.tenant, bursts_done[item.tenant]));
+            else
+              note($sformatf("fetch of tenant %0h ends", item.tenant));
           end
           beat = 0;
         end else begin
