@@ -10,7 +10,7 @@ run_check_simulation = poppy sim -nospecify --top $(1) $(2) > $(3) 2>&1
 # check_parameter: NAME=VALUE for the testbench top
 check_parameter = -G $(1)
 
-# run_equivalence: work folder, top, file list, netlist, synthesis stages,
+# run_equivalence: work folder, top, file lists, netlist, synthesis stages,
 # clocks, black boxes, libraries
-run_equivalence = tools/equivalence.sh $(1) $(2) $(3) $(4) $(5) "$(6)" "$(7)" $(8)
+run_equivalence = tools/equivalence.sh $(1) $(2) "$(3)" $(4) $(5) "$(6)" "$(7)" $(8)
 

@@ -36,7 +36,7 @@ for lib in "$@"; do
 done
 
 # Reference without the scan outputs, which the RTL ties low
-files=$(sed -e 's|//.*||' -e 's|#.*||' "$filelist" | grep -v '^[[:space:]]*$')
+files=$(sed -e 's|//.*||' -e 's|#.*||' $filelist | grep -v '^[[:space:]]*$' | awk '!seen[$0]++')
 box_options=""
 for box in $boxes; do
     box_options="$box_options --blackbox $box"
