@@ -134,6 +134,7 @@ module koel_lze (
   logic       fetch_end_valid;
   logic [1:0] fetch_end_slot;
   logic       fetch_end_ok;
+  logic       fetch_end_retry;
   logic [7:0] fetch_end_tenant;
 
   lze_top_config u_config (
@@ -206,6 +207,7 @@ module koel_lze (
     .end_valid          (fetch_end_valid),
     .end_slot           (fetch_end_slot),
     .end_ok             (fetch_end_ok),
+    .end_retry          (fetch_end_retry),
     .inval_valid        (inval_valid),
     .inval_tenant       (inval_tenant)
   );
@@ -272,6 +274,7 @@ module koel_lze (
     .fetch_busy         (fetch_busy),
     .fetch_end_valid    (fetch_end_valid),
     .fetch_end_ok       (fetch_end_ok),
+    .fetch_end_retry    (fetch_end_retry),
     .load_start         (load_start),
     .load_lane          (load_lane),
     .load_slot          (load_slot),

@@ -48,6 +48,7 @@ module lze_distributor (
   input  logic          fetch_busy,
   input  logic          fetch_end_valid,
   input  logic          fetch_end_ok,
+  input  logic          fetch_end_retry,
 
   // Loader
   output logic          load_start,
@@ -72,41 +73,84 @@ module lze_distributor (
 );
 
   // ------------------------------------------------------------------------
+  // Ingress port
+  // ------------------------------------------------------------------------
+  // No beat of a record is taken before its lane is chosen. The decision
+  // reads TUSER from a copy of the port taken while the beat waits there,
+  // which AXI4-Stream holds stable until the transfer. The port is then
+  // opened for the record's beats and closed again after its last one, at
+  // TLAST or at the 256th beat, where a longer packet is cut.
+
+  logic        buf_push;
+  logic        buf_pop;
+  logic [1:0]  buf_count_q;
+  logic [1:0]  buf_count_next;
+  logic        peek_valid_q;
+  logic [15:0] peek_user_q;
+  logic        port_start_q;
+  logic [7:0]  port_beats_q;
+  logic        port_record_end;
+  logic        port_done_q;
+  logic        port_done_next;
+  logic        port_open_next;
+  logic [15:0] packet_user_q;
+  logic [15:0] head_user;
+
+  assign buf_push        = s_axis_tvalid && s_axis_tready;
+  assign buf_count_next  = buf_count_q + 2'(buf_push) - 2'(buf_pop);
+  assign port_record_end = buf_push && (s_axis_tlast || (port_beats_q == 8'd255));
+  assign head_user       = port_start_q ? peek_user_q : packet_user_q;
+  assign look_tenant     = head_user[15:8];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      peek_valid_q <= 1'b0;
+      peek_user_q  <= '0;
+      port_start_q <= 1'b1;
+      port_beats_q <= '0;
+    end else begin
+      peek_valid_q <= s_axis_tvalid && !s_axis_tready;
+      peek_user_q  <= s_axis_tuser;
+      if (buf_push) begin
+        port_start_q <= s_axis_tlast;
+        if (port_record_end) begin
+          port_beats_q <= '0;
+        end else begin
+          port_beats_q <= port_beats_q + 8'd1;
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
   // Ingress buffer
   // ------------------------------------------------------------------------
-  // Two entries behind a registered tready. The ready for the next cycle is
-  // formed from this cycle's count after its push and pop, so a full buffer
-  // never meets a transfer.
+  // Two entries behind the registered tready, which is formed from this
+  // cycle's count after its push and pop, so a full buffer never meets a
+  // transfer.
 
   logic [127:0] buf_data_q [2];
   logic [15:0]  buf_keep_q [2];
   logic [1:0]   buf_last_q;
-  logic [15:0]  buf_user_q [2];
-  logic [1:0]   buf_count_q;
   logic         buf_wr_ptr_q;
   logic         buf_rd_ptr_q;
-  logic         buf_push;
-  logic         buf_pop;
-  logic [1:0]   buf_count_next;
   logic         head_valid;
   logic [127:0] head_data;
   logic [15:0]  head_keep;
   logic         head_last;
-  logic [15:0]  head_user;
   logic [1:0]   buf_clk;
-
-  assign buf_push       = s_axis_tvalid && s_axis_tready;
-  assign buf_count_next = buf_count_q + 2'(buf_push) - 2'(buf_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buf_count_q   <= '0;
       buf_wr_ptr_q  <= 1'b0;
       buf_rd_ptr_q  <= 1'b0;
+      port_done_q   <= 1'b0;
       s_axis_tready <= 1'b0;
     end else begin
       buf_count_q   <= buf_count_next;
-      s_axis_tready <= captured && enable && (buf_count_next != 2'd2);
+      port_done_q   <= port_done_next;
+      s_axis_tready <= captured && enable && port_open_next && !port_done_next && (buf_count_next != 2'd2);
       if (buf_push) begin
         buf_wr_ptr_q <= !buf_wr_ptr_q;
       end
@@ -127,19 +171,16 @@ module lze_distributor (
     logic [127:0] data_q;
     logic [15:0]  keep_q;
     logic         last_q;
-    logic [15:0]  user_q;
 
     always_ff @(posedge buf_clk[e]) begin
       data_q <= s_axis_tdata;
       keep_q <= s_axis_tkeep;
       last_q <= s_axis_tlast;
-      user_q <= s_axis_tuser;
     end
 
     assign buf_data_q[e] = data_q;
     assign buf_keep_q[e] = keep_q;
     assign buf_last_q[e] = last_q;
-    assign buf_user_q[e] = user_q;
   end
 
   assign head_valid = (buf_count_q != 2'd0);
@@ -148,30 +189,18 @@ module lze_distributor (
   assign head_last  = buf_last_q[buf_rd_ptr_q];
 
   // ------------------------------------------------------------------------
-  // Packet and record boundaries
+  // Record boundaries at the buffer head
   // ------------------------------------------------------------------------
-  // TUSER is taken on the first beat of a packet. A packet is cut into
-  // records of 256 beats, and each later piece keeps the packet's TUSER.
 
-  logic        packet_start_q;
-  logic [15:0] packet_user_q;
-  logic [7:0]  record_beats_q;
-  logic        head_record_last;
+  logic [7:0] record_beats_q;
+  logic       head_record_last;
 
-  assign head_user        = packet_start_q ? buf_user_q[buf_rd_ptr_q] : packet_user_q;
   assign head_record_last = head_last || (record_beats_q == 8'd255);
-  assign look_tenant      = head_user[15:8];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      packet_start_q <= 1'b1;
-      packet_user_q  <= '0;
       record_beats_q <= '0;
     end else if (buf_pop) begin
-      if (packet_start_q) begin
-        packet_user_q <= buf_user_q[buf_rd_ptr_q];
-      end
-      packet_start_q <= head_last;
       if (head_record_last) begin
         record_beats_q <= '0;
       end else begin
@@ -205,7 +234,9 @@ module lze_distributor (
   // The look stage decides from the tables as this cycle finds them and
   // registers the decision; the commit stage writes the tables a cycle
   // later. No decision is registered in a cycle in which the core applies
-  // an invalidation, because the commit would then act on a changed table.
+  // an invalidation, because the commit would then act on a changed table,
+  // nor before the core holds an enabled configuration, whose image base a
+  // fetch needs.
 
   typedef enum logic [2:0] {
     LOOK,
@@ -275,7 +306,7 @@ module lze_distributor (
     decide_action = ACT_SEND;
     decide_slot   = look_resident_slot;
     decide_lane   = send_lane;
-    if ((phase_q == LOOK) && head_valid && !stream_busy && !inval_valid) begin
+    if ((phase_q == LOOK) && peek_valid_q && captured && enable && !stream_busy && !inval_valid) begin
       if (look_resident) begin
         if (send_found) begin
           decide = 1'b1;
@@ -304,8 +335,38 @@ module lze_distributor (
 
   logic commit;
   logic record_end;
+  logic fetch_drop;
 
   assign commit = (phase_q == COMMIT);
+
+  // A failed fetch drops the waiting record, unless the image was
+  // invalidated during the fetch, when the record looks again.
+  assign fetch_drop = !fetch_end_ok && !fetch_end_retry;
+
+  // The port opens for the record that the next cycle streams or drops, and
+  // stays closed once that record's last beat is taken.
+  always_comb begin
+    case (phase_q)
+      COMMIT:     port_open_next = (action_q == ACT_SEND);
+      WAIT_FETCH: port_open_next = fetch_end_valid && fetch_drop;
+      STREAM:     port_open_next = 1'b1;
+      DROP:       port_open_next = 1'b1;
+      default:    port_open_next = 1'b0;
+    endcase
+    if (phase_q == LOOK) begin
+      port_done_next = 1'b0;
+    end else begin
+      port_done_next = port_done_q || port_record_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      packet_user_q <= '0;
+    end else if (commit && port_start_q) begin
+      packet_user_q <= peek_user_q;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -333,7 +394,7 @@ module lze_distributor (
         end
         WAIT_FETCH: begin
           if (fetch_end_valid) begin
-            phase_q <= fetch_end_ok ? LOOK : DROP;
+            phase_q <= fetch_drop ? DROP : LOOK;
           end
         end
         WAIT_LOAD: begin

@@ -35,6 +35,7 @@ module lze_slot_table (
   input  logic        end_valid,
   input  logic [1:0]  end_slot,
   input  logic        end_ok,
+  output logic        end_retry,
 
   // Invalidation captured by the core
   input  logic        inval_valid,
@@ -135,6 +136,10 @@ module lze_slot_table (
       lane_slot[2*l +: 2]    = image_q[l];
     end
   end
+
+  // A failed fetch of an image invalidated while it ran sends its record to
+  // look again instead of dropping it, because the host has a new image.
+  assign end_retry = end_valid && !end_ok && doomed_q[end_slot];
 
   // ------------------------------------------------------------------------
   // Writes of one cycle
