@@ -252,6 +252,7 @@ module lze_merger (
 
   logic [31:0]  pack_q [4][5];
   logic [2:0]   pack_count_q [4];
+  logic [5:0]   pack_at_q [4];
   logic [3:0]   pack_last_q;
   logic [3:0]   pack_ready;
   logic [3:0]   pack_take;
@@ -286,18 +287,19 @@ module lze_merger (
 
     logic [31:0] slots_q [5];
 
-    // The slot selects use the count alone and never the egress grant,
-    // which reaches only the clock gate. A full count of five can only be
-    // taken, so slot 0 then takes slot 4. In other taken cycles the slots
-    // load values that the cleared count leaves unused.
+    // The slot selects use the count alone, kept one-hot in pack_at_q, and
+    // never the egress grant, which reaches only the clock gate. A full
+    // count of five can only be taken, so slot 0 then takes slot 4. In other
+    // taken cycles the slots load values that the cleared count leaves
+    // unused.
     always_ff @(posedge pack_clk[l]) begin
-      if (pack_count_q[l] == 3'd5) begin
+      if (pack_at_q[l][5]) begin
         slots_q[0] <= slots_q[4];
       end else begin
         for (int k = 0; k < 5; k++) begin
-          if (pack_count_q[l] == 3'(k)) begin
+          if (pack_at_q[l][k]) begin
             slots_q[k] <= token_first;
-          end else if (tok_two[l] && (pack_count_q[l] == 3'(k - 1))) begin
+          end else if ((k > 0) && tok_two[l] && pack_at_q[l][(k + 5) % 6]) begin
             slots_q[k] <= token_second;
           end
         end
@@ -330,11 +332,13 @@ module lze_merger (
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         pack_count_q[l] <= '0;
+        pack_at_q[l]    <= 6'd1;
         pack_last_q[l]  <= 1'b0;
         pack_ready[l]   <= 1'b0;
         tok_ready[l]    <= 1'b0;
       end else begin
         pack_count_q[l] <= count_next;
+        pack_at_q[l]    <= 6'd1 << count_next;
         pack_last_q[l]  <= last_next;
         pack_ready[l]   <= (count_next >= 3'd4) || (last_next && (count_next != 3'd0));
         tok_ready[l]    <= active_next[l] && !last_next && (count_next < 3'd4);
