@@ -287,6 +287,7 @@ module koel_lze_tb;
   task automatic configure(logic [39:0] base);
     u_memory.base = base;
     u_apb.write(IMAGE_BASE_LO, base[31:0] | 32'h7FFF);
+    u_memory.configured = 1;
     u_apb.write(IMAGE_BASE_HI, {24'h0, base[39:32]});
     u_apb.write(CTRL, 32'h1);
     u_apb.check(IMAGE_BASE_LO, 32'hFFFF_FFFF, {base[31:15], 15'h0});

@@ -29,6 +29,7 @@ module lze_tb_axi_memory
   // ==========================================================================
 
   logic [39:0] base           = 40'h0;
+  bit          configured     = 0;
   int          ready_percent  = 100;
   int          valid_percent  = 100;
   int          latency_min    = 12;
@@ -176,6 +177,8 @@ module lze_tb_axi_memory
         offset = araddr - base;
         tenant = int'(offset / TENANT_STRIDE);
         burst  = int'((offset % TENANT_STRIDE) / 512);
+        if (!configured)
+          fail($sformatf("m_axi AR address %h before IMAGE_BASE was ever written", araddr));
         if (arlen != 8'd15 || arsize != 3'd5 || arburst != 2'b01)
           fail($sformatf("m_axi AR len %0d size %0d burst %0d", arlen, arsize, arburst));
         if (araddr < base || tenant > 255 || offset % 512 != 0 || burst >= FETCH_BURSTS)
