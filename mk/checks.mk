@@ -81,17 +81,33 @@ expect_failure = if [ $$status = PASS ]; then echo "$(1): the bad input passed";
 layouts_used = lze_lane $(notdir $(lane_LAYOUT)), koel_lze $(notdir $(top_LAYOUT))
 
 # ----------------------------------------------------------------------------
-# 1. Equivalence of the lane's layout netlist with its RTL
+# 1. Equivalence of the layout netlists with the RTL
 # ----------------------------------------------------------------------------
+# The lane is judged in CI. The top holds the lanes as black boxes, which
+# are compared at their pins.
 EQUIVALENCE_LIBS = $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*))) \
-                   $(foreach macro,$(lane_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+                   $(foreach macro,$(lane_MACROS) $(top_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
-.PHONY: check-equivalence check-equivalence-bad
-check-equivalence: $(lane_NETLIST)
+.PHONY: check-equivalence check-equivalence-lane check-equivalence-top check-equivalence-bad
+check-equivalence: check-equivalence-lane check-equivalence-top
+
+# A difference on a stale layout is expected: say so
+synthesis_stale = sha256sum --quiet -c $(1)/synth.sha > /dev/null 2>&1 || \
+                  echo "note: the inputs of $(1)'s synthesis have changed since, so its layout is stale"
+
+check-equivalence-lane: $(lane_NETLIST)
+	@$(call synthesis_stale,$(LANE_DIR))
 	@start=$$(date +%s); status=PASS; \
-	$(call run_equivalence,$(CHECKS_DIR)/equivalence,lze_lane,rtl/lane.f,$<,$(LANE_DIR)/synth/stages,clk,,$(EQUIVALENCE_LIBS)) \
+	$(call run_equivalence,$(CHECKS_DIR)/equivalence_lane,lze_lane,rtl/lane.f,$<,$(LANE_DIR)/synth/stages,clk,,$(EQUIVALENCE_LIBS)) \
 	    || status=FAIL; \
-	$(call record,equivalence,$(notdir $(lane_LAYOUT)) of lze_lane)
+	$(call record,equivalence_lane,lze_lane $(notdir $(lane_LAYOUT)))
+
+check-equivalence-top: $(top_NETLIST)
+	@$(call synthesis_stale,$(TOP_DIR))
+	@start=$$(date +%s); status=PASS; \
+	$(call run_equivalence,$(CHECKS_DIR)/equivalence_top,koel_lze,rtl/lane.f rtl/top.f,$<,$(TOP_DIR)/synth/stages,clk pclk,lze_lane,$(EQUIVALENCE_LIBS)) \
+	    || status=FAIL; \
+	$(call record,equivalence_top,koel_lze $(notdir $(top_LAYOUT)))
 
 # One gate changed in a copy of the placed netlist, which is otherwise
 # equivalent, must be found as a difference (exit 1), not as a run that
@@ -300,7 +316,7 @@ check-ir-bad:
 # ----------------------------------------------------------------------------
 # All checks
 # ----------------------------------------------------------------------------
-CHECKS     := check-equivalence check-scan-lane check-scan-top check-reset-x-rtl check-reset-x-netlist \
+CHECKS     := check-equivalence-lane check-equivalence-top check-scan-lane check-scan-top check-reset-x-rtl check-reset-x-netlist \
               check-flat-timing check-slvt check-ir
 CHECKS_BAD := check-equivalence-bad check-scan-bad check-reset-x-bad check-flat-timing-bad check-slvt-bad \
               check-ir-bad

@@ -26,6 +26,14 @@ def main():
 
     failures = []
     lines = ["%-6s %-6s %-3s %10s %12s %9s" % ("check", "mode", "", "wns ps", "tns ps", "failing")]
+    for run in sorted(set(args.setup + args.hold + ["func_" + corner for corner in args.clock])):
+        annotation = os.path.join(args.dir, "%s.txt.annotation" % run)
+        text = open(annotation).read() if os.path.exists(annotation) else ""
+        missing = re.search(r"unannotated drivers with loads (\d+)", text)
+        if not missing or int(missing.group(1)):
+            failures.append("%s: parasitics missing on %s drivers with loads (%s)"
+                            % (run, missing.group(1) if missing else "all", annotation))
+
     for check, runs in (("setup", args.setup), ("hold", args.hold)):
         for run in runs:
             mode, corner = run.split("_")
@@ -40,12 +48,6 @@ def main():
                     match = TOTAL.match(line)
                     if match and match.group(1) == check:
                         total = (float(match.group(4)), int(match.group(5)))
-            annotation = path + ".annotation"
-            text = open(annotation).read() if os.path.exists(annotation) else ""
-            missing = [int(count) for count in re.findall(r"Found (\d+) (?:partially )?unannotated drivers", text)]
-            if len(missing) != 2 or sum(missing):
-                failures.append("%s %s: parasitics missing on %s drivers (%s)"
-                                % (mode, corner, sum(missing) if missing else "all", annotation))
             if found is None or total is None:
                 failures.append("%s %s %s: no slack in %s" % (check, mode, corner, path))
                 continue

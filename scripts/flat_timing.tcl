@@ -38,8 +38,6 @@ if {$::env(BLOCK_SPEF) ne ""} {
     }
 }
 
-report_parasitic_annotation > $report.annotation
-
 # The tree is propagated once it is built; a placed layout has ideal clocks
 set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
 set ::LZE_MODE $mode
@@ -47,6 +45,34 @@ read_sdc $::env(SDC)
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
+
+# Every driver with a load must have parasitics. Outputs that drive nothing
+# (an adder's unused carry) have no net to extract, and clock nets need none
+# while the clocks are ideal.
+report_parasitic_annotation -report_unannotated > $report.unannotated
+set stream [open $report.unannotated]
+set missing {}
+foreach line [split [read $stream] "\n"] {
+    if {![regexp {^ (\S+)$} $line -> name]} { continue }
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+    } else {
+        set net [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$net eq ""} { continue }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] == 0} { continue }
+    if {!$::clock_tree_built && [llength [get_property [lindex $loads 0] clocks]] > 0} { continue }
+    lappend missing $name
+}
+close $stream
+set stream [open $report.annotation w]
+puts $stream "unannotated drivers with loads [llength $missing]"
+foreach name [lrange $missing 0 19] {
+    puts $stream "  $name"
+}
+close $stream
 
 # ----------------------------------------------------------------------------
 # Slack
