@@ -601,7 +601,16 @@ module koel_lze (
   // held low in the RTL.
   assign scan_out[19:16] = 4'd0;
 
-  assign mbist_done = store_bist_done && (&lane_bist_done);
-  assign mbist_fail = store_bist_fail || (|lane_bist_fail);
+  // The BIST results are registered once more here, because the lanes'
+  // outputs cross the spine and the port keeps only the tester's share.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      mbist_done <= 1'b0;
+      mbist_fail <= 1'b0;
+    end else begin
+      mbist_done <= store_bist_done && (&lane_bist_done);
+      mbist_fail <= store_bist_fail || (|lane_bist_fail);
+    end
+  end
 
 endmodule
