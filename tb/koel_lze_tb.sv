@@ -16,7 +16,7 @@ module koel_lze_tb;
 
   real    period_ns    = 0.909;
   real    pclk_ns      = 10.0;
-  longint cycle_limit  = 400000;
+  longint cycle_limit  = 100000;
   string  test_name    = "workload";
 
   logic clk     = 1'b0;
@@ -344,16 +344,18 @@ module koel_lze_tb;
     return item;
   endfunction
 
-  task automatic wait_quiet(int limit = 100000);
+  task automatic wait_quiet(int limit = 40000);
     int waited;
     waited = 0;
     while (!(u_ingress.idle() && u_egress.open_records() == 0)) begin
       @(posedge clk);
       waited++;
+      // nothing useful follows a hang, so the run stops here
       if (waited > limit) begin
         fail($sformatf("traffic still open after %0d cycles: ingress idle %b, %0d records owed",
                        limit, u_ingress.idle(), u_egress.open_records()));
-        return;
+        $display("BENCH FAIL");
+        $finish;
       end
     end
   endtask
@@ -620,7 +622,7 @@ module koel_lze_tb;
     // prefixes of 1 to 12,287 bytes, eight tenants over four slots
     for (int r = 0; r < 8; r++)
       void'(send(file_base[1] + r, 8 + r));
-    wait_quiet(200000);
+    wait_quiet(40000);
   endtask
 
   // --------------------------------------------------------------------------
@@ -700,7 +702,7 @@ module koel_lze_tb;
     // all ten back to back
     for (int r = 0; r < 10; r++)
       void'(send(r, 16 + r));
-    wait_quiet(200000);
+    wait_quiet(40000);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1070,7 +1072,7 @@ module koel_lze_tb;
     u_egress.hold = 1;
     wait_cycles(800);
     u_egress.hold = 0;
-    wait_quiet(300000);
+    wait_quiet(60000);
 
     // enable falls in the middle of a packet and the ingress closes
     begin
@@ -1090,7 +1092,7 @@ module koel_lze_tb;
       if (item.beats_sent != beats)
         fail($sformatf("%0d ingress beats taken while CTRL.enable was 0", item.beats_sent - beats));
       u_apb.write(CTRL, 32'h1);
-      wait_quiet(300000);
+      wait_quiet(60000);
     end
 
     // again with the ingress at full rate and the egress nearly closed
@@ -1098,7 +1100,7 @@ module koel_lze_tb;
     u_egress.ready_percent  = 10;
     for (int r = 0; r < 4; r++)
       void'(send(r, 3 + r));
-    wait_quiet(300000);
+    wait_quiet(60000);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1164,6 +1166,8 @@ module koel_lze_tb;
       "mbist":         case_files = '{"tenants"};
       default:         case_files = '{test_name};
     endcase
+    if (test_name == "invalidate")
+      cycle_limit = 400000;
     loaded = 1;
     foreach (case_files[i]) begin
       base = load_cases($sformatf("tests/cases/%s.hex", case_files[i]));

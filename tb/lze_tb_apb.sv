@@ -21,7 +21,7 @@ module lze_tb_apb
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int WAIT_LIMIT = 2000;
+  localparam int WAIT_LIMIT = 200;
 
   int writes = 0;
 
@@ -60,7 +60,8 @@ module lze_tb_apb
       waits++;
       if (waits > WAIT_LIMIT) begin
         fail($sformatf("APB access to %h never completed", address));
-        break;
+        $display("BENCH FAIL");
+        $finish;
       end
     end
     data  = prdata;
