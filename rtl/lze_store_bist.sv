@@ -88,7 +88,7 @@ module lze_store_bist (
         end
         DRAIN: begin
           drain_q <= drain_q + 2'd1;
-          if (drain_q == 2'd2) begin
+          if (drain_q == 2'd3) begin
             state_q <= DONE;
           end
         end
@@ -103,19 +103,34 @@ module lze_store_bist (
   // SRAM port
   // ------------------------------------------------------------------------
 
-  assign bist_sel  = (state_q != IDLE);
-  assign bist_ce   = (state_q == RUN);
-  assign bist_we   = (state_q == RUN) && !op_read;
-  assign bist_addr = addr_q;
-  assign bist_wbit = op_bit;
+  // The port leaves from flip-flops, because the write bit alone fans out to
+  // all 3,072 data inputs of the store.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !mbist_en) begin
+      bist_sel  <= 1'b0;
+      bist_ce   <= 1'b0;
+      bist_we   <= 1'b0;
+      bist_addr <= '0;
+      bist_wbit <= 1'b0;
+    end else begin
+      bist_sel  <= (state_q != IDLE);
+      bist_ce   <= (state_q == RUN);
+      bist_we   <= (state_q == RUN) && !op_read;
+      bist_addr <= addr_q;
+      bist_wbit <= op_bit;
+    end
+  end
 
   // ------------------------------------------------------------------------
   // Compare
   // ------------------------------------------------------------------------
-  // Read data is valid the cycle after the read, so the expected bit
-  // follows the read by one register. Each SRAM is reduced on its own and
-  // registered before the twelve results are combined.
+  // A read reaches the SRAM a cycle after the controller issues it and its
+  // data is valid a cycle later, so the expected bit follows by two
+  // registers. Each SRAM is reduced on its own and registered before the
+  // twelve results are combined.
 
+  logic        check_p1_q;
+  logic        expect_p1_q;
   logic        check_q;
   logic        expect_q;
   logic [11:0] mismatch_q;
@@ -123,11 +138,15 @@ module lze_store_bist (
 
   always_ff @(posedge clk) begin
     if (!rst_n || !mbist_en) begin
-      check_q  <= 1'b0;
-      expect_q <= 1'b0;
+      check_p1_q  <= 1'b0;
+      expect_p1_q <= 1'b0;
+      check_q     <= 1'b0;
+      expect_q    <= 1'b0;
     end else begin
-      check_q  <= (state_q == RUN) && op_read;
-      expect_q <= op_bit;
+      check_p1_q  <= (state_q == RUN) && op_read;
+      expect_p1_q <= op_bit;
+      check_q     <= check_p1_q;
+      expect_q    <= expect_p1_q;
     end
   end
 
