@@ -87,19 +87,21 @@ proc hang_on_tree {macro_pins buffer levels} {
 # early and late as the port budgets take it
 proc report_clock_arrivals {file} {
     set out [open $file a]
-    set registers {}
-    set macros {}
+    set groups {registers {} macros {} blocks {}}
     foreach pin [all_registers -clock_pins] {
         set inst [$::block findInst [get_full_name [$pin instance]]]
-        if {[[$inst getMaster] isBlock]} {
-            lappend macros $pin
-        } elseif {![string match ICG* [[$inst getMaster] getName]]} {
-            lappend registers $pin
+        set master [$inst getMaster]
+        if {[$master getType] eq "BLOCK" && [string match fakeram* [$master getName]]} {
+            dict lappend groups macros $pin
+        } elseif {[$master isBlock]} {
+            dict lappend groups blocks $pin
+        } elseif {![string match ICG* [$master getName]]} {
+            dict lappend groups registers $pin
         }
     }
     foreach scene [sta::scenes] {
         set name [$scene name]
-        foreach {kind pins} [list registers $registers macros $macros] {
+        dict for {kind pins} $groups {
             set times {}
             foreach pin $pins {
                 with_output_to_variable text [list report_arrival -scene $name -digits 3 $pin]

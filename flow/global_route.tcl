@@ -17,9 +17,12 @@ set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $route_a
 foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# A level whose store channels overflow after hold repair may go on to the
+# detailed router with that overflow reported (route_allow_congestion)
+set congestion_args [expr {$route_allow_congestion ? "-allow_congestion" : ""}]
 global_route \
     -congestion_report_file $reports/route_congestion.rpt \
-    -verbose
+    -verbose {*}$congestion_args
 
 # ----------------------------------------------------------------------------
 # Repair on routed estimates
@@ -28,8 +31,13 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1 > $reports/groute_before_repair.txt
 report_worst_slack -min -digits 1 >> $reports/groute_before_repair.txt
 
+# At the top, electrical repair on global routes also buffers every net over
+# a lane for sharper edges, which no limit asks for (11,900 buffers, and the
+# store channels overflowed); its limits were met at the tree already.
 global_route -start_incremental
-repair_design
+if {$route_repair_design} {
+    repair_design
+}
 repair_timing -setup -skip_pin_swap -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

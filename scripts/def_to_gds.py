@@ -12,6 +12,7 @@ the run unless its name matches the pattern in 'empty' (the SRAMs, which
 have no layout in the kit).
 """
 
+import os
 import re
 import sys
 
@@ -19,7 +20,8 @@ import klayout.db as db
 
 names = globals()
 def_path = names["def"]
-lef_paths = names["lefs"].split()
+# LEF paths would count from the DEF's folder
+lef_paths = [os.path.abspath(path) for path in names["lefs"].split()]
 gds_paths = names["gds"].split()
 tech_path = names["tech"]
 out_path = names["out"]

@@ -97,6 +97,8 @@ set hold_margin            10
 # router's access to pins
 set route_adjustment        0.25
 set route_layer_adjustments {}
+set route_repair_design     1
+set route_allow_congestion  0
 # Decap cells go first, so that the rows take a few thousand fill cells
 # rather than hundreds of thousands of one-site fillers
 set fill_cells              {}

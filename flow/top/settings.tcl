@@ -105,12 +105,40 @@ set scan_chains {
 set async_inputs       {rst_n presetn}
 
 # ----------------------------------------------------------------------------
+# Clock trunk, tree and repair
+# ----------------------------------------------------------------------------
+# Trunk buffers stand every 100 um along the strip and the spine, in SLVT,
+# which takes 60 ps off the 360 ps that LVT buffers gave to a lane pin. The own
+# tree is delayed in steps of a delay cell (about 20 ps at SS) until the
+# top's registers meet the lanes' registers, which lie lane_clock_latency
+# behind the lane's clock pin at SS (the routed lane's mean).
+set clock_port             clk
+set apb_clock_port         pclk
+set trunk_buffer           BUFx12f_ASAP7_75t_SL
+set trunk_step             100.0
+set lane_tap_offset        4.0
+set lane_clock_latency     282.0
+set delay_cell             BUFx4_ASAP7_75t_L
+set delay_cell_step        20.0
+set max_delay_cells        16
+set store_clock_lead       50.0
+set clock_wire_layer       M5
+set clock_root_buffer      BUFx12f_ASAP7_75t_L
+set clock_buffers          {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_cluster_size     24
+set clock_cluster_diameter 40
+set hold_margin            10
+
+# ----------------------------------------------------------------------------
 # Routing and fill
 # ----------------------------------------------------------------------------
-# Global route keeps a quarter of every layer's tracks for the detailed
-# router's access to pins
-set route_adjustment        0.25
+# Global route keeps a tenth of every layer's tracks for the detailed
+# router. A quarter, as in the lane, overflowed at the store's pin edges
+# (1.4% of the die over capacity), where 1,000 SRAM pins face each channel.
+set route_adjustment        0.10
 set route_layer_adjustments {}
+set route_repair_design     0
+set route_allow_congestion  1
 # Decap cells go first, so that the rows take a few thousand fill cells
 # rather than hundreds of thousands of one-site fillers
 set fill_cells              {}
