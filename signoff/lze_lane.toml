@@ -59,6 +59,11 @@ model = ["tb/models/lze_model_fault_pkg.sv", "tb/models/fakeram_256x128.sv"]
 name  = "fakeram_256x64"
 model = ["tb/models/lze_model_fault_pkg.sv", "tb/models/fakeram_256x64.sv"]
 
+# The lane runs in the top's bench, which also builds the store
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["tb/models/lze_model_fault_pkg.sv", "tb/models/fakeram7_256x256.sv"]
+
 # ============================================================================
 # Scan
 # ============================================================================
