@@ -28,6 +28,10 @@ top_LAYOUT  ?= $(firstword $(wildcard $(TOP_DIR)/12_final.odb) $(TOP_DIR)/8_deta
 lane_ROUTED := $(if $(findstring 12_final,$(lane_LAYOUT)),1,0)
 top_ROUTED  := $(if $(findstring 12_final,$(top_LAYOUT)),1,0)
 
+# Clocks are propagated once the top has its tree
+TREE_STAGES := 9_cts 10_global_route 11_detail_route 12_final
+top_TREE    := $(if $(filter $(TREE_STAGES),$(basename $(notdir $(top_LAYOUT)))),1,0)
+
 # Netlists are named after their layout, so that runs on different stages
 # never share one
 lane_NETLIST := $(CHECKS_DIR)/lze_lane/$(basename $(notdir $(lane_LAYOUT))).v
@@ -249,7 +253,7 @@ flat_inputs   = $(flat_netlists) $(lane_SPEF) $(top_SPEF)
 
 $(FLAT_DIR)/%.done:
 	@mkdir -p $(FLAT_DIR)
-	$(call flat_session,$*,$(FLAT_DIR),$(flat_netlists),koel_lze,$(top_SPEF),$(lane_SPEF),$(LANE_COPIES),$(top_SDC_CHECK),$(top_ROUTED),$(lane_MACROS) $(top_MACROS))
+	$(call flat_session,$*,$(FLAT_DIR),$(flat_netlists),koel_lze,$(top_SPEF),$(lane_SPEF),$(LANE_COPIES),$(top_SDC_CHECK),$(top_TREE),$(lane_MACROS) $(top_MACROS))
 	@touch $@
 
 .PHONY: check-flat-timing check-flat-timing-bad
@@ -258,7 +262,7 @@ check-flat-timing: $(flat_inputs)
 	@start=$$(date +%s); status=PASS; \
 	$(MAKE) --no-print-directory -j 4 $(addprefix $(FLAT_DIR)/,$(addsuffix .done,$(FLAT_SESSIONS))) || status=FAIL; \
 	$(PYTHON) scripts/flat_summary.py --dir $(FLAT_DIR) --setup $(FLAT_SETUP) --hold $(FLAT_HOLD) \
-	    --clock $(FLAT_CORNERS) --tree-built $(top_ROUTED) --insertion-ps $(CLOCK_INSERTION_PS) \
+	    --clock $(FLAT_CORNERS) --tree-built $(top_TREE) --insertion-ps $(CLOCK_INSERTION_PS) \
 	    --skew-ps $(CLOCK_SKEW_PS) --report $(FLAT_DIR)/summary.txt || status=FAIL; \
 	$(call record,flat_timing,$(layouts_used))
 
