@@ -103,17 +103,19 @@ module lze_store_bist (
   // SRAM port
   // ------------------------------------------------------------------------
 
-  // The port leaves from flip-flops, because the write bit alone fans out to
-  // all 3,072 data inputs of the store.
+  // The wrappers' select follows mbist_en itself. It reaches every SRAM
+  // input of the store, and as a port held by case analysis in each mode it
+  // adds no timed path. The rest of the port leaves from flip-flops, because
+  // the write bit alone fans out to all 3,072 data inputs.
+  assign bist_sel = mbist_en;
+
   always_ff @(posedge clk) begin
     if (!rst_n || !mbist_en) begin
-      bist_sel  <= 1'b0;
       bist_ce   <= 1'b0;
       bist_we   <= 1'b0;
       bist_addr <= '0;
       bist_wbit <= 1'b0;
     end else begin
-      bist_sel  <= (state_q != IDLE);
       bist_ce   <= (state_q == RUN);
       bist_we   <= (state_q == RUN) && !op_read;
       bist_addr <= addr_q;
