@@ -473,6 +473,16 @@ module lze_distributor (
   end
 
   // ------------------------------------------------------------------------
+  // Protocol checks
+  // ------------------------------------------------------------------------
+
+  // A record goes only to an idle lane that holds its tenant's resident slot
+  a_send_resident: assert property (@(posedge clk) disable iff (!rst_n)
+    (commit && (action_q == ACT_SEND)) |->
+      (look_resident && (look_resident_slot == slot_q) && !busy_q[lane_q] &&
+       lane_holds[lane_q] && (lane_slot[2*lane_q +: 2] == slot_q)));
+
+  // ------------------------------------------------------------------------
   // Record bus
   // ------------------------------------------------------------------------
   // A beat leaves the buffer into the bus register when the register is

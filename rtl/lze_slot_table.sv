@@ -238,6 +238,20 @@ module lze_slot_table (
   end
 
   // ------------------------------------------------------------------------
+  // Protocol checks
+  // ------------------------------------------------------------------------
+
+  // A load starts only from a resident slot
+  a_load_resident: assert property (@(posedge clk) disable iff (!rst_n)
+    hold_valid |-> (state_q[hold_slot] == RESIDENT));
+
+  // No lane names a free or filling slot
+  for (genvar l = 0; l < 4; l++) begin : g_check
+    a_image_held: assert property (@(posedge clk) disable iff (!rst_n)
+      holds_q[l] |-> ((state_q[image_q[l]] == RESIDENT) || (state_q[image_q[l]] == STALE)));
+  end
+
+  // ------------------------------------------------------------------------
   // Recency
   // ------------------------------------------------------------------------
   // Ages form a permutation of 0 to 3, with 0 the slot used last.
