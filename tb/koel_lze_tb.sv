@@ -690,6 +690,7 @@ module koel_lze_tb;
     if (!busy[3].done)
       fail("the four lanes did not take their records while the egress was held");
     invalidate(image_tenant[4]);
+    void'(send(3, 25));
     void'(send(9, 24));
     void'(send(file_base[1], 20));
     beats = u_memory.beats_total;
@@ -937,6 +938,17 @@ module koel_lze_tb;
     u_apb.check(ERROR_CLEAR, 32'hFFFF_FFFF, 32'h0);
     u_apb.write(STATUS, 32'hFFFF_FFFF);
     u_apb.check(CTRL, 32'hFFFF_FFFF, 32'h1);
+    u_apb.write(ERROR_CLEAR, 32'h1);
+    wait_status(32'h00FF_0001, 32'h0);
+
+    // the error count saturates at 255; each fetch fails on its first beat and stops early
+    invalidate(image_tenant[1]);
+    u_memory.faults.push_back('{tenant: image_tenant[1], burst: 0, beat: 0, resp: 2});
+    for (int i = 0; i < 257; i++)
+      void'(send(2, 15, 0));
+    wait_quiet();
+    wait_status(32'h00FF_FF01, {8'h0, 8'd255, image_tenant[1][7:0], 8'h1});
+    u_memory.faults.delete();
     u_apb.write(ERROR_CLEAR, 32'h1);
     wait_status(32'h00FF_0001, 32'h0);
 
