@@ -35,8 +35,11 @@ for lib in "$@"; do
     lib_list="$lib_list${lib_list:+, }'in/$name'"
 done
 
-# Reference without the scan outputs, which the RTL ties low
-files=$(sed -e 's|//.*||' -e 's|#.*||' $filelist | grep -v '^[[:space:]]*$' | awk '!seen[$0]++')
+# Reference without the scan outputs, which the RTL ties low. RTL_ROOT
+# names an export of an earlier commit's sources.
+rtl_root=${RTL_ROOT:-.}
+files=$(cd "$rtl_root" && sed -e 's|//.*||' -e 's|#.*||' $filelist | grep -v '^[[:space:]]*$' | awk '!seen[$0]++')
+files=$(for file in $files; do echo "$rtl_root/$file"; done)
 box_options=""
 for box in $boxes; do
     box_options="$box_options --blackbox $box"
