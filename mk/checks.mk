@@ -53,19 +53,21 @@ checks-force:
 
 # check_level: level, design
 define check_level
+# The layout is no prerequisite, so that a check never starts the flow. Its
+# netlist and estimate are written again whenever the layout is newer.
 $$($(1)_NETLIST): checks-force
 	@test -f $$($(1)_LAYOUT) || { echo "$(2): no layout at $$($(1)_LAYOUT)"; exit 1; }
-	@mkdir -p $$(dir $$@)
-	@LAYOUT=$$($(1)_LAYOUT) NETLIST_OUT=$$@ PLATFORM_DIR=$$(PLATFORM_DIR) \
-	    $$(call run_layout,scripts/write_netlist.tcl,$$@.log)
+	@test $$@ -nt $$($(1)_LAYOUT) || { mkdir -p $$(dir $$@) && \
+	    LAYOUT=$$($(1)_LAYOUT) NETLIST_OUT=$$@.new PLATFORM_DIR=$$(PLATFORM_DIR) \
+	        $$(call run_layout,scripts/write_netlist.tcl,$$@.log) && mv $$@.new $$@; }
 	@echo "$(2): netlist of $$($(1)_LAYOUT)"
 
 $$(basename $$($(1)_NETLIST)).spef: checks-force
 	@test -f $$($(1)_LAYOUT) || { echo "$(2): no layout at $$($(1)_LAYOUT)"; exit 1; }
-	@mkdir -p $$(dir $$@)
-	@FLOW_LEVEL=$(1) RESULTS_DIR=$$(CHECKS_DIR)/$(2) IN_DB=$$($(1)_LAYOUT) SDC_FILE=$$($(1)_SDC_CHECK) \
-	    LZE_MODE=flow PLATFORM_DIR=$$(PLATFORM_DIR) SPEF_OUT=$$@ $$($(1)_BLOCK_ENV) \
-	    $$(call run_layout,scripts/placed_spef.tcl,$$@.log)
+	@test $$@ -nt $$($(1)_LAYOUT) || { mkdir -p $$(dir $$@) && \
+	    FLOW_LEVEL=$(1) RESULTS_DIR=$$(CHECKS_DIR)/$(2) IN_DB=$$($(1)_LAYOUT) SDC_FILE=$$($(1)_SDC_CHECK) \
+	    LZE_MODE=flow PLATFORM_DIR=$$(PLATFORM_DIR) SPEF_OUT=$$@.new $$($(1)_BLOCK_ENV) \
+	        $$(call run_layout,scripts/placed_spef.tcl,$$@.log) && mv $$@.new $$@; }
 	@echo "$(2): placement estimate of parasitics"
 endef
 
@@ -95,23 +97,32 @@ EQUIVALENCE_LIBS = $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(PLATFORM_DIR)/l
 .PHONY: check-equivalence check-equivalence-lane check-equivalence-top check-equivalence-bad
 check-equivalence: check-equivalence-lane check-equivalence-top
 
+# A layout built from an earlier commit can be compared with that commit's
+# sources (EQUIVALENCE_COMMIT=HASH); by default the working tree is read
+EQUIVALENCE_COMMIT ?=
+EQUIVALENCE_RTL     = $(if $(EQUIVALENCE_COMMIT),$(CHECKS_DIR)/rtl_$(EQUIVALENCE_COMMIT),.)
+export_sources      = $(if $(EQUIVALENCE_COMMIT),rm -rf $(EQUIVALENCE_RTL) && mkdir -p $(EQUIVALENCE_RTL) && \
+                      git archive $(EQUIVALENCE_COMMIT) rtl | tar -x -C $(EQUIVALENCE_RTL),true)
+
 # A difference on a stale layout is expected: say so
 synthesis_stale = sha256sum --quiet -c $(1)/synth.sha > /dev/null 2>&1 || \
                   echo "note: the inputs of $(1)'s synthesis have changed since, so its layout is stale"
 
 check-equivalence-lane: $(lane_NETLIST)
-	@$(call synthesis_stale,$(LANE_DIR))
+	@$(export_sources)
+	@$(if $(EQUIVALENCE_COMMIT),,$(call synthesis_stale,$(LANE_DIR)))
 	@start=$$(date +%s); status=PASS; \
-	$(call run_equivalence,$(CHECKS_DIR)/equivalence_lane,lze_lane,rtl/lane.f,$<,$(LANE_DIR)/synth/stages,clk,,$(EQUIVALENCE_LIBS)) \
+	$(call run_equivalence,$(CHECKS_DIR)/equivalence_lane,lze_lane,rtl/lane.f,$<,$(LANE_DIR)/synth/stages,clk,,$(EQUIVALENCE_LIBS),$(EQUIVALENCE_RTL)) \
 	    || status=FAIL; \
-	$(call record,equivalence_lane,lze_lane $(notdir $(lane_LAYOUT)))
+	$(call record,equivalence_lane,lze_lane $(notdir $(lane_LAYOUT)) against $(or $(EQUIVALENCE_COMMIT),the working tree))
 
 check-equivalence-top: $(top_NETLIST)
-	@$(call synthesis_stale,$(TOP_DIR))
+	@$(export_sources)
+	@$(if $(EQUIVALENCE_COMMIT),,$(call synthesis_stale,$(TOP_DIR)))
 	@start=$$(date +%s); status=PASS; \
-	$(call run_equivalence,$(CHECKS_DIR)/equivalence_top,koel_lze,rtl/lane.f rtl/top.f,$<,$(TOP_DIR)/synth/stages,clk pclk,lze_lane,$(EQUIVALENCE_LIBS)) \
+	$(call run_equivalence,$(CHECKS_DIR)/equivalence_top,koel_lze,rtl/lane.f rtl/top.f,$<,$(TOP_DIR)/synth/stages,clk pclk,lze_lane,$(EQUIVALENCE_LIBS),$(EQUIVALENCE_RTL)) \
 	    || status=FAIL; \
-	$(call record,equivalence_top,koel_lze $(notdir $(top_LAYOUT)))
+	$(call record,equivalence_top,koel_lze $(notdir $(top_LAYOUT)) against $(or $(EQUIVALENCE_COMMIT),the working tree))
 
 # One gate changed in a copy of the placed netlist, which is otherwise
 # equivalent, must be found as a difference (exit 1), not as a run that
@@ -126,7 +137,7 @@ check-equivalence-bad:
 	@sed -f $(CASES)/equivalence_bad/and_to_or.sed $(EQUIVALENCE_BAD_DIR)/netlist.v > $(EQUIVALENCE_BAD_DIR)/changed.v
 	@! cmp -s $(EQUIVALENCE_BAD_DIR)/netlist.v $(EQUIVALENCE_BAD_DIR)/changed.v || { echo "the edit changed nothing"; exit 1; }
 	@code=0; \
-	$(call run_equivalence,$(EQUIVALENCE_BAD_DIR)/run,lze_lane,rtl/lane.f,$(EQUIVALENCE_BAD_DIR)/changed.v,$(LANE_DIR)/synth/stages,clk,,$(EQUIVALENCE_LIBS)) \
+	$(call run_equivalence,$(EQUIVALENCE_BAD_DIR)/run,lze_lane,rtl/lane.f,$(EQUIVALENCE_BAD_DIR)/changed.v,$(LANE_DIR)/synth/stages,clk,,$(EQUIVALENCE_LIBS),.) \
 	    || code=$$?; \
 	if [ $$code -eq 1 ]; then echo "equivalence: difference found as expected"; \
 	else echo "equivalence: the changed netlist gave exit $$code, not 1"; exit 1; fi

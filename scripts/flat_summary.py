@@ -57,7 +57,8 @@ def main():
                 failures.append("%s %s %s: worst slack %.1f ps" % (check, mode, corner, found))
 
     lines.append("")
-    lines.append("%-6s %-3s %8s %14s %10s" % ("clock", "", "sinks", "insertion ps", "skew ps"))
+    lines.append("%-6s %-3s %8s %14s %10s %18s" % ("clock", "", "sinks", "insertion ps", "skew ps",
+                                                  "with derates ps"))
     if not args.tree_built:
         failures.append("clock: the layout has no clock tree yet, so insertion and skew are not judged")
     for corner in args.clock if args.tree_built else []:
@@ -65,14 +66,16 @@ def main():
         text = open(path).read() if os.path.exists(path) else ""
         sinks = re.search(r"sinks (\d+) of (\d+)", text)
         insertion = re.search(r"insertion (-?[\d.]+) ps at (\S+)", text)
-        skew = re.search(r"skew (-?[\d.]+) ps", text)
+        skew = re.search(r"^skew (-?[\d.]+) ps", text, re.M)
+        derated = re.search(r"skew with derates (-?[\d.]+) ps", text)
         if not (sinks and insertion and skew):
             failures.append("clock %s: no arrivals in %s" % (corner, path))
             continue
         if sinks.group(1) != sinks.group(2):
             failures.append("clock %s: %s of %s clock pins have no arrival" % (corner, sinks.group(1), sinks.group(2)))
-        lines.append("%-6s %-3s %8s %14.1f %10.1f" % ("clk", corner, sinks.group(2), float(insertion.group(1)),
-                                                       float(skew.group(1))))
+        lines.append("%-6s %-3s %8s %14.1f %10.1f %18s" % ("clk", corner, sinks.group(2), float(insertion.group(1)),
+                                                            float(skew.group(1)),
+                                                            derated.group(1) if derated else "-"))
         if float(insertion.group(1)) > args.insertion_ps:
             failures.append("clock %s: insertion %.1f ps at %s, over %.0f" % (corner, float(insertion.group(1)),
                                                                              insertion.group(2), args.insertion_ps))

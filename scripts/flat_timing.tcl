@@ -95,27 +95,37 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > 
 # ----------------------------------------------------------------------------
 # Core clock insertion and skew over every register and SRAM clock pin
 # ----------------------------------------------------------------------------
+# Insertion and skew are judged on the arrivals at one corner without the
+# variation derates, as the neighbours balance to them. The spread from the
+# earliest early to the latest late arrival is reported beside them.
+proc arrivals {sinks property} {
+    set found {}
+    foreach pin $sinks {
+        set arrival [get_property $pin $property]
+        if {$arrival eq "" || [string match *INF $arrival]} { continue }
+        lappend found [list $arrival [get_full_name $pin]]
+    }
+    return [lsort -real -index 0 $found]
+}
+
 if {$::env(CLOCK_REPORT) ne ""} {
     set sinks [all_registers -clock clk -clock_pins]
-    set late  {}
-    set early {}
-    foreach pin $sinks {
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} { continue }
-        lappend late [list $arrival [get_full_name $pin]]
-        lappend early [list [get_property $pin arrival_min_rise] [get_full_name $pin]]
-    }
-    set late  [lsort -real -index 0 $late]
-    set early [lsort -real -index 0 $early]
+    set late  [arrivals $sinks arrival_max_rise]
+    set early [arrivals $sinks arrival_min_rise]
+    report_clock_latency -clocks clk > $::env(CLOCK_REPORT).latency
+    unset_timing_derate
+    set plain [arrivals $sinks arrival_max_rise]
+
     set clock_out [open $::env(CLOCK_REPORT) w]
-    puts $clock_out [format "corner %s sinks %d of %d" $corner [llength $late] [llength $sinks]]
-    if {[llength $late] > 0} {
-        lassign [lindex $late end] latest latest_pin
-        lassign [lindex $early 0] earliest earliest_pin
+    puts $clock_out [format "corner %s sinks %d of %d" $corner [llength $plain] [llength $sinks]]
+    if {[llength $plain] > 0} {
+        lassign [lindex $plain end] latest latest_pin
+        lassign [lindex $plain 0] first first_pin
         puts $clock_out [format "insertion %.1f ps at %s" $latest $latest_pin]
-        puts $clock_out [format "earliest %.1f ps at %s" $earliest $earliest_pin]
-        puts $clock_out [format "skew %.1f ps" [expr {$latest - $earliest}]]
+        puts $clock_out [format "first %.1f ps at %s" $first $first_pin]
+        puts $clock_out [format "skew %.1f ps" [expr {$latest - $first}]]
+        puts $clock_out [format "skew with derates %.1f ps, from %s to %s" \
+            [expr {[lindex $late end 0] - [lindex $early 0 0]}] [lindex $early 0 1] [lindex $late end 1]]
     }
     close $clock_out
-    report_clock_latency -clocks clk > $::env(CLOCK_REPORT).latency
 }
