@@ -142,6 +142,9 @@ report_clock_arrivals $results/reports/cts_clock_before_repair.txt
 # ----------------------------------------------------------------------------
 # Timing and hold repair
 # ----------------------------------------------------------------------------
+# Every port that switches gets a buffer of its own; repair had left a few
+# inputs wired straight into logic
+buffer_ports
 repair_design
 repair_timing -setup -skip_pin_swap -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin

@@ -161,8 +161,8 @@ $$($(1)_DIR)/final/$(2).png: $$($(1)_DIR)/final/$(2).def flow/image.tcl
 route-$(1): $$($(1)_DIR)/final/$(2).gds $$($(1)_DIR)/final/$(2).png
 endef
 
-$(eval $(call final_views,lane,lze_lane,0.1,M1 M2 M3 M4 M5))
-$(eval $(call final_views,top,koel_lze,0.25,M1 M2 M3 M4 M5 M6 M8 M9))
+$(eval $(call final_views,lane,lze_lane,0.25,M1 M2 M3 M4 M6))
+$(eval $(call final_views,top,koel_lze,0.6,M1 M2 M3 M4 M5 M6 M8 M9))
 
 # Lane abstract for the top: LEF of the routed lane, and a timing view for
 # each corner, each from a session of its own and from constraints without

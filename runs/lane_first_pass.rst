@@ -1,0 +1,72 @@
+Lane first pass to GDS
+======================
+
+The lane was taken from its placed database (``8_detail_place``) through the
+clock tree, global and detailed routing and fill to GDS, and its views (LEF,
+Liberty at SS, TT and FF, netlist, SPEF) were written from the routed lane.
+Repair after the tree loads SS and FF together.
+
+1. Clock tree
+-------------
+
+The tree is built on the lane's clock net with BUFx12f to BUFx4f buffers, clock
+wires estimated on M5 and skew bounded at 25 ps. Four ways of clocking the
+eight SRAMs were tried at the tree stage. The table gives the mean clock
+arrival, midway between early and late, at SS.
+
+=============================================  ==========  ==========  ============
+SRAM clock pins                                Registers   SRAMs       Hold buffers
+=============================================  ==========  ==========  ============
+Off the net, then on the nearest leaf net      256 ps      284 ps      4,075
+Off the net, own BUFx4f under the leaf's feed  256 ps      284 ps      3,723
+Off the net, own BUFx8 two levels up           257 ps      289 ps      3,859
+Left on the net for the tree builder           282 ps      282 ps      3,549
+=============================================  ==========  ==========  ============
+
+Hung on the tree after the build, the SRAMs came 30 ps after the registers
+that drive their inputs, which costs hold, and the nearest leaf could lie
+behind a clock gate, which would gate an SRAM with an unrelated enable. Left
+on the net, they were balanced with the registers within 10 ps, so the lane
+keeps them there. The tree costs 26 ps of insertion against the hung variant.
+
+2. Repair after the tree
+------------------------
+
+A hold margin of 20 ps at FF asked for 7,611 buffers and stopped at the
+buffer limit (RSZ-0060). At 10 ps it took 3,190 at the tree and 1,535 more on
+global routes, mostly on scan paths (Q to SI) and SRAM inputs.
+
+The first global-route run showed -211 ps of setup and -238 ps of hold.
+The paths had port delays without the mean clock arrival (``output external
+delay -545.4`` from a clock at 0), because the stage read the constraints
+before it marked the tree as built. Every stage after the tree now sets that
+mark before it reads them, and the same run then showed -100 ps before
+repair and +8.9 ps after it.
+
+3. Fill
+-------
+
+Fill with the two filler cells alone put 358,677 instances into the lane.
+Decap cells first brought that to 69,007, with the router's check still
+clean after fill.
+
+4. Sign-off
+-----------
+
+The first full run of the sign-off command on this layout gave the results
+below.
+
+==============================  =============================================
+Group or figure                 Result
+==============================  =============================================
+Setup, worst over modes (SS)    +32 ps (func and bist), +3.67 ns (shift)
+Hold, worst over modes (FF)     +6.8 ps
+Clock latency, skew (SS)        265 ps, 21 ps
+DRC, LVS, routing, grid         pass (0 router markers)
+electrical                      fail: 7 ports wired into logic without a buffer
+bench and what needs it         error: the store SRAM had no model entry
+record                          error: no row in runs/signoff.csv
+==============================  =============================================
+
+The lane's sign-off configuration now names the store SRAM's model, which
+the top's bench builds, and the tree stage puts a buffer on every port.
