@@ -83,8 +83,8 @@ module lze_distributor (
 
   logic        buf_push;
   logic        buf_pop;
-  logic [1:0]  buf_count_q;
-  logic [1:0]  buf_count_next;
+  logic [1:0]  buf_full_q;
+  logic        buf_room;
   logic        peek_valid_q;
   logic [15:0] peek_user_q;
   logic        port_start_q;
@@ -97,7 +97,7 @@ module lze_distributor (
   logic [15:0] head_user;
 
   assign buf_push        = s_axis_tvalid && s_axis_tready;
-  assign buf_count_next  = buf_count_q + 2'(buf_push) - 2'(buf_pop);
+  assign buf_room        = !(buf_full_q[0] && buf_full_q[1]) && !(buf_push && (buf_full_q[0] || buf_full_q[1]));
   assign port_record_end = buf_push && (s_axis_tlast || (port_beats_q == 8'd255));
   assign head_user       = port_start_q ? peek_user_q : packet_user_q;
   assign look_tenant     = head_user[15:8];
@@ -125,9 +125,9 @@ module lze_distributor (
   // ------------------------------------------------------------------------
   // Ingress buffer
   // ------------------------------------------------------------------------
-  // Two entries behind the registered tready, which is formed from this
-  // cycle's count after its push and pop, so a full buffer never meets a
-  // transfer.
+  // Two entries, each with its own full flag, behind the registered tready.
+  // The ready for the next cycle counts this cycle's push but not its pop,
+  // which keeps the pop's logic off the tready path.
 
   logic [127:0] buf_data_q [2];
   logic [15:0]  buf_keep_q [2];
@@ -142,20 +142,21 @@ module lze_distributor (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      buf_count_q   <= '0;
+      buf_full_q    <= '0;
       buf_wr_ptr_q  <= 1'b0;
       buf_rd_ptr_q  <= 1'b0;
       port_done_q   <= 1'b0;
       s_axis_tready <= 1'b0;
     end else begin
-      buf_count_q   <= buf_count_next;
       port_done_q   <= port_done_next;
-      s_axis_tready <= captured && enable && port_open_next && !port_done_next && (buf_count_next != 2'd2);
+      s_axis_tready <= captured && enable && port_open_next && !port_done_next && buf_room;
       if (buf_push) begin
-        buf_wr_ptr_q <= !buf_wr_ptr_q;
+        buf_wr_ptr_q             <= !buf_wr_ptr_q;
+        buf_full_q[buf_wr_ptr_q] <= 1'b1;
       end
       if (buf_pop) begin
-        buf_rd_ptr_q <= !buf_rd_ptr_q;
+        buf_rd_ptr_q             <= !buf_rd_ptr_q;
+        buf_full_q[buf_rd_ptr_q] <= 1'b0;
       end
     end
   end
@@ -183,7 +184,7 @@ module lze_distributor (
     assign buf_last_q[e] = last_q;
   end
 
-  assign head_valid = (buf_count_q != 2'd0);
+  assign head_valid = buf_full_q[buf_rd_ptr_q];
   assign head_data  = buf_data_q[buf_rd_ptr_q];
   assign head_keep  = buf_keep_q[buf_rd_ptr_q];
   assign head_last  = buf_last_q[buf_rd_ptr_q];
@@ -485,9 +486,11 @@ module lze_distributor (
   // ------------------------------------------------------------------------
   // Record bus
   // ------------------------------------------------------------------------
-  // A beat leaves the buffer into the bus register when the register is
-  // empty or its beat is taken in this cycle. A record of a failed fetch
-  // leaves the buffer the same way and is dropped.
+  // A beat leaves the buffer into the bus register only when the register
+  // is empty, so rec_ready, which arrives late across the spine, reaches
+  // no further than the register's own valid flags. That allows a beat
+  // every other cycle, four times what a lane takes. A record of a failed
+  // fetch leaves the buffer at one beat a cycle and is dropped.
 
   logic         bus_full_q;
   logic         bus_taken;
@@ -496,7 +499,7 @@ module lze_distributor (
   logic [4:0]   head_bytes;
 
   assign bus_taken  = |(rec_valid & rec_ready);
-  assign bus_load   = (phase_q == STREAM) && head_valid && (!bus_full_q || bus_taken);
+  assign bus_load   = (phase_q == STREAM) && head_valid && !bus_full_q;
   assign buf_pop    = bus_load || ((phase_q == DROP) && head_valid);
   assign record_end = buf_pop && head_record_last;
 
