@@ -477,17 +477,26 @@ module lze_merger (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_free) begin
-      if (skid_valid_q) begin
-        out_data_q <= skid_data_q;
-        out_keep_q <= skid_keep_q;
-        out_user_q <= skid_user_q;
-      end else begin
-        out_data_q <= pick_data;
-        out_keep_q <= pick_keep;
-        out_user_q <= pick_user;
-      end
+  // m_axis_tready reaches the output data only through this clock gate's
+  // enable, so its fan-out stays small.
+  logic out_clk;
+
+  lze_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_free),
+    .test_enable (test_enable),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (skid_valid_q) begin
+      out_data_q <= skid_data_q;
+      out_keep_q <= skid_keep_q;
+      out_user_q <= skid_user_q;
+    end else begin
+      out_data_q <= pick_data;
+      out_keep_q <= pick_keep;
+      out_user_q <= pick_user;
     end
   end
 
