@@ -536,9 +536,19 @@ module lze_distributor (
   );
 
   always_ff @(posedge bus_clk) begin
-    rec_data  <= head_data;
-    rec_bytes <= head_bytes;
-    rec_last  <= head_record_last;
+    rec_data <= head_data;
+  end
+
+  // Byte count and last flag reset, so that no lane sees an unknown
+  // control input after reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rec_bytes <= '0;
+      rec_last  <= 1'b0;
+    end else if (bus_load) begin
+      rec_bytes <= head_bytes;
+      rec_last  <= head_record_last;
+    end
   end
 
 endmodule

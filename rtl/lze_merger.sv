@@ -491,10 +491,21 @@ module lze_merger (
   always_ff @(posedge out_clk) begin
     if (skid_valid_q) begin
       out_data_q <= skid_data_q;
+    end else begin
+      out_data_q <= pick_data;
+    end
+  end
+
+  // TKEEP and TUSER reset, which the gate allows because an empty output
+  // register keeps it open.
+  always_ff @(posedge out_clk) begin
+    if (!rst_n) begin
+      out_keep_q <= '0;
+      out_user_q <= '0;
+    end else if (skid_valid_q) begin
       out_keep_q <= skid_keep_q;
       out_user_q <= skid_user_q;
     end else begin
-      out_data_q <= pick_data;
       out_keep_q <= pick_keep;
       out_user_q <= pick_user;
     end
