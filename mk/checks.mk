@@ -267,8 +267,13 @@ $(FLAT_DIR)/%.done:
 	$(call flat_session,$*,$(FLAT_DIR),$(flat_netlists),koel_lze,$(top_SPEF),$(lane_SPEF),$(LANE_COPIES),$(top_SDC_CHECK),$(top_TREE),$(lane_MACROS) $(top_MACROS))
 	@touch $@
 
-.PHONY: check-flat-timing check-flat-timing-bad
+# Runs share one folder, so a second run waits for the first
+.PHONY: check-flat-timing check-flat-timing-run check-flat-timing-bad
 check-flat-timing: $(flat_inputs)
+	@mkdir -p $(CHECKS_DIR)
+	@flock $(CHECKS_DIR)/flat.lock $(MAKE) --no-print-directory check-flat-timing-run
+
+check-flat-timing-run:
 	@rm -rf $(FLAT_DIR); mkdir -p $(FLAT_DIR)
 	@start=$$(date +%s); status=PASS; \
 	$(MAKE) --no-print-directory -j 4 $(addprefix $(FLAT_DIR)/,$(addsuffix .done,$(FLAT_SESSIONS))) || status=FAIL; \
