@@ -80,9 +80,11 @@ $(eval $(call check_level,top,koel_lze))
 record = echo "$(1) $$status $$(( $$(date +%s) - start )) s, $(2)" | tee $(CHECKS_DIR)/$(1).result; \
          [ $$status = PASS ]
 
-# expect_failure: check name. A bad input must make the check fail.
+# expect_failure: check name, command that finds the expected fault in the
+# output. A bad input must make the check fail, and for that fault.
 expect_failure = if [ $$status = PASS ]; then echo "$(1): the bad input passed"; exit 1; \
-                 else echo "$(1): failure detected as expected"; fi
+                 elif $(2); then echo "$(1): failure detected as expected"; \
+                 else echo "$(1): failed, but not on the planted fault"; exit 1; fi
 
 layouts_used = lze_lane $(notdir $(lane_LAYOUT)), koel_lze $(notdir $(top_LAYOUT))
 
@@ -189,9 +191,10 @@ check-scan-top: $(CELL_MODELS)/done $(lane_NETLIST) $(top_NETLIST)
 	$(call scan_run,scan_top,koel_lze,$(top_NETLIST) $(lane_NETLIST),$(CHECKS_DIR)/scan_top,$(layouts_used))
 
 check-scan-bad: $(CELL_MODELS)/done
+	@mkdir -p $(CHECKS_DIR)
 	@$(MAKE) --no-print-directory check-scan-case > $(CHECKS_DIR)/scan_bad.log 2>&1 && status=PASS || status=FAIL; \
 	grep -h 'chain scan_in' $(CHECKS_DIR)/scan_bad/sim.log; \
-	$(call expect_failure,scan)
+	$(call expect_failure,scan,grep -q 'chain scan_in.1.: 3 flip-flops. [1-9][0-9]* wrong' $(CHECKS_DIR)/scan_bad/sim.log)
 
 .PHONY: check-scan-case
 check-scan-case:
@@ -225,9 +228,10 @@ check-reset-x-netlist: $(CELL_MODELS)/done
 	$(call reset_x_run,reset_x_netlist,$(SRAM_MODELS) $(CELL_MODELS)/*.v $(LANE_DIR)/lze_lane.v $(TOP_DIR)/koel_lze.v,$(CHECKS_DIR)/reset_x_netlist,,synthesized netlists)
 
 check-reset-x-bad:
+	@mkdir -p $(CHECKS_DIR)
 	@$(MAKE) --no-print-directory check-reset-x-case > $(CHECKS_DIR)/reset_x_bad.log 2>&1 && status=PASS || status=FAIL; \
 	grep -h '^unknown' $(CHECKS_DIR)/reset_x_bad/sim.log; \
-	$(call expect_failure,reset_x)
+	$(call expect_failure,reset_x,grep -q '^unknown: m_axis_tvalid' $(CHECKS_DIR)/reset_x_bad/sim.log)
 
 .PHONY: check-reset-x-case
 check-reset-x-case:
@@ -294,7 +298,7 @@ check-flat-timing-bad:
 	@$(PYTHON) scripts/flat_summary.py --dir $(FLAT_CASE_DIR) --setup func_SS --hold func_SS func_FF \
 	    --clock SS FF --tree-built 1 --insertion-ps $(CLOCK_INSERTION_PS) --skew-ps $(CLOCK_SKEW_PS) \
 	    --report $(FLAT_CASE_DIR)/summary.txt | grep FAIL && status=FAIL || status=PASS; \
-	$(call expect_failure,flat_timing)
+	$(call expect_failure,flat_timing,grep -q 'FAIL setup' $(FLAT_CASE_DIR)/summary.txt && grep -q 'FAIL clock SS: skew' $(FLAT_CASE_DIR)/summary.txt)
 
 # ----------------------------------------------------------------------------
 # 5. SLVT share of cells
@@ -308,9 +312,10 @@ check-slvt: $(lane_NETLIST) $(top_NETLIST)
 	$(call record,slvt,$(layouts_used))
 
 check-slvt-bad:
+	@mkdir -p $(CHECKS_DIR)
 	@$(PYTHON) scripts/vt_share.py --level slvt_heavy $(CASES)/slvt_bad/slvt_heavy.v \
 	    --limit-pct $(SLVT_LIMIT_PCT) --report $(CHECKS_DIR)/slvt_bad.txt && status=PASS || status=FAIL; \
-	$(call expect_failure,slvt)
+	$(call expect_failure,slvt,grep -q 'FAIL slvt_heavy: SLVT 30.00%' $(CHECKS_DIR)/slvt_bad.txt)
 
 # ----------------------------------------------------------------------------
 # 6. Static drop of both levels at 1.25 times peak
@@ -331,7 +336,7 @@ check-ir:
 check-ir-bad:
 	@$(PYTHON) scripts/ir_budget.py --level lze_lane $(CASES)/ir_bad/lze_lane --level koel_lze $(CASES)/ir_bad/koel_lze \
 	    --scale $(IR_PEAK_SCALE) --limit-pct $(IR_LIMIT_PCT) --out $(CHECKS_DIR)/ir_bad && status=PASS || status=FAIL; \
-	$(call expect_failure,ir)
+	$(call expect_failure,ir,grep -q '^FAIL VDD' $(CHECKS_DIR)/ir_bad/ir_budget.txt)
 
 # ----------------------------------------------------------------------------
 # All checks
