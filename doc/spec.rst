@@ -19,25 +19,27 @@ is hardened once and placed four times as ``u_lane0`` to ``u_lane3``. The top
 (``koel_lze``) holds the image store, the fetch engine, the loader, the
 distributor, the token merger, the APB register file and the test logic.
 
-Each lane advances two positions a cycle at a fixed rate. A 4 KB record takes
-at most 2,600 cycles from its first ingress transfer to its last egress
-transfer with its image resident, and an image load takes at most 700 cycles.
+Each lane advances two positions a cycle at a fixed rate. The goals are 2,600
+cycles for a 4 KB record, from its first ingress transfer to its last egress
+transfer with its image resident, and 700 cycles for an image load.
 The figures in this document are planned unless they are marked as measured,
 and those that rest on the typical-only SRAM models are estimates.
 
 2. Units
 ========
 
-The design is made of the units below. Cell counts are the planned sizes and
-are revised from the first synthesis.
+The design is made of the units below, with small helpers (synchronizers, the
+clock-gate and SRAM wrappers) left out. Cell counts are the planned sizes.
 
 =======  ===================  ====================================================  ==============
 Level    Unit                 Function                                              Planned cells
 =======  ===================  ====================================================  ==============
 lane     ``lze_hasher``       Hash and check bits of the cycle's positions
 lane     ``lze_bucket``       Bucket lookup, write registers and bypass
+lane     ``lze_candidate``    Candidate select from the ways and the chain carry
 lane     ``lze_matcher``      One comparator with byte-aligning rotator a position
 lane     ``lze_select``       Match selection, match chain and token formatting
+lane     ``lze_token_fifo``   Token queue with a registered two-token output
 lane     ``lze_load_engine``  Load port, load buffer, image and record writes
 lane     ``lze_scheduler``    Window and hash-bank grants each cycle
 lane     ``lze_lane_bist``    March controller for the lane's eight SRAMs
@@ -49,17 +51,21 @@ top      ``lze_loader``       Streams an image from a slot to one lane
 top      ``lze_distributor``  Assigns ingress records to lanes
 top      ``lze_merger``       Entropy table and token beats onto the egress
 top      ``lze_apb_regs``     APB register file in the ``pclk`` domain
+top      ``lze_top_config``   Core side of the configuration and status handshakes
 top      ``lze_store_bist``   March controller for the store's twelve SRAMs
 top      total, own cells                                                                   16,000
 =======  ===================  ====================================================  ==============
 
 The lane parameter ``COMPARATORS`` sets the positions issued each cycle. It is
-2, and the lane accepts only 1 or 2, which an elaboration assertion checks. The
-requirements allow up to 4, but with three or four positions a cycle the
-position 16 bytes ahead of a match is fewer than six groups behind it and has
-already passed candidate select when the match chain (section 4.5) decides to
-continue, so the chain cannot reach it. The top instantiates the lane without a
-parameter override.
+2, and the lane accepts only 1 or 2, which an elaboration check enforces. The
+requirements give 1 to 4 as a range for trial synthesis, and 2 is the choice.
+One comparator issues one position a cycle, so a 4 KB record needs at least
+4,096 cycles and misses the 2,600-cycle goal. With three or four, the position
+16 bytes on from a match can be only five or four groups behind it, and it has
+reached candidate select when the match chain (section 4.5) decides at S9 to
+continue. The carried candidate would then have to enter the pipeline later,
+which the lane does not do. The top instantiates the lane without a parameter
+override.
 
 3. Memories and image format
 ============================
@@ -314,9 +320,10 @@ with all stages holding and no bucket or candidate read issued, in three cases:
 
 * S0 lacks a record row it needs, up to byte i+16 of the group's last position
   or the record end, because the row is not yet written or not yet read back.
-* A candidate row at S5 is a record row that has arrived but is not yet written.
-  Rows past the record's last row are not waited for, because the compare stops
-  at the record end.
+* A candidate row at S5 is a record row that is not yet written. This cannot
+  happen, because S0 reads a row back only once it and every earlier row are
+  written, and a group issues only when S0 holds every row that its candidates
+  can need. The check is kept as a guard, and no test can make it fire.
 * The token queue (10 entries, behind a register) has room for fewer than two
   groups' worst case of C + 1 tokens each.
 
@@ -333,14 +340,16 @@ rows that its next positions need, and reads the next row back from the window
 once that row is written and S0 has moved past the first. The window banks
 serve an image load first, then the candidate reads of S5, then the refill,
 then the record-row writes. The refill and the writes take only a bank that no
-candidate at S5 needs, and any bank in a stall. The write FIFO never waits for
+candidate at S5 needs, and any bank in a stall. A record whose candidates need
+all four banks in every group therefore leaves the refill only the stall
+cycles, and S0 stalls once a row (section 9.5). The write FIFO never waits for
 S0, so a lane takes its record at the ingress rate as far as its banks allow,
 and the distributor moves on to the next packet while the lane works.
 
 In the first form of the design, S0 took its bytes from a small row buffer that
 drained only as S0 consumed it. Each record then held the ingress for its whole
-issue time, so the lanes could not overlap and the peak workload of section 8
-could not occur. The change moves only stall cycles, and no decision or token.
+issue time, so the lanes could not overlap. The change moves only stall
+cycles, and no decision or token.
 
 4.7 Image load and the credit loop
 ----------------------------------
@@ -401,10 +410,11 @@ new copy. A stale slot is freed as soon as its count is 0, at once if it is 0
 when it is invalidated. A filling slot that is invalidated finishes its fetch
 and then becomes stale.
 
-A record is bound to its image when the distributor sends its first beat to a
-lane. A record bound before the core captures an invalidation keeps the old
-copy, in its lane and in its entropy table alike. A record bound after it uses
-a copy fetched after the INVALIDATE write.
+A record is bound to its image when the distributor commits it to a lane, in
+the cycle after its decision. A record bound in or before the cycle in which
+the core captures an invalidation keeps the old copy, in its lane and in its
+entropy table alike. A record bound after it uses a copy fetched after the
+INVALIDATE write.
 
 A lane whose load has been read out of the store may be released while its last
 load beats are still on their way, because their data has left the store. A
@@ -413,8 +423,12 @@ later load to that lane queues behind them in its load buffer.
 5.2 Distributor
 ---------------
 
-The distributor reads TUSER on the first beat of the packet at the ingress head
-and handles one packet at a time, as follows.
+The distributor handles one packet at a time. The first beat of the packet at
+the ingress head waits at the port with ``s_axis_tready`` low, and the
+distributor reads its TUSER there, which AXI4-Stream holds stable until the
+transfer. It makes no decision before the core holds a captured configuration
+with enable 1, because a fetch needs ``IMAGE_BASE``. It then proceeds as
+follows.
 
 1. It waits while any lane is busy with the same stream ID. A lane is busy from
    the record's assignment until the merger has sent the record's last egress
@@ -434,9 +448,17 @@ and handles one packet at a time, as follows.
      releases the image of the lowest-index idle lane that holds a slot and
      tries again, and with no idle lane it waits. It then starts the fetch and
      waits.
-3. It streams the packet's beats to the chosen lane's record port. A record's
-   first beat goes only to a lane whose last load beat has left the spine
-   register, so it cannot reach the lane ahead of the image or its header.
+3. Once the record is committed to a lane, it opens the ingress for the
+   record's beats, streams them to the lane's record port, and closes the
+   ingress after the record's last beat. No beat is taken before the lane is
+   chosen. A record's first beat goes only to a lane whose last load beat has
+   left the spine register, so it cannot reach the lane ahead of the image or
+   its header.
+
+The record bus takes a beat into its register only when the register is
+empty, so that ``rec_ready``, which arrives late across the spine, drives no
+more than the register's valid flags. It therefore carries at most a beat
+every other cycle, four times the rate at which a lane issues positions.
 
 The distributor decides from the slot and lane tables in one cycle and writes
 them in the next. It makes no decision while it writes one, and none in a cycle
@@ -459,12 +481,16 @@ four outstanding. Burst k reads ``IMAGE_BASE + tenant × 32,768 + k × 512``, so
 no burst crosses a 4 KB boundary. An error response (``RRESP`` other than OKAY)
 on any beat, or an invalid header in beat 0, fails the fetch. The fetch then
 issues no further burst, accepts every outstanding beat, and ends after the
-last of them. Its slot is freed without becoming resident, and the record
-waiting at the ingress head for that tenant is consumed up to its end (TLAST or
-its 256th beat) and dropped without egress. The rest of a longer packet is a
-new record and fetches again. The failure sets the sticky error flag, the
-tenant and the error count in ``STATUS``. The next packet of that tenant starts
-a new fetch.
+last of them. Its slot is freed without becoming resident, and the failure
+sets the sticky error flag, the tenant and the error count in ``STATUS``. The
+record waiting at the ingress head for that tenant is consumed up to its end
+(TLAST or its 256th beat) and dropped without egress. The rest of a longer
+packet is a new record and fetches again.
+
+When the image was invalidated during the failed fetch, the waiting record is
+not dropped. The error is still recorded, and the record looks again from
+step 2 of section 5.2 and starts a new fetch, because the host has replaced
+the image. The next packet of a tenant whose fetch failed starts a new fetch.
 
 5.4 Loader and store
 --------------------
@@ -503,8 +529,17 @@ held data. A transfer starts after any APB write to 0x00 to 0x14, or when the
 core asks for one. A write made during a transfer takes effect at the APB at
 once and reaches the core with the next transfer, so the core never sees a
 mixture of two writes. The core captures the held data within three ``clk``
-cycles of the request, well inside one ``pclk`` period, so the data cannot
-change under the capture even when an APB reset ends the transfer.
+cycles of the request, well inside one ``pclk`` period, so the data of a new
+request cannot change under the capture even when an APB reset ends the
+transfer.
+
+A request left pending through a core reset is an exception. The core
+captures it as its reset ends, and an APB reset that takes effect in those
+cycles returns the held data to their reset values under the capture. The core
+can then take the reset values or a mixture of them and the written values,
+such as enable 1 with ``IMAGE_BASE`` 0, and a fetch can start on it before the
+host writes the configuration again. The held data are reset with
+``presetn``, and this case is open.
 
 A write to ``INVALIDATE`` sets the invalidation flag and a write of 1 to
 ``ERROR_CLEAR`` sets the error-clear flag. Each is cleared when the transfer
@@ -526,42 +561,61 @@ and an error in the cycle of a clear is counted after the clear.
 The slot protocol of sections 5.1 to 5.3 and 5.6 was model-checked before its
 RTL was written, with two Murphi models described in *Slot protocol models*.
 One holds the units as state machines that exchange messages, at 2 slots, 2
-lanes, 3 tenants and 2 streams, with fetches of 2 bursts and loads of 2 beats.
-The other holds the distributor's decide and commit cycles with the slot table
-writes of the same cycles. They check ownership, data, freshness, stream order
-and deadlock, and both pass with the rules above, the message model over 3.4
-million states in about 40 s. Longer runs by hand, the message model with 3
-lanes and the pipeline model at 4 slots, 4 lanes, 5 tenants and 4 streams,
-found no error either. They leave out the core
-reset and the configuration capture after it, the enable, the ``STATUS``
-crossing and count, data values, store port contention and the packet split.
-An APB reset is modelled only while no invalidation is pending, so an
-invalidation still pending at an APB reset may be lost and must be written
-again.
+lanes, 3 tenants and 2 streams, with fetches of 2 bursts, loads of 2 beats, a
+core reset followed by the configuration request, and an APB reset. The other
+holds the distributor's decide and commit cycles with the slot table writes of
+the same cycles. They check ownership, data, freshness, stream order and
+deadlock, and both pass with the rules above. Each of 15 variants that turns
+one rule off is required to fail, and does. The runs below were made on four
+threads, the first two by ``make model`` and the others by hand on copies with
+larger sizes. The sizes are slots, lanes, tenants and streams.
+
+=================  ==========  ============  ========  ==================================
+Model              Sizes       States        Time      Result
+=================  ==========  ============  ========  ==================================
+Messages           2, 2, 3, 2  8,010,008     120 s     No error
+Pipeline           2, 2, 3, 2  1,284         < 1 s     No error
+Messages           2, 3, 3, 2  118,181,924   2,661 s   No protocol error, one cover point
+                                                       unreachable with two streams
+Pipeline           4, 4, 5, 4  8,031,607     362 s     No error
+=================  ==========  ============  ========  ==================================
+
+The models leave out the enable and the other register values, the
+``STATUS`` crossing and count, data values, store port contention and the
+packet split. An APB reset is modelled only while no invalidation is pending,
+so an invalidation still pending at an APB reset may be lost and must be
+written again. The models drop the waiting packet after every failed fetch,
+while the design lets it look again when its image was invalidated during the
+fetch (section 5.3), which is the path that an invalidated fetch also takes
+when it succeeds.
 
 Each rule that the models forced has a counterexample, which the table below
-lists with the testbench case that repeats it at full size.
+lists with the testbench case that repeats it at full size and the run that
+holds the case.
 
-====  ==============================================================  ==========================
-ID    Counterexample without the rule                                  Testbench case
-====  ==============================================================  ==========================
-C1    A record sent as its load starts reaches the lane ahead of the   ``reload_lane``
+====  ==============================================================  ===============================
+ID    Counterexample without the rule                                  Testbench case (run)
+====  ==============================================================  ===============================
+C1    A record sent as its load starts reaches the lane ahead of the   ``reload_lane`` (tenants)
       header and runs on the lane's previous image
 C2    An invalidation during a load, and the record still goes to      ``invalidate_during_load``
-      the loaded lane on the stale copy
+      the loaded lane on the stale copy                                (invalidate)
 C3    After an APB reset alone a sequence number matches the core's    ``apb_reset_invalidate``
-      again, and the next invalidation is lost
+      again, and the next invalidation is lost                         (invalidate)
 C4    An APB reset clears the synchronized acknowledge, and the next   ``apb_reset_after_busy``
-      transfer completes without a capture
-C5    Every slot is referenced by idle lanes, and a new tenant waits   ``five_tenants``
+      transfer completes without a capture                             (invalidate)
+C5    Every slot is referenced by idle lanes, and a new tenant waits   ``five_tenants`` (tenants)
       for ever
-C6    A lane freed at its last token lets its slot be refilled under   ``egress_held``
+C6    A lane freed at its last token lets its slot be refilled under   ``egress_held`` (tenants)
       the merger
 C7    An invalidation captured in the decision cycle frees the slot    ``invalidate_sweep_decision``
-      that the commit then loads from
+      that the commit then loads from                                  (invalidate)
 C8    An invalidation in the fetch's last cycle only marks the         ``invalidate_sweep_fetch_end``
-      filling slot, which the fetch end then makes resident
-====  ==============================================================  ==========================
+      filling slot, which the fetch end then makes resident            (invalidate)
+C9    The core reads the APB registers live and busy clears at any     ``invalidate_during_transfer``
+      acknowledge, so an INVALIDATE written after the core captured    (invalidate, one offset only)
+      another transfer, and before its acknowledge, is lost
+====  ==============================================================  ===============================
 
 6. Clocks, resets and modes
 ===========================
@@ -610,12 +664,13 @@ A reset of the APB domain alone returns the APB registers to their reset
 values, while the core keeps the configuration it captured and no transfer is
 sent until the next write. That write carries the reset values of the other
 registers with it, so the host must write ``IMAGE_BASE_LO`` and
-``IMAGE_BASE_HI`` again before ``CTRL``, and a fetch that starts before then
-uses the partly written base. After the APB reset ``STATUS`` reads 0 until the
-core's error state next changes, although the core keeps its flag and count.
-``apb_pready`` is low while the APB domain is in reset, which includes the two
-``pclk`` cycles after ``presetn`` rises, so an access in the first cycle after
-the reset waits and then completes normally.
+``IMAGE_BASE_HI`` again before ``CTRL``. From that write until ``CTRL`` is
+written the core holds enable 0 and takes no packet. Written first, ``CTRL``
+would let a fetch start on a reset or partly written base. After the APB reset
+``STATUS`` reads 0 until the core's error state next changes, although the core
+keeps its flag and count. ``apb_pready`` is low while the APB domain is in
+reset, which includes the two ``pclk`` cycles after ``presetn`` rises, so an
+access in the first cycle after the reset waits and then completes normally.
 
 When both domains are reset together, the core's request for the configuration
 is answered with the reset values, so ``s_axis_tready`` stays low until
@@ -644,18 +699,19 @@ it before functional traffic.
 7.1 Top
 -------
 
-The top is rectangular, 480.384 by 427.68 um. A horizontal spine 63.18 um high
-crosses it at mid-height from the west edge to the east edge. Lanes 0 and 2
-lie south of the spine in orientation R0 with their ports on their north
-edges, and lanes 1 and 3 lie north of it in orientation MX with their ports on
-their south edges. The west lanes stand beside an 8.64 um strip at the west
-edge that carries the clock trunk, and the east lanes are flush with the east
-edge. The store stands between them, 10.8 um from each lane. Each slot is one
-row of three SRAMs, slots 0 and 1 south of the spine and 2 and 3 north, with
-the pin edges of each row facing the two gaps between its columns. The north
-rows are flipped, so each SRAM's clock pin is at the end nearer the spine. The
-top routes signals on M1 to M7, and over a lane only on M7, which is vertical,
-so all horizontal top-level buses run in the spine.
+The top is rectangular, 480.384 by 428.22 um, with one free row of 0.27 um at
+the south and north edges. A horizontal spine 63.18 um high crosses it at
+mid-height from the west edge to the east edge. Lanes 0 and 2 lie south of the
+spine in orientation R0 with their ports on their north edges, and lanes 1 and
+3 lie north of it in orientation MX with their ports on their south edges. The
+west lanes stand beside an 8.64 um strip at the west edge that carries the
+clock trunk, and the east lanes are flush with the east edge. The store stands
+between them, 10.8 um from each lane. Each slot is one row of three SRAMs,
+slots 0 and 1 south of the spine and 2 and 3 north, with the pin edges of each
+row facing the two gaps between its columns. The north rows are flipped, so
+each SRAM's clock pin is at the end nearer the spine. The top routes signals on
+M1 to M7, and over a lane only on M7, which is vertical, so all horizontal
+top-level buses run in the spine.
 
 ::
 
@@ -721,9 +777,15 @@ The SRAM powers of the requirements (4.0, 2.5 and 1.5 mW for a macro accessed
 every cycle) are added to each macro instance, because the peak workload keeps
 the lane SRAMs busy and the store's accesses move over all twelve SRAMs. The
 top counts each lane copy at the power of the lane that its sign-off run names
-(``dut.u_lane0``). Loads go only to idle lanes, so the peak window keeps lanes
-0 to 2 on incompressible 4 KB records at full rate while the store fetches one
-image over AXI4 and the loader loads another into lane 3.
+(``dut.u_lane0``). The peak window keeps lanes 0 to 2 on incompressible 4 KB
+records at full rate while the store fetches the image for lane 3.
+
+The requirements' peak also has the loader loading another image. Loads go
+only to idle lanes, and the distributor waits through a fetch and through a
+load read-out, so a fetch and a load never overlap in this design. The store
+SRAMs count at their full power all the same, and only the logic and buses of
+the second store stream are missing from the activity. This difference is
+open.
 
 9. Sizes and margins
 ====================
@@ -764,13 +826,14 @@ Item                                                        Area (um2)   Basis
 =========================================================  ===========  =========
 Four lanes, 4 × 152.064 × 182.25                              110,855   outline
 Store SRAMs, 12 × 33.25 × 84.0                                 33,516   LEF
-Spine, strip, channels and the top's 16,000 own cells          61,079   planned
-Outline, 480.384 × 427.68                                     205,450   outline
+Spine, strip, channels and the top's 16,000 own cells          61,339   planned
+Outline, 480.384 × 428.22                                     205,710   outline
 =========================================================  ===========  =========
 
 The width is the clock strip, two lanes, two channels of 10.8 um and the
 store's 146.016 um (8.64 + 152.064 + 10.8 + 146.016 + 10.8 + 152.064). The
-height is two lanes and the 63.18 um spine (182.25 + 63.18 + 182.25). The
+height is two lanes, the 63.18 um spine and a free row at each edge
+(0.27 + 182.25 + 63.18 + 182.25 + 0.27). The
 spine carries the shared load bus (256 bits), the record bus (128 bits), four
 token ports and the ingress and egress, and holds the top's own logic. Lanes
 face each other only across the spine or across the store, so the only plain
@@ -836,23 +899,31 @@ Total without stalls                                         2,073  planned
 Margin for stalls and egress backpressure                      527  planned
 ========================================================  ========  =========
 
-Fixed-rate issue makes the 2,048 cycles hold whatever the bank conflicts,
-because a conflict drops an access instead of delaying the group. The margin
-covers stalls on record rows not yet written, a token queue filled while the
-entropy table goes out, and egress shared with the other lanes. The match chain
-keeps long matches out of this budget. The workload run in RTL simulation
-measured 2,146 cycles, so stalls and the shared egress took 73 cycles of the
-margin.
+Fixed-rate issue makes the 2,048 cycles hold whatever the conflicts of lookups
+and candidates, because a conflict drops an access instead of delaying the
+group. The margin covers stalls on record rows not yet read back, a token queue
+filled while the entropy table goes out, and egress shared with the other
+lanes. The match chain keeps long matches out of this budget. The workload run
+on the RTL at commit b3eb1f1 measured 2,144 cycles, so stalls and the shared
+egress took 71 cycles of the margin.
+
+The S0 refill is not covered by fixed-rate issue, because it takes only a bank
+that no candidate needs (section 4.6). A record built so that the two
+candidates of every group need all four banks stalls S0 once a row. The
+review's cycle model of such a record gives 2,304 issue cycles, 256 above the
+plan, and it was not measured on the RTL. With the wait for three other
+records' entropy tables the record may exceed 2,600 cycles. This case is open
+(*Koel-LZE Design Review*, A1).
 
 9.6 Load cycles
 ---------------
 
 The load figure counts from the last read beat of a fetch to the first ingress
-transfer of the waiting record after it, so it covers residency, the load into
-the lane and the lane's return to records. The distributor buffers two beats,
-so the first two transfers of that record come before the fetch ends and are
-not counted. The figure must stay within 700 cycles for a full image, and its
-budget is below.
+transfer of the waiting record, with a lane idle when the fetch ends, so it
+covers residency, the load into the lane and the lane's return to records. No
+beat of the record is taken before its lane is chosen, so every transfer of it
+comes after the load. The figure must stay within 700 cycles for a full image,
+and its budget is below.
 
 ==========================================================  ========  =========
 Part                                                          Cycles  Basis
@@ -865,8 +936,8 @@ Margin                                                            47  planned
 ==========================================================  ========  =========
 
 The loader never meets the fetch on an SRAM and always wins against the
-merger, so no contention adds to this. The workload run in RTL simulation
-measured 656 cycles. The requirements' figure of about 680
+merger, so no contention adds to this. The workload run on the RTL at commit
+b3eb1f1 measured 655 cycles. The requirements' figure of about 680
 cycles included the entropy table, which the load no longer sends.
 
 9.7 Lane port budgets
@@ -902,18 +973,20 @@ cases are generated from it (see *Testbench cases*). The self-checking
 testbench at the top is written from this specification and the interface
 description. Its workload run is a sustained workload that gives the activity
 for power and prints the throughput figures below, which the top's goals bound.
-The measured values come from that run on the RTL at commit 7ffbee1, which
-also kept the three records of lanes 0 to 2 open over the whole fetch and load
-into lane 3.
+The measured values come from that run on the RTL at commit b3eb1f1, in which
+all twelve bench runs pass. In that run the three records of lanes 0 to 2 were
+open from the start of lane 3's fetch until the first of them ended, 550 of
+the fetch's 711 cycles, and the load into lane 3 followed the fetch.
 
 =====================  ====================================================  ========  =======
 Figure                 What it counts                                        Measured     Goal
 =====================  ====================================================  ========  =======
-``record_cycles``      Longest 4 KB random record of the peak, full             2,146    2,600
+``record_cycles``      Longest 4 KB random record of the peak, full             2,144    2,600
                        prefix, image resident, first ingress to last
                        egress transfer
-``load_cycles``        Last fetch beat to the first ingress transfer of           656      700
-                       the waiting record after it, full image
+``load_cycles``        Last fetch beat to the first ingress transfer of           655      700
+                       the waiting record, full image, a lane idle at
+                       the fetch's end
 =====================  ====================================================  ========  =======
 
 The slot protocol (fetch, reference count, eviction, invalidation and lane
