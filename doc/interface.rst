@@ -76,16 +76,20 @@ one record. A longer packet is cut after each 256 beats, and each piece is a
 record of its own with the packet's TUSER, so the egress shows one record per
 piece.
 
-The ingress feeds a buffer of two beats behind a registered ready.
-``s_axis_tready`` is low in the first three cases below, and falls once the
-buffer is full in the others:
+The first beat of a record waits at the port with ``s_axis_tready`` low while
+the core reads its TUSER and chooses a lane. No beat of a record is taken
+before its lane is chosen. The port then opens for the record's beats and
+closes after its last one, and the beats pass through a buffer of two beats
+onto the record bus, which carries at most a beat every other cycle.
+``s_axis_tready`` is registered, and it is low in these cases:
 
 * ``rst_n`` is low, or the core is in reset.
 * After a core reset, until the core has captured the configuration.
 * ``CTRL.enable`` is 0 in the core's copy, also in the middle of a packet.
-* The packet at the head waits, for a lane busy with its stream, for its image
-  fetch and load, or for an idle lane.
-* The chosen lane cannot take the beat (``rec_ready`` low).
+* The record at the head has no lane yet, because it waits for a lane busy
+  with its stream, for its image fetch and load, or for an idle lane.
+* The buffer is full, because the record bus is busy or the chosen lane cannot
+  take the beat (``rec_ready`` low).
 
 1.3 Egress
 ----------
@@ -101,7 +105,8 @@ record's token beats follow its own table. Beats of different records
 interleave in round robin over the lanes, and the records of one stream leave
 in the order they arrived.
 
-A record whose image fetch failed sends nothing.
+A record whose image fetch failed sends nothing, unless the image was
+invalidated during that fetch, in which case the record fetches again.
 
 1.4 AXI4 read master
 --------------------
@@ -150,16 +155,18 @@ The core accepts ingress only while enable is 1 in its copy. A write to
 or resident slot stale. Busy is 1 from that write until the transfer that
 carries it is acknowledged. A write to ``INVALIDATE`` while busy is 1 is held
 with wait states until busy falls, and then completes. Reads of ``INVALIDATE``
-never wait. A record whose first beat reaches a lane after busy has fallen
+never wait. A record whose first ingress beat transfers after busy has fallen
 uses a copy of the image fetched after the write.
 
 The core copies enable, ``IMAGE_BASE`` and any pending invalidation or error
 clear through a handshake that starts after each mapped write. A value written
-at the APB reaches the core within two handshakes, and the core never takes a
-mixture of two writes. Each transfer carries the whole register set, so after
-an APB reset alone the first write also sends the reset values of the others.
-The host must then write ``IMAGE_BASE_LO`` and ``IMAGE_BASE_HI`` before
-``CTRL``, and write again an invalidation that was pending at the reset.
+at the APB reaches the core within two handshakes, and apart from one reset
+case in section 4 the core never takes a mixture of two writes. Each transfer
+carries the whole register set, so after an APB reset alone the first write
+also sends the reset values of the others. The host must then write
+``IMAGE_BASE_LO`` and ``IMAGE_BASE_HI`` before ``CTRL``, and write again an
+invalidation that was pending at the reset. From the first write until ``CTRL``
+is written the core holds enable 0 and takes no packet.
 
 1.6 Test and BIST
 -----------------
@@ -228,10 +235,12 @@ reset, spends one for each beat, and regains one for each ``ld_credit`` pulse.
 A load is the header beat with ``ld_first``, the 256 hash-table rows, and the
 prefix rows that hold prefix bytes, in ascending order, with ``ld_last`` on the
 last beat. The lane takes the prefix length from header bits [13:0] and trusts
-the beat order, because the top has already checked the header. A load is sent
-only to a lane that runs no record, and a lane without a completed load is sent
-no record. Load beats that arrive while a record runs wait in the load buffer
-and are written after the record.
+the beat order, because the top has already checked the header. A lane without
+a completed load is sent no record. A load must not start while the lane runs
+a record, from its first accepted beat until its last token has been formed,
+because ``rec_ready`` falls once an ``ld_first`` beat is at the port and the
+record could then never end. The top meets this rule by loading only idle
+lanes.
 
 2.3 Record port
 ---------------
@@ -296,8 +305,8 @@ A record-row write against a window read  Candidate reads of S5 come first, then
                                           write FIFO for a free cycle of its bank. A row
                                           that a candidate or S0 needs and that is not yet
                                           written stalls the lane.
-A load beat while a record runs           The beat waits in the load buffer and is written
-                                          after the record. The top never sends it.
+A load beat while a record runs           Not allowed (section 2.2). The top loads only idle
+                                          lanes.
 A release while load beats are in flight  The lane is released once the loader has read the
                                           last row. A later load to it queues behind the
                                           last beats in the load buffer.
@@ -308,12 +317,13 @@ Fetch write and a read on one SRAM        The write wins. It cannot happen in op
 Invalidation against a fetch              The fetch completes, the slot becomes stale and is
                                           freed, and the waiting packet starts a new fetch.
                                           This holds also when the fetch ends in the cycle
-                                          of the capture.
+                                          of the capture, and when the fetch fails, which
+                                          then also records the error in ``STATUS``.
 Invalidation against a load               The load completes into the lane. The distributor
                                           looks again once the load is read out, finds the
                                           slot stale, and the waiting record runs on a new
-                                          copy. A record whose first beat had already
-                                          reached a lane keeps the old copy and its table.
+                                          copy. A record already committed to a lane keeps
+                                          the old copy and its table.
 Invalidation and a distributor decision   The distributor makes no decision in the capture
 in one cycle                              cycle, so its next decision sees the slot stale.
 Invalidation and a load reference in one  The slot becomes stale with its new count and is
@@ -321,7 +331,8 @@ cycle                                     freed when the lane releases it.
 Invalidation of a tenant without a slot   No effect.
 An APB write against the core's capture   The core takes the earlier value. The write reaches
                                           the core with the next transfer.
-``INVALIDATE`` written while busy         Wait states until the previous tenant is taken.
+``INVALIDATE`` written while busy         Wait states until the previous tenant is taken,
+                                          which lasts through a core reset (section 4).
 ``ERROR_CLEAR`` and a new error in one    The clear comes first. The error flag is 1 and the
 core cycle                                count 1.
 Two packets of one stream                 The second waits until the first record's last
@@ -339,7 +350,8 @@ Held port                       Effect
 ``m_axi_arready`` low           The fetch holds its burst request.
 ``m_axi_rready`` low            Never low outside reset, because the fetch writes the store
                                 at the highest priority.
-``apb_pready`` low              Only for ``INVALIDATE`` while busy, and in APB reset.
+``apb_pready`` low              Only for ``INVALIDATE`` while busy, also through a core reset,
+                                and in APB reset.
 Lane credits exhausted          The loader waits. Twelve credits cover the loop of nine
                                 cycles, so a load runs at one beat a cycle.
 ``rec_ready`` low               The distributor holds the beat, and the ingress waits. The
@@ -361,7 +373,10 @@ Event                      Outcome
                            at once. Slots, lanes, fetch, loader, merger and distributor
                            are cleared, and records in flight are lost. The partners of
                            the three AXI interfaces reset with ``rst_n``. The APB
-                           registers keep their values.
+                           registers keep their values. No transfer is acknowledged
+                           in core reset, so a pending ``INVALIDATE`` stays busy, and a second
+                           ``INVALIDATE`` write waits with ``apb_pready`` low until the
+                           core has left reset and captured the first.
 First cycle after          An ingress beat waits with ``s_axis_tready`` low until the
 ``rst_n`` rises            synchronized reset ends, the core has captured the
                            configuration, and enable is 1. No slot is resident, so the
@@ -371,7 +386,10 @@ First cycle after          An ingress beat waits with ``s_axis_tready`` low unti
                            the configuration it captured and goes on working, and no
                            transfer is sent until the next write, which carries all
                            registers. A pending invalidation may be lost. ``STATUS``
-                           reads 0 until the core's error state next changes.
+                           reads 0 until the core's error state next changes. If
+                           the APB reset takes effect as the core leaves a reset of
+                           its own with a transfer pending, the core can capture the
+                           reset values or a mixture of them and the written values.
 First cycle after          An access waits with ``apb_pready`` low until the synchronized
 ``presetn`` rises          reset ends, and then completes normally.
 Both resets together       The core's request is answered with the reset values, so
@@ -399,6 +417,9 @@ Failed fetch, record waiting       The record is consumed to its TLAST or its 25
                                    ``STATUS`` sets the error flag, records the tenant and
                                    counts the error. The next record of that tenant fetches
                                    again.
+Failed fetch after an              The slot is freed and ``STATUS`` records the error, and
+invalidation of its image          the waiting record is not dropped. It looks again and
+                                   starts a new fetch.
 Unmapped APB address               PSLVERR, read data 0, write ignored.
 All slots referenced               The image of the lowest-index idle lane is released, or
                                    the packet waits for an idle lane.
