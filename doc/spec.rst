@@ -488,9 +488,9 @@ record waiting at the ingress head for that tenant is consumed up to its end
 packet is a new record and fetches again.
 
 When the image was invalidated during the failed fetch, the waiting record is
-not dropped. The error is still recorded, and the record looks again from
-step 2 of section 5.2 and starts a new fetch, because the host has replaced
-the image. The next packet of a tenant whose fetch failed starts a new fetch.
+not dropped. The error is still recorded, and the record looks again
+(section 5.2) and starts a new fetch, because the host has replaced the image.
+The next packet of a tenant whose fetch failed starts a new fetch.
 
 5.4 Loader and store
 --------------------
