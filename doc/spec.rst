@@ -28,8 +28,8 @@ and those that rest on the typical-only SRAM models are estimates.
 2. Units
 ========
 
-The design is made of the units below, with small helpers (synchronizers, the
-clock-gate and SRAM wrappers) left out. Cell counts are the planned sizes.
+The design is made of the units below, leaving out the synchronizers and the
+clock-gate and SRAM wrappers. Cell counts are the planned sizes.
 
 =======  ===================  ====================================================  ==============
 Level    Unit                 Function                                              Planned cells
