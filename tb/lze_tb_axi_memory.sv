@@ -77,6 +77,7 @@ module lze_tb_axi_memory
   longint      failed_at     = -1;
   longint      ar_rise       = -1;
   bit          ar_before     = 0;
+  int          reset_cycles  = 0;
   logic [39:0] held_addr     = 40'h0;
   bit          held          = 0;
   bit          r_taken       = 0;
@@ -145,6 +146,15 @@ module lze_tb_axi_memory
   // ==========================================================================
   // Address checks and acceptance
   // ==========================================================================
+
+  // rready is registered, so it may stay high for the few cycles the synchronized reset takes
+  always @(posedge clk) begin
+    if (!rst_n && reset_cycles >= 4 && rready)
+      fail("m_axi_rready high while the core is in reset");
+    if (rst_n && reset_cycles >= 4 && rready)
+      fail("m_axi_rready high in the first cycle after rst_n rose");
+    reset_cycles = rst_n ? 0 : reset_cycles + 1;
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin
