@@ -13,7 +13,7 @@ TOP_LINT_MODELS = tb/models/ICGx1_ASAP7_75t_R.sv \
 
 # top.f stands alone for synthesis, so the wrappers that both levels use
 # are taken from it and not again from the lane's list.
-TOP_LINT_LANE   = $(filter-out $(shell cat rtl/top.f),$(shell cat rtl/lane.f))
+TOP_LINT_LANE   = $(filter-out $(shell sed -e "s|//.*||" rtl/top.f),$(shell cat rtl/lane.f))
 
 .PHONY: lint-top
 

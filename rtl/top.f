@@ -1,3 +1,7 @@
+// ----------------------------------------------------------------------------
+// top.f
+// Top-level RTL of koel_lze, lanes excluded
+// ----------------------------------------------------------------------------
 rtl/lze_clock_gate.sv
 rtl/lze_reset_sync.sv
 rtl/lze_sync.sv
