@@ -70,3 +70,26 @@ record                          error: no row in runs/signoff.csv
 
 The lane's sign-off configuration now names the store SRAM's model, which
 the top's bench builds, and the tree stage puts a buffer on every port.
+The second run (L2) judged every group. The table gives its results.
+
+==============================  =============================================
+Group or figure                 Result
+==============================  =============================================
+Setup, func and bist            +22 ps (SS), +112 ps (TT), +157 ps (FF)
+Setup, shift                    +3.66 ns (SS)
+Hold, every mode                +22.7 ps (SS), +18.0 ps (TT), +8.3 ps (FF)
+Clock latency, skew, slew       262 ps, 19 ps (SS), 30 ps
+electrical, DRC, LVS, routing   pass (0 router markers, 0 deck markers judged)
+bench, coverage, mutants        pass (record 2,144 cycles, load 655 cycles)
+Power at the peak window        58.4 mW, of which the SRAMs 41.4 mW
+ir                              fail: 0.81% VDD, 0.75% VSS (limit 0.5%)
+gatesim                         fail: the errors test on the routed netlist
+==============================  =============================================
+
+The drop peaks at 5.7 mV beside the west window and hash banks (x 40 to
+60 um), where the SRAMs draw their current through the M5 straps that cross
+their M4 supply pins. The routed netlist's simulation of the errors test
+reports egress beats for a record that is not open, after the reset in the
+middle of that test (``egress beat for stream 15, tenant 61, which has no
+open record``, cycle 7,821 on); the synthesized netlist passes the same
+test, and the equivalence check passes on the routed netlist.

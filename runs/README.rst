@@ -1,0 +1,28 @@
+Runs
+====
+
+Each level is built by ``mk/flow.mk`` from its synthesized netlist through
+placement, the clock tree, global and detailed routing and fill to GDS, and
+then judged by the sign-off command. The table lists the runs of the first
+full pass. Setup is the worst slack at SS and hold the worst at FF, both
+from the sign-off command where it ran and from the flow's own estimate
+after global routing otherwise (marked GR). Overflow counts the global
+router's gcell edges over the adjusted capacity after the last
+incremental route. DRC counts the router's markers after detailed routing.
+Area is the standard-cell area without fill, and utilization counts cells,
+taps and macros over the core.
+
+=====  =====  ===================  ===========  ==========  ===========  ==========  =====  ==================  =======================
+Run    Level  Stage reached        Setup WNS    Setup TNS   Hold         Overflow    DRC    Area (util.)        Record
+=====  =====  ===================  ===========  ==========  ===========  ==========  =====  ==================  =======================
+L1     lane   GDS, sign-off        +32 ps       0           +6.8 ps      21 edges    0      6,611 um2 (54.9%)   ``lane_first_pass.rst``
+L2     lane   GDS, sign-off        +32 ps       0           +6.8 ps      23 edges    0      6,630 um2 (55%)     ``lane_first_pass.rst``
+L3     lane   GDS                  +14 ps GR    0           +11 ps GR    0           0      15,223 um2 GR       ``lane_grid.rst``
+T1     top    clock tree           not run      not run     not run      not run     --     --                  ``top_first_pass.rst``
+T2     top    global route (fail)  -183 ps GR   --          --           GRT-0232    --     --                  ``top_first_pass.rst``
+T3     top    GDS, sign-off        see record   see record  see record   12 edges    0      see record          ``top_first_pass.rst``
+=====  =====  ===================  ===========  ==========  ===========  ==========  =====  ==================  =======================
+
+The overflow figures are edges over the capacity that the global router
+keeps for itself, on which the router reported free tracks left, so no
+edge was over its real capacity.
