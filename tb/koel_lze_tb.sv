@@ -878,8 +878,11 @@ module koel_lze_tb;
     logic [31:0] data;
     bit          error;
     int          waits;
+    int          waited;
+    int          cleared;
 
     configure(BASE);
+    cleared = 0;
 
     // SLVERR inside a burst: the record is dropped and the slot freed
     u_memory.faults.push_back('{tenant: image_tenant[0], burst: 5, beat: 3, resp: 2});
@@ -949,6 +952,37 @@ module koel_lze_tb;
     wait_quiet();
     wait_status(32'h00FF_FF01, {8'h0, 8'd255, image_tenant[1][7:0], 8'h1});
     u_memory.faults.delete();
+    u_apb.write(ERROR_CLEAR, 32'h1);
+    wait_status(32'h00FF_0001, 32'h0);
+
+    // an ERROR_CLEAR captured around the end of a failing fetch: the clear comes first, so
+    // STATUS ends with the flag and a count of 1, or cleared if the error came first
+    u_memory.faults.push_back('{tenant: image_tenant[1], burst: 0, beat: 0, resp: 2});
+    for (int offset = -16; offset <= 16; offset++) begin
+      send_and_wait(2, 15, 0);
+      wait_status(32'h0000_0001, 32'h1);
+      u_memory.hold_fail = 1;
+      void'(send(2, 15, 0));
+      waited = 0;
+      while (!u_memory.fail_waiting && waited < 20000) begin
+        @(posedge clk);
+        waited++;
+      end
+      @(posedge pclk);
+      u_apb.post(ERROR_CLEAR, 32'h1);
+      wait_cycles(43 + offset);
+      u_memory.hold_fail = 0;
+      while (u_apb.post_busy)
+        @(posedge clk);
+      wait_quiet();
+      wait_cycles(400);
+      u_apb.read(STATUS, data);
+      if (!((data[0] && data[23:16] == 8'd1) || (!data[0] && data[23:16] == 8'd0)))
+        fail($sformatf("offset %0d: STATUS reads %h after a clear met an error", offset, data));
+      cleared += !data[0];
+    end
+    u_memory.faults.delete();
+    note($sformatf("clears around an error: %0d of 33 ended cleared", cleared));
     u_apb.write(ERROR_CLEAR, 32'h1);
     wait_status(32'h00FF_0001, 32'h0);
 

@@ -35,6 +35,7 @@ module lze_tb_axi_memory
   int          latency_min    = 12;
   int          latency_max    = 12;
   bit          hold_last      = 0;
+  bit          hold_fail      = 0;
   int          host_image [256];
   int          header_fault [256];
 
@@ -73,6 +74,7 @@ module lze_tb_axi_memory
   int          fetch_tenant  = -1;
   int          next_burst    = FETCH_BURSTS;
   bit          last_waiting  = 0;
+  bit          fail_waiting  = 0;
   bit          fetch_failed  = 0;
   longint      failed_at     = -1;
   longint      ar_rise       = -1;
@@ -266,8 +268,10 @@ module lze_tb_axi_memory
       // a beat stays on the bus until it is taken
       last_waiting = pending.size() > 0 && pending[0].burst == FETCH_BURSTS - 1 && beat == BURST_BEATS - 1 &&
                      pending[0].due <= cycle;
+      fail_waiting = fetch_failed && pending.size() == 1 && beat == BURST_BEATS - 1 && pending[0].due <= cycle;
       if (!rvalid || r_taken) begin
-        if (pending.size() > 0 && pending[0].due <= cycle && chance(valid_percent) && !(hold_last && last_waiting)) begin
+        if (pending.size() > 0 && pending[0].due <= cycle && chance(valid_percent) &&
+            !(hold_last && last_waiting) && !(hold_fail && fail_waiting)) begin
           rvalid = 1'b1;
           rdata  = beat_data(pending[0].tenant, pending[0].burst * BURST_BEATS + beat);
           rresp  = beat_resp(pending[0].tenant, pending[0].burst, beat);
