@@ -77,9 +77,10 @@ module lze_distributor (
   // ------------------------------------------------------------------------
   // No beat of a record is taken before its lane is chosen. The decision
   // reads TUSER from a copy of the port taken while the beat waits there,
-  // which AXI4-Stream holds stable until the transfer. The port is then
-  // opened for the record's beats and closed again after its last one, at
-  // TLAST or at the 256th beat, where a longer packet is cut.
+  // which AXI4-Stream holds stable until the transfer. The copy follows the
+  // port only at a packet's first beat, so the later pieces of a cut packet
+  // keep its TUSER. The port is opened for the record's beats and closed
+  // again after its last one, at TLAST or at the 256th beat.
 
   logic        buf_push;
   logic        buf_pop;
@@ -93,13 +94,12 @@ module lze_distributor (
   logic        port_done_q;
   logic        port_done_next;
   logic        port_open_next;
-  logic [15:0] packet_user_q;
   logic [15:0] head_user;
 
   assign buf_push        = s_axis_tvalid && s_axis_tready;
   assign buf_room        = !(buf_full_q[0] && buf_full_q[1]) && !(buf_push && (buf_full_q[0] || buf_full_q[1]));
   assign port_record_end = buf_push && (s_axis_tlast || (port_beats_q == 8'd255));
-  assign head_user       = port_start_q ? peek_user_q : packet_user_q;
+  assign head_user       = peek_user_q;
   assign look_tenant     = head_user[15:8];
 
   always_ff @(posedge clk) begin
@@ -110,7 +110,9 @@ module lze_distributor (
       port_beats_q <= '0;
     end else begin
       peek_valid_q <= s_axis_tvalid && !s_axis_tready;
-      peek_user_q  <= s_axis_tuser;
+      if (port_start_q) begin
+        peek_user_q <= s_axis_tuser;
+      end
       if (buf_push) begin
         port_start_q <= s_axis_tlast;
         if (port_record_end) begin
@@ -361,13 +363,6 @@ module lze_distributor (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      packet_user_q <= '0;
-    end else if (commit && port_start_q) begin
-      packet_user_q <= peek_user_q;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

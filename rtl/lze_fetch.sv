@@ -67,12 +67,45 @@ module lze_fetch (
   assign r_fire  = m_axi_rvalid && m_axi_rready;
 
   // After an error or a bad header no further burst is issued, and the
-  // fetch ends once every burst it has issued has returned.
-  assign ar_next = active_q
-                && !failed_q
-                && (issued_q != 6'(BURSTS))
-                && ((issued_q - completed_q) < 6'd4)
-                && (!m_axi_arvalid || m_axi_arready);
+  // fetch ends once every burst it has issued has returned. Whether another
+  // burst may go is kept in a flip-flop, formed from the next state, so
+  // m_axi_arready meets only one gate before the address register.
+  logic       may_issue_q;
+  logic       base_ready_q;
+  logic [5:0] issued_next;
+  logic [5:0] completed_next;
+  logic       failed_next;
+  logic       may_after_issue;
+  logic       may_after_wait;
+
+  assign ar_next = may_issue_q && (!m_axi_arvalid || m_axi_arready);
+
+  // Both outcomes of this cycle's issue are formed from registers, and the
+  // issue only selects between them.
+  always_comb begin
+    may_after_issue = active_q
+                   && !start_valid
+                   && base_ready_q
+                   && !failed_next
+                   && ((issued_q + 6'd1) != 6'(BURSTS))
+                   && (((issued_q + 6'd1) - completed_next) < 6'd4);
+    may_after_wait  = active_q
+                   && !start_valid
+                   && base_ready_q
+                   && !failed_next
+                   && (issued_q != 6'(BURSTS))
+                   && ((issued_q - completed_next) < 6'd4);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      may_issue_q <= 1'b0;
+    end else if (ar_next) begin
+      may_issue_q <= may_after_issue;
+    end else begin
+      may_issue_q <= may_after_wait;
+    end
+  end
 
   assign fetch_done = active_q
                    && (issued_q == completed_q)
@@ -82,17 +115,39 @@ module lze_fetch (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      active_q     <= 1'b0;
-      image_base_q <= '0;
-      end_slot     <= '0;
-      end_tenant   <= '0;
+      active_q   <= 1'b0;
+      end_slot   <= '0;
+      end_tenant <= '0;
     end else if (start_valid) begin
-      active_q     <= 1'b1;
-      image_base_q <= base + {17'd0, start_tenant};
-      end_slot     <= start_slot;
-      end_tenant   <= start_tenant;
+      active_q   <= 1'b1;
+      end_slot   <= start_slot;
+      end_tenant <= start_tenant;
     end else if (fetch_done) begin
       active_q <= 1'b0;
+    end
+  end
+
+  // Image address in two steps after the start: the tenant is added to the
+  // low eight bits of the base, then the carry to the upper bits, to keep
+  // the 25-bit add out of one cycle.
+  logic [8:0] base_low_q;
+  logic       base_step_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      base_low_q   <= '0;
+      base_step_q  <= 1'b0;
+      base_ready_q <= 1'b0;
+      image_base_q <= '0;
+    end else if (start_valid) begin
+      base_step_q  <= 1'b1;
+      base_ready_q <= 1'b0;
+    end else if (base_step_q) begin
+      base_low_q   <= {1'b0, base[7:0]} + {1'b0, end_tenant};
+      base_step_q  <= 1'b0;
+    end else if (active_q && !base_ready_q) begin
+      image_base_q <= {base[24:8] + {16'd0, base_low_q[8]}, base_low_q[7:0]};
+      base_ready_q <= 1'b1;
     end
   end
 
@@ -112,23 +167,45 @@ module lze_fetch (
   // Issued counts bursts whose address has been presented, so at most four
   // are on their way from the address register to the last beat.
 
+  always_comb begin
+    if (start_valid) begin
+      issued_next = '0;
+    end else begin
+      issued_next = issued_q + 6'(ar_next);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m_axi_arvalid <= 1'b0;
-      m_axi_araddr  <= '0;
       issued_q      <= '0;
     end else begin
-      if (start_valid) begin
-        issued_q <= '0;
-      end else if (ar_next) begin
-        issued_q <= issued_q + 6'd1;
-      end
+      issued_q <= issued_next;
       if (ar_next) begin
         m_axi_arvalid <= 1'b1;
-        m_axi_araddr  <= {image_base_q, issued_q, 9'd0};
       end else if (ar_fire) begin
         m_axi_arvalid <= 1'b0;
       end
+    end
+  end
+
+  // The address register loads through a clock gate, so m_axi_arready
+  // reaches its 40 bits only through the gate's enable. The gate is open in
+  // reset, so that the address resets.
+  logic ar_clk;
+
+  lze_clock_gate u_ar_gate (
+    .clk         (clk),
+    .enable      (ar_next || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (ar_clk)
+  );
+
+  always_ff @(posedge ar_clk) begin
+    if (!rst_n) begin
+      m_axi_araddr <= '0;
+    end else begin
+      m_axi_araddr <= {image_base_q, issued_q, 9'd0};
     end
   end
 
@@ -166,17 +243,24 @@ module lze_fetch (
     wr_data <= m_axi_rdata;
   end
 
+  always_comb begin
+    if (start_valid) begin
+      completed_next = '0;
+    end else begin
+      completed_next = completed_q + 6'(r_valid_q && r_last_q);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row_q       <= '0;
       completed_q <= '0;
-    end else if (start_valid) begin
-      row_q       <= '0;
-      completed_q <= '0;
-    end else if (r_valid_q) begin
-      row_q <= row_q + 10'd1;
-      if (r_last_q) begin
-        completed_q <= completed_q + 6'd1;
+    end else begin
+      completed_q <= completed_next;
+      if (start_valid) begin
+        row_q <= '0;
+      end else if (r_valid_q) begin
+        row_q <= row_q + 10'd1;
       end
     end
   end
@@ -207,13 +291,19 @@ module lze_fetch (
     end
   end
 
+  always_comb begin
+    if (start_valid) begin
+      failed_next = 1'b0;
+    end else begin
+      failed_next = failed_q || (r_valid_q && (r_error_q || ((row_q == 10'd0) && header_bad)));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       failed_q <= 1'b0;
-    end else if (start_valid) begin
-      failed_q <= 1'b0;
-    end else if (r_valid_q && (r_error_q || ((row_q == 10'd0) && header_bad))) begin
-      failed_q <= 1'b1;
+    end else begin
+      failed_q <= failed_next;
     end
   end
 

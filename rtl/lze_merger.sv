@@ -144,7 +144,6 @@ module lze_merger (
   logic         table_rd_ptr_q;
   logic [255:0] table_row_q [2];
   logic         table_take;
-  logic [3:0]   table_avail_q;
   logic         table_busy_next;
   logic [1:0]   table_lane_next;
   logic [1:0]   table_rows_next;
@@ -157,6 +156,15 @@ module lze_merger (
   assign rd_addr  = {2'd0, table_issued_q} + 8'd1;
 
   assign table_beat  = table_half_q ? table_row_q[table_rd_ptr_q][255:128] : table_row_q[table_rd_ptr_q][127:0];
+
+  // A beat of the table, per lane, as the next cycle will find it
+  logic [3:0] table_avail_next;
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      table_avail_next[l] = table_busy_next && (table_lane_next == 2'(l)) && (table_rows_next != 2'd0);
+    end
+  end
 
   always_comb begin
     table_busy_next = table_busy_q;
@@ -182,16 +190,11 @@ module lze_merger (
       table_half_q     <= 1'b0;
       table_wr_ptr_q   <= 1'b0;
       table_rd_ptr_q   <= 1'b0;
-      table_avail_q    <= '0;
     end else begin
       table_busy_q <= table_busy_next;
       table_lane_q <= table_lane_next;
       table_rows_q <= table_rows_next;
 
-      // A beat of the table, per lane, kept in flip-flops for the arbiter
-      for (int l = 0; l < 4; l++) begin
-        table_avail_q[l] <= table_busy_next && (table_lane_next == 2'(l)) && (table_rows_next != 2'd0);
-      end
 
       if (queue_pop) begin
         table_slot_q   <= slot_q[queue_q[0]];
@@ -253,8 +256,9 @@ module lze_merger (
   logic [31:0]  pack_q [4][5];
   logic [2:0]   pack_count_q [4];
   logic [5:0]   pack_at_q [4];
+  logic [5:0]   pack_at_copy_q [4];
   logic [3:0]   pack_last_q;
-  logic [3:0]   pack_ready;
+  logic [3:0]   pack_ready_next;
   logic [3:0]   pack_take;
   logic [3:0]   pack_accept;
   logic [3:0]   pack_clk;
@@ -287,19 +291,20 @@ module lze_merger (
 
     logic [31:0] slots_q [5];
 
-    // The slot selects use the count alone, kept one-hot in pack_at_q, and
-    // never the egress grant, which reaches only the clock gate. A full
+    // The slot selects use the count alone, kept one-hot in pack_at_q and,
+    // for the second token and the shift, in a copy that halves the fan-out,
+    // and never the egress grant, which reaches only the clock gate. A full
     // count of five can only be taken, so slot 0 then takes slot 4. In other
     // taken cycles the slots load values that the cleared count leaves
     // unused.
     always_ff @(posedge pack_clk[l]) begin
-      if (pack_at_q[l][5]) begin
+      if (pack_at_copy_q[l][5]) begin
         slots_q[0] <= slots_q[4];
       end else begin
         for (int k = 0; k < 5; k++) begin
           if (pack_at_q[l][k]) begin
             slots_q[k] <= token_first;
-          end else if ((k > 0) && tok_two[l] && pack_at_q[l][(k + 5) % 6]) begin
+          end else if ((k > 0) && tok_two[l] && pack_at_copy_q[l][(k + 5) % 6]) begin
             slots_q[k] <= token_second;
           end
         end
@@ -312,6 +317,8 @@ module lze_merger (
 
     logic [2:0] count_next;
     logic       last_next;
+
+    assign pack_ready_next[l] = (count_next >= 3'd4) || (last_next && (count_next != 3'd0));
 
     always_comb begin
       count_next = pack_count_q[l];
@@ -327,21 +334,21 @@ module lze_merger (
       end
     end
 
-    // Beat ready and tok_ready are flip-flops, the first for the arbiter's
-    // path and the second because the lane port is registered at both ends.
+    // tok_ready is a flip-flop, because the lane port is registered at both
+    // ends.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        pack_count_q[l] <= '0;
-        pack_at_q[l]    <= 6'd1;
-        pack_last_q[l]  <= 1'b0;
-        pack_ready[l]   <= 1'b0;
-        tok_ready[l]    <= 1'b0;
+        pack_count_q[l]   <= '0;
+        pack_at_q[l]      <= 6'd1;
+        pack_at_copy_q[l] <= 6'd1;
+        pack_last_q[l]    <= 1'b0;
+        tok_ready[l]      <= 1'b0;
       end else begin
-        pack_count_q[l] <= count_next;
-        pack_at_q[l]    <= 6'd1 << count_next;
-        pack_last_q[l]  <= last_next;
-        pack_ready[l]   <= (count_next >= 3'd4) || (last_next && (count_next != 3'd0));
-        tok_ready[l]    <= active_next[l] && !last_next && (count_next < 3'd4);
+        pack_count_q[l]   <= count_next;
+        pack_at_q[l]      <= 6'd1 << count_next;
+        pack_at_copy_q[l] <= 6'd1 << count_next;
+        pack_last_q[l]    <= last_next;
+        tok_ready[l]      <= active_next[l] && !last_next && (count_next < 3'd4);
       end
     end
   end
@@ -362,12 +369,32 @@ module lze_merger (
   logic         skid_valid_q;
   logic         skid_full_q;
 
+  // Beat ready per lane, formed from the next state of the record, table and
+  // packer, so the arbiter starts from flip-flops
+  logic [3:0] table_phase_next;
+
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      if (table_phase_q[l]) begin
-        lane_ready[l] = active_q[l] && table_avail_q[l];
+      if (start_valid && (start_lane == 2'(l))) begin
+        table_phase_next[l] = 1'b1;
+      end else if (table_end[l]) begin
+        table_phase_next[l] = 1'b0;
       end else begin
-        lane_ready[l] = active_q[l] && pack_ready[l];
+        table_phase_next[l] = table_phase_q[l];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_ready <= '0;
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        if (table_phase_next[l]) begin
+          lane_ready[l] <= active_next[l] && table_avail_next[l];
+        end else begin
+          lane_ready[l] <= active_next[l] && pack_ready_next[l];
+        end
       end
     end
   end

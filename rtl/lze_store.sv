@@ -63,12 +63,18 @@ module lze_store (
     end
   end
 
-  // Fetch write first, then loader read, then merger read
-  assign ld_take = ld_hit & ~wr_hit;
-  assign mg_take = mg_hit & ~wr_hit & ~ld_hit;
-
-  assign ld_rd_grant = |ld_take;
+  // Fetch write first, then loader read, then merger read. The fetch only
+  // ever writes a filling slot and a load only reads a resident one, so the
+  // loader never meets the fetch, and its grant is its request. That keeps
+  // the store's compares off the loader's one-read-a-cycle loop. The write
+  // still wins the SRAM, and the assertion below watches the case.
+  assign ld_rd_grant = ld_rd_valid;
+  assign ld_take     = ld_hit & ~wr_hit;
+  assign mg_take     = mg_hit & ~wr_hit & ~ld_hit;
   assign mg_rd_grant = |mg_take;
+
+  a_load_meets_no_fetch: assert property (@(posedge clk) disable iff (!rst_n)
+    !(ld_rd_valid && wr_valid && (ld_rd_slot == wr_slot)));
 
   always_comb begin
     for (int i = 0; i < 12; i++) begin
