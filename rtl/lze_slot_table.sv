@@ -156,6 +156,21 @@ module lze_slot_table (
   logic [1:0] image_next [4];
   logic [2:0] count_next [4];
 
+  logic [3:0] inval_match;
+  logic       inval_alloc_match;
+
+  assign inval_alloc_match = (alloc_tenant == inval_tenant);
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      if (alloc_valid && (alloc_write_slot == 2'(s))) begin
+        inval_match[s] = inval_alloc_match;
+      end else begin
+        inval_match[s] = (tag_q[s] == inval_tenant);
+      end
+    end
+  end
+
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       state_next[s]  = state_q[s];
@@ -191,10 +206,10 @@ module lze_slot_table (
       doomed_next[end_slot] = 1'b0;
     end
 
-    // invalidation
+    // invalidation, with the tag compare formed beside the commit's write
     if (inval_valid) begin
       for (int s = 0; s < 4; s++) begin
-        if (tag_next[s] == inval_tenant) begin
+        if (inval_match[s]) begin
           if (state_next[s] == RESIDENT) begin
             state_next[s] = STALE;
           end
