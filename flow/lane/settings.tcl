@@ -57,11 +57,14 @@ set max_supply_layer   M6
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
+# M5 straps every 2.7 um: at 5.4 um the lane dropped 0.81% at the peak
+# workload, mostly beside the SRAMs, whose M4 supply pins the M5 straps
+# tap, against the 0.5% that the lane's share allows. At 2.7 um it drops 0.31%.
 set rail_width         0.018
 set rail_pitch         0.540
 set m5_width           0.120
 set m5_spacing         0.072
-set m5_pitch           5.400
+set m5_pitch           2.700
 set m5_offset          1.188
 set m6_width           0.288
 set m6_spacing         0.096
@@ -89,6 +92,7 @@ set clock_buffers          {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_7
 set clock_cluster_size     24
 set clock_cluster_diameter 40
 set hold_margin            10
+set eco_hold_margin        15
 
 # ----------------------------------------------------------------------------
 # Routing and fill
