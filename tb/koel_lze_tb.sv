@@ -837,8 +837,9 @@ module koel_lze_tb;
         waited++;
       end
       u_memory.host_image[tenant] = 1;
+      @(posedge pclk);
       u_apb.post(INVALIDATE, tenant);
-      wait_cycles(28 + offset);
+      wait_cycles(43 + offset);
       u_memory.hold_last = 0;
       while (u_apb.post_busy)
         @(posedge clk);
@@ -854,8 +855,9 @@ module koel_lze_tb;
       u_memory.host_image[tenant] = 0;
       send_and_wait(0, 12);
       u_memory.host_image[tenant] = 1;
+      @(posedge pclk);
       u_apb.post(INVALIDATE, tenant);
-      wait_cycles(28 + offset);
+      wait_cycles(43 + offset);
       item = send_either(1, 0, 12);
       while (u_apb.post_busy)
         @(posedge clk);
