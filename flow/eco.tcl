@@ -6,6 +6,7 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] open.tcl]
 
+set block   [ord::get_db_block]
 set reports $results/reports
 file mkdir $reports
 
@@ -18,6 +19,69 @@ report_checks -path_delay min -group_path_count 20 -format end -digits 1 >> $rep
 # Hold on the routed wires, then setup where the new cells cost it
 repair_timing -hold -hold_margin $eco_hold_margin
 repair_timing -setup -skip_pin_swap -repair_tns 100
+
+# Slew misses: the driver of each net over its limit is made stronger, and
+# a net that still misses gets a buffer halfway to its late loads.
+# Electrical repair would here also buffer every net over a lane.
+proc slew_violators {} {
+    with_output_to_variable text {report_check_types -max_slew -violators}
+    set found {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+            if {$pin ne ""} { lappend found $pin }
+        }
+    }
+    return $found
+}
+
+proc net_driver {pin} {
+    get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"
+}
+
+proc pin_xy {pin} {
+    set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set box [$inst getBBox]
+    list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+         [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The routed wires move a little when the router takes the changes in, so
+# the repair aims under the limit (this session only)
+set_max_transition $eco_max_slew [current_design]
+
+set stronger 0
+foreach pin [slew_violators] {
+    set driver [net_driver $pin]
+    if {$driver eq ""} { continue }
+    set inst [get_cells -of_objects $driver]
+    if {[regexp {^(BUF|INV)x\w+_ASAP7_75t_(\w+)$} [get_property $inst ref_name] -> kind vt]} {
+        set cell [expr {$kind eq "BUF" ? "BUFx12f_ASAP7_75t_$vt" : "INVx13_ASAP7_75t_$vt"}]
+        if {[get_property $inst ref_name] ne $cell} {
+            replace_cell $inst $cell
+            incr stronger
+        }
+    }
+}
+
+set loads {}
+foreach pin [slew_violators] {
+    set driver [net_driver $pin]
+    if {$driver ne ""} { dict lappend loads [get_full_name $driver] $pin }
+}
+set halfway 0
+dict for {driver pins} $loads {
+    lassign [pin_xy [get_pins $driver]] x1 y1
+    set xs [lmap pin $pins { lindex [pin_xy $pin] 0 }]
+    set ys [lmap pin $pins { lindex [pin_xy $pin] 1 }]
+    set x2 [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y2 [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins $pins \
+        -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+        -buffer_name eco_slew -net_name eco_slew
+    incr halfway
+}
+puts "eco: $stronger drivers made stronger, $halfway buffers halfway, for slew"
 
 # Only new and resized cells move
 detailed_placement

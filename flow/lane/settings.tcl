@@ -93,6 +93,7 @@ set clock_cluster_size     24
 set clock_cluster_diameter 40
 set hold_margin            10
 set eco_hold_margin        15
+set eco_max_slew           290
 
 # ----------------------------------------------------------------------------
 # Routing and fill
