@@ -57,8 +57,9 @@ if {[llength $corners] > 1} {
 } else {
     set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
     read_corner_libraries $corner
+    set view [dict get {SS "" TT _typical FF _fast} $corner]
     foreach lib $block_libs {
-        read_liberty $lib
+        read_liberty [string map [list .lib $view.lib] $lib]
     }
 }
 

@@ -92,6 +92,9 @@ set clock_buffers          {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_7
 set clock_cluster_size     24
 set clock_cluster_diameter 40
 set hold_margin            10
+# The ECO loads SS and FF together, which moves the mean clock arrival that
+# port budgets count from by a few ps against sign-off's one-corner runs
+set eco_setup_margin       10
 set eco_hold_margin        15
 set eco_max_slew           290
 
