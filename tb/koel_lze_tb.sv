@@ -743,6 +743,25 @@ module koel_lze_tb;
     wait_quiet();
     expect_fetches(tenant, 2);
 
+    // a fetch that fails after an invalidation of its image keeps its record, which fetches again
+    invalidate(tenant);
+    u_memory.host_image[tenant] = 0;
+    u_memory.faults.push_back('{tenant: tenant, burst: 30, beat: 2, resp: 2});
+    u_memory.faults_once = 1;
+    item = send(1, 0);
+    waited = 0;
+    while (u_memory.bursts_done[tenant] < 10 && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    u_memory.host_image[tenant] = 1;
+    invalidate(tenant);
+    wait_quiet();
+    expect_fetches(tenant, 4);
+    wait_status(32'h00FF_FF01, {8'h0, 8'd1, tenant[7:0], 8'h1});
+    u_apb.write(ERROR_CLEAR, 32'h1);
+    wait_status(32'h00FF_0001, 32'h0);
+
     // during a load: the record waits for a load of version 2 into an idle lane, and once the load
     // is read out the distributor finds the slot stale, so the record runs on version 3
     item = send(2, 1);
@@ -764,9 +783,9 @@ module koel_lze_tb;
     wait_quiet();
     if (loading.last_in >= 0 && loading.last_in < written)
       fail("the load ended before the invalidation was written, so the case missed its window");
-    expect_fetches(tenant, 3);
+    expect_fetches(tenant, 5);
     send_and_wait(4, 3);
-    expect_fetches(tenant, 3);
+    expect_fetches(tenant, 5);
     send_and_wait(5, 4);
 
     // a second write while busy waits; tenants without a slot are left alone
@@ -792,7 +811,7 @@ module koel_lze_tb;
     invalidate(tenant);
     configure(BASE);
     send_and_wait(1, 7);
-    expect_fetches(tenant, 5);
+    expect_fetches(tenant, 7);
 
     // the configuration first, then the invalidation; tenant 0 stays resident
     u_memory.host_image[0] = 3;
@@ -804,11 +823,11 @@ module koel_lze_tb;
     send_and_wait(5, 8, 1, 0);
     expect_fetches(0, 1);
     send_and_wait(0, 9);
-    expect_fetches(tenant, 6);
+    expect_fetches(tenant, 8);
 
     // an APB reset d pclk cycles after busy falls, and an invalidation e cycles after it
     version = 0;
-    count   = 6;
+    count   = 8;
     for (int d = 0; d < 5; d++) begin
       for (int e = 0; e < 5; e++) begin
         invalidate(slotless);
@@ -882,6 +901,7 @@ module koel_lze_tb;
     int          waits;
     int          waited;
     int          cleared;
+    packet_c     split;
 
     configure(BASE);
     cleared = 0;
@@ -954,6 +974,17 @@ module koel_lze_tb;
     wait_quiet();
     wait_status(32'h00FF_FF01, {8'h0, 8'd255, image_tenant[1][7:0], 8'h1});
     u_memory.faults.delete();
+    u_apb.write(ERROR_CLEAR, 32'h1);
+    wait_status(32'h00FF_0001, 32'h0);
+
+    // a failed fetch drops only the first 4,096 bytes of a longer packet, and the rest fetches again
+    u_memory.faults.push_back('{tenant: records[file_base[2] + 2].tenant, burst: 3, beat: 0, resp: 2});
+    u_memory.faults_once = 1;
+    split = send(file_base[2] + 2, 16, 0);
+    u_egress.expect_record(split.parts[1]);
+    wait_quiet();
+    expect_fetches(records[file_base[2] + 2].tenant, 2);
+    wait_status(32'h00FF_FF01, {8'h0, 8'd1, records[file_base[2] + 2].tenant[7:0], 8'h1});
     u_apb.write(ERROR_CLEAR, 32'h1);
     wait_status(32'h00FF_0001, 32'h0);
 
@@ -1208,7 +1239,7 @@ module koel_lze_tb;
     case (test_name)
       "two_positions": case_files = '{"two_positions", "phrases"};
       "prefixes":      case_files = '{"empty_prefix", "prefix_lengths"};
-      "errors":        case_files = '{"errors", "bad_header"};
+      "errors":        case_files = '{"errors", "bad_header", "records"};
       "invalidate":    case_files = '{"invalidate", "tenants"};
       "tenants":       case_files = '{"tenants", "records"};
       "mbist":         case_files = '{"tenants"};

@@ -47,6 +47,7 @@ module lze_tb_axi_memory
   } fault_t;
 
   fault_t      faults [$];
+  bit          faults_once   = 0;
 
   // ==========================================================================
   // Fetch log
@@ -200,9 +201,11 @@ module lze_tb_axi_memory
         else if (burst != 0 && (tenant != fetch_tenant || burst != next_burst))
           fail($sformatf("m_axi burst %0d of tenant %0h, expected burst %0d of tenant %0h",
                          burst, tenant, next_burst, fetch_tenant));
-        // a request decided in the failing beat's cycle or the next may still go out
-        if (burst != 0 && fetch_failed && ar_rise > failed_at + 1)
+        // A request decided before the failing beat has passed the input register may still go
+        // out; arvalid is seen here one edge after the design raises it, so three edges are allowed.
+        if (burst != 0 && fetch_failed && ar_rise > failed_at + 3)
           fail($sformatf("burst %0d of tenant %0h issued after the fetch failed at cycle %0d", burst, tenant, failed_at));
+        trace($sformatf("m_axi burst %0d of tenant %0h accepted, arvalid rose at cycle %0d", burst, tenant, ar_rise));
         fetch_tenant = tenant;
         next_burst   = burst + 1;
         if (burst == 0)
@@ -227,9 +230,14 @@ module lze_tb_axi_memory
 
       if (rvalid && rready) begin
         beats_total++;
+        if (rresp != 2'b00 && faults_once) begin
+          faults.delete();
+          faults_once = 0;
+        end
         if (!fetch_failed && (rresp != 2'b00 || (pending[0].burst == 0 && beat == 0 && !header_valid(rdata)))) begin
           fetch_failed = 1;
           failed_at    = cycle;
+          trace($sformatf("fetch of tenant %0h fails on burst %0d beat %0d", pending[0].tenant, pending[0].burst, beat));
         end
         if (rlast) begin
           burst_t item;
