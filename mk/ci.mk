@@ -42,7 +42,7 @@ ci-early-lane: ci-layout-lane
 	    --out $(CI_DIR)/lze_lane_early -j $(CI_CORES)
 
 ci-early-top: ci-layout-lane
-	$(MAKE) place-top
+	$(MAKE) place-top views-lane
 	signoff run signoff/koel_lze.toml --early $(TOP_DIR)/8_detail_place.def \
 	    --out $(CI_DIR)/koel_lze_early -j $(CI_CORES)
 
