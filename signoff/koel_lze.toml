@@ -149,3 +149,20 @@ reason = "scan flip-flops and chains are added in the layout, after synthesis"
 workload = "test=workload"
 from_ns  = "peak_start_ns"
 to_ns    = "peak_end_ns"
+
+# ============================================================================
+# Structure
+# ============================================================================
+# The read master issues only 16-beat INCR bursts of 32-byte beats.
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_arlen", "m_axi_arsize", "m_axi_arburst"]
+reason = "fixed burst attributes of the AXI4 read master: 16 beats of 32 bytes, INCR"
+
+# No register holds bits 14:8 of a write: IMAGE_BASE_LO takes 31:15, the
+# others take bit 0 or bits 7:0.
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]",
+          "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]"]
+reason = "APB write data bits that no register of the map holds"
