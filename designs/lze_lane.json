@@ -65,7 +65,8 @@
       "+test=resets",
       "+test=backpressure",
       "+test=mbist",
-      "+test=mbist +mbist_fault=u_lane0"
+      "+test=mbist +mbist_fault=u_lane0",
+      "+test=mbist +mbist_fault=u_store"
     ]
   },
   "spec": "doc/spec.rst",
