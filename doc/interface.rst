@@ -121,9 +121,12 @@ the fetch writes the store at the highest priority.
 
 A fetch fails when any beat has an RRESP other than OKAY, or when row 0 is not a
 valid header (format word ``0x315A4C4B`` in bytes [9:6], 256 in bytes [3:2], 32
-in bytes [5:4], and a prefix length of at most 12,288 in bytes [1:0]). After
-the failing beat the fetch issues no further burst. It accepts the beats of all
-bursts already issued and then ends, and its data is never loaded or sent.
+in bytes [5:4], and a prefix length of at most 12,288 in bytes [1:0]). RRESP passes
+an input register before the fetch reads it, so a burst request raised in the
+cycle after the failing beat is still sent (a raised ``m_axi_arvalid`` is held
+to its handshake): at most one burst follows the failing beat, and from the
+second cycle after it the fetch raises no request. It accepts the beats of all
+bursts issued and then ends, and its data is never loaded or sent.
 
 1.5 APB registers
 -----------------
@@ -408,8 +411,9 @@ Case                               Outcome
 =================================  ==========================================================
 Packet over 4,096 bytes            Cut into records of 256 beats and a remainder, each with
                                    the packet's TUSER, sent in order.
-``RRESP`` error on any beat        The fetch fails, issues no further burst, and ends
-                                   when the bursts already issued have returned. Its
+``RRESP`` error on any beat        The fetch fails, issues at most one further burst
+                                   (section 1.4), and ends when the bursts issued
+                                   have returned. Its
                                    slot is freed, never resident.
 Invalid header                     The fetch fails in the same way.
 Failed fetch, record waiting       The record is consumed to its TLAST or its 256th

@@ -480,8 +480,9 @@ One fetch runs at a time as 43 INCR bursts of 16 beats of 32 bytes, with up to
 four outstanding. Burst k reads ``IMAGE_BASE + tenant × 32,768 + k × 512``, so
 no burst crosses a 4 KB boundary. An error response (``RRESP`` other than OKAY)
 on any beat, or an invalid header in beat 0, fails the fetch. The fetch then
-issues no further burst, accepts every outstanding beat, and ends after the
-last of them. Its slot is freed without becoming resident, and the failure
+raises no burst request from the second cycle after the failing beat (RRESP is
+registered first, so one request raised in the cycle after it is still sent),
+accepts every outstanding beat, and ends after the last of them. Its slot is freed without becoming resident, and the failure
 sets the sticky error flag, the tenant and the error count in ``STATUS``. The
 record waiting at the ingress head for that tenant is consumed up to its end
 (TLAST or its 256th beat) and dropped without egress. The rest of a longer
