@@ -472,8 +472,18 @@ module lze_distributor (
   // Protocol checks
   // ------------------------------------------------------------------------
 
+  // State before the first reset is arbitrary, so the checks below start
+  // once a reset has been applied
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A record goes only to an idle lane that holds its tenant's resident slot
-  a_send_resident: assert property (@(posedge clk) disable iff (!rst_n)
+  a_send_resident: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     (commit && (action_q == ACT_SEND)) |->
       (look_resident && (look_resident_slot == slot_q) && !busy_q[lane_q] &&
        lane_holds[lane_q] && (lane_slot[2*lane_q +: 2] == slot_q)));

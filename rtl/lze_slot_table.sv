@@ -256,13 +256,23 @@ module lze_slot_table (
   // Protocol checks
   // ------------------------------------------------------------------------
 
+  // State before the first reset is arbitrary, so the checks below start
+  // once a reset has been applied
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A load starts only from a resident slot
-  a_load_resident: assert property (@(posedge clk) disable iff (!rst_n)
+  a_load_resident: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     hold_valid |-> (state_q[hold_slot] == RESIDENT));
 
   // No lane names a free or filling slot
   for (genvar l = 0; l < 4; l++) begin : g_check
-    a_image_held: assert property (@(posedge clk) disable iff (!rst_n)
+    a_image_held: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       holds_q[l] |-> ((state_q[image_q[l]] == RESIDENT) || (state_q[image_q[l]] == STALE)));
   end
 

@@ -73,7 +73,17 @@ module lze_store (
   assign mg_take     = mg_hit & ~wr_hit & ~ld_hit;
   assign mg_rd_grant = |mg_take;
 
-  a_load_meets_no_fetch: assert property (@(posedge clk) disable iff (!rst_n)
+  // State before the first reset is arbitrary, so the checks below start
+  // once a reset has been applied
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  a_load_meets_no_fetch: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !(ld_rd_valid && wr_valid && (ld_rd_slot == wr_slot)));
 
   always_comb begin
