@@ -424,12 +424,75 @@ module koel_lze_tb;
     return item.last_out - item.first_in;
   endfunction
 
+  // Round robin on the egress. The egress is held once every record has sent its table, so each
+  // lane fills its packer and has a beat ready when the egress opens again. The first two beats
+  // then come from the output and skid registers, and from the second beat on each beat must come
+  // from the record after the previous one in a rotation over all of them.
+  task automatic check_rotation(int first, int stream, int count);
+    packet_c group [$];
+    bit      tables_sent;
+    int      waited;
+    int      beats;
+    string   seen;
+
+    for (int i = 0; i < count; i++)
+      group.push_back(send(first + i, stream + i));
+
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      tables_sent = 1;
+      foreach (group[i])
+        if (group[i].parts[0].done || u_egress.beat_index[stream + i] <= TABLE_BEATS)
+          tables_sent = 0;
+    end while (!tables_sent && waited < 20000);
+    if (!tables_sent)
+      fail("rotation: the records did not all reach their tokens, so the case missed its window");
+
+    u_egress.hold = 1;
+    wait_cycles(200);
+    u_egress.order.delete();
+    u_egress.watch_order = 1;
+    u_egress.hold = 0;
+    beats  = 1 + 2 * count;
+    waited = 0;
+    while (u_egress.order.size() < beats && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    u_egress.watch_order = 0;
+
+    seen = "";
+    foreach (u_egress.order[i])
+      seen = {seen, $sformatf(" %0d", u_egress.order[i])};
+    trace($sformatf("rotation: streams of the beats after the hold:%s", seen));
+    if (u_egress.order.size() < beats) begin
+      fail($sformatf("rotation: %0d beats after the hold, expected %0d", u_egress.order.size(), beats));
+    end else begin
+      for (int i = 1; i <= count; i++) begin
+        for (int k = i + 1; k <= count; k++)
+          if (u_egress.order[i] == u_egress.order[k])
+            fail($sformatf("rotation: beats %0d and %0d after the hold both carry stream %0d with %0d lanes ready, streams%s",
+                           i, k, u_egress.order[i], count, seen));
+        if (u_egress.order[i + count] != u_egress.order[i])
+          fail($sformatf("rotation: beat %0d after the hold carries stream %0d, %0d beats earlier stream %0d, streams%s",
+                         i + count, u_egress.order[i + count], count, u_egress.order[i], seen));
+      end
+    end
+    foreach (group[i])
+      if (group[i].parts[0].done)
+        fail($sformatf("rotation: stream %0d ended inside the window, so not every lane had a beat ready",
+                       stream + i));
+    wait_quiet(60000);
+  endtask
+
   // ==========================================================================
   // Runs
   // ==========================================================================
 
   // --------------------------------------------------------------------------
-  // workload: lanes 0-2 on random 4 KB records, a fetch and a load into lane 3
+  // workload: lanes 0-2 on random 4 KB records, a fetch and a load into lane 3, then round robin
   // --------------------------------------------------------------------------
 
   task automatic run_workload();
@@ -498,6 +561,9 @@ module koel_lze_tb;
     // lane 0 alone on its 4 KB record, for a window in which that lane runs at full rate
     $display("FIGURE lane_start_ns %0d", longint'(peak[0].parts[0].first_in_ns));
     $display("FIGURE lane_end_ns %0d", longint'(peak[0].parts[0].last_out_ns));
+
+    // the four records again, one on each lane, for the egress order
+    check_rotation(4, 8, 4);
   endtask
 
   // --------------------------------------------------------------------------

@@ -38,6 +38,10 @@ module lze_tb_egress
   bit      table_fault    [256];
   byte unsigned window    [256][WINDOW_BYTES];
 
+  // Streams of the transferred beats, kept while watched
+  bit          watch_order = 0;
+  int          order [$];
+
   bit          held       = 0;
   logic [127:0] held_data = '0;
   logic [15:0] held_keep  = '0;
@@ -261,6 +265,8 @@ module lze_tb_egress
       if (tvalid && tready) begin
         beats_done++;
         last_transfer = cycle;
+        if (watch_order)
+          order.push_back(tuser[7:0]);
         check_beat();
       end
     end else begin
