@@ -114,7 +114,9 @@ invalidated during that fetch, in which case the record fetches again.
 An image fetch reads 43 bursts of 16 beats of 32 bytes. Burst k, from 0 to 42,
 has the address ``IMAGE_BASE + tenant × 32,768 + k × 512``, so no burst crosses
 a 4 KB boundary. Up to four bursts are outstanding, and one fetch runs at a
-time. Beat j of burst k is image row 16k + j.
+time. Beat j of burst k is image row 16k + j. A burst request is raised only
+in a cycle after ``m_axi_arvalid`` was low, so requests come at most every
+other cycle.
 
 ``m_axi_rready`` is registered and high in every cycle outside reset, because
 the fetch writes the store at the highest priority.

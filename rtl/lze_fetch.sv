@@ -68,8 +68,7 @@ module lze_fetch (
 
   // After an error or a bad header no further burst is issued, and the
   // fetch ends once every burst it has issued has returned. Whether another
-  // burst may go is kept in a flip-flop, formed from the next state, so
-  // m_axi_arready meets only one gate before the address register.
+  // burst may go is kept in a flip-flop, formed from the next state.
   logic       may_issue_q;
   logic       base_ready_q;
   logic [5:0] issued_next;
@@ -78,7 +77,10 @@ module lze_fetch (
   logic       may_after_issue;
   logic       may_after_wait;
 
-  assign ar_next = may_issue_q && (!m_axi_arvalid || m_axi_arready);
+  // A burst is raised only while no request is pending, so m_axi_arready
+  // reaches nothing but m_axi_arvalid. A request every other cycle is far
+  // more than the 16 beats of a burst need.
+  assign ar_next = may_issue_q && !m_axi_arvalid;
 
   // Both outcomes of this cycle's issue are formed from registers, and the
   // issue only selects between them.
@@ -189,8 +191,7 @@ module lze_fetch (
     end
   end
 
-  // The address register loads through a clock gate, so m_axi_arready
-  // reaches its 40 bits only through the gate's enable. The gate is open in
+  // The address register loads through a clock gate, which is open in
   // reset, so that the address resets.
   logic ar_clk;
 
