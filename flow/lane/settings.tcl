@@ -9,14 +9,14 @@ set macro_masters      {fakeram_256x128 fakeram_256x64}
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# 2,816 sites by 675 rows (1:1.199). The first placement of the lane held
-# 5,771 um2 of cells and 8,580 um2 of macros and taps, 55.4% of the first
-# outline (146.88 by 176.04 um). With about 350 um2 more from the clock tree
-# and SRAM hold repair, this outline puts the routed lane at 53%. The width
-# is a multiple of 0.432 um, so that the lane's M5 pins fall on the top's
-# tracks. The core keeps one row free at the south and north edges.
-set die_width          152.064
-set die_height         182.250
+# 2,896 sites by 695 rows (1:1.1999). The first full pass routed 6,936 um2
+# of cells with 8,539 um2 of macros and taps, 56.0% of the 152.064 by
+# 182.25 um outline that placement had set, so the core is enlarged by 5.9%
+# to put the routed lane at 53%. The width is a multiple of 0.432 um, so
+# that the lane's M5 pins fall on the top's tracks. The core keeps one row
+# free at the south and north edges.
+set die_width          156.384
+set die_height         187.650
 set max_aspect         1.2
 set target_utilization 53.0
 set core_margin        0.270

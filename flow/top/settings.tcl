@@ -10,12 +10,12 @@ set block_master       lze_lane
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# 8,896 sites by 1,586 rows. Two lanes of 182.25 um stand in each column,
+# 9,056 sites by 1,626 rows. Two lanes of 187.65 um stand in each column,
 # inside a core that keeps one row free at the south and north edges, so the
 # spine between them is 63.18 um high. The width is a multiple of 0.432 um,
 # so that the east lanes' pins fall on tracks.
-set die_width          480.384
-set die_height         428.220
+set die_width          489.024
+set die_height         439.020
 set core_margin        0.270
 
 # ----------------------------------------------------------------------------
