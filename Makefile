@@ -6,6 +6,6 @@
 BUILD ?= build
 
 .PHONY: all
-all: bench
+all: bench signoff
 
 include $(sort $(wildcard mk/*.mk))

@@ -228,9 +228,18 @@ cts-top: $(top_DIR)/9_cts.odb
 final-top: route-top
 
 # Every level from its RTL to GDS, then the sign-off command on the lane and
-# then on the top, which reads the lane's run. One run at a time, since a
-# whole run takes tens of GB.
+# then on the top, which reads the lane's run, and the project's own checks.
+# One sign-off run at a time, since a whole run takes tens of GB. A failing
+# run does not stop the next, and the target fails at the end.
 SIGNOFF_JOBS ?= 4
 signoff: route-lane views-lane route-top signoff/koel_lze.bumps.toml
-	signoff run signoff/lze_lane.toml --out $(BUILD)/signoff/lze_lane -j $(SIGNOFF_JOBS)
-	signoff run signoff/koel_lze.toml --out $(BUILD)/signoff/koel_lze -j $(SIGNOFF_JOBS)
+	@failed=""; \
+	signoff run signoff/lze_lane.toml --out $(BUILD)/signoff/lze_lane -j $(SIGNOFF_JOBS) || failed="$$failed lze_lane"; \
+	signoff run signoff/koel_lze.toml --out $(BUILD)/signoff/koel_lze -j $(SIGNOFF_JOBS) || failed="$$failed koel_lze"; \
+	$(MAKE) --no-print-directory checks check-floorplan-lane check-floorplan-top || failed="$$failed checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+
+# The run record that the sign-off command compares its figures with
+.PHONY: signoff-record
+signoff-record: scripts/signoff_figures.py
+	$(PYTHON) scripts/signoff_figures.py --out runs/signoff.csv $(BUILD)/signoff/lze_lane $(BUILD)/signoff/koel_lze
