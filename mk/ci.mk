@@ -7,18 +7,18 @@ CI_DIR   ?= $(BUILD)/ci
 CI_CORES ?= 8
 
 # ============================================================================
-# Function: lock, design, bench and mutants at both levels
+# Function: lock, design, bench, coverage and mutants at both levels
 # ============================================================================
 # The lane is tested where it stands, by the top's bench, and the top's
 # mutants are drawn over the lane's modules too, so the lane runs no draw of
 # its own here.
 .PHONY: ci-function-top ci-function-lane
 ci-function-top:
-	signoff run signoff/koel_lze.toml --only lock,design,bench,mutants \
+	signoff run signoff/koel_lze.toml --only lock,design,bench,coverage,mutants \
 	    --out $(CI_DIR)/koel_lze_function -j $(CI_CORES)
 
 ci-function-lane:
-	signoff run signoff/lze_lane.toml --only lock,design,bench \
+	signoff run signoff/lze_lane.toml --only lock,design,bench,coverage \
 	    --out $(CI_DIR)/lze_lane_function -j $(CI_CORES)
 
 # ============================================================================
