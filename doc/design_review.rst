@@ -64,12 +64,12 @@ gives each failing case, its severity, the fix, and the run that covers it.
 |     |                                          |          | every store SRAM counts at its full  | sign-off runs.                 |
 |     |                                          |          | power (A3).                          |                                |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
-| R9  | A 142 by 170 um lane with 4,100 um2 of   | medium   | The first outline (147 by 176 um)    | Floorplan check's utilization, |
-|     | cells is at 51.9% before scan, repair,   |          | took 16% growth and a hold           | placed cell count against the  |
-|     | the clock tree and about 3,400 hold      |          | allowance, the outline is set again  | plan, and hold slack at FF.    |
-|     | buffers, which raise it to 55 to 57%.    |          | from placement (152.064 by 182.25 um |                                |
-|     |                                          |          | after the first), and SRAM clock     |                                |
-|     |                                          |          | pins arrive early.                   |                                |
+| R9  | A 142 by 170 um lane with 4,100 um2 of   | medium   | The first outline (147 by 176 um)    | Floorplan check's utilization  |
+|     | cells is at 51.9% before scan, repair,   |          | took 16% growth and a hold           | on the routed lane (52.8% in   |
+|     | the clock tree and about 3,400 hold      |          | allowance, the outline was set again | run L5), placed cell count     |
+|     | buffers, which raise it to 55 to 57%.    |          | from the first full pass (156.384 by | against the plan, and hold     |
+|     |                                          |          | 187.65 um), and SRAM clock pins      | slack at FF.                   |
+|     |                                          |          | arrive early.                        |                                |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
 | S1  | A lane's stream and slot are released    | high     | The lane stays busy, holding its     | Slot protocol model (C6), the  |
 |     | when its last token leaves the lane,     |          | stream and its slot reference, until | egress_held case and the       |

@@ -700,7 +700,7 @@ it before functional traffic.
 7.1 Top
 -------
 
-The top is rectangular, 480.384 by 428.22 um, with one free row of 0.27 um at
+The top is rectangular, 489.024 by 439.02 um, with one free row of 0.27 um at
 the south and north edges. A horizontal spine 63.18 um high crosses it at
 mid-height from the west edge to the east edge. Lanes 0 and 2 lie south of the
 spine in orientation R0 with their ports on their north edges, and lanes 1 and
@@ -737,7 +737,7 @@ at a time.
 7.2 Lane
 --------
 
-The lane is 152.064 by 182.25 um (1:1.2). The window banks stand at the lane's
+The lane is 156.384 by 187.65 um (1:1.2). The window banks stand at the lane's
 far edge as two facing pairs, the hash banks on top of them in the same
 columns, and the comparators and rotators in the strip between the pairs. All
 ports are on the spine edge on M5, the record and token ports to the west
@@ -797,25 +797,27 @@ open.
 The first outline (146.88 by 176.04 um) was sized from the planned 4,100 um2
 of synthesized cells with 16% growth from scan, repair and the clock tree and
 an allowance for hold buffers. Its first placement held 5,771 um2 of cells,
-55.4% with the macros and taps, so the outline was enlarged. The present
-outline is derived below from that placement.
+55.4% with the macros and taps, so the outline was enlarged to 152.064 by
+182.25 um. The first full pass routed that outline at 56.0%, because the
+clock tree and hold repair added more than planned, and the present outline
+is derived below from that pass (run L4).
 
 =========================================================  ===========  ==========
 Item                                                        Area (um2)   Basis
 =========================================================  ===========  ==========
 Window SRAMs, 4 × 16.72 × 84.0                                  5,618   LEF
 Hash SRAMs, 4 × 16.72 × 42.0                                    2,809   LEF
-Macros and taps                                                 8,580   placement
-Cells                                                           5,771   placement
-Clock tree and SRAM hold repair                                   350   planned
-Total at routing                                               14,701   planned
-Outline, 152.064 × 182.25                                      27,714
-Utilization at placement                                        51.7%   placement
-Utilization at routing                                          53.0%   planned
+Macros and taps                                                 8,539   routed L4
+Cells after routing                                             6,936   routed L4
+Total at routing                                               15,475   routed L4
+Core for 53%                                                   29,198
+Core, 156.384 × 187.11                                         29,261
+Outline, 156.384 × 187.65                                      29,346
+Utilization at routing                                          52.8%   routed L5
 =========================================================  ===========  ==========
 
 The width is a multiple of 0.432 um, so that the lane's M5 pins fall on the
-top's tracks, and the ratio of 1:1.199 stays within the requirement of 1:1.2.
+top's tracks, and the ratio of 1:1.1999 stays within the requirement of 1:1.2.
 
 9.2 Top outline
 ---------------
@@ -825,16 +827,16 @@ The top's area is shared out below.
 =========================================================  ===========  =========
 Item                                                        Area (um2)   Basis
 =========================================================  ===========  =========
-Four lanes, 4 × 152.064 × 182.25                              110,855   outline
+Four lanes, 4 × 156.384 × 187.65                              117,382   outline
 Store SRAMs, 12 × 33.25 × 84.0                                 33,516   LEF
-Spine, strip, channels and the top's 16,000 own cells          61,339   planned
-Outline, 480.384 × 428.22                                     205,710   outline
+Spine, strip, channels and the top's 16,000 own cells          63,793   planned
+Outline, 489.024 × 439.02                                     214,691   outline
 =========================================================  ===========  =========
 
 The width is the clock strip, two lanes, two channels of 10.8 um and the
-store's 146.016 um (8.64 + 152.064 + 10.8 + 146.016 + 10.8 + 152.064). The
+store's 146.016 um (8.64 + 156.384 + 10.8 + 146.016 + 10.8 + 156.384). The
 height is two lanes, the 63.18 um spine and a free row at each edge
-(0.27 + 182.25 + 63.18 + 182.25 + 0.27). The
+(0.27 + 187.65 + 63.18 + 187.65 + 0.27). The
 spine carries the shared load bus (256 bits), the record bus (128 bits), four
 token ports and the ingress and egress, and holds the top's own logic. Lanes
 face each other only across the spine or across the store, so the only plain
