@@ -356,6 +356,7 @@ def check_channels(design, cells, settings, report):
     boxes = {name: bbox(c, cells) for name, c in macros.items() if c["x"] is not None}
     lanes = [name for name, c in macros.items() if c["master"] == settings.get("block_master")]
     wide = []
+    widest = 0.0
     for lane in lanes:
         box = boxes[lane]
         for side in ("west", "east"):
@@ -369,10 +370,11 @@ def check_channels(design, cells, settings, report):
             edge = box[0] - design["die"][0] if side == "west" else design["die"][2] - box[2]
             gaps.append(edge)
             gap = min(gaps)
+            widest = max(widest, gap)
             if gap > limit + 1e-6:
                 wide.append(f"{lane} {side} {gap:.2f} um")
     report.result("lane_channels", not wide,
-                  f"channels beside lanes at most {limit} um" if not wide else "; ".join(wide))
+                  f"channels beside lanes at most {limit} um (widest {widest:.2f} um)" if not wide else "; ".join(wide))
 
 
 def check_pins(design, settings, report):
