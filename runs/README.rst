@@ -17,12 +17,23 @@ Run    Level  Stage reached        Setup WNS    Setup TNS   Hold         Overflo
 =====  =====  ===================  ===========  ==========  ===========  ==========  =====  ==================  =======================
 L1     lane   GDS, sign-off        +32 ps       0           +6.8 ps      21 edges    0      6,611 um2 (54.9%)   ``lane_first_pass.rst``
 L2     lane   GDS, sign-off        +32 ps       0           +6.8 ps      23 edges    0      6,630 um2 (55%)     ``lane_first_pass.rst``
-L3     lane   GDS                  +14 ps GR    0           +11 ps GR    0           0      15,223 um2 GR       ``lane_grid.rst``
+L3     lane   GDS                  +14 ps GR    0           +11 ps GR    0           0      15,223 um2 GR       ``lane_first_pass.rst``
 T1     top    clock tree           not run      not run     not run      not run     --     --                  ``top_first_pass.rst``
 T2     top    global route (fail)  -183 ps GR   --          --           GRT-0232    --     --                  ``top_first_pass.rst``
-T3     top    GDS, sign-off        see record   see record  see record   12 edges    0      see record          ``top_first_pass.rst``
+T3     top    GDS, sign-off        not kept     not kept    not kept     12 edges    0      not kept            ``top_first_pass.rst``
+L4     lane   GDS, sign-off        not kept     not kept    not kept     not kept    0      not kept            ``signoff_pass.rst``
+T4     top    GDS, sign-off        +16.6 ps     0           +18.9 ps     not kept    0      not kept            ``signoff_pass.rst``
+L5     lane   GDS, SIGNOFF PASS    +24.3 ps     0           +14.6 ps     0           0      6,893 um2 (52.8%)   ``signoff_pass.rst``
+L6     lane   GDS, SIGNOFF PASS    +24.3 ps     0           +14.6 ps     0           0      6,893 um2 (52.8%)   ``signoff_pass.rst``
+T5     top    GDS, sign-off        +8.1 ps      0           +17.5 ps     19 edges    0      4,015 um2 (72.1%)   ``signoff_pass.rst``
+T6     top    GDS, sign-off        T6_SETUP     0           T6_HOLD      19 edges    0      4,015 um2 (72.1%)   ``signoff_pass.rst``
 =====  =====  ===================  ===========  ==========  ===========  ==========  =====  ==================  =======================
 
 The overflow figures are edges over the capacity that the global router
 keeps for itself, on which the router reported free tracks left, so no
 edge was over its real capacity.
+
+The top's area is its own standard cells, and its utilization counts the
+lanes as macros. The synthesis runs that compare lane sizes are recorded in
+``lane_size.rst``, and the mutants that survive the sign-off runs in
+``mutant_survivors.rst``.

@@ -93,3 +93,15 @@ reports egress beats for a record that is not open, after the reset in the
 middle of that test (``egress beat for stream 15, tenant 61, which has no
 open record``, cycle 7,821 on); the synthesized netlist passes the same
 test, and the equivalence check passes on the routed netlist.
+
+5. Grid and timing ECO (L3)
+---------------------------
+
+The drop of run L2 peaked where the SRAMs take their current through the M5
+straps that cross their M4 supply pins. The M5 strap pitch over the lane was
+halved, which took the drop from 0.81% to 0.31% of the supply. A timing ECO
+stage was added after detailed routing. It reads the router's extracted
+wires, repairs setup against the functional constraints with a 10 ps margin
+and hold at SS and FF, and routes the changed nets again. Run L3 stopped at
+GDS. Its figures in the run table come from the flow's own estimate after
+global routing.

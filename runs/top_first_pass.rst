@@ -71,4 +71,5 @@ credit, so each of some 600 input bits needed 80 to 90 ps.
 4. Sign-off
 -----------
 
-See the sign-off excerpt (``top_signoff.rst``).
+The figures of the first sign-off run (T3) were not kept beyond the run
+table. The later runs T4 and T5 are recorded in ``signoff_pass.rst``.
