@@ -26,7 +26,7 @@ T4     top    GDS, sign-off        +16.6 ps     0           +18.9 ps     not kep
 L5     lane   GDS, SIGNOFF PASS    +24.3 ps     0           +14.6 ps     0           0      6,893 um2 (52.8%)   ``signoff_pass.rst``
 L6     lane   GDS, SIGNOFF PASS    +24.3 ps     0           +14.6 ps     0           0      6,893 um2 (52.8%)   ``signoff_pass.rst``
 T5     top    GDS, sign-off        +8.1 ps      0           +17.5 ps     19 edges    0      4,015 um2 (72.1%)   ``signoff_pass.rst``
-T6     top    GDS, sign-off        T6_SETUP     0           T6_HOLD      19 edges    0      4,015 um2 (72.1%)   ``signoff_pass.rst``
+T6     top    GDS, SIGNOFF PASS    +8.1 ps      0           +17.5 ps     19 edges    0      4,015 um2 (72.1%)   ``signoff_pass.rst``
 =====  =====  ===================  ===========  ==========  ===========  ==========  =====  ==================  =======================
 
 The overflow figures are edges over the capacity that the global router
@@ -37,3 +37,6 @@ The top's area is its own standard cells, and its utilization counts the
 lanes as macros. The synthesis runs that compare lane sizes are recorded in
 ``lane_size.rst``, and the mutants that survive the sign-off runs in
 ``mutant_survivors.rst``.
+``koel_lze.png`` is the top's layout picture from the flow's last stage, and
+``koel_lze_ir_vdd.png`` the top's VDD drop at 1.25 times peak, drawn by
+``scripts/ir_budget.py`` from run T6's drop.

@@ -3,7 +3,7 @@ Sign-off of both levels
 
 Both levels were rebuilt from the committed files, first on the outlines of
 the first full pass (runs L4 and T4) and then on the lane outline set again
-from that pass (runs L5 and T5). Each level was judged by the sign-off
+from that pass (runs L5 to L6 and T5 to T6). Each level was judged by the sign-off
 command in all three modes at SS, TT and FF, the lane first, since the top
 reads the lane's run. Each run used its own output folder, and the layout
 steps ran at a fixed thread count.
@@ -70,4 +70,52 @@ is far more than 16-beat bursts need, and the bench's fetch figures did not
 change. The ECO stage then closed at +10.6 ps setup and +19.3 ps hold on the
 router's extracted wires.
 
-The RTL was frozen after this change.
+The RTL was frozen after this change, at commit 5ef6873.
+
+3. Final runs (L6, T5, T6)
+--------------------------
+
+Both levels were built again from commit 48de992 in an empty build folder,
+at four layout threads, and judged again. The lane's run L6 gave the same
+figures as L5, and the top's layout picture was the same file as before.
+The lane passed every check.
+
+The top's run T5 passed every check but ``levels`` and ``record``, which
+failed only because their open items were still listed::
+
+    fail pending/*: nothing fails under the pending row koel_lze:levels: remove the row
+    SIGNOFF FAIL koel_lze (not signed off): 28 passed; failed: levels, record
+
+T5 wrote the top's figures into the run record, and both items were closed.
+Run T6 then compared its figures with that record and gave the verdict
+below.
+
+::
+
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS koel_lze: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The table gives the worst slack of each mode and corner at both levels,
+over register and port paths.
+
+======  =======  ============  ============  ============  ============
+Mode    Corner   Lane setup    Lane hold     Top setup     Top hold
+======  =======  ============  ============  ============  ============
+bist    FF       +156.6 ps     +14.6 ps      +178.5 ps     +17.5 ps
+bist    SS       +24.3 ps      +28.2 ps      +8.1 ps       +53.0 ps
+bist    TT       +108.1 ps     +23.4 ps      +115.4 ps     +33.4 ps
+func    FF       +156.6 ps     +14.6 ps      +178.5 ps     +17.5 ps
+func    SS       +24.3 ps      +28.2 ps      +8.1 ps       +53.0 ps
+func    TT       +108.1 ps     +23.4 ps      +115.4 ps     +33.4 ps
+shift   FF       +3793.0 ps    +14.6 ps      +4643.4 ps    +17.5 ps
+shift   SS       +3660.7 ps    +28.2 ps      +4277.1 ps    +53.0 ps
+shift   TT       +3744.5 ps    +23.4 ps      +4512.8 ps    +33.4 ps
+======  =======  ============  ============  ============  ============
+
+The drop at peak was 0.26% on each of the lane's rails, and 1.58% (VDD) and
+1.17% (VSS) at the top over the bumps' feed points. DRC found no violation at either level
+(the deck's markers in rules that stock blocks break too are not judged).
+The run summaries are in ``excerpts/lze_lane_summary.txt`` and
+``excerpts/koel_lze_summary.txt``, and the project's checks on the same
+layouts in ``excerpts/checks.txt``.
