@@ -46,6 +46,15 @@ ci-early-top: ci-layout-lane
 	signoff run signoff/koel_lze.toml --early $(TOP_DIR)/8_detail_place.def \
 	    --out $(CI_DIR)/koel_lze_early -j $(CI_CORES)
 
-.PHONY: ci
-ci: ci-function-top ci-function-lane ci-layout-lane ci-equivalence-lane ci-early-lane ci-early-top
+# The top's function checks, mostly mutants, run beside the rest, which goes
+# in order because its steps share the lane's build folder
+.PHONY: ci ci-chain
+ci:
+	@$(MAKE) --no-print-directory -j 2 ci-function-top ci-chain
 	@echo "CI PASS"
+
+ci-chain:
+	$(MAKE) --no-print-directory ci-function-lane
+	$(MAKE) --no-print-directory ci-equivalence-lane
+	$(MAKE) --no-print-directory ci-early-lane
+	$(MAKE) --no-print-directory ci-early-top
