@@ -140,6 +140,17 @@ estimate_parasitics -placement
 report_clock_arrivals $results/reports/cts_clock_before_repair.txt
 
 # ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+# Chains stitched by location cross from leaf to leaf at every few flip-flops,
+# and each such connection then wanted hold buffers for the clock arrival
+# between leaves and the derates below their common point
+source $flow_dir/scan.tcl
+find_domains
+order_chains_by_leaf $scan_band $results/scan_chains.txt
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Timing and hold repair
 # ----------------------------------------------------------------------------
 # Every port that switches gets a buffer of its own; repair had left a few

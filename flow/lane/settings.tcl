@@ -79,6 +79,7 @@ set place_density      0.62
 set max_fanout         24
 set scan_chains        {clk {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {scan_in[2] scan_out[2]} {scan_in[3] scan_out[3]}}}
 set async_inputs       {}
+set scan_band          40.0
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair

@@ -103,6 +103,7 @@ set scan_chains {
     pclk {{scan_in[19] scan_out[19]}}
 }
 set async_inputs       {rst_n presetn}
+set scan_band          40.0
 
 # ----------------------------------------------------------------------------
 # Clock trunk, tree and repair
