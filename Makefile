@@ -8,4 +8,7 @@ BUILD ?= build
 .PHONY: all
 all: bench signoff
 
-include $(sort $(wildcard mk/*.mk))
+# The Python environment comes first, since other rules name it as a
+# prerequisite
+include mk/python.mk
+include $(filter-out mk/python.mk,$(sort $(wildcard mk/*.mk)))

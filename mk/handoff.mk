@@ -5,7 +5,6 @@
 
 HANDOFF_DIR    ?= $(BUILD)/handoff
 HANDOFF_MODES  := func shift bist
-HANDOFF_PYTHON := $(HANDOFF_DIR)/python/bin/python
 STA            ?= sta
 KLAYOUT_TECH    = $(PLATFORM_DIR)/KLayout/asap7.lyt
 
@@ -117,15 +116,15 @@ $(2)_HANDOFF_VIEWS := $$(addprefix $$($(1)_HANDOFF)/$(2),.gds .lef .v $$(foreach
 # constraints by OpenSTA in each mode. A warning about a hand-off file
 # fails the read as an error does.
 $$($(1)_HANDOFF)/readback/gds.txt: $$($(1)_HANDOFF)/$(2).gds $(foreach block,$(4),$$(lane_HANDOFF)/$(block).gds) \
-                                   scripts/handoff_layout_readback.py | $$(HANDOFF_PYTHON)
+                                   scripts/handoff_layout_readback.py | $$(PYTHON_PACKAGES)
 	@mkdir -p $$(dir $$@)
-	@$$(HANDOFF_PYTHON) scripts/handoff_layout_readback.py --design $(2) --def $$($(1)_DIR)/final/$(2).def \
+	@$$(ENV_PYTHON) scripts/handoff_layout_readback.py --design $(2) --def $$($(1)_DIR)/final/$(2).def \
 	    --gds $$< $(foreach block,$(4),--block $(block) $$(lane_HANDOFF)/$(block).gds) > $$@.log 2>&1 \
 	    && mv $$@.log $$@ && cat $$@ || { cat $$@.log; exit 1; }
 
-$$($(1)_HANDOFF)/readback/lef.txt: $$($(1)_HANDOFF)/$(2).lef scripts/handoff_layout_readback.py | $$(HANDOFF_PYTHON)
+$$($(1)_HANDOFF)/readback/lef.txt: $$($(1)_HANDOFF)/$(2).lef scripts/handoff_layout_readback.py | $$(PYTHON_PACKAGES)
 	@mkdir -p $$(dir $$@)
-	@$$(HANDOFF_PYTHON) scripts/handoff_layout_readback.py --design $(2) --def $$($(1)_DIR)/final/$(2).def \
+	@$$(ENV_PYTHON) scripts/handoff_layout_readback.py --design $(2) --def $$($(1)_DIR)/final/$(2).def \
 	    --lef $$< --tech $$(KLAYOUT_TECH) --supply-layer $$($(1)_SUPPLY) > $$@.log 2>&1 \
 	    && mv $$@.log $$@ && cat $$@ || { cat $$@.log; exit 1; }
 
@@ -159,11 +158,6 @@ judge_readback = if $(call readback_passes,$(1),$(2),$(3)); then \
 $(eval $(call handoff_views,lane,lze_lane,fakeram_256x128 fakeram_256x64,))
 $(eval $(call handoff_views,top,koel_lze,fakeram7_256x256,lze_lane))
 
-# gdstk reads the GDS that KLayout wrote; KLayout comes from the system
-$(HANDOFF_PYTHON):
-	$(PYTHON) -m venv --system-site-packages $(HANDOFF_DIR)/python
-	$(HANDOFF_DIR)/python/bin/pip install --quiet gdstk==1.0.2
-
 HANDOFF_READBACK = $(foreach level,lane top,$(addprefix $($(level)_HANDOFF)/readback/,gds.txt lef.txt $(addsuffix .txt,$(HANDOFF_MODES))))
 
 handoff: $(lze_lane_HANDOFF_VIEWS) $(koel_lze_HANDOFF_VIEWS) $(HANDOFF_READBACK)
@@ -183,18 +177,18 @@ half_of = head -c $$(( $$(stat -c %s $(1)) / 2 )) $(1) > $(2)
 
 .PHONY: $(addprefix handoff-bad-,gds lef $(BAD_TIMING))
 
-handoff-bad-gds: $(top_HANDOFF)/koel_lze.gds | $(HANDOFF_PYTHON)
+handoff-bad-gds: $(top_HANDOFF)/koel_lze.gds | $(PYTHON_PACKAGES)
 	@mkdir -p $(HANDOFF_BAD)/gds
 	@$(call half_of,$<,$(HANDOFF_BAD)/gds/koel_lze.gds)
-	@if $(HANDOFF_PYTHON) scripts/handoff_layout_readback.py --design koel_lze --def $(top_DIR)/final/koel_lze.def \
+	@if $(ENV_PYTHON) scripts/handoff_layout_readback.py --design koel_lze --def $(top_DIR)/final/koel_lze.def \
 	        --gds $(HANDOFF_BAD)/gds/koel_lze.gds > $(HANDOFF_BAD)/gds.txt 2>&1; then \
 	    cat $(HANDOFF_BAD)/gds.txt; echo "handoff-bad-gds: the truncated GDS was read"; exit 1; \
 	fi; grep -E 'FAIL|Error' $(HANDOFF_BAD)/gds.txt | head -3
 
-handoff-bad-lef: $(lane_HANDOFF)/lze_lane.lef | $(HANDOFF_PYTHON)
+handoff-bad-lef: $(lane_HANDOFF)/lze_lane.lef | $(PYTHON_PACKAGES)
 	@mkdir -p $(HANDOFF_BAD)/lef
 	@$(call half_of,$<,$(HANDOFF_BAD)/lef/lze_lane.lef)
-	@if $(HANDOFF_PYTHON) scripts/handoff_layout_readback.py --design lze_lane --def $(lane_DIR)/final/lze_lane.def \
+	@if $(ENV_PYTHON) scripts/handoff_layout_readback.py --design lze_lane --def $(lane_DIR)/final/lze_lane.def \
 	        --lef $(HANDOFF_BAD)/lef/lze_lane.lef --tech $(KLAYOUT_TECH) --supply-layer M6 > $(HANDOFF_BAD)/lef.txt 2>&1; then \
 	    cat $(HANDOFF_BAD)/lef.txt; echo "handoff-bad-lef: the truncated LEF was read"; exit 1; \
 	fi; grep -E 'FAIL|Error' $(HANDOFF_BAD)/lef.txt | head -3

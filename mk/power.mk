@@ -36,13 +36,13 @@ bump-table:
 # 3. Drop maps at 1.25 times the load of each level's sign-off run
 # ----------------------------------------------------------------------------
 .PHONY: ir-maps
-ir-maps:
+ir-maps: $(PYTHON_PACKAGES)
 	@$(call need_file,$(TOP_DEF),ir-maps)
 	@$(call need_file,$(LANE_DEF),ir-maps)
-	$(PYTHON) scripts/ir_maps.py --level koel_lze --ir $(IR_TOP_RUN)/ir --def $(TOP_DEF) \
+	$(ENV_PYTHON) scripts/ir_maps.py --level koel_lze --ir $(IR_TOP_RUN)/ir --def $(TOP_DEF) \
 	    --lef $(STORE_LEF) $(LANE_LEF) --bumps doc/bumps.csv --supply $(SUPPLY_V) --scale $(IR_PEAK_SCALE) \
 	    --out runs --report $(POWER_DIR)/ir_maps_koel_lze.txt
-	$(PYTHON) scripts/ir_maps.py --level lze_lane --ir $(IR_LANE_RUN)/ir --def $(LANE_DEF) \
+	$(ENV_PYTHON) scripts/ir_maps.py --level lze_lane --ir $(IR_LANE_RUN)/ir --def $(LANE_DEF) \
 	    --lef $(LANE_LEFS) --cell 1.0 --supply $(SUPPLY_V) --scale $(IR_PEAK_SCALE) \
 	    --out runs --report $(POWER_DIR)/ir_maps_lze_lane.txt
 
