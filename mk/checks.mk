@@ -338,18 +338,26 @@ check-ir-bad:
 	    --scale $(IR_PEAK_SCALE) --limit-pct $(IR_LIMIT_PCT) --out $(CHECKS_DIR)/ir_bad && status=PASS || status=FAIL; \
 	$(call expect_failure,ir,grep -q '^FAIL VDD' $(CHECKS_DIR)/ir_bad/ir_budget.txt)
 
+# The maps beside the verdict are a step of their own, so that the verdict
+# never waits on the plotting package
+.PHONY: ir-budget-maps
+ir-budget-maps: $(PYTHON_PACKAGES)
+	$(ENV_PYTHON) scripts/ir_budget_maps.py --level lze_lane $(IR_LANE_RUN) --level koel_lze $(IR_TOP_RUN) \
+	    --scale $(IR_PEAK_SCALE) --out $(CHECKS_DIR)/ir
+
 # ----------------------------------------------------------------------------
 # All checks
 # ----------------------------------------------------------------------------
-CHECKS     := check-equivalence-lane check-equivalence-top check-scan-lane check-scan-top check-reset-x-rtl check-reset-x-netlist \
-              check-flat-timing check-slvt check-ir ir-peak
-CHECKS_BAD := check-equivalence-bad check-scan-bad check-reset-x-bad check-flat-timing-bad check-slvt-bad \
-              check-ir-bad ir-peak-bad
+CHECKS      := check-equivalence-lane check-equivalence-top check-scan-lane check-scan-top check-reset-x-rtl check-reset-x-netlist \
+               check-flat-timing check-slvt check-ir ir-peak
+CHECK_VIEWS := ir-budget-maps
+CHECKS_BAD  := check-equivalence-bad check-scan-bad check-reset-x-bad check-flat-timing-bad check-slvt-bad \
+               check-ir-bad ir-peak-bad
 
 .PHONY: checks checks-bad
 checks:
 	@failed=""; \
-	for check in $(CHECKS); do \
+	for check in $(CHECKS) $(CHECK_VIEWS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failing checks:$$failed"; exit 1; fi

@@ -9,10 +9,6 @@ import json
 import os
 import sys
 
-import matplotlib
-matplotlib.use("Agg")
-import matplotlib.pyplot as plt
-
 
 def ground(net):
     return net.upper() in ("VSS", "GND", "VGND")
@@ -26,6 +22,13 @@ def supply_volts(folder):
     return figures["ir_drop_mv"] / figures["ir_drop_pct"] * 100.0 / 1000.0
 
 
+def voltage_files(folder):
+    """Net and voltage file of each rail of a sign-off run."""
+    ir = os.path.join(folder, "ir")
+    files = sorted(f for f in os.listdir(ir) if f.endswith(".voltage.csv")) if os.path.isdir(ir) else []
+    return [(f[:-len(".voltage.csv")], os.path.join(ir, f)) for f in files]
+
+
 def read_drops(path, reference):
     """Drop in volts at each cell pin (each node if the file names no instance)."""
     rows = list(csv.DictReader(open(path)))
@@ -36,20 +39,6 @@ def read_drops(path, reference):
                        float(row["Y location"]), abs(volts - reference)))
     pins = [point[1:] for point in points if point[0]]
     return pins if pins else [point[1:] for point in points]
-
-
-def draw(points, supply, scale, title, path):
-    figure, axes = plt.subplots(figsize=(4.2, 3.6), dpi=110)
-    shown = axes.scatter([p[0] for p in points], [p[1] for p in points], s=1.5, linewidths=0,
-                         c=[100.0 * scale * p[2] / supply for p in points], cmap="inferno_r")
-    figure.colorbar(shown, ax=axes, label="drop at %.2f x peak (%% of supply)" % scale)
-    axes.set_title(title, fontsize=9)
-    axes.set_xlabel("x (um)")
-    axes.set_ylabel("y (um)")
-    axes.set_aspect("equal")
-    figure.tight_layout()
-    figure.savefig(path)
-    plt.close(figure)
 
 
 def main():
@@ -70,14 +59,12 @@ def main():
         except (OSError, ValueError) as error:
             failures.append("%s: cannot read the drop (%s)" % (name, error))
             continue
-        files = sorted(f for f in os.listdir(os.path.join(folder, "ir"))
-                       if f.endswith(".voltage.csv")) if os.path.isdir(os.path.join(folder, "ir")) else []
+        files = voltage_files(folder)
         if not files:
             failures.append("%s: no voltage file in %s/ir" % (name, folder))
             continue
-        for file in files:
-            net = file[:-len(".voltage.csv")]
-            points = read_drops(os.path.join(folder, "ir", file), 0.0 if ground(net) else supply)
+        for net, path in files:
+            points = read_drops(path, 0.0 if ground(net) else supply)
             if not points:
                 failures.append("%s %s: empty voltage file" % (name, net))
                 continue
@@ -85,8 +72,6 @@ def main():
             share = 100.0 * drop / supply
             worst.setdefault(net, {})[name] = share * args.scale
             lines.append("%-10s %-5s %10.2f %10.3f %12.3f" % (name, net, 1e3 * drop, share, share * args.scale))
-            draw(points, supply, args.scale, "%s %s, worst %.2f%%" % (name, net, share * args.scale),
-                 os.path.join(args.out, "%s_%s.png" % (name, net)))
 
     names = [name for name, folder in args.level]
     for net, shares in sorted(worst.items()):
