@@ -352,19 +352,36 @@ CHECKS      := check-equivalence-lane check-equivalence-top check-scan-lane chec
                check-flat-timing check-slvt check-ir ir-peak
 CHECK_VIEWS := ir-budget-maps
 CHECKS_BAD  := check-equivalence-bad check-scan-bad check-reset-x-bad check-flat-timing-bad check-slvt-bad \
-               check-ir-bad ir-peak-bad
+               check-ir-bad ir-peak-bad checks-missing-bad
+
+# each_target: targets. Runs each in a make of its own, whatever failed
+# before it, and adds those that fail to the shell variable failed.
+each_target = for target in $(1); do \
+                  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+              done
 
 .PHONY: checks checks-bad
 checks:
 	@failed=""; \
-	for check in $(CHECKS) $(CHECK_VIEWS); do \
-	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
+	$(call each_target,$(CHECKS) $(CHECK_VIEWS)); \
 	if [ -n "$$failed" ]; then echo "failing checks:$$failed"; exit 1; fi
 
 checks-bad:
 	@failed=""; \
-	for check in $(CHECKS_BAD); do \
-	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
+	$(call each_target,$(CHECKS_BAD)); \
 	if [ -n "$$failed" ]; then echo "bad inputs not detected:$$failed"; exit 1; fi
+
+# On an empty build folder the checks that need a layout or a sign-off run
+# fail, and the one after them must still run and pass. The list of all
+# checks must name the failures and fail.
+MISSING_DIR    = $(CHECKS_DIR)/missing
+MISSING_CHECKS = check-equivalence-lane check-slvt check-ir check-slvt-bad
+
+.PHONY: checks-missing-bad
+checks-missing-bad:
+	@rm -rf $(MISSING_DIR); mkdir -p $(MISSING_DIR)
+	@$(MAKE) --no-print-directory checks BUILD=$(MISSING_DIR) CHECKS="$(MISSING_CHECKS)" CHECK_VIEWS= \
+	    > $(MISSING_DIR)/checks.log 2>&1 && status=PASS || status=FAIL; \
+	grep -E '^(lze_lane: no layout|slvt FAIL|ir FAIL|slvt: failure detected|failing checks)' $(MISSING_DIR)/checks.log; \
+	$(call expect_failure,checks,grep -q 'slvt: failure detected as expected' $(MISSING_DIR)/checks.log && \
+	    grep -qx 'failing checks: check-equivalence-lane check-slvt check-ir' $(MISSING_DIR)/checks.log)

@@ -229,16 +229,18 @@ final-top: route-top
 
 # Every level from its RTL to GDS, then the sign-off command on the lane and
 # then on the top, which reads the lane's run, and the project's own checks.
-# One sign-off run at a time, since a whole run takes tens of GB. A failing
-# run does not stop the next, and the target fails at the end.
+# One sign-off run at a time, since a whole run takes tens of GB. Every run
+# and check goes ahead whatever failed before it, and the target fails at
+# the end with the list of failures.
 # SIGNOFF_ARGS passes options to both runs, such as --release.
-SIGNOFF_JOBS ?= 4
-SIGNOFF_ARGS ?=
+SIGNOFF_JOBS   ?= 4
+SIGNOFF_ARGS   ?=
+SIGNOFF_CHECKS  = $(CHECKS) $(CHECK_VIEWS) check-floorplan-lane check-floorplan-top
 signoff: route-lane views-lane route-top signoff/koel_lze.bumps.toml
 	@failed=""; \
 	signoff run signoff/lze_lane.toml --out $(BUILD)/signoff/lze_lane -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed lze_lane"; \
 	signoff run signoff/koel_lze.toml --out $(BUILD)/signoff/koel_lze -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed koel_lze"; \
-	$(MAKE) --no-print-directory checks check-floorplan-lane check-floorplan-top || failed="$$failed checks"; \
+	$(call each_target,$(SIGNOFF_CHECKS)); \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # The run record that the sign-off command compares its figures with
