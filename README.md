@@ -119,10 +119,14 @@ Open:
 ## Tools and test
 
 The project needs the `signoff` command (the sign-off; only SIGNOFF PASS is
-signed off), make, Python 3 with matplotlib (drop maps) and gdstk (view
-read-back, installed by `make handoff`), Verilator, KLayout, OpenROAD and
-OpenSTA, Yosys with ABC (mutant proofs), plus the synthesis, layout,
-simulation and equivalence tools named in tools/README.rst.
+signed off), make, Python 3 with numpy and the klayout module, Verilator,
+KLayout, OpenROAD and OpenSTA, Yosys with ABC (mutant proofs), plus the
+synthesis, layout, simulation and equivalence tools named in tools/README.rst.
+The other Python packages, matplotlib for the drop maps and gdstk for the view
+read-back, are pinned in requirements.txt. make installs them into a virtual
+environment in the build folder that also sees the system's packages
+(`make python-packages`, done by every target that needs it). No check's
+verdict depends on them.
 
 Test command: `.ci/run`. On a clean clone of commit 0ee3995 with an empty
 HOME it gave CI PASS in 11 minutes 18 seconds, coverage and mutants
