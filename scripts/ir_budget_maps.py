@@ -37,24 +37,31 @@ def main():
 
     os.makedirs(args.out, exist_ok=True)
     drawn = 0
+    missing = 0
     for name, folder in args.level:
         try:
             supply = supply_volts(folder)
         except (OSError, ValueError) as error:
             print("%s: no map, cannot read the drop (%s)" % (name, error))
+            missing += 1
             continue
-        for net, path in voltage_files(folder):
+        files = voltage_files(folder)
+        if not files:
+            print("%s: no map, no voltage file in %s/ir" % (name, folder))
+            missing += 1
+        for net, path in files:
             points = read_drops(path, 0.0 if ground(net) else supply)
             if not points:
                 print("%s %s: no map, empty voltage file" % (name, net))
+                missing += 1
                 continue
             share = 100.0 * max(point[2] for point in points) / supply
             picture = os.path.join(args.out, "%s_%s.png" % (name, net))
             draw(points, supply, args.scale, "%s %s, worst %.2f%%" % (name, net, share * args.scale), picture)
             print("%s %s: %s" % (name, net, picture))
             drawn += 1
-    if not drawn:
-        sys.exit("ir_budget_maps: no drop to draw")
+    if missing or not drawn:
+        sys.exit("ir_budget_maps: %d maps drawn, %d missing" % (drawn, missing))
 
 
 if __name__ == "__main__":
