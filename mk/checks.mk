@@ -382,6 +382,6 @@ checks-missing-bad:
 	@rm -rf $(MISSING_DIR); mkdir -p $(MISSING_DIR)
 	@$(MAKE) --no-print-directory checks BUILD=$(MISSING_DIR) CHECKS="$(MISSING_CHECKS)" CHECK_VIEWS= \
 	    > $(MISSING_DIR)/checks.log 2>&1 && status=PASS || status=FAIL; \
-	grep -E '^(lze_lane: no layout|slvt FAIL|ir FAIL|slvt: failure detected|failing checks)' $(MISSING_DIR)/checks.log; \
+	grep -E '^(lze_lane: no layout|ir FAIL|slvt: failure detected|failing checks)' $(MISSING_DIR)/checks.log; \
 	$(call expect_failure,checks,grep -q 'slvt: failure detected as expected' $(MISSING_DIR)/checks.log && \
 	    grep -qx 'failing checks: check-equivalence-lane check-slvt check-ir' $(MISSING_DIR)/checks.log)
