@@ -51,3 +51,12 @@ last stage. The four drop maps show each level's drop at 1.25 times the load
 of its sign-off run, drawn by ``scripts/ir_maps.py`` (``make ir-maps``) from
 runs L7 and T7. The drop at the requirements' peak is recorded in
 ``ir_peak.rst``.
+
+The hold and repair buffers of release 1.0 are counted in
+``census_release_1_0/``, written by ``make buffer-census`` with its layout and
+run folders set to those of runs L7 and T7. ``buffers_*.txt`` group each
+level's buffers by what they serve and by what drives them, and
+``paths_*.txt`` hold the worst hold paths to scan inputs at FF in the shift
+and functional modes, with the clock arrivals at both registers and the hold
+buffers on each path. ``paths_koel_lze_func_SS.txt`` adds the top's worst
+setup path from ``m_axis_tready`` to a clock-gate enable of the merger.
