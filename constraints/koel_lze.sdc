@@ -22,10 +22,15 @@ set apb_period  10000.0
 create_clock -name clk  -period $core_period [get_ports clk]
 create_clock -name pclk -period $apb_period  [get_ports pclk]
 
+# The layout flow's repair sessions add a guard of their own to the hold
+# uncertainty (::hold_guard), derived in the specification's section on hold
+# margins. Sign-off and the hand-off constraints set none.
+set repair_guard [expr {[info exists ::hold_guard] ? $::hold_guard : 0.0}]
+
 set_clock_uncertainty -setup 27 [get_clocks clk]
-set_clock_uncertainty -hold  8  [get_clocks clk]
+set_clock_uncertainty -hold  [expr {8 + $repair_guard}] [get_clocks clk]
 set_clock_uncertainty -setup 27 [get_clocks pclk]
-set_clock_uncertainty -hold  8  [get_clocks pclk]
+set_clock_uncertainty -hold  [expr {8 + $repair_guard}] [get_clocks pclk]
 
 # ============================================================================
 # On-chip variation

@@ -19,9 +19,14 @@ if {$mode ni {func shift bist flow views}} {
 # ============================================================================
 set core_period [expr {$mode eq "shift" ? 10000.0 : 909.0}]
 
+# The layout flow's repair sessions add a guard of their own to the hold
+# uncertainty (::hold_guard), derived in the specification's section on hold
+# margins. Sign-off and the timing views set none.
+set repair_guard [expr {[info exists ::hold_guard] ? $::hold_guard : 0.0}]
+
 create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
-set_clock_uncertainty -hold  8  [get_clocks clk]
+set_clock_uncertainty -hold  [expr {8 + $repair_guard}] [get_clocks clk]
 
 # ============================================================================
 # On-chip variation

@@ -159,6 +159,7 @@ buffer_ports
 repair_design
 repair_timing -setup -skip_pin_swap -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+buffer_bare_ports $port_buffer
 repair_timing -setup -skip_pin_swap -repair_tns 100
 
 detailed_placement

@@ -17,7 +17,8 @@ report_worst_slack -min -digits 1 >> $reports/eco_before.txt
 report_checks -path_delay min -group_path_count 20 -format end -digits 1 >> $reports/eco_before.txt
 
 # Hold on the routed wires, with the test controls free as in placement
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
+buffer_bare_ports $port_buffer
 
 # Setup against the functional constraints, where the test controls hold
 # their values, so that repair leaves their nets alone
@@ -25,7 +26,8 @@ set ::LZE_MODE func
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
+buffer_bare_ports $port_buffer
 
 # Slew misses: the driver of each net over its limit is made stronger, and
 # a net that still misses gets a buffer halfway to its late loads.

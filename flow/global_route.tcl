@@ -40,6 +40,7 @@ if {$route_repair_design} {
 }
 repair_timing -setup -skip_pin_swap -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+buffer_bare_ports $port_buffer
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_final.rpt
 

@@ -72,6 +72,10 @@ if {[info exists ::env(IN_DB)] && $::env(IN_DB) ne ""} {
     read_verilog $::env(NETLIST)
     link_design $design
 }
+# Repair in the flow's own sessions aims hold at the uncertainty plus a guard
+if {$::env(LZE_MODE) eq "flow"} {
+    set ::hold_guard $repair_hold_guard
+}
 read_sdc $::env(SDC_FILE)
 
 # Behind the tree, clocks propagate and port delays count from the mean
@@ -108,6 +112,38 @@ proc check_supply_pins {} {
     if {[llength $open_pins] > 0} {
         error "[llength $open_pins] supply pins on no net, such as [lrange $open_pins 0 4]"
     }
+}
+
+# Setup repair can take an input's buffer or inverter out and hang logic on
+# the port, as it did to a lane input once hold buffers were few. Each such
+# input gets a buffer again, beside the port, and an output left without a
+# buffer or inverter of its own is named.
+proc buffer_bare_ports {cell} {
+    set count 0
+    foreach port [all_inputs -no_clocks] {
+        set net [get_nets -quiet -of_objects $port]
+        if {$net eq ""} { continue }
+        set loads [get_pins -quiet -of_objects $net]
+        if {[llength $loads] == 1 && [regexp {^(BUF|INV)} [get_property [get_cells -of_objects $loads] ref_name]]} {
+            continue
+        }
+        set box [[[ord::get_db_block] findBTerm [get_name $port]] getBBox]
+        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        insert_buffer -buffer_cell $cell -net [get_name $net] -location [list $x $y] \
+            -buffer_name port_buffer -net_name port_buffer
+        incr count
+    }
+    set bare {}
+    foreach port [all_outputs] {
+        set net [get_nets -quiet -of_objects $port]
+        if {$net eq ""} { continue }
+        set pins [get_pins -quiet -of_objects $net]
+        if {[llength $pins] != 1 || ![regexp {^(BUF|INV)} [get_property [get_cells -of_objects $pins] ref_name]]} {
+            lappend bare [get_name $port]
+        }
+    }
+    puts "buffer_bare_ports: $count inputs buffered again, outputs without a buffer of their own: [llength $bare] $bare"
 }
 
 proc save_stage {name} {

@@ -85,18 +85,25 @@ set scan_band          40.0
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 # Clock wires are estimated on M5, where the tree routes, and not at the
-# platform's thin-wire value. Hold repair keeps 10 ps in hand at FF for the
-# routed wires and for flat timing at the top.
+# platform's thin-wire value.
 set clock_wire_layer       M5
 set clock_root_buffer      BUFx12f_ASAP7_75t_L
 set clock_buffers          {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_cluster_size     24
 set clock_cluster_diameter 40
-set hold_margin            10
+
+# Hold repair aims at the SDC's hold uncertainty plus repair_hold_guard, which
+# the SDC adds in the flow's own sessions alone. The margin lies just under
+# zero, so that repair pads no end that meets that aim already, against
+# crosstalk that sign-off does not time. Section 9.8 of the specification
+# derives the guard.
+set repair_hold_guard      8.0
+set hold_margin            -0.1
+set port_buffer            BUFx4_ASAP7_75t_L
+
 # The ECO loads SS and FF together, which moves the mean clock arrival that
 # port budgets count from by a few ps against sign-off's one-corner runs
 set eco_setup_margin       10
-set eco_hold_margin        15
 set eco_max_slew           290
 
 # ----------------------------------------------------------------------------
