@@ -125,3 +125,59 @@ buffer-census-bad:
 	$(call census_fault,net_line,s/^      NEW M3/      NEXT M3/,unparsed net line)
 	$(call census_fault,pin,s/( r1 SI )/( r1 SJ )/,which SDFHx1_ASAP7_75t_R does not have)
 	$(call census_fault,no_nets,s/^NETS 10 ;/NETZ 10 ;/,no NETS section)
+
+# ----------------------------------------------------------------------------
+# Hold slack of the flow against sign-off
+# ----------------------------------------------------------------------------
+# The hold guard of the flow's repair rests on how far the flow's own
+# session, with SS and FF loaded together and its own extraction, reads hold
+# above sign-off's one-corner sessions. Both lists are taken endpoint by
+# endpoint from the final layout and its sign-off run.
+# hold_gap: level key, design
+define hold_gap
+$(CENSUS_DIR)/$(2)/hold_gap.txt:
+	@mkdir -p $$(dir $$@)
+	@test -f $$($(1)_CENSUS_DIR)/12_final.odb || { echo "$(2): no 12_final.odb in $$($(1)_CENSUS_DIR)"; exit 1; }
+	@ls $$($(1)_CENSUS_RUN)/timing/*/FF/sta.tsv > /dev/null || { echo "$(2): no FF timing in $$($(1)_CENSUS_RUN)"; exit 1; }
+	FLOW_LEVEL=$(1) RESULTS_DIR=$(CENSUS_DIR)/$(2) IN_DB=$$($(1)_CENSUS_DIR)/12_final.odb SDC_FILE=$$($(1)_SDC) \
+	LZE_MODE=func PLATFORM_DIR=$$(PLATFORM_DIR) CORNERS="$$(REPAIR_CORNERS)" $$(call block_env,$(1)) \
+	GAP_REPORT=$(CENSUS_DIR)/$(2)/flow_hold.tsv $$(call run_layout,scripts/hold_gap.tcl,$(CENSUS_DIR)/$(2)/hold_gap.log)
+	$$(PYTHON) scripts/hold_gap.py --level $(2) --flow $(CENSUS_DIR)/$(2)/flow_hold.tsv \
+	    --signoff $$(wildcard $$($(1)_CENSUS_RUN)/timing/*/FF/sta.tsv) --report $$@
+endef
+
+$(eval $(call hold_gap,lane,lze_lane))
+$(eval $(call hold_gap,top,koel_lze))
+
+.PHONY: hold-gap hold-gap-bad
+hold-gap:
+	@rm -f $(CENSUS_DIR)/lze_lane/hold_gap.txt $(CENSUS_DIR)/koel_lze/hold_gap.txt
+	@$(MAKE) --no-print-directory $(CENSUS_DIR)/lze_lane/hold_gap.txt $(CENSUS_DIR)/koel_lze/hold_gap.txt
+
+HOLD_GAP_CASE     = $(CASES)/hold_gap_bad
+HOLD_GAP_CASE_DIR = $(BUILD)/hold_gap_bad
+
+hold_gap_case = $(PYTHON) scripts/hold_gap.py --level case --flow $(1)/flow_hold.tsv --signoff $(1)/sta.tsv \
+                --report $(1)/hold_gap.txt
+
+# hold_gap_fault: name, file, sed script that plants the fault, expected message
+define hold_gap_fault
+	@rm -rf $(HOLD_GAP_CASE_DIR)/$(1); cp -r $(HOLD_GAP_CASE) $(HOLD_GAP_CASE_DIR)/$(1)
+	@sed -i '$(3)' $(HOLD_GAP_CASE_DIR)/$(1)/$(2)
+	@if $(call hold_gap_case,$(HOLD_GAP_CASE_DIR)/$(1)) > $(HOLD_GAP_CASE_DIR)/$(1).log 2>&1; then \
+	    echo "hold-gap: the $(1) case passed"; exit 1; \
+	elif grep -q "$(4)" $(HOLD_GAP_CASE_DIR)/$(1).log; then \
+	    echo "hold-gap: $(1) case failed as expected: $$(tail -1 $(HOLD_GAP_CASE_DIR)/$(1).log)"; \
+	else echo "hold-gap: the $(1) case failed, but not on its fault:"; cat $(HOLD_GAP_CASE_DIR)/$(1).log; exit 1; fi
+endef
+
+hold-gap-bad:
+	@rm -rf $(HOLD_GAP_CASE_DIR); mkdir -p $(HOLD_GAP_CASE_DIR)
+	@cp -r $(HOLD_GAP_CASE) $(HOLD_GAP_CASE_DIR)/good
+	@$(call hold_gap_case,$(HOLD_GAP_CASE_DIR)/good) > $(HOLD_GAP_CASE_DIR)/good.log 2>&1 && \
+	 grep -q '^largest gap 2.00 ps' $(HOLD_GAP_CASE_DIR)/good/hold_gap.txt || \
+	    { cat $(HOLD_GAP_CASE_DIR)/good.log; echo "hold-gap: the case without a fault failed"; exit 1; }
+	@echo "hold-gap: case without a fault read as expected"
+	$(call hold_gap_fault,flow,flow_hold.tsv,2s/0.015000/n.a./,unparsed line 2)
+	$(call hold_gap_fault,signoff,sta.tsv,1s/0.018000/n.a./,unparsed hold line 1)
+	$(call hold_gap_fault,empty,sta.tsv,/hold/d,no hold slack)
