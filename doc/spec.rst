@@ -757,6 +757,23 @@ Each clock domain has scan chains of its own, so no chain needs a lockup latch.
 The top has 20 chains: 0 to 15 are the lanes' (lane n holds 4n to 4n+3), 16 to
 18 are the top's ``clk`` chains and 19 is its ``pclk`` chain.
 
+The chains are stitched by location after global placement, so that placement
+sees their wires, and ordered again by clock leaf once the clock tree is built.
+Each chain keeps its ports and an equal share of its domain's flip-flops, which
+are taken in order of their leaf's position across the die, so a leaf is split
+between two chains only at the edge of a share. Inside a chain the flip-flops
+follow one another leaf by leaf, in bands of 40 um that run away from the
+chain's ports through one half of its leaves and back through the other half.
+Inside a band the leaves follow one another from the latest clock arrival to
+the earliest.
+
+A connection inside one leaf shares the whole clock path, so the derates cancel
+on it and it meets hold without a buffer. A connection between two leaves in a
+band is captured no earlier than it is launched, and only the first connection
+of each band can be captured later. Chains stitched by location alone crossed
+to another leaf every few flip-flops, and in release 1.0 hold buffers stood on
+55.9% of the lane's 10,312 chain connections and on 32.8% of the top's 3,818.
+
 ``mbist_en`` starts the March C- controllers of the store and of the four lanes,
 which run on all their SRAMs in parallel through the wrappers' BIST
 multiplexers. The sequence is up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0,
@@ -1275,6 +1292,48 @@ buffer, the wire to the port register and its setup, about 100 ps when the
 register stands beside the pin, and the same split holds for outputs, for the
 test ports and in every mode. The top's test ports give the tester 30% of the
 period of their chain's clock.
+
+9.8 Hold repair
+---------------
+
+The flow repairs hold three times, after the clock tree on placement
+estimates, after global routing and in the ECO on extracted wires, each time
+with SS and FF loaded together. Each repair aims at the hold uncertainty of
+8 ps plus a guard of 8 ps, which the SDC adds to the uncertainty in the flow's
+own sessions only. The 5% derates on cell and net delays are part of the SDC,
+so every repair already times the early launch and late capture that sign-off
+times, and the 8 ps uncertainty is the same in both. The guard covers only
+what the flow's sessions read differently from sign-off's, which load one
+corner at a time and use their own extraction.
+
+That difference was measured endpoint by endpoint on run H2 (``make
+hold-gap``), whose repair aimed at a guard of 3 ps. The table gives how far the
+flow's session, without a guard, read FF hold slack above sign-off.
+
+=====================================  ==============  ==============
+Endpoints                              Lane            Top
+=====================================  ==============  ==============
+Timed in both                          21,465          12,317
+Largest gap, all                       7.3 ps          80.5 ps
+Largest gap, within 20 ps at sign-off  6.8 ps (671)    7.1 ps (349)
+=====================================  ==============  ==============
+
+The largest gaps lie at SRAM pins, the lane's write data and the store's chip
+and write enables, which sign-off times with 20 ps or more in hand. Among the
+endpoints near the limit the gap is 7.1 ps at most, so the guard is 8 ps.
+Sign-off's worst lane hold slack on H2 was 1.0 ps, at an SRAM write data pin.
+
+The router's repair also pads every end that meets its aim narrowly, against
+crosstalk and variation, unless its own margin is set just below zero. Sign-off
+times no crosstalk and the derates already cover variation, so the flow sets
+that margin to -0.1 ps. Release 1.0 repaired at 10 ps above the uncertainty
+after the tree and global routing and at 15 ps in the ECO, with that padding.
+
+Hold repair may not break a setup check at the tree and global routing, nor
+take setup slack below 10 ps in the ECO, so hold buffers keep off
+setup-critical paths. Setup repair can take an input's buffer out and hang
+logic on the port, which sign-off's electrical check fails. After each hold
+repair such an input gets a buffer again, beside its port.
 
 10. Verification
 ================
