@@ -31,11 +31,20 @@ R1     lane   GDS, SIGNOFF PASS    +11.5 ps     0           +14.6 ps     2 edges
 R2     top    GDS, sign-off part   +15.8 ps     0           +19.0 ps     19 edges    --     4,035 um2 (72.5%)   ``closure.rst``
 L7     lane   GDS, SIGNOFF PASS    +11.5 ps     0           +14.6 ps     2 edges     0      6,935 um2 (53.0%)   ``closure.rst``
 T7     top    GDS, SIGNOFF PASS    +15.8 ps     0           +19.0 ps     19 edges    0      4,035 um2 (72.5%)   ``closure.rst``
+H1     lane   GDS, slack groups    +3.2 ps      0           +12.8 ps     not read    0      not read            ``hold_recovery.rst``
+H2     lane   GDS, slack groups    +13.4 ps     0           +1.0 ps      not read    0      not read            ``hold_recovery.rst``
+H2     top    GDS, slack groups    +10.4 ps     0           +4.6 ps      not read    0      not read            ``hold_recovery.rst``
+H5     lane   GDS, slack groups    +3.5 ps      0           +7.2 ps      not read    0      not read            ``hold_recovery.rst``
+H5     top    GDS, slack groups    +5.8 ps      0           +13.0 ps     not read    0      not read            ``hold_recovery.rst``
 =====  =====  ===================  ===========  ==========  ===========  ==========  =====  ==================  =======================
 
 The overflow figures are edges over the capacity that the global router
 keeps for itself, on which the router reported free tracks left, so no
 edge was over its real capacity.
+
+Runs H1 to H5 were the attempts at fewer hold buffers, recorded in
+``hold_recovery.rst``. Each was judged by the sign-off command's slack and
+electrical groups alone, and only the runs so judged are in the table.
 
 The top's area is its own standard cells, and its utilization counts the
 lanes as macros. The synthesis runs that compare lane sizes are recorded in
