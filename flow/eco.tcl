@@ -73,8 +73,10 @@ foreach pin [slew_violators] {
     }
 }
 
+# A driver's own pin can be among the violators; only load pins move
 set loads {}
 foreach pin [slew_violators] {
+    if {[get_property $pin direction] ne "input"} { continue }
     set driver [net_driver $pin]
     if {$driver ne ""} { dict lappend loads [get_full_name $driver] $pin }
 }
