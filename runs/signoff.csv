@@ -17,19 +17,19 @@ koel_lze,bench_record_cycles_window_banks,2123
 koel_lze,bench_record_cycles_window_banks_behind,2351
 koel_lze,bench_two_positions_cycles,2123
 koel_lze,bench_two_positions_groups,2048
-koel_lze,cell_area_um2,4035.32
+koel_lze,cell_area_um2,3641.76
 koel_lze,core_area_um2,214427
 koel_lze,die_area_um2,214691
 koel_lze,excepted_endpoints,378
 koel_lze,exceptions,11
-koel_lze,hold_slack_ns,0.018993
+koel_lze,hold_slack_ns,0.012314
 koel_lze,max_delays_ns,10.909
 koel_lze,period_ns,0.909
 koel_lze,power_mw,332.963
-koel_lze,setup_slack_ns,0.01575
-koel_lze,synth_cells,15383
+koel_lze,setup_slack_ns,0.009957
+koel_lze,synth_cells,14651
 koel_lze,timed_endpoints,37779
-koel_lze,wire_length_um,1.16317e+06
+koel_lze,wire_length_um,1.17479e+06
 lze_lane,bench_ingress_cycles_phrases,577
 lze_lane,bench_ingress_cycles_two_positions,509
 lze_lane,bench_ingress_cycles_window_banks,939
@@ -48,15 +48,15 @@ lze_lane,bench_record_cycles_window_banks,2123
 lze_lane,bench_record_cycles_window_banks_behind,2351
 lze_lane,bench_two_positions_cycles,2123
 lze_lane,bench_two_positions_groups,2048
-lze_lane,cell_area_um2,6934.89
+lze_lane,cell_area_um2,6402.22
 lze_lane,core_area_um2,29261
 lze_lane,die_area_um2,29345.5
 lze_lane,excepted_endpoints,0
 lze_lane,exceptions,3
-lze_lane,hold_slack_ns,0.01463
+lze_lane,hold_slack_ns,0.007206
 lze_lane,period_ns,0.909
-lze_lane,power_mw,58.4768
-lze_lane,setup_slack_ns,0.011545
+lze_lane,power_mw,58.0244
+lze_lane,setup_slack_ns,0.003512
 lze_lane,synth_cells,31675
 lze_lane,timed_endpoints,64639
-lze_lane,wire_length_um,389779
+lze_lane,wire_length_um,409581
