@@ -26,7 +26,7 @@ as an estimate.
 2.1 Outline
 -----------
 
-The outline and its contents are given below (run T7).
+The outline and its contents are given below (run T8).
 
 ==============================  ==========================================
 Item                            Value
@@ -42,7 +42,7 @@ Supply                          Bumps over the whole outline (section 5)
 --------
 
 The block has 772 signal pins, placed as below (``make pin-summary`` on run
-T7). The span is the x coordinate on the south and north edges and the y
+T8). The span is the x coordinate on the south and north edges and the y
 coordinate on the west edge. The east edge has no pins.
 
 ==================  =========================================  =====  =====  =====  ===================
@@ -50,13 +50,13 @@ Interface           Ports                                      Pins   Edge   Lay
 ==================  =========================================  =====  =====  =====  ===================
 Core clock          ``clk``                                        1  south  M5     4.332
 Core reset          ``rst_n``                                      1  south  M5     8.604
-Ingress             ``s_axis_*``                                 163  west   M4     196.092 to 223.548
-Egress              ``m_axis_*``                                 163  west   M4     207.900 to 242.556
-AXI4 read master    ``m_axi_*``                                  316  north  M5     186.876 to 257.244
-APB                 ``pclk``, ``presetn``, ``apb_*``              83  south  M5     166.716 to 201.948
-Scan                ``scan_in``, ``scan_out``, ``scan_en``,       42  south  M5     165.180 to 332.604
+Ingress             ``s_axis_*``                                 163  west   M4     204.540 to 235.068
+Egress              ``m_axis_*``                                 163  west   M4     206.844 to 238.140
+AXI4 read master    ``m_axi_*``                                  316  north  M5     176.028 to 257.244
+APB                 ``pclk``, ``presetn``, ``apb_*``              83  south  M5     166.620 to 189.660
+Scan                ``scan_in``, ``scan_out``, ``scan_en``,       42  south  M5     165.084 to 332.604
                     ``test_mode``
-Memory BIST         ``mbist_en``, ``mbist_done``,                  3  south  M5     165.084 to 229.212
+Memory BIST         ``mbist_en``, ``mbist_done``,                  3  south  M5     172.764 to 216.252
                     ``mbist_fail``
 ==================  =========================================  =====  =====  =====  ===================
 
@@ -68,7 +68,7 @@ it from the SW corner. ``rst_n`` stands in the same strip.
 ----------
 
 The block uses every metal layer from M1 to M9, as the table below gives (the
-flow's layer settings and ``make pin-summary`` on runs L7 and T7). No layer is
+flow's layer settings and ``make pin-summary`` on runs L8 and T8). No layer is
 left free for routing over the block.
 
 =======  ===================================================  ===========================================
@@ -293,7 +293,7 @@ The items below are open at runs L7 and T7. Each is given with its figure.
 | Lane size against the estimate of  | 31,675 synthesized cells, 7,675 above    | Synthesis of L7            |
 | about 24,000 cells                 | the estimate                             |                            |
 +------------------------------------+------------------------------------------+----------------------------+
-| Placed total against the estimate  | 202,881 logic cells and 44 SRAMs         | Own check on L7, T7        |
+| Placed total against the estimate  | 170,819 logic cells and 44 SRAMs         | Own check on L8, T8        |
 | of about 112,000 cells             |                                          |                            |
 +------------------------------------+------------------------------------------+----------------------------+
 | ``clk`` skew with derates against  | 124.7 ps at SS, 52.3 ps without derates  | Own check on L7, T7        |

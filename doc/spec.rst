@@ -866,7 +866,7 @@ that cross them. Both rails are built alike at both levels.
 8.2 Straps and rails
 --------------------
 
-The layers of both grids are given below as built in runs L7 and T7, and the
+The layers of both grids are given below as built in runs L8 and T8, and the
 routed DEFs agree with the layer settings (``make grid-summary``). Pitch is
 between two lines of one net. Offset is the centre of the first line from the
 die's lower left corner, which for horizontal lines is 0.27 um above the
@@ -897,7 +897,7 @@ vertical signals.
 --------
 
 Each pair of grid layers is joined by via arrays where their straps cross.
-The arrays are given below with their cut pitch and their count in run T7.
+The arrays are given below with their cut pitch and their count in run T8.
 
 =============  ==============  ==============  ================  ======================
 Layers         Cuts (rows x    Cut pitch (um)  Arrays in the     Note
@@ -924,7 +924,7 @@ give. The lane has the same arrays up to M6.
 Each lane's 35 M6 straps of each net run the full width of the lane and are
 its supply pins. The top's M7 straps cross every lane from edge to edge, and
 an array of 4 x 7 cuts joins them wherever a strap of a net crosses a pin of
-the same net. The table below counts these arrays in run T7.
+the same net. The table below counts these arrays in run T8.
 
 =========  =============  ==================  ===================
 Net        M7 straps      Arrays on the pins  Cuts on the pins
@@ -1074,8 +1074,12 @@ Total at routing                                               15,475   routed L
 Core for 53%                                                   29,198
 Core, 156.384 × 187.11                                         29,261
 Outline, 156.384 × 187.65                                      29,346
-Utilization at routing                                          53.0%   routed L7
+Utilization at routing                                          51.1%   routed L8
 =========================================================  ===========  ==========
+
+Run L8 holds 6,402 um2 of cells after routing, 533 um2 less than run L7,
+because hold repair placed 1,532 buffers in the lane instead of 8,528
+(section 9.8). The lane therefore routes at 51.1%.
 
 The width is a multiple of 0.432 um, so that the lane's M5 pins fall on the
 top's tracks, and the ratio of 1:1.1999 stays within the requirement of 1:1.2.
@@ -1094,8 +1098,8 @@ Spine, strip, channels and the top's own cells                 63,793   remainde
 Outline, 489.024 × 439.02                                     214,691   outline
 =========================================================  ===========  =========
 
-In run T7 the top's standard cells without fill take 4,035 um2. Cells, taps
-and macros, the lanes counted as macros, fill 72.5% of the core.
+In run T8 the top's standard cells without fill take 3,642 um2. Cells, taps
+and macros, the lanes counted as macros, fill 72.3% of the core.
 
 The width is the clock strip, two lanes, two channels of 10.8 um and the
 store's 146.016 um (8.64 + 156.384 + 10.8 + 146.016 + 10.8 + 156.384). The
