@@ -29,10 +29,13 @@ and those that rest on the typical-only SRAM models are estimates.
 ========
 
 The design is made of the units below. The counts are those of synthesis at
-SS with ``COMPARATORS`` = 2, from the sources that runs L7 and T7 were built
-from (commit ee0ef14), with every module kept (``make unit-sizes``). Cells are
-standard cells, without the SRAM macros (eight in the lane, twelve at the top)
-and the four lanes.
+SS with ``COMPARATORS`` = 2, from the sources that runs L8 and T8 were built
+from (commit ca45c2c, RTL as in commit ee0ef14), with every module kept
+(``make unit-sizes``). Cells are standard cells, without the SRAM macros
+(eight in the lane, twelve at the top) and the four lanes. The top is
+synthesized against the lane's slow timing view, which changed with the
+lane's layout, so the top has 732 cells fewer than from the view of run L7.
+The lane's netlist is the same as in run L7.
 
 =======  ====================  ====================================================  ======  =========  ======
 Level    Unit                  Function                                               Cells  Registers   Alone
@@ -50,20 +53,20 @@ lane     SRAM wrappers         Eight, with their BIST multiplexers              
 lane     ``lze_clock_gate``    58 clock gates                                           101          0      58
 lane     ``lze_lane``          Logic outside the units                                2,106          1      10
 lane     total                                                                       31,675     10,308  32,809
-top      ``lze_apb_regs``      APB register file in the ``pclk`` domain                 396        128     443
-top      ``lze_top_config``    Core side of the configuration and status handshakes     250         77     286
-top      ``lze_slot_table``    Slot tags, states, reference counts, LRU order           341         64     505
-top      ``lze_distributor``   Assigns ingress records to lanes                       1,259        551   1,324
-top      ``lze_fetch``         AXI4 read master for image fetches                       720        374   1,020
-top      ``lze_loader``        Streams an image from a slot to one lane                 828        328     843
-top      ``lze_store``         Twelve SRAMs as four slots                             2,918        532   3,080
-top      ``lze_store_bist``    March controller for the store's twelve SRAMs          2,402         44   1,965
-top      ``lze_merger``        Entropy table and token beats onto the egress          5,053      1,668   4,800
-top      SRAM wrappers         Twelve, with their BIST multiplexers                     201          0   3,232
+top      ``lze_apb_regs``      APB register file in the ``pclk`` domain                 389        128     443
+top      ``lze_top_config``    Core side of the configuration and status handshakes     236         77     286
+top      ``lze_slot_table``    Slot tags, states, reference counts, LRU order           333         64     503
+top      ``lze_distributor``   Assigns ingress records to lanes                       1,210        551   1,330
+top      ``lze_fetch``         AXI4 read master for image fetches                       698        374   1,021
+top      ``lze_loader``        Streams an image from a slot to one lane                 809        328     834
+top      ``lze_store``         Twelve SRAMs as four slots                             2,902        532   3,080
+top      ``lze_store_bist``    March controller for the store's twelve SRAMs          1,947         44   1,972
+top      ``lze_merger``        Entropy table and token beats onto the egress          4,915      1,668   4,818
+top      SRAM wrappers         Twelve, with their BIST multiplexers                     195          0   3,231
 top      synchronizers         Seven two-stage synchronizers                             26         14      40
-top      ``lze_clock_gate``    16 clock gates                                            24          0      16
-top      ``koel_lze``          Logic outside the units                                  965          2      22
-top      total, own cells                                                            15,383      3,782  17,576
+top      ``lze_clock_gate``    16 clock gates                                            23          0      16
+top      ``koel_lze``          Logic outside the units                                  968          2      22
+top      total, own cells                                                            14,651      3,782  17,596
 =======  ====================  ====================================================  ======  =========  ======
 
 The Cells and Registers columns are the flow's own netlist grouped by module,
@@ -72,15 +75,15 @@ optimizes across the module borders there, and a cell that it merged from
 several units is grouped into one of them or into the level's own row. This
 grouping gives the two hashers no cells of their own. The Alone column
 builds each module within the ports of its text. Its totals are 1,134 cells
-(3.6%) above the flow's in the lane and 2,193 (14.3%) at the top, because no
+(3.6%) above the flow's in the lane and 2,945 (20.1%) at the top, because no
 logic is then merged or simplified across a border. The top's difference
 lies in the twelve SRAM wrappers, whose BIST multiplexers take about 270
 cells each when built alone and merge with the store's data paths otherwise.
-The store's BIST controller and the merger come out smaller alone. Built
-alone, the lane's load engine keeps 8 registers more.
+The merger comes out smaller alone. Built alone, the lane's load engine keeps
+8 registers more.
 
 The requirements estimated about 24,000 cells a lane and 16,000 own cells at
-the top. The top's 15,383 own cells are within its estimate, and the lane's
+the top. The top's 14,651 own cells are within its estimate, and the lane's
 7,675 cells above its estimate lie largely in flip-flops that hold data.
 Registers make a third of the lane's cells, and the load buffer alone holds
 3,072 of them and the bucket valid vector 1,024.
