@@ -117,13 +117,15 @@ proc check_supply_pins {} {
 # Setup repair can take an input's buffer or inverter out and hang logic on
 # the port, as it did to a lane input once hold buffers were few. Each such
 # input gets a buffer again, beside the port, and an output left without a
-# buffer or inverter of its own is named.
+# buffer or inverter of its own is named. An input that nothing reads, such
+# as an unused bit of the APB write data, stays as it is.
 proc buffer_bare_ports {cell} {
     set count 0
     foreach port [all_inputs -no_clocks] {
         set net [get_nets -quiet -of_objects $port]
         if {$net eq ""} { continue }
         set loads [get_pins -quiet -of_objects $net]
+        if {[llength $loads] == 0} { continue }
         if {[llength $loads] == 1 && [regexp {^(BUF|INV)} [get_property [get_cells -of_objects $loads] ref_name]]} {
             continue
         }

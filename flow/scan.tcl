@@ -61,13 +61,26 @@ proc find_domains {} {
     }
 }
 
+# The driver of a net behind the buffers and inverters that repair put in
+proc source_driver {net} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver [net_driver $net]
+        if {[lindex $driver 0] ne "pin"} { return $driver }
+        set cell [[lindex $driver 1] getInst]
+        if {![regexp {^(BUF|INV)x} [[$cell getMaster] getName]]} { return $driver }
+        set net [[$cell findITerm A] getNet]
+        if {$net eq "NULL"} { return {} }
+    }
+    return {}
+}
+
 # A synchronizer's first stage: its D comes from an asynchronous input or
 # from a flip-flop of another domain. No chain may end on one, because its
 # output is the crossing's unsettled value.
 proc first_stage {inst} {
     set net [[$inst findITerm D] getNet]
     if {$net eq "NULL"} { return 0 }
-    set driver [net_driver $net]
+    set driver [source_driver $net]
     if {[lindex $driver 0] eq "port"} {
         return [expr {[lindex $driver 1] in $::async_inputs}]
     }
