@@ -26,7 +26,7 @@ as an estimate.
 2.1 Outline
 -----------
 
-The outline and its contents are given below (run T8).
+The outline and its contents are given below (run T9).
 
 ==============================  ==========================================
 Item                            Value
@@ -42,7 +42,7 @@ Supply                          Bumps over the whole outline (section 5)
 --------
 
 The block has 772 signal pins, placed as below (``make pin-summary`` on run
-T8). The span is the x coordinate on the south and north edges and the y
+T9). The span is the x coordinate on the south and north edges and the y
 coordinate on the west edge. The east edge has no pins.
 
 ==================  =========================================  =====  =====  =====  ===================
@@ -68,7 +68,7 @@ it from the SW corner. ``rst_n`` stands in the same strip.
 ----------
 
 The block uses every metal layer from M1 to M9, as the table below gives (the
-flow's layer settings and ``make pin-summary`` on runs L8 and T8). No layer is
+flow's layer settings and ``make pin-summary`` on runs L9 and T9). No layer is
 left free for routing over the block.
 
 =======  ===================================================  ===========================================
@@ -293,7 +293,7 @@ The items below are open at runs L7 and T7. Each is given with its figure.
 | Lane size against the estimate of  | 31,675 synthesized cells, 7,675 above    | Synthesis of L7            |
 | about 24,000 cells                 | the estimate                             |                            |
 +------------------------------------+------------------------------------------+----------------------------+
-| Placed total against the estimate  | 170,819 logic cells and 44 SRAMs         | Own check on L8, T8        |
+| Placed total against the estimate  | 171,290 logic cells and 44 SRAMs         | Own check on L9, T9        |
 | of about 112,000 cells             |                                          |                            |
 +------------------------------------+------------------------------------------+----------------------------+
 | ``clk`` skew with derates against  | 124.7 ps at SS, 52.3 ps without derates  | Own check on L7, T7        |

@@ -29,8 +29,8 @@ and those that rest on the typical-only SRAM models are estimates.
 ========
 
 The design is made of the units below. The counts are those of synthesis at
-SS with ``COMPARATORS`` = 2, from the sources that runs L8 and T8 were built
-from (commit ca45c2c, RTL as in commit ee0ef14), with every module kept
+SS with ``COMPARATORS`` = 2, from the sources that runs L9 and T9 were built
+from (commit c800c6d, RTL as in commit ee0ef14), with every module kept
 (``make unit-sizes``). Cells are standard cells, without the SRAM macros
 (eight in the lane, twelve at the top) and the four lanes. The top is
 synthesized against the lane's slow timing view, which changed with the
@@ -869,7 +869,7 @@ that cross them. Both rails are built alike at both levels.
 8.2 Straps and rails
 --------------------
 
-The layers of both grids are given below as built in runs L8 and T8, and the
+The layers of both grids are given below as built in runs L9 and T9, and the
 routed DEFs agree with the layer settings (``make grid-summary``). Pitch is
 between two lines of one net. Offset is the centre of the first line from the
 die's lower left corner, which for horizontal lines is 0.27 um above the
@@ -900,7 +900,7 @@ vertical signals.
 --------
 
 Each pair of grid layers is joined by via arrays where their straps cross.
-The arrays are given below with their cut pitch and their count in run T8.
+The arrays are given below with their cut pitch and their count in run T9.
 
 =============  ==============  ==============  ================  ======================
 Layers         Cuts (rows x    Cut pitch (um)  Arrays in the     Note
@@ -927,7 +927,7 @@ give. The lane has the same arrays up to M6.
 Each lane's 35 M6 straps of each net run the full width of the lane and are
 its supply pins. The top's M7 straps cross every lane from edge to edge, and
 an array of 4 x 7 cuts joins them wherever a strap of a net crosses a pin of
-the same net. The table below counts these arrays in run T8.
+the same net. The table below counts these arrays in run T9.
 
 =========  =============  ==================  ===================
 Net        M7 straps      Arrays on the pins  Cuts on the pins
@@ -1077,10 +1077,10 @@ Total at routing                                               15,475   routed L
 Core for 53%                                                   29,198
 Core, 156.384 × 187.11                                         29,261
 Outline, 156.384 × 187.65                                      29,346
-Utilization at routing                                          51.1%   routed L8
+Utilization at routing                                          51.1%   routed L9
 =========================================================  ===========  ==========
 
-Run L8 holds 6,402 um2 of cells after routing, 533 um2 less than run L7,
+Run L9 holds 6,402 um2 of cells after routing, 533 um2 less than run L7,
 because hold repair placed 1,532 buffers in the lane instead of 8,528
 (section 9.8). The lane therefore routes at 51.1%.
 
@@ -1101,7 +1101,7 @@ Spine, strip, channels and the top's own cells                 63,793   remainde
 Outline, 489.024 × 439.02                                     214,691   outline
 =========================================================  ===========  =========
 
-In run T8 the top's standard cells without fill take 3,642 um2. Cells, taps
+In run T9 the top's standard cells without fill take 3,711 um2. Cells, taps
 and macros, the lanes counted as macros, fill 72.3% of the core.
 
 The width is the clock strip, two lanes, two channels of 10.8 um and the
