@@ -17,19 +17,19 @@ koel_lze,bench_record_cycles_window_banks,2123
 koel_lze,bench_record_cycles_window_banks_behind,2351
 koel_lze,bench_two_positions_cycles,2123
 koel_lze,bench_two_positions_groups,2048
-koel_lze,cell_area_um2,3641.76
+koel_lze,cell_area_um2,3711.05
 koel_lze,core_area_um2,214427
 koel_lze,die_area_um2,214691
 koel_lze,excepted_endpoints,378
 koel_lze,exceptions,11
-koel_lze,hold_slack_ns,0.012314
+koel_lze,hold_slack_ns,0.014831
 koel_lze,max_delays_ns,10.909
 koel_lze,period_ns,0.909
-koel_lze,power_mw,332.963
-koel_lze,setup_slack_ns,0.009957
+koel_lze,power_mw,330.945
+koel_lze,setup_slack_ns,0.010903
 koel_lze,synth_cells,14651
 koel_lze,timed_endpoints,37779
-koel_lze,wire_length_um,1.17479e+06
+koel_lze,wire_length_um,1.1791e+06
 lze_lane,bench_ingress_cycles_phrases,577
 lze_lane,bench_ingress_cycles_two_positions,509
 lze_lane,bench_ingress_cycles_window_banks,939
