@@ -36,6 +36,10 @@ H2     lane   GDS, slack groups    +13.4 ps     0           +1.0 ps      not rea
 H2     top    GDS, slack groups    +10.4 ps     0           +4.6 ps      not read    0      not read            ``hold_recovery.rst``
 H5     lane   GDS, slack groups    +3.5 ps      0           +7.2 ps      not read    0      not read            ``hold_recovery.rst``
 H5     top    GDS, slack groups    +5.8 ps      0           +13.0 ps     not read    0      not read            ``hold_recovery.rst``
+L8     lane   GDS, SIGNOFF PASS    +3.5 ps      0           +7.2 ps      not read    0      6,402 um2 (51.1%)   ``hold_recovery.rst``
+T8     top    GDS, sign-off fail   +10.0 ps     0           +12.3 ps     not read    0      3,642 um2 (72.3%)   ``hold_recovery.rst``
+L9     lane   GDS, SIGNOFF PASS    +3.5 ps      0           +7.2 ps      not read    0      6,402 um2 (51.1%)   ``release_1_1.rst``
+T9     top    GDS, SIGNOFF PASS    +10.9 ps     0           +14.8 ps     not read    0      3,711 um2 (72.3%)   ``release_1_1.rst``
 =====  =====  ===================  ===========  ==========  ===========  ==========  =====  ==================  =======================
 
 The overflow figures are edges over the capacity that the global router
@@ -45,6 +49,9 @@ edge was over its real capacity.
 Runs H1 to H5 were the attempts at fewer hold buffers, recorded in
 ``hold_recovery.rst``. Each was judged by the sign-off command's slack and
 electrical groups alone, and only the runs so judged are in the table.
+Runs L8, T8, L9 and T9 are the release 1.1 target's, recorded in
+``hold_recovery.rst`` and ``release_1_1.rst``, and the buffer census of
+L9 and T9 is in ``census_release_1_1/``.
 
 The top's area is its own standard cells, and its utilization counts the
 lanes as macros. The synthesis runs that compare lane sizes are recorded in

@@ -11,51 +11,58 @@ chip integration needs in `doc/integration.rst`.
 
 ![Top layout](runs/koel_lze.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit that carries this README. Its layouts were
-rebuilt from an empty build folder at commit ee0ef14 with four threads a
-step, and `make signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--release` then ran at
-commit 5dcf179, whose flow inputs are the same, as runs L7 (lane) and T7
-(top). Both levels gave SIGNOFF PASS at the release bars, with nothing
-pending. The project's checks in that target passed but for one: the bound
-on the drop at the requirements' peak stopped because its simulation of the
-routed top failed, through a race in the kit's flip-flop models and not in
-the design. With the harness mended (commit 357f852), that check and the
-floorplan checks, which the failure had cut off, passed on the same layouts.
-Later commits change only documents, run records and that harness. The
-release is recorded in `runs/release_1_0.rst` and the closure runs in
-`runs/closure.rst`.
+Release 1.1 is the commit that carries this README. It keeps release 1.0's
+RTL, bench and constraints, and recovers most of its hold buffers: the scan
+chains are ordered again by clock leaf once the tree is built (section 6.3 of
+the specification), and hold repair aims at a guard derived from how far the
+flow's sessions read hold from sign-off's (section 9.8). Both levels were
+rebuilt from an empty build folder with four threads a step, and
+`make signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--release` ran at commit c800c6d as
+runs L9 (lane) and T9 (top). Both levels gave SIGNOFF PASS at the release bars, with nothing
+pending, and the project's checks passed on the same layouts in the same
+target. The attempts behind it and the
+figures before and after are in `runs/hold_recovery.rst`, and the release in
+`runs/release_1_1.rst`.
+
+Release 1.0 is commit 9dfc163, signed off in runs L7 and T7, and builds from
+that commit as before. Its figures stand beside release 1.1's below.
 
 ## Targets and results
 
-Every figure below comes from runs L7 and T7 at commit 5dcf179, or from the
-project's own checks on the same layouts. SRAM timing and power rest on
-typical-only models, so those figures are estimates.
+Every figure of release 1.1 below comes from runs L9 and T9, or from the
+project's own checks on the same layouts in the same `make signoff`. SRAM
+timing and power rest on typical-only models, so those figures are
+estimates.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Sign-off, release bars | SIGNOFF PASS | lane PASS; top PASS | L7, T7 |
-| Core clock at SS, setup slack | 0.909 ns, >= 0 | lane +11.5 ps, top +15.8 ps | L7, T7 |
-| Hold slack at FF | >= 0 | lane +14.6 ps, top +19.0 ps | L7, T7 |
-| Flat timing across the hierarchy, every mode | >= 0 | setup +24.6 ps (SS), hold +39.9 ps (SS), +15.1 ps (FF) | own check |
-| Clock insertion, every register and SRAM pin | <= 595 ps | 550.4 ps (SS), 412.9 ps (TT), 339.2 ps (FF) | own check |
-| Clock skew, every register and SRAM pin | <= 100 ps | 52.3 ps (SS), 29.2 ps (TT), 19.3 ps (FF) | own check |
-| 4 KB record with its image resident, worst of the random, conflict-free, phrase and four-bank records | <= 2,600 cycles | 2,351 (four-bank record behind three other records) | bench, L7, T7 |
-| Image load | about 680 cycles | 655 | bench, L7, T7 |
-| Static IR drop at 1.25 times the sign-off workload (three lanes on records, one fetch), both levels summed | <= 3% per rail | VDD 2.26%, VSS 1.82% | own check on L7, T7 |
-| Static IR drop at 1.25 times the requirements' peak (a fetch and a load at once, which this design never runs, bounded by adding the loader and load bus at their load power) | <= 3% per rail | VDD 2.26%, VSS 2.00% (estimate) | own solve (`make ir-peak`) on L7, T7 |
-| Lane's own drop at the sign-off workload | <= 0.5% | VDD 0.22%, VSS 0.23% | L7 |
-| SLVT share | <= 28% | 5.46% of 202,881 logic cells | own check |
-| Lane utilization (routed) | 53% | 53.0% | floorplan check on the final lane DEF |
-| Channels beside lanes | <= 12 um | 10.8 um | floorplan check |
-| Outline | lane <= 29,346 um2, top <= 214,692 um2 | lane 156.384 x 187.65 um (29,345.5 um2), top 489.024 x 439.02 um (214,691 um2) | L7, T7 |
-| Lane cells | about 24,000 (estimate) | 31,675 synthesized, 10,308 of them registers | L7 |
-| Top's own cells | about 16,000 (estimate) | 15,383 synthesized | T7 |
-| Placed total | about 112,000 cells (estimate), 44 SRAMs | 202,881 logic cells (141,995 synthesized, 2,993 clock tree, 39,304 hold and 18,589 repair buffers) beside 502,128 physical-only cells (35,156 taps, 353,021 decaps, 113,951 fill); 44 SRAMs (12 in the top, 8 in each lane) | own count (`make placed-cells`) on L7, T7 |
-| Power at the sign-off window | estimate | lane 58.5 mW, top 333.0 mW | L7, T7 |
-| DRC | 0 | 0 at both levels | L7, T7 |
-| Coverage (lines, branches) | >= 90% | lane 100/100, top 100/99.8 | L7, T7 |
+The table gives each target with release 1.1's figure and release 1.0's beside it.
+
+| Target | Limit | Release 1.1 (L9, T9) | Release 1.0 (L7, T7) | Source |
+|---|---|---|---|---|
+| Sign-off, release bars | SIGNOFF PASS | lane PASS; top PASS | lane PASS; top PASS | sign-off |
+| Hold buffers, four lanes and the top | <= 15,700 | 8,631 (lane 1,532 each, top 2,503) | 39,304 | own count (`make buffer-census`) |
+| Scan chain connections with a hold buffer | <= 5% | lane 1.8%, top 1.0% | lane 55.9%, top 32.8% | own count |
+| Core clock at SS, setup slack | 0.909 ns, >= 0 | lane +3.5 ps, top +10.9 ps | lane +11.5 ps, top +15.8 ps | sign-off |
+| Hold slack at FF | >= 0 | lane +7.2 ps, top +14.8 ps | lane +14.6 ps, top +19.0 ps | sign-off |
+| Flat timing across the hierarchy, every mode | >= 0 | setup +40.7 ps (SS), hold +13.9 ps (SS), +7.4 ps (FF) | setup +24.6 ps (SS), hold +15.1 ps (FF) | own check |
+| Clock insertion, every register and SRAM pin | <= 595 ps | 547.9 ps (SS), 412.7 ps (TT), 339.0 ps (FF) | 550.4 ps (SS) | own check |
+| Clock skew, every register and SRAM pin | <= 100 ps | 63.5 ps (SS), 40.3 ps (TT), 27.6 ps (FF) | 52.3 ps (SS) | own check |
+| 4 KB record with its image resident, worst of the random, conflict-free, phrase and four-bank records | <= 2,600 cycles | 2,351 (four-bank record behind three other records) | 2,351 | bench |
+| Image load | about 680 cycles | 655 | 655 | bench |
+| Static IR drop at 1.25 times the sign-off workload, both levels summed | <= 3% per rail | VDD 2.28%, VSS 1.84% | VDD 2.26%, VSS 1.82% | own check |
+| Static IR drop at 1.25 times the requirements' peak (bound) | <= 3% per rail | VDD 2.27%, VSS 2.02% (estimate) | VDD 2.26%, VSS 2.00% | own solve (`make ir-peak`) |
+| Lane's own drop at the sign-off workload | <= 0.5% | VDD 0.25%, VSS 0.25% | VDD 0.22%, VSS 0.23% | sign-off |
+| SLVT share | <= 28% | 6.02% of 171,290 logic cells | 5.46% | own check |
+| Lane utilization | 53% | 50.2% placed, 51.1% routed | 53.0% routed | floorplan check, placed-cell count |
+| Channels beside lanes | <= 12 um | 10.8 um | 10.8 um | floorplan check |
+| Outline | lane <= 29,346 um2, top <= 214,692 um2 | lane 156.384 x 187.65 um, top 489.024 x 439.02 um | same | sign-off |
+| Lane cells | about 24,000 (estimate) | 31,675 synthesized, 10,308 of them registers | same | synthesis |
+| Top's own cells | about 16,000 (estimate) | 14,651 synthesized | 15,383 | synthesis |
+| Placed total | about 112,000 cells (estimate), 44 SRAMs | 171,290 logic cells; 44 SRAMs | 202,881 logic cells | own count (`make placed-cells`) |
+| Power at the sign-off window | estimate | lane 58.0 mW, top 330.9 mW | lane 58.5 mW, top 333.0 mW | sign-off |
+| DRC | 0 | 0 at both levels | 0 at both levels | sign-off |
+| Coverage (lines, branches) | >= 90% | lane 100/100, top 100/99.8 | lane 100/100, top 100/99.8 | sign-off |
 
 The unit sizes behind the cell figures are in section 2 of the
 specification, and the timing tables of both levels, with the worst paths,
@@ -91,30 +98,40 @@ of both levels in runs/ (`make ir-maps`).
 ## Status
 
 Closed: specification, models, RTL and bench, constraints by mode, flow to
-GDS at both levels, sign-off of both levels at the release bars (L7, T7),
+GDS at both levels, sign-off of both levels at the release bars (L9, T9),
 the project's checks, every finding of the three review tables (R1 to R9,
 S1 to S6, A1 to A10, and B1 to B3 for the reserved window bank), the drop
-at the requirements' peak, and the hand-off views.
+at the requirements' peak, the hand-off views, and the recovery of hold
+buffers (8,631 against the target of 15,700; 1.8% and 1.0% of the chain
+connections against 5%).
 
 Open:
 - The lane synthesizes to 31,675 cells against the 24,000 estimate, and the
-  placed logic to 202,881 cells against the 112,000 estimate. Registers that
+  placed logic to 171,290 cells against the 112,000 estimate. Registers that
   hold data make up a third of the lane (section 2 of the specification).
   One comparator gives 25,571 cells but misses the 2,600-cycle record target
   (runs/lane_size.rst).
-- Seven mutants survive the sign-off command's draw in runs L7 and T7,
-  within its bars. One is proved equivalent (`make mutant-proofs`), two are
-  caught by white-box probes that run outside the sign-off bench (`make
-  bench-probes`), and four stay open with their reasons, among them top 98, new in this
-  draw and in want of a run that sends every kind of record to each lane
-  (runs/mutant_survivors.rst).
-- The clock skew with the 5% derates applied to the spread reads 124.7 ps at
-  SS. The limit is judged on plain arrivals.
+- The lane's routed utilization is 51.1% against the planned 53%, since the
+  outline was sized for release 1.0's buffers. The outline was kept.
+- The lane's setup slack is +3.5 ps (release 1.0: +11.5 ps), on the port path
+  from `ld_first` to `u_load.rec_ready`, whose register is clocked 45 ps ahead
+  of the mean arrival that the port budgets count from.
+- Seven mutants survive the sign-off command's draw in runs L9 and T9, the
+  same as in L7 and T7 and within its bars. One is proved equivalent (`make
+  mutant-proofs`), two are caught by white-box probes that run outside the
+  sign-off bench (`make bench-probes`), and four stay open with their
+  reasons, among them top 98, which wants a run that sends every kind of
+  record to each lane (runs/mutant_survivors.rst).
+- The clock skew with the 5% derates applied to the spread reads 133.7 ps at
+  SS. The limit is judged on plain arrivals (63.5 ps).
 - STATUS can read a mixed value once after a core reset that meets an APB
   read, the status-direction twin of review finding A7
   (runs/review_a7.rst). It is not fixed.
 - The window stall bound when record rows arrive slower than the ingress
   rate (review finding B3) is derived and not run.
+- The flow's session reads hold up to 80 ps above sign-off at the store's
+  SRAM enable pins (run H2), which sign-off times with 20 ps or more in hand.
+  The cause was not found.
 
 ## Tools and test
 
@@ -128,9 +145,9 @@ environment in the build folder that also sees the system's packages
 (`make python-packages`, done by every target that needs it). No check's
 verdict depends on them.
 
-Test command: `.ci/run`. On a clean clone of commit 0ee3995 with an empty
-HOME it gave CI PASS in 11 minutes 18 seconds, coverage and mutants
-included.
+Test command: `.ci/run`. On a clean clone of commit 66eab51 with an empty
+HOME it gave CI PASS in 16 minutes 6 seconds, coverage and mutants
+included, while layout and sign-off runs shared the machine.
 
 `make` rebuilds everything from committed files; `make signoff` runs both
 levels' sign-off and the project's checks; `make bench` runs the testbench;
