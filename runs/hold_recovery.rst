@@ -90,7 +90,7 @@ and of the ECO.
 
 The top's worst SS setup path of release 1.0, from ``m_axis_tready`` to the
 merger's clock gate enable (+17.4 ps), passed ``hold22501``. On H2 the same
-path had no hold buffer and +32.0 ps.
+path had no hold buffer and +32.0 ps, and on T9 +31.9 ps, also without one.
 
 3. Release runs
 ---------------
@@ -155,8 +155,8 @@ the top, lanes included (estimates), since most of the buffers that left
 stood on scan connections, which toggle with functional data.
 
 ``make hold-gap`` on L9 found the flow's session at most 5.4 ps above sign-off
-among the 368 lane endpoints within 20 ps of the limit, inside the guard of
-8 ps.
+among the 368 lane endpoints within 20 ps of the limit, and on T9 at most
+1.7 ps among the top's 31 such endpoints, both inside the guard of 8 ps.
 
 The lane's routed wire grew, since a chain now crosses a band from leaf to
 leaf, up to some 40 um a connection. Its setup slack fell to +3.5 ps, on the
