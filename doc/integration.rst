@@ -13,9 +13,10 @@ images are fetched over the AXI4 master on the north edge, and the APB, scan
 and BIST ports are on the south edge. The block takes its supply from
 flip-chip bumps over its whole area.
 
-The figures below come from the sign-off runs L7 (lane) and T7 (top) on the
-layouts built from commit ee0ef14, or from the project's own checks on those
-layouts. Each table names its run, and section 8 gives the command that
+The figures below come from the sign-off runs L9 (lane) and T9 (top) of
+release 1.1, on the layouts built from commit c800c6d, or from the project's
+own checks on those layouts. A row that names runs L7 and T7 of release 1.0
+was not measured again. Each table names its run, and section 8 gives the command that
 produces each figure again. The SRAMs have typical timing and power models
 only, so every figure that rests on an SRAM arc or on SRAM power is marked
 as an estimate.
@@ -105,10 +106,10 @@ registers to it. The limits are 595 ps of insertion and 100 ps of skew on
 Figure                                   SS          TT          FF          Run
 =======================================  ==========  ==========  ==========  ======================
 ``clk`` mean arrival at the registers    531.7 ps    402.5 ps    331.4 ps    T7
-``clk`` earliest arrival                 498.1 ps    383.7 ps    319.9 ps    own check on L7, T7
-``clk`` latest arrival (insertion)       550.4 ps    412.9 ps    339.2 ps    own check on L7, T7
-``clk`` skew                             52.3 ps     29.2 ps     19.3 ps     own check on L7, T7
-``clk`` skew with 5% derates             124.7 ps    84.5 ps     63.4 ps     own check on L7, T7
+``clk`` earliest arrival                 484.4 ps    372.5 ps    311.4 ps    own check on L9, T9
+``clk`` latest arrival (insertion)       547.9 ps    412.7 ps    339.0 ps    own check on L9, T9
+``clk`` skew                             63.5 ps     40.3 ps     27.6 ps     own check on L9, T9
+``clk`` skew with 5% derates             133.7 ps    92.6 ps     70.1 ps     own check on L9, T9
 ``pclk`` mean arrival at the registers   236.6 ps    177.4 ps    143.6 ps    T7
 =======================================  ==========  ==========  ==========  ======================
 
@@ -210,10 +211,10 @@ specification and are estimates.
 ==========================================  ==========  ==============================
 Figure                                      Value       Run
 ==========================================  ==========  ==============================
-Block power at the peak window              333.0 mW    T7
-One lane at the peak window                 58.5 mW     L7
-Current per rail at the peak                476 mA      T7, power over 0.7 V
-Current per rail at 1.25 times the peak     595 mA      T7, power over 0.7 V
+Block power at the peak window              330.9 mW    T9
+One lane at the peak window                 58.0 mW     L9
+Current per rail at the peak                473 mA      T9, power over 0.7 V
+Current per rail at 1.25 times the peak     591 mA      T9, power over 0.7 V
 ==========================================  ==========  ==============================
 
 Static drop adds across the two levels, so the 3% limit at 1.25 times the
@@ -223,9 +224,9 @@ drops measured at the peak are given below.
 ==========================  ============  ==========  ==========  ======================
 Part                        Share         VDD         VSS         Run
 ==========================  ============  ==========  ==========  ======================
-Lane grid, at the peak      0.5%          0.22%       0.23%       L7
-Top grid, at the peak       1.9%          1.58%       1.22%       T7
-Both, at 1.25 times peak    3.0%          2.26%       1.82%       own check on L7, T7
+Lane grid, at the peak      0.5%          0.25%       0.25%       L9
+Top grid, at the peak       1.9%          1.57%       1.22%       T9
+Both, at 1.25 times peak    3.0%          2.28%       1.84%       own check on L9, T9
 ==========================  ============  ==========  ==========  ======================
 
 The chip's own drop from its supply to the bumps is not included, and it must

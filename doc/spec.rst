@@ -1133,7 +1133,7 @@ A lane is fed over its whole area through its M6 pins, so its current travels
 only from the nearest strap to its cells. The top's current comes down from the
 bumps through M9, M8 and M7 to the lane pins, and takes the larger share.
 
-The drops that runs L7 and T7 measured at the sign-off window's load are
+The drops that runs L9 and T9 measured at the sign-off window's load are
 given below beside the budget, with their sums from the project's drop check
 (``make check-ir``). They rest on the typical-only SRAM models, so they are
 estimates.
@@ -1141,13 +1141,13 @@ estimates.
 =======================================  ==========  ==================  ==================
 Part                                         Budget  VDD, measured       VSS, measured
 =======================================  ==========  ==================  ==================
-Lane grid, run L7                              0.5%  0.225% (1.57 mV)    0.233% (1.63 mV)
-Top grid, run T7                               1.9%  1.584% (11.08 mV)   1.222% (8.55 mV)
-Total at peak                                  2.4%  1.809%              1.455%
-Total at 1.25 × peak                           3.0%  2.261%              1.819%
+Lane grid, run L9                              0.5%  0.251% (1.75 mV)    0.254% (1.78 mV)
+Top grid, run T9                               1.9%  1.572% (11.00 mV)   1.221% (8.55 mV)
+Total at peak                                  2.4%  1.822%              1.475%
+Total at 1.25 × peak                           3.0%  2.278%              1.843%
 =======================================  ==========  ==================  ==================
 
-The lane uses less than half of its share and the top 83% of its share on VDD.
+The lane uses about half of its share and the top 83% of its share on VDD.
 The drop at the requirements' own peak, which this design cannot reach, is
 bounded in section 8.7.
 
@@ -1171,7 +1171,7 @@ The trunk runs about 214 um north to the spine, 236 um east to the centre and
 187 to 196 um on to each lane pin, about 646 um on the longest path. The 35 ps
 margin is small, so the trunk runs on M6 and M7 with a wide rule.
 
-The project's flat timing check on runs L7 and T7 measured the insertion and
+The project's flat timing check on runs L9 and T9 measured the insertion and
 skew of ``clk`` over all 44,922 sinks, the lanes' included, as below. The
 SRAM clock pins take their load from the typical views, so these figures are
 estimates.
@@ -1179,12 +1179,12 @@ estimates.
 ======  ==========  =======  ==================
 Corner  Insertion   Skew     Skew with derates
 ======  ==========  =======  ==================
-SS      550.4 ps    52.3 ps  124.7 ps
-TT      412.9 ps    29.2 ps  84.5 ps
-FF      339.2 ps    19.3 ps  63.4 ps
+SS      547.9 ps    63.5 ps  133.7 ps
+TT      412.7 ps    40.3 ps  92.6 ps
+FF      339.0 ps    27.6 ps  70.1 ps
 ======  ==========  =======  ==================
 
-The insertion at SS is 44.6 ps within the limit of 595 ps, and the skew
+The insertion at SS is 47.1 ps within the limit of 595 ps, and the skew
 without derates is within the limit of 100 ps at every corner.
 
 9.5 Record cycles
@@ -1368,16 +1368,16 @@ Figure                 What it counts                                        Mea
 =====================  ====================================================  ========  =======
 
 Both levels meet setup and hold in every mode and corner. The worst slack of
-each level in runs L7 and T7, with extracted parasitics, and of the project's
+each level in runs L9 and T9, with extracted parasitics, and of the project's
 flat timing check on the same layouts is given below. Paths through the SRAMs
 rest on their typical-only views, so they are estimates.
 
 ==========  ============  ============  ===================
 Level       Setup at SS   Hold at FF    Run
 ==========  ============  ============  ===================
-lane        +11.5 ps      +14.6 ps      L7
-top         +15.8 ps      +19.0 ps      T7
-flat        +24.6 ps      +15.1 ps      own check on L7, T7
+lane        +3.5 ps       +7.2 ps       L9
+top         +10.9 ps      +14.8 ps      T9
+flat        +40.7 ps      +7.4 ps       own check on L9, T9
 ==========  ============  ============  ===================
 
 The slot protocol (fetch, reference count, eviction, invalidation and lane

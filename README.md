@@ -65,8 +65,8 @@ The table gives each target with release 1.1's figure and release 1.0's beside i
 | Coverage (lines, branches) | >= 90% | lane 100/100, top 100/99.8 | lane 100/100, top 100/99.8 | sign-off |
 
 The unit sizes behind the cell figures are in section 2 of the
-specification, and the timing tables of both levels, with the worst paths,
-in `runs/timing.rst`.
+specification, and the worst paths of both levels in the sign-off runs'
+reports and, for release 1.0, in `runs/timing.rst`.
 
 ## Hand-off views
 
@@ -129,6 +129,13 @@ Open:
   (runs/review_a7.rst). It is not fixed.
 - The window stall bound when record rows arrive slower than the ingress
   rate (review finding B3) is derived and not run.
+- `make timing-reports` stopped on run L9: its own session read the lane's
+  worst setup slack as 2.4 ps against sign-off's 3.5 ps, beyond its tolerance
+  of 1.0 ps, so `runs/timing.rst` still holds the tables of runs L7 and T7.
+  The cause was not found. The drop maps in runs/, the bump table and the
+  grid, clock and drop tables of the specification and the integration notes
+  come from L9 and T9; a row there that names L7 and T7 was not measured
+  again.
 - The flow's session reads hold up to 80 ps above sign-off at the store's
   SRAM enable pins (run H2), which sign-off times with 20 ps or more in hand.
   The cause was not found.
