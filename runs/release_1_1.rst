@@ -31,9 +31,8 @@ Project's checks                Equivalence, scan shift through every chain, res
                                 (``excerpts/checks.txt``)
 Hand-off views                  ``make handoff`` on the same layouts: every view of both levels
                                 written and read back (22 minutes)
-CI                              ``.ci/run`` on a clean clone of commit 66eab51 with an empty
-                                HOME: CI PASS in 16 minutes 6 seconds, while layout and
-                                sign-off runs shared the machine
+CI                              ``.ci/run`` on a clean clone of commit e213349 with an empty
+                                HOME: CI PASS in 9 minutes 48 seconds
 ==============================  ==============================================================
 
 Run L8 (SIGNOFF PASS) and run T8 (crossings failed) came before, from the same

@@ -152,9 +152,9 @@ environment in the build folder that also sees the system's packages
 (`make python-packages`, done by every target that needs it). No check's
 verdict depends on them.
 
-Test command: `.ci/run`. On a clean clone of commit 66eab51 with an empty
-HOME it gave CI PASS in 16 minutes 6 seconds, coverage and mutants
-included, while layout and sign-off runs shared the machine.
+Test command: `.ci/run`. On a clean clone of commit e213349 with an empty
+HOME it gave CI PASS in 9 minutes 48 seconds, coverage and mutants
+included.
 
 `make` rebuilds everything from committed files; `make signoff` runs both
 levels' sign-off and the project's checks; `make bench` runs the testbench;
