@@ -962,7 +962,7 @@ lanes and the top's own straps.
 -------------
 
 The maps below show the drop at 1.25 times the load of each level's sign-off
-run (runs L7 and T7), scaled linearly from the sign-off runs' voltage files
+run (runs L9 and T9), scaled linearly from the sign-off runs' voltage files
 (``make ir-maps``). The top's map holds the nodes of its own cells and SRAMs
 and one node of each lane's pins. Figures rest on the typical-only SRAM
 models and the SRAM power of the requirements, so they are estimates.
@@ -970,18 +970,18 @@ models and the SRAM power of the requirements, so they are estimates.
 ==========  ====  ============  ===============  =====================================================
 Map         Rail  Worst drop    Worst point      Cause
 ==========  ====  ============  ===============  =====================================================
-lane        VDD   1.97 mV,      (34.5, 103.7)    A clock tree buffer of drive 12 that switches
-                  0.281%                         every cycle, in the channel between hash banks 0
-                                                 and 1.
-lane        VSS   2.04 mV,      (34.5, 103.4)    The same buffer.
-                  0.292%
-top         VDD   13.86 mV,     (410.8, 146.8)   Pins of lane 2, 26.0 um from the nearest VDD bump.
-                  1.98%                          The lanes draw 234 of the top's 333 mW through
+lane        VDD   2.19 mV,      (56.8, 67.0)     A clock tree buffer of drive 12 on the comparators'
+                  0.313%                         gated clock, in the strip between the bank pairs
+                                                 beside window bank 1.
+lane        VSS   2.22 mV,      (56.8, 66.7)     The same buffer.
+                  0.317%
+top         VDD   13.75 mV,     (410.8, 146.8)   Pins of lane 2, 26.0 um from the nearest VDD bump.
+                  1.96%                          The lanes draw 232 of the top's 331 mW through
                                                  their M7 arrays, and each VDD bump feeds one M9
                                                  strap.
-top         VSS   10.69 mV,     (225.4, 438.2)   An input buffer of the AXI4 read master at the
+top         VSS   10.68 mV,     (220.1, 438.2)   An input buffer of the AXI4 read data at the
                   1.53%                          north edge, in the gap between the first two
-                                                 store columns, beside a VDD bump and 51.3 um
+                                                 store columns, beside a VDD bump and 47.0 um
                                                  from the nearest VSS bump, fed only by the M5
                                                  straps in that gap.
 ==========  ====  ============  ===============  =====================================================
@@ -991,8 +991,8 @@ The pictures are ``runs/koel_lze_ir_vdd.png``, ``runs/koel_lze_ir_vss.png``,
 macros outlined and the worst point crossed, and at the top the bumps of the
 rail as squares. VDD drops more than VSS at the top, because every VSS bump
 feeds two M9 straps and every lane has one more VSS strap of M7 over it. At
-the sign-off load of run T7 the east lanes' pins drop 10.9 and 11.1 mV on
-VDD against 8.6 and 8.7 mV at the west lanes, a difference that was not
+the sign-off load of run T9 the east lanes' pins drop 10.8 and 11.0 mV on
+VDD against 8.5 and 8.7 mV at the west lanes, a difference that was not
 traced further.
 
 8.7 Peak workload
@@ -1019,29 +1019,29 @@ draws the lane's peak power at its M6 pins. The drop is solved on the routed
 top grid with the sign-off configuration's bump feed points as sources,
 scaled by 1.25 and added to the lane's own drop at 1.25 times its peak.
 
-The result for run T7, with the lane of run L7, is given below
+The result for run T9, with the lane of run L9, is given below
 (``excerpts/checks.txt`` in runs/). The figures rest on the typical-only SRAM
 models, so they are estimates.
 
 =========================================  ====================
 Figure                                     Requirements' peak
 =========================================  ====================
-Top load                                   336.22 mW
-Loader and load bus (2,053 cells)          3.36 mW
-Lane's peak power, run L7                  58.48 mW
-Top drop at the load, VDD                  11.01 mV (1.573%)
-Top drop at the load, VSS                  9.57 mV (1.367%)
-Lane's own drop at its peak, run L7        1.63 mV (0.233%)
-Both levels at 1.25 times the load, VDD    2.258%
-Both levels at 1.25 times the load, VSS    2.001%
+Top load                                   334.12 mW
+Loader and load bus (1,866 cells)          3.28 mW
+Lane's peak power, run L9                  58.02 mW
+Top drop at the load, VDD                  10.93 mV (1.561%)
+Top drop at the load, VSS                  9.52 mV (1.360%)
+Lane's own drop at its peak, run L9        1.78 mV (0.254%)
+Both levels at 1.25 times the load, VDD    2.269%
+Both levels at 1.25 times the load, VSS    2.017%
 =========================================  ====================
 
-The load stream draws 3.26 mW more in the load window than in the sign-off
-window. The worst points are those of the sign-off window's load. On VDD it
-is the pins of lane 2 at (410.8, 146.8). On VSS it is the clock trunk's first
+The load stream draws 3.18 mW more in the load window than in the sign-off
+window. On VDD the worst point is that of the sign-off run, the pins of lane 2
+at (410.8, 146.8). On VSS it is the clock trunk's first
 buffer at the southwest corner (4.8, 0.8), a large buffer that switches every
 cycle, 74 um from the nearest VSS bump. The bound is within the requirement
-of 3% on both rails with 0.74% to spare on VDD. The solve fails when an input
+of 3% on both rails with 0.73% to spare on VDD. The solve fails when an input
 is missing, when the workload fails on the netlist, or when the sum exceeds
 3% on a rail, and it was seen to fail on a lane report of four lanes' power
 (``make ir-peak-bad``).
