@@ -15,11 +15,10 @@ flip-chip bumps over its whole area.
 
 The figures below come from the sign-off runs L9 (lane) and T9 (top) of
 release 1.1, on the layouts built from commit c800c6d, or from the project's
-own checks on those layouts. A row that names runs L7 and T7 of release 1.0
-was not measured again. Each table names its run, and section 8 gives the command that
-produces each figure again. The SRAMs have typical timing and power models
-only, so every figure that rests on an SRAM arc or on SRAM power is marked
-as an estimate.
+own checks on those layouts. Each table names its run, and section 8 gives
+the command that produces each figure again. The SRAMs have typical timing
+and power models only, so every figure that rests on an SRAM arc or on SRAM
+power is marked as an estimate.
 
 2. Outline, pins and layers
 ===========================
@@ -105,12 +104,12 @@ registers to it. The limits are 595 ps of insertion and 100 ps of skew on
 =======================================  ==========  ==========  ==========  ======================
 Figure                                   SS          TT          FF          Run
 =======================================  ==========  ==========  ==========  ======================
-``clk`` mean arrival at the registers    531.7 ps    402.5 ps    331.4 ps    T7
+``clk`` mean arrival at the registers    526.3 ps    398.4 ps    328.3 ps    T9
 ``clk`` earliest arrival                 484.4 ps    372.5 ps    311.4 ps    own check on L9, T9
 ``clk`` latest arrival (insertion)       547.9 ps    412.7 ps    339.0 ps    own check on L9, T9
 ``clk`` skew                             63.5 ps     40.3 ps     27.6 ps     own check on L9, T9
 ``clk`` skew with 5% derates             133.7 ps    92.6 ps     70.1 ps     own check on L9, T9
-``pclk`` mean arrival at the registers   236.6 ps    177.4 ps    143.6 ps    T7
+``pclk`` mean arrival at the registers   277.6 ps    206.1 ps    164.9 ps    T9
 =======================================  ==========  ==========  ==========  ======================
 
 The own check times both levels flat with their extracted wires and counts
@@ -242,7 +241,7 @@ Every flip-flop of the block is a mux-D scan flip-flop on one of 20 chains,
 and each chain stays within one clock domain, so no chain needs a lockup
 latch. The chains shift when ``scan_en`` and ``test_mode`` are 1 and
 ``mbist_en`` is 0, at 100 MHz on both ``clk`` and ``pclk``. The table gives
-the chains of runs L7 and T7 (own scan check, which shifts 256 bits through
+the chains of runs L9 and T9 (own scan check, which shifts 256 bits through
 each chain).
 
 ==========  ======================  =======  ==============  =============
@@ -286,28 +285,29 @@ core reset must follow it, because BIST overwrites the store and the lanes.
 7. Open items
 =============
 
-The items below are open at runs L7 and T7. Each is given with its figure.
+The items below are open at runs L9 and T9. Each is given with its figure.
 
 +------------------------------------+------------------------------------------+----------------------------+
 | Item                               | Figure                                   | Source                     |
 +====================================+==========================================+============================+
-| Lane size against the estimate of  | 31,675 synthesized cells, 7,675 above    | Synthesis of L7            |
+| Lane size against the estimate of  | 31,675 synthesized cells, 7,675 above    | Synthesis of L9            |
 | about 24,000 cells                 | the estimate                             |                            |
 +------------------------------------+------------------------------------------+----------------------------+
 | Placed total against the estimate  | 171,290 logic cells and 44 SRAMs         | Own check on L9, T9        |
 | of about 112,000 cells             |                                          |                            |
 +------------------------------------+------------------------------------------+----------------------------+
-| ``clk`` skew with derates against  | 124.7 ps at SS, 52.3 ps without derates  | Own check on L7, T7        |
+| ``clk`` skew with derates against  | 133.7 ps at SS, 63.5 ps without derates  | Own check on L9, T9        |
 | the limit judged on plain arrivals |                                          |                            |
 +------------------------------------+------------------------------------------+----------------------------+
-| Surviving mutants of the sign-off  | Seven, 3 in the lane (7, 20, 24) and 4   | L7, T7, and the run record |
+| Surviving mutants of the sign-off  | Seven, 3 in the lane (7, 20, 24) and 4   | L9, T9, and the run record |
 | mutant check                       | at the top (19, 93, 98, 105). Mutant 7   | *Surviving mutants*        |
 |                                    | is proved equivalent by the project's    |                            |
 |                                    | proof, and 24 and 93 are caught by the   |                            |
 |                                    | monitor bench outside the sign-off       |                            |
 |                                    | bench. 19, 20 and 105 stay open. Mutant  |                            |
 |                                    | 98 was caught in T6, survived in T7 and  |                            |
-|                                    | stays open for want of a lane 3 case.    |                            |
+|                                    | T9 and stays open for want of a lane 3   |                            |
+|                                    | case.                                    |                            |
 +------------------------------------+------------------------------------------+----------------------------+
 | ``STATUS`` read by the APB side    | A mixture of old and reset status can be | Run record *Configuration  |
 | while the core's status data are   | read once, until the core's first status | capture against an APB     |
