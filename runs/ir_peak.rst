@@ -78,23 +78,23 @@ a race.
 3. Result
 ---------
 
-The solve's figures are given below for runs L6 and T6 (old models) and for
-the closure runs L7 and T7. They rest on the typical-only SRAM models, so
-they are estimates.
+The solve's figures are given below for runs L6 and T6 (old models), for
+the closure runs L7 and T7 and for release 1.1's runs L9 and T9. They rest on
+the typical-only SRAM models, so they are estimates.
 
-=========================================  ====================  ====================
-Figure                                     Runs L6 and T6        Runs L7 and T7
-=========================================  ====================  ====================
-Top load                                   336.22 mW             336.22 mW
-Lane's peak power                          58.41 mW              58.48 mW
-Loader and load bus, cells                 1,994                 2,053
-Loader and load bus, load window           3.30 mW               3.36 mW
-Top drop, VDD                              11.00 mV (1.571%)     11.01 mV (1.573%)
-Top drop, VSS                              9.56 mV (1.366%)      9.57 mV (1.367%)
-Lane's own drop                            1.82 mV (0.260%)      1.63 mV (0.233%)
-Both levels at 1.25 times, VDD             2.289%                2.258%
-Both levels at 1.25 times, VSS             2.033%                2.001%
-=========================================  ====================  ====================
+=========================================  ==================  ==================  ==================
+Figure                                     Runs L6 and T6      Runs L7 and T7      Runs L9 and T9
+=========================================  ==================  ==================  ==================
+Top load                                   336.22 mW           336.22 mW           334.12 mW
+Lane's peak power                          58.41 mW            58.48 mW            58.02 mW
+Loader and load bus, cells                 1,994               2,053               1,866
+Loader and load bus, load window           3.30 mW             3.36 mW             3.28 mW
+Top drop, VDD                              11.00 mV (1.571%)   11.01 mV (1.573%)   10.93 mV (1.561%)
+Top drop, VSS                              9.56 mV (1.366%)    9.57 mV (1.367%)    9.52 mV (1.360%)
+Lane's own drop                            1.82 mV (0.260%)    1.63 mV (0.233%)    1.78 mV (0.254%)
+Both levels at 1.25 times, VDD             2.289%              2.258%              2.269%
+Both levels at 1.25 times, VSS             2.033%              2.001%              2.017%
+=========================================  ==================  ==================  ==================
 
 The report of the bound read::
 
@@ -119,6 +119,33 @@ point is at lane 2's pins. The VSS worst point is the clock trunk's first
 buffer at the southwest corner, 74 um from the nearest VSS bump. The solve
 with the load stream left at its sign-off window power was not repeated for
 run T7.
+
+On release 1.1's layouts, the routed top of run T9 with the lane of run L9,
+``make ir-peak`` ran in the same ``make signoff`` as the sign-off runs. The
+workload passed on the netlist (``BENCH PASS``, 25 egress records, 0 errors,
+``load_cycles`` 655) over the same window, 6,354.075 to 6,949.470 ns, with
+every one of the 103,412 pins annotated. The load stream is the loader's 329
+cells and 1,537 cells of the load bus (1,275 buffers and 262 inverters),
+fewer than in T7 mainly because the bus now carries 4 hold buffers in place
+of 191. Its report read::
+
+    part                                            mW
+    top cells, peak window                       13.83
+    added for the load stream                     3.18
+    store SRAMs with the access figure           85.02
+    lanes, 4 at 58.02 mW                        232.10
+    total                                       334.12
+    stream instances 1866, of which 1866 draw power
+    load 334.12 mW, supply 0.7 V, scale 1.25, limit 3%
+
+    rail    top mV   top %  lane mV  lane %   sum %  x1.25 %  worst point of the top
+    VDD      10.93   1.561     1.78   0.254   1.815    2.269  (410.8, 146.8) um u_lane2
+    VSS       9.52   1.360     1.78   0.254   1.613    2.017  (4.8, 0.8) um trunk_root
+    IR PEAK PASS
+    ir_peak PASS 6 s, koel_lze.def with build/signoff/koel_lze and build/signoff/lze_lane
+
+The worst points are those of T7. The lane's own drop rose from 1.63 to
+1.78 mV, and the sum on VDD by 0.011% to 2.269%, still 0.73% within the limit.
 
 4. Failure on a bad input
 -------------------------
@@ -155,10 +182,11 @@ load. The activity run used Verilator, because the team's simulator failed the
 workload at its first fetch, on the RTL too. The replaced flop model drops
 the primitive's unknown states, which a two-state run cannot show anyway. In
 run T6 the east lanes' pins drop 2.3 mV more on VDD than the west lanes' (11.1
-against 8.7 mV), which was not traced for run T7. ``make ir-maps`` was not
-rerun on runs L7 and T7.
+against 8.7 mV), which was not traced for run T7 or T9, where it is 10.8 and
+11.0 mV against 8.5 and 8.7 mV. ``make ir-maps`` was not rerun on runs L7 and
+T7. It was run on L9 and T9, and ``make ir-peak-bad`` was not.
 
-The flow was not rerun. The solve read the routed DEF, parasitics and lane
+For runs L7 and T7 the flow was not rerun. The solve read the routed DEF, parasitics and lane
 views of runs T7 and L7 in place, read only, with the top's netlist copied
 into the build folder, and the sign-off folders of both runs after their
 ends.
