@@ -132,10 +132,13 @@ Open:
 - `make timing-reports` stopped on run L9: its own session read the lane's
   worst setup slack as 2.4 ps against sign-off's 3.5 ps, beyond its tolerance
   of 1.0 ps, so `runs/timing.rst` still holds the tables of runs L7 and T7.
-  The cause was not found. The drop maps in runs/, the bump table and the
-  grid, clock and drop tables of the specification and the integration notes
-  come from L9 and T9; a row there that names L7 and T7 was not measured
-  again.
+  The cause is the choice of the port budgets' reference register, which two
+  registers within 0.002 ps of the mean arrival tie for: the session and
+  sign-off pick different ones, whose late arrivals differ by 1.2 ps. With
+  sign-off's register forced, the session gives sign-off's +3.5 ps. The
+  report script is not yet changed to take sign-off's reference. The drop
+  maps, the peak bound, the bump table and the grid, clock and drop tables of
+  the specification and the integration notes come from L9 and T9.
 - The flow's session reads hold up to 80 ps above sign-off at the store's
   SRAM enable pins (run H2), which sign-off times with 20 ps or more in hand.
   The cause was not found.
