@@ -301,7 +301,7 @@ def shifted(longer, shorter, index, offset, span=16):
 
 
 def excerpt(text, width=150):
-    return text if len(text) <= width else text[:width] + " ..."
+    return text if len(text) <= width else text[:width].rstrip() + " ..."
 
 
 def describe(def_path, section, expected):
