@@ -173,7 +173,7 @@ def read_def(path):
         layout.last_line = number
 
     for listed in layout.sections.values():
-        if listed.name in LISTS:
+        if not listed.closed:
             listed.close()
     if not layout.complete and not layout.errors:
         where = f"inside {section.name} after item {section.count:,}" if section else "before END DESIGN"
@@ -309,6 +309,8 @@ def describe(def_path, section, expected):
     """One line on the first differing item of a section, and detail lines."""
     index, exact = first_difference(section, expected)
     counts = f"{section.count:,} items, digest {expected['count']:,}"
+    if index >= section.count and index >= expected["count"]:
+        return (f"{section.name} differs, though the hash of every block matches ({counts})", [])
     if index >= section.count:
         return (f"{section.name} item {index + 1:,} is missing from the DEF ({counts})", [])
     text = statement_at(def_path, section.lines[index])
@@ -362,6 +364,8 @@ def compare(digest_path, def_path):
             findings.append((f"section {name} is missing ({expected['count']:,} items in the digest)", []))
         elif section.hash.hexdigest() != expected["hash"] or section.count != expected["count"]:
             findings.append(describe(def_path, section, expected))
+        elif section.short != expected["short"] or section.blocks != expected["blocks"]:
+            raise Unreadable(f"{digest_path}: the item hashes of {name} disagree with its SHA-256")
     if extra:
         findings.append((f"section {', '.join(extra)} is not in the digest", []))
     common = [name for name in layout.sections if name in digest.sections]
