@@ -111,73 +111,76 @@ def read_def(path):
     except OSError as error:
         raise Unreadable(f"cannot read {path}: {error.strerror}")
 
-    with handle:
-        number = 0
-        for number, line in enumerate(handle, 1):
-            tokens = tokens_of(line)
-            if not tokens:
-                continue
+    try:
+        with handle:
+            number = 0
+            for number, line in enumerate(handle, 1):
+                tokens = tokens_of(line)
+                if not tokens:
+                    continue
 
-            # Routing and port lines inside a statement
-            if pending and ";" not in tokens:
-                pending.extend(tokens)
-                continue
+                # Routing and port lines inside a statement
+                if pending and ";" not in tokens:
+                    pending.extend(tokens)
+                    continue
 
-            for token in tokens:
-                if layout.complete:
-                    layout.errors.append(f"line {number}: text after END DESIGN")
-                    return layout
-                if closing:
-                    if token != closing:
-                        layout.errors.append(f"line {number}: END {token} where END {closing} was expected")
+                for token in tokens:
+                    if layout.complete:
+                        layout.errors.append(f"line {number}: text after END DESIGN")
                         return layout
+                    if closing:
+                        if token != closing:
+                            layout.errors.append(f"line {number}: END {token} where END {closing} was expected")
+                            return layout
+                        if section:
+                            section.close()
+                            if section.declared is not None and section.declared != section.count:
+                                layout.errors.append(f"{section.name} declares {section.declared:,} items "
+                                                     f"and holds {section.count:,}")
+                            section = None
+                        else:
+                            layout.complete = True
+                        closing = None
+                        continue
+                    if not pending:
+                        start = number
+                        if token == "END":
+                            closing = section.name if section else "DESIGN"
+                            continue
+                        if token == "PROPERTYDEFINITIONS" and not section:
+                            section = Section(token, None, number)
+                            layout.sections[token] = section
+                            continue
+                    pending.append(token)
+                    if token != ";":
+                        continue
+
+                    # One whole statement
+                    keyword = pending[0]
                     if section:
-                        section.close()
-                        if section.declared is not None and section.declared != section.count:
-                            layout.errors.append(f"{section.name} declares {section.declared:,} items "
-                                                 f"and holds {section.count:,}")
-                        section = None
+                        words = pending[1:-1] if keyword == "-" else pending[:-1]
+                        section.add(" ".join(words), start)
+                    elif keyword in SECTIONS and len(pending) == 3 and pending[1].isdigit():
+                        if keyword in layout.sections:
+                            layout.errors.append(f"line {start}: a second {keyword} section")
+                            return layout
+                        section = Section(keyword, int(pending[1]), start)
+                        layout.sections[keyword] = section
+                    elif keyword in LISTS:
+                        item_section(keyword, start).add(" ".join(pending[1:-1]), start)
                     else:
-                        layout.complete = True
-                    closing = None
-                    continue
-                if not pending:
-                    start = number
-                    if token == "END":
-                        closing = section.name if section else "DESIGN"
-                        continue
-                    if token == "PROPERTYDEFINITIONS" and not section:
-                        section = Section(token, None, number)
-                        layout.sections[token] = section
-                        continue
-                pending.append(token)
-                if token != ";":
-                    continue
+                        layout.statements.append(" ".join(pending[:-1]))
+                    pending = []
+            layout.last_line = number
 
-                # One whole statement
-                keyword = pending[0]
-                if section:
-                    words = pending[1:-1] if keyword == "-" else pending[:-1]
-                    section.add(" ".join(words), start)
-                elif keyword in SECTIONS and len(pending) == 3 and pending[1].isdigit():
-                    if keyword in layout.sections:
-                        layout.errors.append(f"line {start}: a second {keyword} section")
-                        return layout
-                    section = Section(keyword, int(pending[1]), start)
-                    layout.sections[keyword] = section
-                elif keyword in LISTS:
-                    item_section(keyword, start).add(" ".join(pending[1:-1]), start)
-                else:
-                    layout.statements.append(" ".join(pending[:-1]))
-                pending = []
-        layout.last_line = number
-
-    for listed in layout.sections.values():
-        if not listed.closed:
-            listed.close()
-    if not layout.complete and not layout.errors:
-        where = f"inside {section.name} after item {section.count:,}" if section else "before END DESIGN"
-        layout.errors.append(f"truncated: the DEF ends at line {layout.last_line:,} {where}")
+    # Sections left open by a cut or broken DEF keep their last block
+    finally:
+        for listed in layout.sections.values():
+            if not listed.closed:
+                listed.close()
+        if not layout.complete and not layout.errors:
+            where = f"inside {section.name} after item {section.count:,}" if section else "before END DESIGN"
+            layout.errors.append(f"truncated: the DEF ends at line {layout.last_line:,} {where}")
     return layout
 
 
@@ -361,7 +364,7 @@ def compare(digest_path, def_path):
         expected = digest.sections[name]
         section = layout.sections.get(name)
         if section is None:
-            findings.append((f"section {name} is missing ({expected['count']:,} items in the digest)", []))
+            findings.append((f"section {name} is missing from the DEF (digest count {expected['count']:,})", []))
         elif section.hash.hexdigest() != expected["hash"] or section.count != expected["count"]:
             findings.append(describe(def_path, section, expected))
         elif section.short != expected["short"] or section.blocks != expected["blocks"]:
