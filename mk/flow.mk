@@ -104,6 +104,13 @@ endef
 $(eval $(call level_stages,lane,lze_lane))
 $(eval $(call level_stages,top,koel_lze))
 
+# Timing repair on four threads gave the top other cells from one run to
+# the next on a busy machine (runs/rebuild_repeat.rst). On one thread the
+# stages that repair timing repeat exactly, and give release 1.1's layouts.
+REPAIR_THREADS ?= 1
+REPAIR_STAGES  := 9_cts 10_global_route 11_eco
+$(foreach level,lane top,$(foreach stage,$(REPAIR_STAGES),$(eval $($(level)_DIR)/$(stage).odb: THREADS = $(REPAIR_THREADS))))
+
 # ----------------------------------------------------------------------------
 # Reports, pictures, abstract and floorplan check
 # ----------------------------------------------------------------------------
@@ -227,20 +234,25 @@ cts-top: $(top_DIR)/9_cts.odb
 
 final-top: route-top
 
-# Every level from its RTL to GDS, then the sign-off command on the lane and
-# then on the top, which reads the lane's run, and the project's own checks.
-# One sign-off run at a time, since a whole run takes tens of GB. Every run
-# and check goes ahead whatever failed before it, and the target fails at
-# the end with the list of failures.
+# Every level from its RTL to GDS, the rebuilt top checked against release
+# 1.1's digests, and ECO eco1 on it. Then the sign-off command on the lane
+# and on the ECO'd top, which reads the lane's run, and the project's own
+# checks on the lane and the ECO'd top. One sign-off run at a time, since a
+# whole run takes tens of GB. Every run and check goes ahead whatever failed
+# before it, and the target fails at the end with the list of failures.
 # SIGNOFF_ARGS passes options to both runs, such as --release.
 SIGNOFF_JOBS   ?= 4
 SIGNOFF_ARGS   ?=
-SIGNOFF_CHECKS  = $(CHECKS) $(CHECK_VIEWS) check-floorplan-lane check-floorplan-top
+SIGNOFF_CHECKS  = $(CHECKS) $(CHECK_VIEWS) check-floorplan-lane check-floorplan-eco1
 signoff: route-lane views-lane route-top signoff/koel_lze.bumps.toml
 	@failed=""; \
+	$(MAKE) --no-print-directory eco1-start-check || failed="$$failed eco1-start-check"; \
+	$(MAKE) --no-print-directory eco1 || failed="$$failed eco1"; \
 	signoff run signoff/lze_lane.toml --out $(BUILD)/signoff/lze_lane -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed lze_lane"; \
-	signoff run signoff/koel_lze.toml --out $(BUILD)/signoff/koel_lze -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed koel_lze"; \
-	$(call each_target,$(SIGNOFF_CHECKS)); \
+	signoff run signoff/koel_lze_eco1.toml --out $(BUILD)/signoff/koel_lze_eco1 -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed koel_lze_eco1"; \
+	for target in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$target $(ECO1_CHECK_VARS) || failed="$$failed $$target"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # The run record that the sign-off command compares its figures with

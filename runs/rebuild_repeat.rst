@@ -1,0 +1,67 @@
+Rebuild of release 1.1 (runs R1 to R3)
+=======================================
+
+1. Cause
+--------
+
+ECO eco1 starts from the routed top that make rebuilds from release 1.1's
+files, so the rebuild must give release 1.1's layouts. ``make
+eco1-start-check`` compares each level's rebuilt routed DEF with a digest of
+release 1.1's (``eco/eco1/start/``, written by ``scripts/def_digest.py`` from
+the release build of commit c800c6d).
+
+The first rebuild (run R1, ``make route-top views-lane`` on an empty build
+folder at commit 5710399, four threads a step, 19 minutes, on a machine that
+ran other jobs beside it) gave the lane exactly, but not the top::
+
+  FAIL build/koel_lze/12_final.def against eco/eco1/start/koel_lze.digest: COMPONENTS item 6 FILLER_0_3162 differs (225,876 items, digest 226,189)
+    also: NETS item 12 _00012_ differs (29,253 items, digest 29,820)
+
+Every stage of the top up to detailed placement was the same as release
+1.1's. The logs of the clock tree stage agree up to the first pass of setup
+repair, where that pass resized 3,608 cells against release 1.1's 3,603,
+from the same netlist, placement, tree and slack (-227.3 ps). From there the
+two runs part: 212 buffers inserted against 197, 7,854 cells resized against
+7,743, and 1,909 hold buffers against 1,917.
+
+2. Diagnosis
+------------
+
+The clock tree stage was run four times more from R1's placed top, on a
+quieter machine: twice on four threads and twice on one. All four gave
+release 1.1's tree stage exactly (the same DEF, apart from its date line).
+Each of the other stages that repair timing was then run on one thread from
+release 1.1's own inputs, and each gave release 1.1's result exactly.
+
+==================  =======  ===================  =======================
+Stage, level        Threads  Result               Wall time of its steps
+==================  =======  ===================  =======================
+9_cts, top          4, 4     release 1.1's        33 s
+9_cts, top          1, 1     release 1.1's        69 s
+9_cts, lane         1        release 1.1's        76 s (30 s on four)
+10_global_route,    1        release 1.1's        57 s (23 s on four)
+lane
+11_eco, lane        1        release 1.1's        25 s (9 s on four)
+10_global_route,    1        release 1.1's        144 s (76 s on four)
+top
+11_eco, top         1        release 1.1's        84 s (41 s on four)
+==================  =======  ===================  =======================
+
+Timing repair on several threads therefore depends on how the threads are
+scheduled, which a busy machine changes. Repair on one thread gives the
+result that the quiet runs on four threads gave, which is release 1.1's.
+The release record saw the top differ between runs H5 and T9 as well. The
+same cause is likely there, but it was not shown.
+
+3. Fix
+------
+
+The stages that repair timing (tree, global route and the flow's own ECO)
+run on one thread at both levels (``REPAIR_THREADS`` in ``mk/flow.mk``).
+The other stages keep four. The flow's scripts are unchanged, and the
+rebuild takes about five minutes more.
+
+4. Result
+---------
+
+Run R2 rebuilt the top from the tree stage on with the fix.
