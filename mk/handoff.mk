@@ -18,7 +18,7 @@ top_SUPPLY   := M9
 # Flow views of each corner: SS, TT and FF
 view_name = $(if $(filter ss,$(1)),,$(if $(filter tt,$(1)),_typical,_fast))
 
-.PHONY: handoff handoff-force handoff-check-bad
+.PHONY: handoff handoff-views handoff-force handoff-check-bad
 handoff-force:
 
 # ============================================================================
@@ -160,8 +160,12 @@ $(eval $(call handoff_views,top,koel_lze,fakeram7_256x256,lze_lane))
 
 HANDOFF_READBACK = $(foreach level,lane top,$(addprefix $($(level)_HANDOFF)/readback/,gds.txt lef.txt $(addsuffix .txt,$(HANDOFF_MODES))))
 
-handoff: $(lze_lane_HANDOFF_VIEWS) $(koel_lze_HANDOFF_VIEWS) $(HANDOFF_READBACK)
+handoff-views: $(lze_lane_HANDOFF_VIEWS) $(koel_lze_HANDOFF_VIEWS) $(HANDOFF_READBACK)
 	@echo "handoff: views of both levels in $(HANDOFF_DIR), each read back"
+
+# From release 1.2 the top's views come from the ECO'd top
+handoff:
+	@$(MAKE) --no-print-directory handoff-views TOP_DIR=$(ECO1_TOP_DIR)
 
 # ============================================================================
 # Read-back on spoilt views

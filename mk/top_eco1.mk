@@ -90,3 +90,17 @@ $(ECO1_TOP_DIR)/final/koel_lze.png: $(ECO1_TOP_DIR)/final/koel_lze.def flow/imag
 eco1-synth: $(ECO1_TOP_DIR)/koel_lze.v
 
 eco1: $(ECO1_TOP_DIR)/final/koel_lze.gds $(ECO1_TOP_DIR)/final/koel_lze.png $(ECO1_TOP_DIR)/scan_chains.txt
+
+# ----------------------------------------------------------------------------
+# Project checks on the ECO'd top
+# ----------------------------------------------------------------------------
+# The checks read the ECO'd top, its sign-off run and the patched RTL
+ECO1_RTL_FILES  = $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
+ECO1_CHECK_VARS = TOP_DIR=$(ECO1_TOP_DIR) CHECKS_DIR=$(BUILD)/checks_eco1 \
+                  IR_TOP_RUN=$(BUILD)/signoff/koel_lze_eco1 EQUIVALENCE_RTL=$(ECO1_SRC) \
+                  RTL_FILES="$(ECO1_RTL_FILES)"
+
+.PHONY: check-floorplan-eco1
+check-floorplan-eco1: $(ECO1_TOP_DIR)/final/koel_lze.def
+	$(PYTHON) scripts/check_floorplan.py --level top --def $< \
+	    --settings flow/top/settings.tcl --lef $(top_LEFS)
