@@ -63,9 +63,11 @@ timing-reports:
 # Bad inputs
 # ----------------------------------------------------------------------------
 # A one-corner stand-in for a run of the top is read as given, and then with
-# each of three faults planted in a copy: an unreadable endpoint slack, a
-# session report without its hold section, and a flat check without its clock
-# figures. Each fault must stop the script with its own message.
+# each of four faults planted in a copy: an unreadable endpoint slack, a
+# session report without its hold section, a flat check without its clock
+# figures, and a run that records no reference register for clk. The last
+# must stop the session before it reads the design, the others the script,
+# each with its own message.
 TIMING_CASE     := tests/cases/timing_bad
 TIMING_CASE_DIR  = $(BUILD)/timing_bad
 
@@ -73,11 +75,15 @@ timing_case = $(PYTHON) scripts/timing_reports.py --level koel_lze $(1)/run case
               --path-corners SS --views $(1) --sessions $(1)/sessions --flat $(1)/flat \
               --rst $(1)/timing.rst --excerpts $(1)/excerpts
 
-# timing_fault: name, command that plants the fault, expected message
+timing_case_session = PLATFORM_DIR=$(PLATFORM_DIR) RUN=$(1)/run MODE=func CORNER=SS SDC=constraints/koel_lze.sdc \
+                      REPORT=$(1)/sessions/func_SS.txt PATH_COUNT=1 sta -no_splash -exit scripts/timing_paths.tcl
+
+# timing_fault: name, command that plants the fault, expected message, and
+# the command that must fail, the report script unless given
 define timing_fault
 	@rm -rf $(TIMING_CASE_DIR)/$(1); cp -r $(TIMING_CASE) $(TIMING_CASE_DIR)/$(1)
 	@$(2)
-	@if $(call timing_case,$(TIMING_CASE_DIR)/$(1)) > $(TIMING_CASE_DIR)/$(1).log 2>&1; then \
+	@if $(or $(4),$(call timing_case,$(TIMING_CASE_DIR)/$(1))) > $(TIMING_CASE_DIR)/$(1).log 2>&1; then \
 	    echo "timing-reports: the $(1) case passed"; exit 1; \
 	elif grep -q "$(3)" $(TIMING_CASE_DIR)/$(1).log; then \
 	    echo "timing-reports: $(1) case failed as expected: $$(tail -1 $(TIMING_CASE_DIR)/$(1).log)"; \
@@ -93,3 +99,4 @@ timing-reports-bad:
 	$(call timing_fault,unparsed,sed -i '3s/\t0\.[0-9]*\t/\tnan\t/' $(TIMING_CASE_DIR)/unparsed/run/timing/func/SS/sta.tsv,unparsed slack line 3)
 	$(call timing_fault,no_hold,sed -i '/^summary hold/d' $(TIMING_CASE_DIR)/no_hold/sessions/koel_lze/func_SS.txt,no hold summary)
 	$(call timing_fault,no_clock,rm $(TIMING_CASE_DIR)/no_clock/flat/clock_SS.txt,missing input .*clock_SS.txt)
+	$(call timing_fault,no_reference,sed -i '/^nearest.clk/d' $(TIMING_CASE_DIR)/no_reference/run/timing/func/SS/sta.tsv,no reference register of clk in,$(call timing_case_session,$(TIMING_CASE_DIR)/no_reference))

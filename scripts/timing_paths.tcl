@@ -7,6 +7,36 @@ set report $::env(REPORT)
 set count  $::env(PATH_COUNT)
 
 # ----------------------------------------------------------------------------
+# Port budget references of the sign-off run
+# ----------------------------------------------------------------------------
+# Port delays count from the register nearest the mean clock arrival. Two
+# registers can tie for it within a few fs, and the session and the run
+# then pick different ones whose arrivals differ by a picosecond or more.
+# The session takes the run's pick, as its timing facts record it, for
+# every clock that the constraints measure, and stops where one is missing.
+set facts $::env(RUN)/timing/$::env(MODE)/$::env(CORNER)/sta.tsv
+if {![file isfile $facts]} {
+    error "timing_paths: no timing facts at $facts"
+}
+set file [open $facts]
+set run_references [dict create]
+foreach {line clock pin} [regexp -all -line -inline {^nearest\t([^,\t]+),(\S+)$} [read $file]] {
+    dict set run_references $clock $pin
+}
+close $file
+
+# Clocks that the constraints measure, checked before the design is read
+set file [open $::env(SDC)]
+set measured [lsort -unique [regexp -all -inline -- {at_mean_arrival\s+\w+} [read $file]]]
+close $file
+foreach call $measured {
+    set clock [lindex $call 1]
+    if {![dict exists $run_references $clock]} {
+        error "timing_paths: no reference register of $clock in $facts"
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Libraries, netlist and parasitics of the sign-off run
 # ----------------------------------------------------------------------------
 # The sequential views are the run's own copies, in which the clock gates'
@@ -45,10 +75,47 @@ read_spef $::env(SPEF)
 # ----------------------------------------------------------------------------
 # Constraints of the mode, on the built tree
 # ----------------------------------------------------------------------------
+# The helper that the SDC sources defines at_mean_arrival afresh, so the
+# run's pick is put in its place each time a file is sourced.
+proc run_reference {clock} {
+    if {![dict exists $::run_references $clock]} {
+        error "timing_paths: no reference register of $clock in $::facts"
+    }
+    set name [dict get $::run_references $clock]
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] != 1} {
+        error "timing_paths: the run's reference register $name of $clock is [llength $pins] pins here"
+    }
+    set own none
+    set words [session_mean_arrival $clock]
+    if {[set at [lsearch -exact $words -reference_pin]] >= 0} {
+        set own [get_full_name [lindex $words $at+1]]
+    }
+    lappend ::references [list $clock $name $own]
+    return [list -clock $clock -reference_pin [lindex $pins 0]]
+}
+
+proc take_run_reference {command code result operation} {
+    if {[info procs ::at_mean_arrival] eq ""} {
+        return
+    }
+    catch {rename ::session_mean_arrival {}}
+    rename ::at_mean_arrival ::session_mean_arrival
+    interp alias {} ::at_mean_arrival {} run_reference
+}
+
 set ::clock_tree_built 1
 set ::LZE_MODE $::env(MODE)
+set references {}
+trace add execution source leave take_run_reference
 read_sdc $::env(SDC)
+trace remove execution source leave take_run_reference
 set_propagated_clock [all_clocks]
+
+set used [lsort -unique [lmap entry $references { lindex $entry 0 }]]
+if {$used ne [lsort [dict keys $run_references]]} {
+    error "timing_paths: the constraints measured clocks {$used}, the run {[dict keys $run_references]}"
+}
 
 # ----------------------------------------------------------------------------
 # Summary and paths
@@ -57,6 +124,9 @@ report_parasitic_annotation > $report.annotation
 
 set out [open $report w]
 puts $out "level $::env(TOP) mode $::env(MODE) corner $::env(CORNER)"
+foreach entry $references {
+    puts $out [format "reference %s run %s own %s" {*}$entry]
+}
 foreach {check kind} {setup max hold min} {
     puts $out [format "summary %s worst %.3f tns %.3f failing %d" $check \
         [worst_slack -$kind] [total_negative_slack -$kind] [sta::endpoint_violation_count $kind]]
