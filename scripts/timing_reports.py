@@ -55,7 +55,7 @@ def read_text(path):
 # ============================================================================
 def run_report(run):
     report = json.loads(read_text(pathlib.Path(run) / "report.json"))
-    for key in ("name", "verdict", "figures"):
+    for key in ("name", "top", "verdict", "figures"):
         if key not in report:
             fail(f"{run}/report.json has no {key}")
     return report
@@ -382,8 +382,8 @@ def main():
     levels = []
     for name, run, run_name in args.level:
         report = run_report(run)
-        if report["name"] != name:
-            fail(f"{run} is a run of {report['name']}, not {name}")
+        if report["top"] != name:
+            fail(f"{run} is a run of {report['top']}, not {name}")
         check_views(run, report, args.views)
         slacks = {}
         for mode in args.modes:
