@@ -95,16 +95,22 @@ def endpoint_slacks(run, report, mode, corner):
         slacks = sides[side]
         if not slacks or side not in worst:
             fail(f"no {check} slacks in {path}")
-        if abs(min(slacks) - worst[side]) > 0.001:
-            fail(f"{path}: the endpoints' least {check} slack {min(slacks):.3f} ps is not the run's worst "
-                 f"{worst[side]:.3f} ps")
         figure = report["figures"].get(f"{check}_slack_{mode}_{corner}_ns")
         if figure is None:
             fail(f"{run}/report.json has no {check}_slack_{mode}_{corner}_ns")
-        if abs(figure * 1000.0 - worst[side]) > 0.001:
-            fail(f"{path}: worst {check} slack {worst[side]:.3f} ps, but the report gives {figure * 1000.0:.3f} ps")
+        figure *= 1000.0
+        if abs(min(slacks) - figure) > 0.001:
+            fail(f"{path}: the endpoints' least {check} slack {min(slacks):.3f} ps, but the report gives "
+                 f"{figure:.3f} ps")
+
+        # The report's figure is the least endpoint slack, and the timer's own
+        # worst slack can sit a few fs from it (4.733419 against 4.733416 ns
+        # in run T9, shift mode at FF)
+        if abs(worst[side] - figure) > 0.01:
+            fail(f"{path}: the run's worst {check} slack {worst[side]:.3f} ps is not the report's "
+                 f"{figure:.3f} ps")
         result[check] = {
-            "worst": worst[side],
+            "worst": figure,
             "tns": sum(slack for slack in slacks if slack < 0),
             "failing": sum(1 for slack in slacks if slack < 0),
             "endpoints": len(slacks),
