@@ -9,10 +9,12 @@ set count  $::env(PATH_COUNT)
 # ----------------------------------------------------------------------------
 # Port budget references of the sign-off run
 # ----------------------------------------------------------------------------
-# Port delays count from the register nearest the mean clock arrival. Two
-# registers can tie for it within a few fs, and the session and the run
-# then pick different ones whose arrivals differ by a picosecond or more.
-# The session takes the run's pick, as its timing facts record it, for
+# Port delays count from the register nearest the mean clock arrival. The
+# SDC helper leaves macros out of that mean only in a session with a
+# database, so here the SRAM clock pins move it by a few fs (2.6 fs in run
+# L9's lane at SS). Registers lie that close to the mean, so another one is
+# picked, whose late arrival can differ by over a picosecond. The session
+# therefore takes the run's pick, as the run's timing facts record it, for
 # every clock that the constraints measure, and stops where one is missing.
 set facts $::env(RUN)/timing/$::env(MODE)/$::env(CORNER)/sta.tsv
 if {![file isfile $facts]} {
