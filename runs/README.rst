@@ -60,8 +60,9 @@ lanes as macros. The synthesis runs that compare lane sizes are recorded in
 ``closure.rst`` and the release in ``release_1_0.rst``. ``review_a7.rst`` records the bench case and the
 fix for the configuration capture against an APB reset. The slack, TNS and
 clock tables of both levels are in ``timing.rst``, written by ``make
-timing-reports`` from the sign-off runs, and the worst paths are discussed
-in ``timing_L7_T7.rst`` for runs L7 and T7 and in ``timing_L6_T6.rst`` for
+timing-reports`` from the sign-off runs. How its sessions were brought to
+agree with runs L9 and T9 is recorded in ``timing_L9_T9.rst``, and the worst
+paths are discussed in ``timing_L7_T7.rst`` for runs L7 and T7 and in ``timing_L6_T6.rst`` for
 runs L6 and T6. ``koel_lze.png`` is the top's layout picture from the flow's
 last stage. The four drop maps show each level's drop at 1.25 times the load
 of its sign-off run, drawn by ``scripts/ir_maps.py`` (``make ir-maps``) from

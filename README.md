@@ -66,7 +66,7 @@ The table gives each target with release 1.1's figure and release 1.0's beside i
 
 The unit sizes behind the cell figures are in section 2 of the
 specification, and the worst paths of both levels in the sign-off runs'
-reports and, for release 1.0, in `runs/timing.rst`.
+reports and, for runs L9 and T9, in `runs/timing.rst`.
 
 ## Hand-off views
 
@@ -129,16 +129,12 @@ Open:
   (runs/review_a7.rst). It is not fixed.
 - The window stall bound when record rows arrive slower than the ingress
   rate (review finding B3) is derived and not run.
-- `make timing-reports` stopped on run L9: its own session read the lane's
-  worst setup slack as 2.4 ps against sign-off's 3.5 ps, beyond its tolerance
-  of 1.0 ps, so `runs/timing.rst` still holds the tables of runs L7 and T7.
-  The cause is the choice of the port budgets' reference register, which two
-  registers within 0.002 ps of the mean arrival tie for: the session and
-  sign-off pick different ones, whose late arrivals differ by 1.2 ps. With
-  sign-off's register forced, the session gives sign-off's +3.5 ps. The
-  report script is not yet changed to take sign-off's reference. The drop
-  maps, the peak bound, the bump table and the grid, clock and drop tables of
-  the specification and the integration notes come from L9 and T9.
+- The drop maps, the peak bound, the bump table, the timing tables and the
+  grid, clock and drop tables of the specification and the integration notes
+  come from L9 and T9. The timing reports count the port budgets from
+  sign-off's reference registers, since the own sessions, without the layout
+  database, counted the SRAMs in the mean clock arrival and picked other
+  registers, 1.1 ps apart at the lane's SS corner (runs/timing_L9_T9.rst).
 - The flow's session reads hold up to 80 ps above sign-off at the store's
   SRAM enable pins (run H2), which sign-off times with 20 ps or more in hand.
   The cause was not found.
