@@ -6,6 +6,7 @@
 ECO1_DIR     ?= $(BUILD)/eco1
 ECO1_TOP_DIR ?= $(BUILD)/koel_lze_eco1
 ECO1_SRC     := $(ECO1_DIR)/src
+ECO1_SRC_STAMP = $(ECO1_DIR)/src.sha $(ECO1_DIR)/src/.patched
 ECO1_SCRIPTS := eco/eco1/eco.tcl eco/eco1/eco_route.tcl eco/eco1/settings.tcl flow/open.tcl flow/top/settings.tcl
 
 # ----------------------------------------------------------------------------

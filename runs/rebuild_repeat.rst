@@ -65,3 +65,13 @@ rebuild takes about five minutes more.
 ---------
 
 Run R2 rebuilt the top from the tree stage on with the fix.
+The tree, global route and ECO stages of the top ran again, on one thread,
+from R1's placed top, which equals release 1.1's. The routed DEFs of both
+levels then equal release 1.1's::
+
+  PASS build/lze_lane/12_final.def against eco/eco1/start/lze_lane.digest: ... COMPONENTS 112,047, PINS 481, SPECIALNETS 2, NETS 37,574
+  PASS build/koel_lze/12_final.def against eco/eco1/start/koel_lze.digest: ... COMPONENTS 226,189, PINS 774, BLOCKAGES 5, SPECIALNETS 2, NETS 29,820
+  eco1-start-check PASS 9 s
+
+The rebuild of the top from the tree stage on took 34 minutes, most of it
+in detailed routing on four threads.
