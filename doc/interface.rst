@@ -173,6 +173,13 @@ also sends the reset values of the others. The host must then write
 invalidation that was pending at the reset. From the first write until ``CTRL``
 is written the core holds enable 0 and takes no packet.
 
+``STATUS`` holds the error state that the core last sent. The core sends it
+through a second handshake whenever it changes and after each core reset, so
+a read trails the core by a few ``pclk`` cycles. From release 1.2 a read
+never returns a mixture of two states, also not across a core reset that
+meets a transfer, provided that ``rst_n`` stays low for the time that
+section 4 gives.
+
 1.6 Test and BIST
 -----------------
 
@@ -403,7 +410,17 @@ Event                      Outcome
                            registers keep their values. No transfer is acknowledged
                            in core reset, so a pending ``INVALIDATE`` stays busy, and a second
                            ``INVALIDATE`` write waits with ``apb_pready`` low until the
-                           core has left reset and captured the first.
+                           core has left reset and captured the first. From release 1.2
+                           (ECO eco1) a reset that takes effect while the core sends a
+                           new error state leaves ``STATUS`` with the whole new state if
+                           the APB side had already seen the core's request. Otherwise
+                           ``STATUS`` keeps its previous value until the core's first
+                           status transfer after the reset, which carries 0. For
+                           these outcomes ``rst_n`` must be held low for at least
+                           three ``pclk`` periods (30 ns). After a shorter reset
+                           ``STATUS`` can read a mixture of the new and the reset state
+                           once, or keep the new state until the core's error state
+                           next changes.
 First cycle after          An ingress beat waits with ``s_axis_tready`` low until the
 ``rst_n`` rises            synchronized reset ends, the core has captured the
                            configuration, and enable is 1. No slot is resident, so the

@@ -630,7 +630,33 @@ the core's acknowledge has been seen low. Otherwise a transfer started while
 the core still held the previous acknowledge would complete without a capture.
 
 ``STATUS`` crosses back the same way whenever the core's error state changes,
-and an error in the cycle of a clear is counted after the clear.
+and an error in the cycle of a clear is counted after the clear. The core
+holds the status data from its request until the acknowledge falls, and the
+APB side captures them two ``pclk`` edges after its synchronizer first saw
+the request.
+
+A core reset can cut a status request that the APB side has already seen,
+and the capture then still follows, up to two ``pclk`` periods after the
+request fell. From release 1.2 (ECO eco1) the status data therefore have no
+reset and change only when a transfer starts, so a core reset leaves them as
+they were. A capture already under way takes the whole status that the core
+held before its reset. Otherwise ``STATUS`` keeps its previous value until
+the core's first status transfer after the reset, which carries the reset
+status. That transfer starts once the synchronized acknowledge, which resets
+to 1, has been seen low, no earlier than three ``clk`` edges after the reset
+ends. ``rst_n`` must therefore be held low for at least three ``pclk``
+periods (30 ns), which puts the first transfer after the last capture of the
+cut request with one ``pclk`` period of margin.
+
+After a shorter core reset the first transfer can start while the APB side
+still captures the cut request. Its data can then change under that capture,
+and ``STATUS`` can read a mixture of the held and the reset status once. The
+acknowledge of the cut request can also be taken for that of the new
+transfer, whose data the APB side then never captures, and ``STATUS`` keeps
+the status held before the reset until the core's error state next changes.
+Release 1.1 reset the status data with ``rst_n``, so a core reset of any
+length that took effect under a capture could give the mixture, while the
+lost transfer carried the reset status that the data already held.
 
 5.7 Slot protocol model
 -----------------------
