@@ -7,6 +7,7 @@ ECO1_DIR         := $(BUILD)/eco1
 ECO1_RTL_PATCH   := eco/eco1/rtl.patch
 ECO1_TB_PATCH    := eco/eco1/tb.patch
 ECO1_SOURCES     := $(shell find rtl tb -type f | LC_ALL=C sort)
+ECO1_CHECK       := tb/lze_tb_status_check.sv
 ECO1_ASSERTION   := u_status_check.a_status_stable
 ECO1_CASE        := status_meets_core_reset
 
@@ -52,12 +53,14 @@ eco1-source: $(ECO1_DIR)/src/.patched $(ECO1_DIR)/before/.patched $(ECO1_DIR)/de
 # ----------------------------------------------------------------------------
 # The bench's rules take rtl/ and tb/ from the folder they run in, so they
 # run inside the copy, with the case files linked in and the build kept
-# beside it.
+# beside it. The status check binds into the register file, which the
+# sign-off bench must not do, so it stays out of bench.f and design.json and
+# joins the design files here.
 
 # eco1_bench: copy's name
 eco1_bench = ln -sfn $(CURDIR)/tests $(ECO1_DIR)/$(1)/tests && \
              $(MAKE) --no-print-directory -C $(ECO1_DIR)/$(1) -f $(CURDIR)/mk/bench.mk \
-               BUILD=$(abspath $(ECO1_DIR))/$(1)_build
+               BUILD=$(abspath $(ECO1_DIR))/$(1)_build BENCH_RTL="$(BENCH_RTL) $(ECO1_CHECK)"
 
 # The new case must stop on its assertion, and on nothing before it
 eco1-case-before: $(ECO1_DIR)/before/.patched

@@ -7,7 +7,6 @@
 import argparse
 import json
 import pathlib
-import sys
 
 
 def moved(path, copy, folders):
@@ -30,19 +29,10 @@ def main():
 
     for key in ("files", "inc"):
         design[key] = [moved(path, args.copy, folders) for path in design[key]]
+        design["bench"][key] = [moved(path, args.copy, folders) for path in design["bench"][key]]
     for key in ("spec", "model"):
         if design.get(key):
             design[key] = moved(design[key], args.copy, folders)
-
-    # The bench's files follow the copy's file list, because a patch may add one
-    bench_list = pathlib.Path(args.copy) / "tb" / "bench.f"
-    listed = [line.strip() for line in bench_list.read_text().splitlines() if line.strip()]
-    if "tb" in folders:
-        original = [line.strip() for line in pathlib.Path("tb/bench.f").read_text().splitlines() if line.strip()]
-        if original != design["bench"]["files"]:
-            sys.exit("eco_design: the design description's bench files differ from tb/bench.f")
-        design["bench"]["files"] = [moved(path, args.copy, folders) for path in listed]
-    design["bench"]["inc"] = [moved(path, args.copy, folders) for path in design["bench"]["inc"]]
 
     pathlib.Path(args.out).write_text(json.dumps(design, indent=2) + "\n")
 

@@ -1,35 +1,6 @@
---- a/tb/bench.f
-+++ b/tb/bench.f
-@@ -3,4 +3,5 @@
- tb/lze_tb_ingress.sv
- tb/lze_tb_egress.sv
- tb/lze_tb_apb.sv
-+tb/lze_tb_status_check.sv
- tb/koel_lze_tb.sv
 --- a/tb/koel_lze_tb.sv
 +++ b/tb/koel_lze_tb.sv
-@@ -216,6 +216,20 @@
-   end
- 
-   // ==========================================================================
-+  // Status capture check
-+  // ==========================================================================
-+
-+  // Bound by module name, so that a flat netlist, which has no register file
-+  // to bind to, builds and runs without the check
-+  bind lze_apb_regs lze_tb_status_check u_status_check (
-+    .pclk         (pclk),
-+    .presetn      (presetn),
-+    .sts_req_sync (sts_req_sync),
-+    .sts_ack      (sts_ack),
-+    .sts_data     (sts_data)
-+  );
-+
-+  // ==========================================================================
-   // Registers and settings
-   // ==========================================================================
- 
-@@ -1362,6 +1376,7 @@
+@@ -1362,6 +1362,7 @@
      expect_fetches(image_tenant[0], 2);
  
      capture_meets_apb_reset();
@@ -37,7 +8,7 @@
    endtask
  
    // The core leaves its reset with the request for the configuration pending, and the APB reset
-@@ -1413,6 +1428,69 @@
+@@ -1413,6 +1414,69 @@
        fail("the delays did not span the core's capture, so the case missed its window");
    endtask
  
@@ -109,7 +80,7 @@
    // --------------------------------------------------------------------------
 --- a/tb/lze_tb_status_check.sv
 +++ b/tb/lze_tb_status_check.sv
-@@ -0,0 +1,42 @@
+@@ -0,0 +1,50 @@
 +// ----------------------------------------------------------------------------
 +// lze_tb_status_check.sv
 +// Held status stable under the APB side's capture
@@ -152,3 +123,11 @@
 +    (sts_req_sync && !sts_ack) |-> ((sts_data == data_last) && (sts_data == data_before)));
 +
 +endmodule
++
++bind lze_apb_regs lze_tb_status_check u_status_check (
++  .pclk         (pclk),
++  .presetn      (presetn),
++  .sts_req_sync (sts_req_sync),
++  .sts_ack      (sts_ack),
++  .sts_data     (sts_data)
++);
