@@ -11,7 +11,7 @@ design  = "build/eco1/design.json"
 [vars]
 top_build    = "build/koel_lze_eco1"
 top_def      = "build/koel_lze_eco1/final/koel_lze.def"
-eco_synth    = "build/eco1/synth/koel_lze.v"
+eco_synth    = "build/koel_lze_eco1/koel_lze.v"
 lane_build   = "build/lze_lane"
 lane_slow    = "build/lze_lane/lze_lane.lib"
 lane_typical = "build/lze_lane/lze_lane_typical.lib"
