@@ -109,7 +109,7 @@ $(eval $(call level_stages,top,koel_lze))
 # stages that repair timing repeat exactly, and give release 1.1's layouts.
 REPAIR_THREADS ?= 1
 REPAIR_STAGES  := 9_cts 10_global_route 11_eco
-$(foreach level,lane top,$(foreach stage,$(REPAIR_STAGES),$(eval $($(level)_DIR)/$(stage).odb: THREADS = $(REPAIR_THREADS))))
+$(foreach level,lane top,$(foreach stage,$(REPAIR_STAGES),$(eval $($(level)_DIR)/$(stage).odb: private THREADS = $(REPAIR_THREADS))))
 
 # ----------------------------------------------------------------------------
 # Reports, pictures, abstract and floorplan check

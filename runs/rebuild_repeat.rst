@@ -64,9 +64,10 @@ rebuild takes about five minutes more.
 4. Result
 ---------
 
-Run R2 rebuilt the top from the tree stage on with the fix.
-The tree, global route and ECO stages of the top ran again, on one thread,
-from R1's placed top, which equals release 1.1's. The routed DEFs of both
+Run R2 rebuilt the top from the tree stage on, from R1's placed top, which
+equals release 1.1's. In R2 the one-thread setting also reached detailed
+routing and the final stage, which ran on one thread too; the setting has
+since been kept to the repair stages alone (make's private variables). The routed DEFs of both
 levels then equal release 1.1's::
 
   PASS build/lze_lane/12_final.def against eco/eco1/start/lze_lane.digest: ... COMPONENTS 112,047, PINS 481, SPECIALNETS 2, NETS 37,574
@@ -74,4 +75,4 @@ levels then equal release 1.1's::
   eco1-start-check PASS 9 s
 
 The rebuild of the top from the tree stage on took 34 minutes, most of it
-in detailed routing on four threads.
+in detailed routing on one thread.
