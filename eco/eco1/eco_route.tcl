@@ -75,7 +75,7 @@ check_supply_pins
 check_placement -verbose
 detailed_route -check_only -output_drc $reports/eco1_final_drc.rpt
 
-save_stage eco1_final
+save_stage 12_final
 write_def     $final/$design.def
 write_verilog $final/$design.v
 write_verilog -include_pwr_gnd $final/${design}_pg.v
