@@ -1,0 +1,118 @@
+ECO eco1: status capture across a core reset (runs E1 and E2)
+==============================================================
+
+1. Cause
+--------
+
+``STATUS`` could read a mixture of old and reset values once, when a core
+reset met a status capture by the APB side. The held status ``sts_data`` in
+``lze_top_config`` was reset with ``rst_n`` while the APB side might be
+capturing it. It is the status-direction twin of review finding A7. The
+failing case, the fix and the bench runs on RTL are recorded in
+``runs/status_capture.rst``.
+
+2. Patch and netlist difference
+-------------------------------
+
+``eco/eco1/rtl.patch`` takes ``sts_data`` out of the reset and loads it only
+when a transfer starts (``rst_n && sts_start``). ``eco/eco1/tb.patch`` adds
+the resets run's case and its assertion. Neither the reference model nor the
+constraints change. make applies both patches to a copy in
+``build/eco1/src`` and synthesizes the copy with the top's own settings.
+
+Synthesis restructured far more than the change: 1,191 register, macro and
+port inputs of the top had a different cone structure after the patch,
+though the design had 14,668 cells against 14,665 before. ``eco/eco1/cones.py``
+therefore compares each endpoint's function by simulation over 2,048
+patterns, half of them random and half near a common pattern, so that
+compares of two registers find them equal often enough. Only the D inputs of
+the 17 ``u_config.sts_data`` registers differ. Every new cone is then rebuilt
+from the routed database's own nets, matched by structure or, where the
+function is neither nearly always 0 nor nearly always 1, by simulated
+function. The load enable ``rst_n && sts_start`` already existed in the
+layout (net ``_08774_``), so the patch needs 17 AO32 cells and one
+inverter, and frees the 17 AO32 cells of the old cones and the slew buffer
+that drove them (``load_slew14906``).
+
+The ECO's own targets in ``signoff/koel_lze_eco1.toml`` were set from the
+patch's report, before run E1:
+
+================  =======  ====================================================
+Figure            Ceiling  Derivation
+================  =======  ====================================================
+cells_moved       0        The frozen placement
+cells_added       24       18 from the patch, one buffer for the enable net,
+                           which takes 18 new loads, and five in hand
+cells_removed     20       18 cells left without loads, and two in hand
+nets_rerouted     100      64 nets whose pins change (19 new, 45 that gain or
+                           lose a pin), and about half as many again for
+                           neighbours that the router rips up
+================  =======  ====================================================
+
+3. Steps
+--------
+
+``make eco1`` runs the steps below on the top that make rebuilt from release
+1.1's files, after ``make eco1-start-check`` has compared it with release
+1.1's digests (``runs/rebuild_repeat.rst``).
+
+1. ``eco/eco1/connectivity.tcl`` lists the routed database's connections.
+2. ``eco/eco1/cones.py`` writes the edit (``patch.tcl``) and its report.
+3. ``eco/eco1/eco.tcl`` makes the new cells and nets, moves the register
+   pins, removes the dead cells, takes each new cell to LVT and a cell of wide
+   fanout to a stronger size, gives the new loads of an existing net a buffer
+   of their own, places each new cell at its register or at the middle of its
+   neighbours, takes the fill out, legalizes with every other cell locked,
+   and puts the fill back where no new cell stands. New fill fills the gaps.
+4. ``eco/eco1/eco_route.tcl`` removes the wires of the 64 touched nets, routes
+   them, extracts, requires the changed registers to keep the flow's setup
+   margin of 10 ps and positive hold, checks the placement and routing, and
+   writes the final database, DEF, netlist and parasitics.
+5. KLayout streams the GDS as for the flow's top.
+
+The scan chains are unchanged, since no register was replaced or moved.
+
+4. What failed on the way
+-------------------------
+
+- Change detection by cone structure selected 1,191 endpoints for a
+  17-register change; detection moved to simulation.
+- Full and half adders, with two outputs, read their own second output as an
+  input and closed a loop in the simulation; inputs are now taken from the
+  cell's input pins alone.
+- The first edit rebuilt the whole new cone from synthesis: 29 cells of
+  drive strength 1, and setup at -416 ps on the placement's estimate. Reuse by
+  function brought it to 18 cells; routed and extracted, setup was still
+  -96.1 ps, from an inverter of size 1 driving 17 loads and 18 new loads on
+  the existing enable net. LVT, sizing and the buffer for the new loads gave
+  +178.6 ps setup and +39.5 ps hold at the changed registers (run E1).
+- A frozen exception for the removed fill matched nothing, since sign-off
+  does not count fill cells, and failed its own item; it was removed.
+- Gate-level simulation of the final netlist from random start seed 3 stops
+  at 2 ns on the lane's ``a_no_load_in_record`` (section 6).
+
+5. Results
+----------
+
+FILLED_IN_BELOW
+
+6. Open
+-------
+
+Sign-off's gate-level runs start every register at random with seeds 1 to 3,
+and at ones. With seed 3, the final netlist of the ECO'd top stops at 2 ns in
+every bench run::
+
+  [2000] %Error: lze_lane.sv:220: Assertion failed in koel_lze_tb.dut.u_u_lane0.a_no_load_in_record: 'assert' failed.
+
+The lane's reset synchronizer has two plain flip-flops, so a random start
+can let its ``reset_n`` fall at the first edge and rise at the second, before
+the core reset reaches it. That arms the check, whose inputs from the
+loader still hold their random start. The synthesized netlist of the patched
+RTL passes the same seed, and the equivalence check proves the two netlists
+equal from matching states. Of seeds 1 to 120, only seed 3 stopped in the
+first 6 s of the errors run on the ECO'd netlist, and none on release 1.1's.
+The check and the synchronizer are frozen lane RTL, so the item stands open
+in ``signoff/pending``. A check that is armed only by a reset that lasts the
+synchronizer's depth would remove the false stop; it was not made, since the
+lane is not touched by this release.
