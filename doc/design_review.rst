@@ -118,7 +118,9 @@ intake of a record at the ingress rate, the slot protocol rules that the model
 checks forced, and ``COMPARATORS`` limited to 1 or 2. The changes were reviewed
 against the requirements, the specification and the interface, by working cases
 by hand and in a cycle model of the lane written for the review and not kept.
-The table gives findings A1 to A10 in the same form. None remains open.
+The table gives findings A1 to A10 in the same form. None remains open. A11,
+the status-direction twin of A7, was left open by A7's fix and is closed from
+release 1.2 for core resets of at least three ``pclk`` periods.
 
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
 | ID  | Failing case                             | Severity | Fix or reason for none               | Covered by                     |
@@ -218,6 +220,19 @@ The table gives findings A1 to A10 in the same form. None remains open.
 |     | record then never ends, the load never   |          | checks it from a record's first      | it fire on a load after a      |
 |     | completes, and the lane deadlocks.       |          | accepted beat to its end.            | record's first beat.           |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
+| A11 | The status-direction twin of A7. A core  | low      | From release 1.2 (ECO eco1) the      | Resets run, case               |
+|     | reset cuts a status request that the APB |          | status data have no reset and change | status_meets_core_reset, which |
+|     | side has already seen, and the status    |          | only when a transfer starts, and     | moves the core reset across    |
+|     | data reset with rst_n before the capture |          | rst_n must stay low for at least     | the APB side's first sight of  |
+|     | that follows, so STATUS can read a       |          | three pclk periods. The white-box    | the request over 13 delays and |
+|     | mixture of the old and the reset status  |          | assertion a_status_stable, which     | requires both outcomes. On     |
+|     | once.                                    |          | make's eco1 bench targets bind into  | release 1.1's RTL the          |
+|     |                                          |          | the register file, checks the data   | assertion failed at a delay of |
+|     |                                          |          | at every capture. The run record     | 9 cycles.                      |
+|     |                                          |          | Status capture against a core reset  |                                |
+|     |                                          |          | gives the case before and after the  |                                |
+|     |                                          |          | fix.                                 |                                |
++-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
 
 3. Review of the reserved window bank
 =====================================
@@ -288,8 +303,9 @@ invalidate             Invalidations during a load and during a fetch, around th
                        capture, before a failing fetch, and in a core reset
 errors                 Injected RRESP errors, and headers that are invalid
 resets                 Each domain reset alone in mid-traffic, an access in the
-                       first cycle after each reset, and an APB reset at the
-                       capture that ends a core reset
+                       first cycle after each reset, an APB reset at the
+                       capture that ends a core reset, and a core reset at the
+                       APB side's capture of a new status
 lane load test         A load header after a record's first beat, which the lane's
                        assertion must reject (``make lane-load-assertion``)
 backpressure           Egress backpressure over mixed record lengths

@@ -58,7 +58,9 @@ lanes as macros. The synthesis runs that compare lane sizes are recorded in
 ``lane_size.rst``, and the mutants that survive the sign-off runs in
 ``mutant_survivors.rst``. The closure runs R1, R2, L7 and T7 are recorded in
 ``closure.rst`` and the release in ``release_1_0.rst``. ``review_a7.rst`` records the bench case and the
-fix for the configuration capture against an APB reset. The slack, TNS and
+fix for the configuration capture against an APB reset, and
+``status_capture.rst`` those of ECO eco1 for the status capture against a
+core reset. The slack, TNS and
 clock tables of both levels are in ``timing.rst``, written by ``make
 timing-reports`` from the sign-off runs, and the worst paths are discussed
 in ``timing_L7_T7.rst`` for runs L7 and T7 and in ``timing_L6_T6.rst`` for
