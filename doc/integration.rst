@@ -172,6 +172,11 @@ Both together       As for each alone.                            ``s_axis_tread
                                                                   is written.
 ==================  ============================================  ============================================
 
+From release 1.2, ``rst_n`` must be held low for at least three ``pclk``
+periods (30 ns), so that a status transfer that the reset cuts short is
+either captured whole by the APB side or replaced by the core's first
+transfer after the reset (section 9).
+
 ``rst_n`` is also the ARESETn of the AXI4 master and of both streams, so the
 memory fabric and both stream partners must be reset with it. The lanes
 follow the synchronized core reset one cycle late, which needs nothing from
@@ -309,9 +314,11 @@ The items below are open at runs L9 and T9. Each is given with its figure.
 |                                    | T9 and stays open for want of a lane 3   |                            |
 |                                    | case.                                    |                            |
 +------------------------------------+------------------------------------------+----------------------------+
-| ``STATUS`` read by the APB side    | A mixture of old and reset status can be | Run record *Configuration  |
-| while the core's status data are   | read once, until the core's first status | capture against an APB     |
-| reset                              | transfer after the reset                 | reset*, section 5          |
+| ``STATUS`` after a core reset      | Fixed in release 1.2 for a reset of 30   | Section 9, run record      |
+| shorter than three ``pclk``        | ns or more. After a shorter reset it can | *Status capture across a   |
+| periods                            | read a mixture once, or keep the status  | core reset*                |
+|                                    | sent before the reset until the error    |                            |
+|                                    | state next changes                       |                            |
 +------------------------------------+------------------------------------------+----------------------------+
 | SRAM timing and power from typical | All SRAM arcs derated by 10%             | Constraints                |
 | models only                        |                                          |                            |
@@ -336,3 +343,69 @@ Flat timing, insertion and skew             ``make check-flat-timing``
 Scan chains                                 ``make check-scan-top``
 Drop of both levels at 1.25 times peak      ``make check-ir``
 ==========================================  ==============================================
+
+9. Release 1.2
+==============
+
+Release 1.2 is release 1.1 with one functional ECO on the routed top
+(eco1). The lane, its abstract and its views are release 1.1's.
+
+9.1 STATUS across a core reset
+------------------------------
+
+The core's held status no longer resets with ``rst_n``. It changes only when
+the core starts a status transfer, and none starts in reset. A core reset
+that takes effect while the APB side captures the status therefore leaves
+``STATUS`` with the whole status sent before the reset. Where the APB side
+had not yet seen the request, ``STATUS`` keeps its previous value until the
+core's first transfer after the reset, which carries 0. Both outcomes need
+``rst_n`` low for at least 30 ns (section 4). Section 5.6 of the
+specification and section 4 of the interface description give the order of
+the events.
+
+9.2 Views
+---------
+
+The table gives what changed in each hand-off view of the top, between
+release 1.1 (run T9) and release 1.2 (run E1, whose ECO'd DEF and netlist
+equal those of the release run E2). The lane's views are those of release
+1.1.
+
+==========================  ================================================================
+View                        Change from release 1.1
+==========================  ================================================================
+LEF abstract                None: identical, as are the pins of the DEF
+Stand-alone SDC, each mode  None: identical
+GDS                         The ECO's cells and wires: 3,398 bytes more in 160 MB
+Routed netlist              19 cells added and 18 removed, as below
+Liberty at SS, TT and FF    The same pins; the figures of the arcs through the changed
+                            logic and the rerouted nets (5,826 of 52,246 lines at SS)
+Parasitics                  The 91 rerouted nets; the name map is renumbered throughout
+==========================  ================================================================
+
+9.3 Cells and area
+------------------
+
+The ECO replaced the next-state logic of the 17 registers of
+``u_config.sts_data``. It added 18 cells (17 AO32 and one inverter, all LVT)
+and one buffer that drives the new loads of the existing load enable, and
+removed the 17 AO32 cells of the old logic and the slew buffer that fed them.
+No other cell was moved, resized or removed, and the fill was taken out only
+under the new cells. The table gives the figures of sign-off's frozen check
+and report in runs T9 and E1.
+
+==============================  ==============  ==============
+Figure                          Release 1.1     Release 1.2
+==============================  ==============  ==============
+Cells added by the ECO                          19
+Cells removed                                   18
+Cells moved or resized                          0
+Nets rerouted                                   91
+Logic cells of the top          14,633          14,636
+Cell area of the top            3,711.05 um2    3,711.15 um2
+Wire length of the top          1,179,098 um    1,179,207 um
+==============================  ==============  ==============
+
+The ECO's cells lie beside the status registers, in the channels either
+side of the store's first SRAM column (``runs/eco1_cells.png``).
+

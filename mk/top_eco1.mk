@@ -105,3 +105,14 @@ ECO1_CHECK_VARS = TOP_DIR=$(ECO1_TOP_DIR) CHECKS_DIR=$(BUILD)/checks_eco1 \
 check-floorplan-eco1: $(ECO1_TOP_DIR)/final/koel_lze.def
 	$(PYTHON) scripts/check_floorplan.py --level top --def $< \
 	    --settings flow/top/settings.tcl --lef $(top_LEFS)
+
+# ----------------------------------------------------------------------------
+# Picture of the ECO's cells
+# ----------------------------------------------------------------------------
+ECO1_RUN ?= E2
+
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_TOP_DIR)/final/koel_lze.def | $(PYTHON_PACKAGES)
+	$(ENV_PYTHON) scripts/eco_cells_picture.py --start $(top_DIR)/12_final.def --final $< \
+	    --report $(ECO1_TOP_DIR)/patch.json --lef $(top_LEFS) \
+	    --title "ECO eco1 on the top, run $(ECO1_RUN): cells added and removed" --out runs/eco1_cells.png

@@ -11,23 +11,26 @@ chip integration needs in `doc/integration.rst`.
 
 ![Top layout](runs/koel_lze.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the commit that carries this README. It keeps release 1.0's
-RTL, bench and constraints, and recovers most of its hold buffers: the scan
-chains are ordered again by clock leaf once the tree is built (section 6.3 of
-the specification), and hold repair aims at a guard derived from how far the
-flow's sessions read hold from sign-off's (section 9.8). Both levels were
-rebuilt from an empty build folder with four threads a step, and
-`make signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--release` ran at commit c800c6d as
-runs L9 (lane) and T9 (top). Both levels gave SIGNOFF PASS at the release bars, with nothing
-pending, and the project's checks passed on the same layouts in the same
-target. The attempts behind it and the
-figures before and after are in `runs/hold_recovery.rst`, and the release in
-`runs/release_1_1.rst`.
+Release 1.2 is release 1.1 with one functional ECO (eco1) on the routed top:
+`STATUS` no longer reads a mixture of old and reset values when a core reset
+meets a status capture by the APB side, provided that `rst_n` is held low for
+at least 30 ns (section 5.6 of the specification). The frozen RTL, bench,
+constraints and flow scripts are release 1.1's. The change is a patch in
+`eco/eco1/` that make applies to a copy, and a scripted ECO on the routed top
+that make rebuilds from release 1.1's files and compares, DEF item by DEF
+item, with release 1.1's digests before the ECO runs. The lane is release
+1.1's.
 
-Release 1.0 is commit 9dfc163, signed off in runs L7 and T7, and builds from
-that commit as before. Its figures stand beside release 1.1's below.
+RELEASE_RUN
+
+The ECO's record is `runs/eco1.rst`, the failing case and the fix on RTL are
+in `runs/status_capture.rst`, and the rebuild's repeat in
+`runs/rebuild_repeat.rst`.
+
+Release 1.1 is commit c800c6d (runs L9 and T9) and release 1.0 commit
+9dfc163 (runs L7 and T7); each builds from its commit as before.
 
 ## Targets and results
 
