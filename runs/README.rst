@@ -40,6 +40,10 @@ L8     lane   GDS, SIGNOFF PASS    +3.5 ps      0           +7.2 ps      not rea
 T8     top    GDS, sign-off fail   +10.0 ps     0           +12.3 ps     not read    0      3,642 um2 (72.3%)   ``hold_recovery.rst``
 L9     lane   GDS, SIGNOFF PASS    +3.5 ps      0           +7.2 ps      not read    0      6,402 um2 (51.1%)   ``release_1_1.rst``
 T9     top    GDS, SIGNOFF PASS    +10.9 ps     0           +14.8 ps     not read    0      3,711 um2 (72.3%)   ``release_1_1.rst``
+B1     both   GDS                  not timed    -           not timed    not read    0      top differs         ``rebuild_repeat.rst``
+B2     top    GDS                  not timed    -           not timed    not read    0      equals T9           ``rebuild_repeat.rst``
+E1     top    ECO, SIGNOFF FAIL    +10.9 ps     0           +14.8 ps     not read    0      3,711 um2 (72.3%)   ``eco1.rst``
+RELEASE_ROWS
 =====  =====  ===================  ===========  ==========  ===========  ==========  =====  ==================  =======================
 
 The overflow figures are edges over the capacity that the global router

@@ -1,4 +1,4 @@
-Rebuild of release 1.1 (runs R1 to R3)
+Rebuild of release 1.1 (runs B1 to B3)
 =======================================
 
 1. Cause
@@ -10,7 +10,7 @@ eco1-start-check`` compares each level's rebuilt routed DEF with a digest of
 release 1.1's (``eco/eco1/start/``, written by ``scripts/def_digest.py`` from
 the release build of commit c800c6d).
 
-The first rebuild (run R1, ``make route-top views-lane`` on an empty build
+The first rebuild (run B1, ``make route-top views-lane`` on an empty build
 folder at commit 5710399, four threads a step, 19 minutes, on a machine that
 ran other jobs beside it) gave the lane exactly, but not the top::
 
@@ -27,7 +27,7 @@ two runs part: 212 buffers inserted against 197, 7,854 cells resized against
 2. Diagnosis
 ------------
 
-The clock tree stage was run four times more from R1's placed top, on a
+The clock tree stage was run four times more from B1's placed top, on a
 quieter machine: twice on four threads and twice on one. All four gave
 release 1.1's tree stage exactly (the same DEF, apart from its date line).
 Each of the other stages that repair timing was then run on one thread from
@@ -64,8 +64,8 @@ rebuild takes about five minutes more.
 4. Result
 ---------
 
-Run R2 rebuilt the top from the tree stage on, from R1's placed top, which
-equals release 1.1's. In R2 the one-thread setting also reached detailed
+Run B2 rebuilt the top from the tree stage on, from B1's placed top, which
+equals release 1.1's. In B2 the one-thread setting also reached detailed
 routing and the final stage, which ran on one thread too; the setting has
 since been kept to the repair stages alone (make's private variables). The routed DEFs of both
 levels then equal release 1.1's::
@@ -76,3 +76,27 @@ levels then equal release 1.1's::
 
 The rebuild of the top from the tree stage on took 34 minutes, most of it
 in detailed routing on one thread.
+
+Run B3 is the rebuild inside release 1.2's ``make signoff`` from an empty
+build folder, on a clean clone, with the setting kept to the repair stages.
+Both levels again equal release 1.1's::
+
+  PASS build/lze_lane/12_final.def against eco/eco1/start/lze_lane.digest: ... COMPONENTS 112,047, PINS 481, SPECIALNETS 2, NETS 37,574
+  PASS build/koel_lze/12_final.def against eco/eco1/start/koel_lze.digest: ... COMPONENTS 226,189, PINS 774, BLOCKAGES 5, SPECIALNETS 2, NETS 29,820
+  eco1-start-check PASS 7 s
+
+5. Bad input
+------------
+
+``make eco1-start-check-bad`` writes a digest of a small hand-written DEF
+(``tests/cases/def_digest_bad``) and alters a copy three ways: one component
+moved by a site, one net's wire lengthened, and the file cut short. Each
+altered copy fails the compare, which names the altered item::
+
+  FAIL .../move_component.def against .../lane_case.digest: COMPONENTS item 5 u_hasher.hash_q\[1\]$_DFF_P_ differs (10 items, digest 10)
+  FAIL .../reroute_net.def against .../lane_case.digest: NETS item 4 hash_d\[1\] differs (5 items, digest 5)
+  FAIL .../truncate.def against .../lane_case.digest: truncated: the DEF ends at line 81 inside NETS after item 5
+
+A digest stores one byte per item and a 48-bit hash per block of 48 items,
+so about one changed item in 256 is named only by its block. Whether a
+section differs at all rests on its full SHA-256.
