@@ -90,7 +90,7 @@ $(ECO1_TOP_DIR)/final/koel_lze.png: $(ECO1_TOP_DIR)/final/koel_lze.def flow/imag
 .PHONY: eco1 eco1-synth
 eco1-synth: $(ECO1_TOP_DIR)/koel_lze.v
 
-eco1: $(ECO1_TOP_DIR)/final/koel_lze.gds $(ECO1_TOP_DIR)/final/koel_lze.png $(ECO1_TOP_DIR)/scan_chains.txt
+eco1: eco1-source $(ECO1_TOP_DIR)/final/koel_lze.gds $(ECO1_TOP_DIR)/final/koel_lze.png $(ECO1_TOP_DIR)/scan_chains.txt
 
 # ----------------------------------------------------------------------------
 # Project checks on the ECO'd top

@@ -127,17 +127,23 @@ Open:
   record to each lane (runs/mutant_survivors.rst).
 - The clock skew with the 5% derates applied to the spread reads 133.7 ps at
   SS. The limit is judged on plain arrivals (63.5 ps).
-- STATUS can read a mixed value once after a core reset that meets an APB
-  read, the status-direction twin of review finding A7
-  (runs/review_a7.rst). It is not fixed.
+- The STATUS fix of release 1.2 holds only for a core reset of at least
+  three `pclk` periods (30 ns). After a shorter one STATUS can still read a
+  mixture once, or keep the status sent before the reset until the error
+  state next changes (runs/status_capture.rst). A wait in the core before its
+  first status transfer would lift the condition; it was not made.
+- Sign-off's gate-level run of the ECO'd top from random start seed 3 stops
+  at 2 ns on the lane's `a_no_load_in_record`, which a random start of the
+  lane's reset synchronizer arms early. It stands in signoff/pending, so the
+  top does not reach SIGNOFF PASS at the release bars (runs/eco1.rst,
+  section 6).
 - The window stall bound when record rows arrive slower than the ingress
   rate (review finding B3) is derived and not run.
-- The drop maps, the peak bound, the bump table, the timing tables and the
-  grid, clock and drop tables of the specification and the integration notes
-  come from L9 and T9. The timing reports count the port budgets from
-  sign-off's reference registers, since the own sessions, without the layout
-  database, counted the SRAMs in the mean clock arrival and picked other
-  registers, 1.1 ps apart at the lane's SS corner (runs/timing_L9_T9.rst).
+- The bump table and the grid, clock and drop tables of the specification
+  come from L9 and T9; the grid is unchanged by the ECO (sign-off's frozen
+  check on M8, V8 and M9). The timing reports come from L9 and E1, whose
+  ECO'd top equals E2's, and count the port budgets from sign-off's
+  reference registers (runs/timing_L9_T9.rst).
 - The flow's session reads hold up to 80 ps above sign-off at the store's
   SRAM enable pins (run H2), which sign-off times with 20 ps or more in hand.
   The cause was not found.
