@@ -56,7 +56,7 @@ koel_lze_eco1,exceptions,11
 koel_lze_eco1,hold_slack_ns,0.014831
 koel_lze_eco1,max_delays_ns,10.909
 koel_lze_eco1,period_ns,0.909
-koel_lze_eco1,power_mw,98.8471
+koel_lze_eco1,power_mw,330.945
 koel_lze_eco1,setup_slack_ns,0.010863
 koel_lze_eco1,synth_cells,14654
 koel_lze_eco1,timed_endpoints,37779
