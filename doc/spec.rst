@@ -988,7 +988,8 @@ lanes and the top's own straps.
 -------------
 
 The maps below show the drop at 1.25 times the load of each level's sign-off
-run (runs L9 and T9), scaled linearly from the sign-off runs' voltage files
+run (the lane's run L9, and the ECO'd top's power and drop run of release 1.2
+beside its run E1, whose layout equals E2's), scaled linearly from the sign-off runs' voltage files
 (``make ir-maps``). The top's map holds the nodes of its own cells and SRAMs
 and one node of each lane's pins. Figures rest on the typical-only SRAM
 models and the SRAM power of the requirements, so they are estimates.
