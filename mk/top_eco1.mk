@@ -102,8 +102,10 @@ ECO1_CHECK_VARS = TOP_DIR=$(ECO1_TOP_DIR) CHECKS_DIR=$(BUILD)/checks_eco1 \
                   RTL_FILES="$(ECO1_RTL_FILES)"
 
 .PHONY: check-floorplan-eco1
-check-floorplan-eco1: $(ECO1_TOP_DIR)/final/koel_lze.def
-	$(PYTHON) scripts/check_floorplan.py --level top --def $< \
+# The DEF is no prerequisite, so that the check never starts the ECO
+check-floorplan-eco1:
+	@test -f $(ECO1_TOP_DIR)/final/koel_lze.def || { echo "check-floorplan-eco1: no $(ECO1_TOP_DIR)/final/koel_lze.def"; exit 1; }
+	$(PYTHON) scripts/check_floorplan.py --level top --def $(ECO1_TOP_DIR)/final/koel_lze.def \
 	    --settings flow/top/settings.tcl --lef $(top_LEFS)
 
 # ----------------------------------------------------------------------------
