@@ -94,7 +94,51 @@ The scan chains are unchanged, since no register was replaced or moved.
 5. Results
 ----------
 
-FILLED_IN_BELOW
+Run E1 is the ECO and a whole sign-off run of ``koel_lze_eco1`` in the
+development build, whose rebuilt start equalled release 1.1's (run B2). Run
+E2 is the same ECO in release 1.2's ``make signoff`` from an empty build
+folder; its ECO'd DEF and netlist equal E1's. The table compares release
+1.1's top (run T9) with E1, and the figures are sign-off's. Power and drop
+of E1 come from a power and drop run beside it that counts the lanes with
+the lane's own run, since E1's own run read no lane run.
+
+===================================  ===============  ===============
+Figure                               T9               E1
+===================================  ===============  ===============
+Cells added, removed, moved                           19, 18, 0
+Cells resized                                         0
+Nets rerouted                                         91
+Setup slack, func and BIST, SS       +10.90 ps        +10.86 ps
+Setup slack, func and BIST, TT       +140.02 ps       +139.99 ps
+Setup slack, func and BIST, FF       +204.15 ps       +204.16 ps
+Setup slack, shift, SS               +4,480.7 ps      +4,480.7 ps
+Hold slack, every mode, SS           +39.91 ps        +40.06 ps
+Hold slack, every mode, TT           +25.71 ps        +25.74 ps
+Hold slack, every mode, FF           +14.83 ps        +14.83 ps
+Power at the sign-off window         330.94 mW        330.94 mW
+Top's drop                           1.572%           1.572%
+Cell area                            3,711.05 um2     3,711.15 um2
+Wire length                          1,179,098 um     1,179,207 um
+DRC                                  0                0
+===================================  ===============  ===============
+
+The ECO's own check on extracted wires read +178.6 ps setup and +39.5 ps
+hold at the 17 changed registers. Sign-off's frozen check passed ports,
+pins, pin order, outline, clock tree, placement and the M8, V8 and M9
+layers, so the grid is the one whose drop was signed off. The project's
+checks on E2's layout passed: equivalence of both levels (the top against
+the patched RTL), the scan shift through every chain, reset-X on RTL and
+netlists, flat timing, SLVT (6.02%), the peak bound (VDD 2.269%, VSS
+2.017% at 1.25 times) and both floorplan checks; the summed drop passed on
+E1's power run (VDD 2.278%, VSS 1.843%). The floorplan check of the ECO'd
+top failed once inside ``make signoff``, since its DEF was a prerequisite
+and make then started the ECO on its own result; it passed when run again
+after the rule was mended.
+
+In E1, sign-off failed on ``gatesim`` (section 6) and on ``levels``, since
+its lane run had been copied from release 1.1's build and had not judged
+the rebuilt lane's GDS. E2 reads the lane's own run L10. E2's verdict was
+not read into this record before it was committed.
 
 6. Open
 -------
