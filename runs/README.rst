@@ -45,7 +45,7 @@ B2     top    GDS                  not timed    -           not timed    not rea
 E1     top    ECO, SIGNOFF FAIL    +10.9 ps     0           +14.8 ps     not read    0      3,711 um2 (72.3%)   ``eco1.rst``
 B3     both   GDS, ECO             not timed    -           not timed    not read    0      equals L9, T9       ``rebuild_repeat.rst``
 L10    lane   GDS, SIGNOFF PASS    +3.5 ps      0           +7.2 ps      not read    0      6,402 um2 (51.1%)   ``eco1.rst``
-E2     top    ECO, sign-off        see E1       -           see E1       not read    -      3,711 um2 (72.3%)   ``eco1.rst``
+E2     top    ECO, SIGNOFF FAIL    +10.9 ps     0           +14.8 ps     not read    0      3,711 um2 (72.3%)   ``eco1.rst``
 =====  =====  ===================  ===========  ==========  ===========  ==========  =====  ==================  =======================
 
 The overflow figures are edges over the capacity that the global router

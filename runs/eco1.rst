@@ -137,8 +137,13 @@ after the rule was mended.
 
 In E1, sign-off failed on ``gatesim`` (section 6) and on ``levels``, since
 its lane run had been copied from release 1.1's build and had not judged
-the rebuilt lane's GDS. E2 reads the lane's own run L10. E2's verdict was
-not read into this record before it was committed.
+the rebuilt lane's GDS. E2, at the release bars with the lane's own run
+L10, gave the same figures as E1 (setup +10.86 ps, hold +14.83 ps, 330.94
+mW, 1.572%, DRC 0, frozen 19/18/0/91) and ended::
+
+  SIGNOFF FAIL koel_lze_eco1 (not signed off): 30 passed; failed: gatesim; not applicable: antenna, rebuilt, faults
+
+The summed drop of E2 with L10 passed (VDD 2.278%, VSS 1.843%).
 
 6. Open
 -------

@@ -31,11 +31,11 @@ removed 18 with none moved, and the lane gave SIGNOFF PASS at the release
 bars (run L10). The top's first sign-off run failed at once, since make had
 not written the patched design description; the rule was mended and the
 top's sign-off was run again in the same build folder (run E2), with the
-project's checks on the ECO'd top. E2 does not reach SIGNOFF PASS: its
-gate-level run from random start seed 3 stops early (see Status), which
-also stopped the development run E1 on the same layout. Every other group
-of E1 passed, and its ECO'd DEF and netlist equal E2's. The README's top
-figures come from E1 where E2 had not ended when this commit was made.
+project's checks on the ECO'd top. E2 gave SIGNOFF FAIL with 30 checks
+passed and one failed: its gate-level run from random start seed 3 stops
+early (see Status), which also stopped the development run E1 on the same
+layout. E2's frozen, goals, levels, record and DRC checks passed, and its
+figures equal E1's.
 
 The ECO's record is `runs/eco1.rst`, the failing case and the fix on RTL are
 in `runs/status_capture.rst`, and the rebuild's repeat in
@@ -55,7 +55,7 @@ estimates. The table gives each target with release 1.2's figure and release
 
 | Target | Limit | Release 1.2 (L10, E1, E2) | Release 1.1 (L9, T9) | Source |
 |---|---|---|---|---|
-| Sign-off, release bars | SIGNOFF PASS | lane PASS; top open (gate-level start at seed 3) | lane PASS; top PASS | sign-off |
+| Sign-off, release bars | SIGNOFF PASS | lane PASS; top FAIL, 30 passed, gatesim open (seed 3) | lane PASS; top PASS | sign-off |
 | STATUS across a core reset | no mixture | fixed for a reset of 30 ns or more | mixture possible | bench (resets run) |
 | ECO: cells moved, added, removed, nets rerouted | 0, <= 24, <= 20, <= 100 | 0, 19, 18, 91 | | sign-off (frozen) |
 | Core clock at SS, setup slack | 0.909 ns, >= 0 | lane +3.5 ps, top +10.9 ps | lane +3.5 ps, top +10.9 ps | sign-off |
@@ -75,8 +75,7 @@ estimates. The table gives each target with release 1.2's figure and release
 | Coverage (lines, branches) | >= 90% | lane 100/100, top PASS | lane 100/100, top 100/99.8 | sign-off |
 
 The summed drop of both levels at 1.25 times the sign-off workload (`make
-check-ir`, on L10 with the power and drop run beside E1) is VDD 2.28% and
-VSS 1.84%, as on release 1.1.
+check-ir` on L10 and E2) is VDD 2.28% and VSS 1.84%, as on release 1.1.
 
 The unit sizes behind the cell figures are in section 2 of the
 specification, and the worst paths of both levels in the sign-off runs'
@@ -124,8 +123,9 @@ connections against 5%).
 
 Open:
 - Release 1.2 is not signed off at the release bars: the ECO'd top's
-  sign-off has the gate-level item below open, and E2's verdict was not
-  read into this README before it was committed.
+  sign-off (E2) fails on the gate-level item below, and the top's sign-off
+  ran twice in the release build, since make had not written the patched
+  design description the first time.
 - The lane synthesizes to 31,675 cells against the 24,000 estimate, and the
   placed logic to 171,290 cells against the 112,000 estimate. Registers that
   hold data make up a third of the lane (section 2 of the specification).
