@@ -88,3 +88,11 @@ eco1-bench: $(ECO1_DIR)/src/.patched
 	  $(call eco1_bench,src) bench-$$run || failed="$$failed $$run"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failing runs:$$failed"; exit 1; fi
+
+# The lane's load assertion, armed from ECO eco1 on only after three cycles
+# of reset, must still fire on a load during a record and stay silent on a
+# load into an idle lane, in the patched copy
+.PHONY: eco1-lane-load-assertion
+eco1-lane-load-assertion: $(ECO1_DIR)/src/.patched
+	@$(MAKE) --no-print-directory -C $(ECO1_DIR)/src -f $(CURDIR)/mk/lane_rtl.mk \
+	  BUILD=$(abspath $(ECO1_DIR))/src_build lane-load-assertion
