@@ -46,7 +46,13 @@ $(ECO1_DIR)/before/.patched: $(ECO1_DIR)/before.sha
 $(ECO1_DIR)/design.json: $(ECO1_DIR)/src/.patched design.json scripts/eco_design.py
 	$(PYTHON) scripts/eco_design.py --design design.json --copy $(ECO1_DIR)/src --folders rtl tb --out $@
 
-eco1-source: $(ECO1_DIR)/src/.patched $(ECO1_DIR)/before/.patched $(ECO1_DIR)/design.json
+# The lane's description for its sign-off in release 1.2: the same layout,
+# with the sources of the patched copy that the ECO'd top's description names
+$(ECO1_DIR)/lze_lane.json: $(ECO1_DIR)/src/.patched designs/lze_lane.json scripts/eco_design.py
+	$(PYTHON) scripts/eco_design.py --design designs/lze_lane.json --copy $(ECO1_DIR)/src --folders rtl tb --out $@
+
+eco1-source: $(ECO1_DIR)/src/.patched $(ECO1_DIR)/before/.patched $(ECO1_DIR)/design.json \
+             $(ECO1_DIR)/lze_lane.json
 
 # ----------------------------------------------------------------------------
 # Bench runs

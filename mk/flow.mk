@@ -236,7 +236,8 @@ final-top: route-top
 
 # Every level from its RTL to GDS, the rebuilt top checked against release
 # 1.1's digests, and ECO eco1 on it. Then the sign-off command on the lane
-# and on the ECO'd top, which reads the lane's run, and the project's own
+# (its release 1.1 layout with the patched copy's sources, which the ECO'd
+# top names too) and on the ECO'd top, which reads the lane's run, and the project's own
 # checks on the lane and the ECO'd top. One sign-off run at a time, since a
 # whole run takes tens of GB. Every run and check goes ahead whatever failed
 # before it, and the target fails at the end with the list of failures.
@@ -248,7 +249,8 @@ signoff: route-lane views-lane route-top signoff/koel_lze.bumps.toml
 	@failed=""; \
 	$(MAKE) --no-print-directory eco1-start-check || failed="$$failed eco1-start-check"; \
 	$(MAKE) --no-print-directory eco1 || failed="$$failed eco1"; \
-	signoff run signoff/lze_lane.toml --out $(BUILD)/signoff/lze_lane -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed lze_lane"; \
+	signoff run signoff/lze_lane.toml --out $(BUILD)/signoff/lze_lane -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	    -D lane_design=$(ECO1_DIR)/lze_lane.json || failed="$$failed lze_lane"; \
 	signoff run signoff/koel_lze_eco1.toml --out $(BUILD)/signoff/koel_lze_eco1 -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed koel_lze_eco1"; \
 	for target in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory $$target $(ECO1_CHECK_VARS) || failed="$$failed $$target"; \
