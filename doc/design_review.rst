@@ -233,6 +233,19 @@ release 1.2 for core resets of at least three ``pclk`` periods.
 |     |                                          |          | gives the case before and after the  |                                |
 |     |                                          |          | fix.                                 |                                |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
+| A12 | From a random start, the top's two-stage | low      | From release 1.2 (ECO eco1's RTL     | Sign-off's gate-level runs of  |
+|     | reset synchronizer and the lane's reset  |          | patch, with no synthesized change)   | the ECO'd top from three       |
+|     | register hold values of their own for    |          | the assertion starts once reset_n    | random starts and from ones,   |
+|     | the first three edges, so the lane's     |          | has been low for three cycles in a   | in release 1.2's make signoff, |
+|     | reset_n can be low for one or two cycles |          | row, which every core reset of the   | and make                       |
+|     | and then high before the core reset      |          | specified length gives. The top's    | eco1-lane-load-assertion,      |
+|     | arrives. The lane's assertion            |          | own assertions arm the same way on   | which sees the assertion still |
+|     | a_no_load_in_record armed on one low     |          | one cycle of the synchronized reset; | fire on a load after a         |
+|     | cycle and then judged the loader's       |          | they are in no netlist of the top    | record's first beat in the     |
+|     | state, which had not been reset:         |          | and are left as they are.            | patched copy.                  |
+|     | gate-level simulation of the ECO'd top   |          |                                      |                                |
+|     | stopped at 2 ns from random start 3.     |          |                                      |                                |
++-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
 
 3. Review of the reserved window bank
 =====================================

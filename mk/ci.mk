@@ -18,10 +18,11 @@ ci-function-top:
 	    --out $(CI_DIR)/koel_lze_function -j $(CI_CORES)
 
 # The top's patched RTL and bench of ECO eco1, from their copy in the build
-# folder
+# folder, and the lane's load assertion in that copy on a bad and a good load
 .PHONY: ci-function-eco1
 ci-function-eco1:
 	$(MAKE) --no-print-directory eco1-source
+	$(MAKE) --no-print-directory eco1-lane-load-assertion
 	signoff run signoff/koel_lze_eco1.toml --only lock,design,bench \
 	    --out $(CI_DIR)/koel_lze_eco1_function -j $(CI_CORES)
 

@@ -15,7 +15,9 @@ failing case, the fix and the bench runs on RTL are recorded in
 -------------------------------
 
 ``eco/eco1/rtl.patch`` takes ``sts_data`` out of the reset and loads it only
-when a transfer starts (``rst_n && sts_start``). ``eco/eco1/tb.patch`` adds
+when a transfer starts (``rst_n && sts_start``). From run E3 on, it also
+changes how the lane's assertion ``a_no_load_in_record`` is armed (section
+6), which synthesis does not see. ``eco/eco1/tb.patch`` adds
 the resets run's case and its assertion. Neither the reference model nor the
 constraints change. make applies both patches to a copy in
 ``build/eco1/src`` and synthesizes the copy with the top's own settings.
@@ -145,23 +147,54 @@ mW, 1.572%, DRC 0, frozen 19/18/0/91) and ended::
 
 The summed drop of E2 with L10 passed (VDD 2.278%, VSS 1.843%).
 
-6. Open
--------
+6. Gate-level stop from a random start (run E3)
+-----------------------------------------------
 
 Sign-off's gate-level runs start every register at random with seeds 1 to 3,
-and at ones. With seed 3, the final netlist of the ECO'd top stops at 2 ns in
-every bench run::
+and at ones. In E1 and E2, the final netlist of the ECO'd top stopped at
+2 ns from seed 3 in every bench run::
 
   [2000] %Error: lze_lane.sv:220: Assertion failed in koel_lze_tb.dut.u_u_lane0.a_no_load_in_record: 'assert' failed.
 
-The lane's reset synchronizer has two plain flip-flops, so a random start
-can let its ``reset_n`` fall at the first edge and rise at the second, before
-the core reset reaches it. That arms the check, whose inputs from the
-loader still hold their random start. The synthesized netlist of the patched
-RTL passes the same seed, and the equivalence check proves the two netlists
-equal from matching states. Of seeds 1 to 120, only seed 3 stopped in the
-first 6 s of the errors run on the ECO'd netlist, and none on release 1.1's.
-The check and the synchronizer are frozen lane RTL, so the item stands open
-in ``signoff/pending``. A check that is armed only by a reset that lasts the
-synchronizer's depth would remove the false stop; it was not made, since the
-lane is not touched by this release.
+Cause, by reasoning from the RTL: the core reset reaches the lane through
+the top's two-stage synchronizer and the lane's reset register, all plain
+flip-flops. From a random start these three hold values of their own for the
+first three edges, so the lane's ``reset_n`` can be low for one or two cycles
+and then high before the core reset arrives. The lane's assertion armed on
+one low cycle and then judged ``ld_valid`` and ``ld_first`` from the loader,
+which had not yet been reset. The design's state before its first reset is
+arbitrary; only the check's arming was wrong. The synthesized netlist of the
+patched RTL passed the same seed, and of seeds 1 to 120 only seed 3 stopped
+the ECO'd netlist in the first 6 s of the errors run, so the stop depends on
+which random values the simulator gives which register.
+
+Fix: ``eco/eco1/rtl.patch`` also changes the lane's assertion, which now
+starts once ``reset_n`` has been low for three cycles in a row; a core reset
+of the specified length gives the lane far more. The assertion and its
+arming logic drive nothing, so synthesis and the lane's layout, abstract and
+views are unchanged. Review row A12 records it. Since the ECO'd top's
+description names the patched copy's lane RTL, release 1.2's ``make
+signoff`` signs off the lane (its release 1.1 layout) on the same copy
+(``-D lane_design=build/eco1/lze_lane.json``), so that both runs read one
+lane RTL. Every bench run passes on the patched copy (``make eco1-bench``),
+and ``make eco1-lane-load-assertion`` sees the assertion still fire on a
+load after a record's first beat and stay silent on a load into an idle
+lane.
+
+Run E3 took sign-off's gate-level group alone on the development build's
+ECO'd top (rebuilt start equal to release 1.1's digests), once with a scratch
+description that named release 1.1's lane RTL and once with the patched
+copy (``runs/excerpts/eco1_gatesim_E3.txt``):
+
+=========================================  ===================================
+Lane RTL                                   gatesim
+=========================================  ===================================
+Release 1.1 (armed by one cycle)           FAIL, 12 of 24: every final run
+                                           stops at seed 3 on the assertion
+Patched copy (armed by three cycles)       PASS, 24 of 24
+=========================================  ===================================
+
+The top's own assertions (in the store, the distributor, the slot table and
+the register file) arm the same way on one cycle of the synchronized reset.
+They are in no netlist of the top; they run as RTL in the lane's gate-level
+runs, from random starts, and passed there. They were left as they are.
