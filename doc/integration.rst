@@ -348,7 +348,13 @@ Drop of both levels at 1.25 times peak      ``make check-ir``
 ==============
 
 Release 1.2 is release 1.1 with one functional ECO on the routed top
-(eco1). The lane, its abstract and its views are release 1.1's.
+(eco1). The lane's layout, abstract and views are release 1.1's. Its RTL
+differs in one simulation check alone: the lane's assertion
+``a_no_load_in_record`` starts once the lane's reset has been low for three
+cycles in a row, not one, so that a simulation from random register values
+does not arm it before the core reset arrives (review row A12). Synthesis
+does not see the change. A chip-level simulation that holds ``rst_n`` low
+for fewer than three core clock periods can leave the assertion unarmed.
 
 9.1 STATUS across a core reset
 ------------------------------
