@@ -47,6 +47,9 @@ B3     both   GDS, ECO             not timed    -           not timed    not rea
 L10    lane   GDS, SIGNOFF PASS    +3.5 ps      0           +7.2 ps      not read    0      6,402 um2 (51.1%)   ``eco1.rst``
 E2     top    ECO, SIGNOFF FAIL    +10.9 ps     0           +14.8 ps     not read    0      3,711 um2 (72.3%)   ``eco1.rst``
 E3     top    ECO, gatesim only    not timed    -           not timed    not read    -      equals E1           ``eco1.rst``
+B4     both   GDS, ECO             not timed    -           not timed    not read    0      equals L9, T9       ``eco1.rst``
+L11    lane   GDS, SIGNOFF PASS    +3.5 ps      0           +7.2 ps      not read    0      6,402 um2 (51.1%)   ``eco1.rst``
+E4     top    ECO, SIGNOFF PASS    +10.9 ps     0           +14.8 ps     not read    0      3,711 um2 (72.3%)   ``eco1.rst``
 =====  =====  ===================  ===========  ==========  ===========  ==========  =====  ==================  =======================
 
 The overflow figures are edges over the capacity that the global router

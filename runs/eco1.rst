@@ -198,3 +198,30 @@ The top's own assertions (in the store, the distributor, the slot table and
 the register file) arm the same way on one cycle of the synchronized reset.
 They are in no netlist of the top; they run as RTL in the lane's gate-level
 runs, from random starts, and passed there. They were left as they are.
+
+7. Release 1.2 run (runs B4, L11, E4)
+-------------------------------------
+
+``make signoff SIGNOFF_ARGS=--release`` ran once on a clean clone of commit
+14988b6, from an empty build folder, with nothing changed during the run:
+
+- B4: both levels rebuilt from release 1.1's files; ``eco1-start-check``
+  found both routed DEFs equal to release 1.1's digests. The ECO added 19
+  cells and removed 18, and its final DEF and netlist are byte-identical to
+  those of the development build's ECO (run E3).
+- L11: the lane's release 1.1 layout, signed off on the patched copy's
+  sources: SIGNOFF PASS at the release bars, figures equal to L10's.
+- E4: the ECO'd top: SIGNOFF PASS at the release bars, 31 checks passed
+  (frozen 10 of 10, goals 7 of 7, levels against L11, gate-level 24 of 24,
+  DRC, record), none open. Setup +10.86 ps at SS, hold +14.83 ps at FF,
+  power 330.94 mW, drop 1.572%, ECO 19 added, 18 removed, 0 moved, 91 nets
+  rerouted: E1's figures.
+- The project's checks on the same layouts, in the same run: all PASS
+  (equivalence of both levels, the top against the patched copy; scan shift
+  through every chain; reset-X on RTL and netlists; flat timing, insertion
+  547.9 ps and skew 63.5 ps at SS; SLVT; summed drop VDD 2.278%, VSS
+  1.843%; peak bound VDD 2.269%, VSS 2.017%; both floorplan checks).
+  ``make signoff`` ended with status 0.
+
+Excerpts are in ``runs/excerpts/release_1_2_signoff.txt`` and
+``runs/excerpts/checks_release_1_2.txt``.

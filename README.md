@@ -20,22 +20,23 @@ at least 30 ns (section 5.6 of the specification). The frozen RTL, bench,
 constraints and flow scripts are release 1.1's. The change is a patch in
 `eco/eco1/` that make applies to a copy, and a scripted ECO on the routed top
 that make rebuilds from release 1.1's files and compares, DEF item by DEF
-item, with release 1.1's digests before the ECO runs. The lane is release
-1.1's.
+item, with release 1.1's digests before the ECO runs. The lane's layout,
+abstract and views are release 1.1's; its RTL in the patched copy differs
+only in how its load assertion is armed, which synthesis does not see
+(review row A12), and the lane is signed off on that copy.
 
-`make signoff SIGNOFF_JOBS=10 SIGNOFF_ARGS=--release` ran on a clean clone
-from an empty build folder at commit 202522d (the ECO scripts and make rules
-were mended during the run, to commit cb6ecf1, see below). The rebuild gave
-both levels of release 1.1 exactly (run B3), the ECO then added 19 cells and
-removed 18 with none moved, and the lane gave SIGNOFF PASS at the release
-bars (run L10). The top's first sign-off run failed at once, since make had
-not written the patched design description; the rule was mended and the
-top's sign-off was run again in the same build folder (run E2), with the
-project's checks on the ECO'd top. E2 gave SIGNOFF FAIL with 30 checks
-passed and one failed: its gate-level run from random start seed 3 stops
-early (see Status), which also stopped the development run E1 on the same
-layout. E2's frozen, goals, levels, record and DRC checks passed, and its
-figures equal E1's.
+`make signoff SIGNOFF_ARGS=--release` ran once on a clean clone of commit
+14988b6 from an empty build folder, with nothing changed during the run.
+The rebuild gave both levels of release 1.1 exactly (run B4, compared with
+the digests), the ECO then added 19 cells and removed 18 with none moved,
+and both sign-off runs gave SIGNOFF PASS at the release bars: the lane on
+the patched copy (run L11) and the ECO'd top (run E4), whose frozen, goals,
+levels, gate-level and DRC checks passed. Every project check passed on the
+same layouts. The gate-level stop from random start seed 3 that failed
+release 1.2's earlier runs E1 and E2 came from how the lane's load assertion
+was armed, not from the design (runs/eco1.rst, section 6, and run E3, which
+shows it failing with release 1.1's lane RTL and passing with the patched
+copy on the same netlist).
 
 The ECO's record is `runs/eco1.rst`, the failing case and the fix on RTL are
 in `runs/status_capture.rst`, and the rebuild's repeat in
@@ -46,16 +47,15 @@ Release 1.1 is commit c800c6d (runs L9 and T9) and release 1.0 commit
 
 ## Targets and results
 
-Release 1.2's lane figures come from run L10, the lane's release run, which
-equals L9. The top's come from run E1 and the power and drop run beside it,
-and the project's checks from the release's `make signoff` (runs B3, L10,
-E2). SRAM timing and power rest on typical-only models, so those figures are
-estimates. The table gives each target with release 1.2's figure and release
-1.1's (commit c800c6d) beside it.
+Release 1.2's figures come from its `make signoff` at commit 14988b6: the
+lane's from run L11, the top's from run E4, and the project's checks from the
+same run (runs B4, L11, E4). SRAM timing and power rest on typical-only
+models, so those figures are estimates. The table gives each target with
+release 1.2's figure and release 1.1's (commit c800c6d) beside it.
 
-| Target | Limit | Release 1.2 (L10, E1, E2) | Release 1.1 (L9, T9) | Source |
+| Target | Limit | Release 1.2 (L11, E4) | Release 1.1 (L9, T9) | Source |
 |---|---|---|---|---|
-| Sign-off, release bars | SIGNOFF PASS | lane PASS; top FAIL, 30 passed, gatesim open (seed 3) | lane PASS; top PASS | sign-off |
+| Sign-off, release bars | SIGNOFF PASS | lane PASS; top PASS | lane PASS; top PASS | sign-off |
 | STATUS across a core reset | no mixture | fixed for a reset of 30 ns or more | mixture possible | bench (resets run) |
 | ECO: cells moved, added, removed, nets rerouted | 0, <= 24, <= 20, <= 100 | 0, 19, 18, 91 | | sign-off (frozen) |
 | Core clock at SS, setup slack | 0.909 ns, >= 0 | lane +3.5 ps, top +10.9 ps | lane +3.5 ps, top +10.9 ps | sign-off |
@@ -69,13 +69,13 @@ estimates. The table gives each target with release 1.2's figure and release
 | Top's drop at the sign-off workload | <= 1.9% | VDD 1.57%, VSS 1.22% | same | sign-off |
 | Lane's own drop at the sign-off workload | <= 0.5% | VDD 0.25%, VSS 0.25% | same | sign-off |
 | SLVT share | <= 28% | 6.02% of 171,291 logic cells | 6.02% of 171,290 | own check |
-| | Channels beside lanes | <= 12 um | 10.8 um | 10.8 um | floorplan check |
+| Channels beside lanes | <= 12 um | 10.8 um | 10.8 um | floorplan check |
 | Power at the sign-off window | estimate | lane 58.0 mW, top 330.9 mW | same | sign-off |
-| DRC | 0 | 0 at both levels (E1) | 0 at both levels | sign-off |
+| DRC | 0 | 0 at both levels | 0 at both levels | sign-off |
 | Coverage (lines, branches) | >= 90% | lane 100/100, top PASS | lane 100/100, top 100/99.8 | sign-off |
 
 The summed drop of both levels at 1.25 times the sign-off workload (`make
-check-ir` on L10 and E2) is VDD 2.28% and VSS 1.84%, as on release 1.1.
+check-ir` on L11 and E4) is VDD 2.28% and VSS 1.84%, as on release 1.1.
 
 The unit sizes behind the cell figures are in section 2 of the
 specification, and the worst paths of both levels in the sign-off runs'
@@ -115,17 +115,15 @@ GDS at both levels, sign-off of both levels at the release bars (L9, T9),
 the project's checks, every finding of the three review tables (R1 to R9,
 S1 to S6, A1 to A10, and B1 to B3 for the reserved window bank), review
 row A11 (STATUS across a core reset) by ECO eco1 with the rebuild of release
-1.1 checked against its digests, the timing reports from sign-off's port
-budget references, the drop
+1.1 checked against its digests, release 1.2's sign-off of both levels at
+the release bars in one `make signoff` (B4, L11, E4), review row A12 (the
+lane's load assertion armed from a random start), the timing reports from
+sign-off's port budget references, the drop
 at the requirements' peak, the hand-off views, and the recovery of hold
 buffers (8,631 against the target of 15,700; 1.8% and 1.0% of the chain
 connections against 5%).
 
 Open:
-- Release 1.2 is not signed off at the release bars: the ECO'd top's
-  sign-off (E2) fails on the gate-level item below, and the top's sign-off
-  ran twice in the release build, since make had not written the patched
-  design description the first time.
 - The lane synthesizes to 31,675 cells against the 24,000 estimate, and the
   placed logic to 171,290 cells against the 112,000 estimate. Registers that
   hold data make up a third of the lane (section 2 of the specification).
@@ -149,17 +147,18 @@ Open:
   mixture once, or keep the status sent before the reset until the error
   state next changes (runs/status_capture.rst). A wait in the core before its
   first status transfer would lift the condition; it was not made.
-- Sign-off's gate-level run of the ECO'd top from random start seed 3 stops
-  at 2 ns on the lane's `a_no_load_in_record`, which a random start of the
-  lane's reset synchronizer arms early. It stands in signoff/pending, so the
-  top does not reach SIGNOFF PASS at the release bars (runs/eco1.rst,
-  section 6).
+- The top's own assertions (store, distributor, slot table, register file)
+  arm on one cycle of the synchronized reset, as the lane's did before
+  release 1.2 (review row A12). They are in no netlist of the top and passed
+  the lane's gate-level runs; they were left as they are.
 - The window stall bound when record rows arrive slower than the ingress
   rate (review finding B3) is derived and not run.
 - The bump table and the grid, clock and drop tables of the specification
   come from L9 and T9; the grid is unchanged by the ECO (sign-off's frozen
-  check on M8, V8 and M9). The timing reports come from L9 and E1, whose
-  ECO'd top equals E2's, and count the port budgets from sign-off's
+  check on M8, V8 and M9). The timing reports and drop maps come from L9
+  and E1, and were not written again from L11 and E4; E4's ECO'd DEF and
+  netlist are byte-identical to E3's, which the same ECO made, and its
+  sign-off figures equal E1's. The reports count the port budgets from sign-off's
   reference registers (runs/timing_L9_T9.rst).
 - The flow's session reads hold up to 80 ps above sign-off at the store's
   SRAM enable pins (run H2), which sign-off times with 20 ps or more in hand.
@@ -177,12 +176,13 @@ environment in the build folder that also sees the system's packages
 (`make python-packages`, done by every target that needs it). No check's
 verdict depends on them.
 
-Test command: `.ci/run`. On a clean clone of commit e213349 with an empty
-HOME it gave CI PASS in 9 minutes 48 seconds, coverage and mutants
-included. From release 1.2 CI also runs lock, design and bench of the ECO's
-configuration (`make ci-function-eco1`) and the digest compare's bad inputs
-(`make eco1-start-check-bad`). Each of those passed on its own here; the
-whole of `.ci/run` was not run again on a clean clone for this commit.
+Test command: `.ci/run`. It passed in 15 minutes 24 seconds on commit
+a1af422 with an empty HOME, coverage and mutants included. CI runs lock,
+design and bench of the ECO's configuration (`make ci-function-eco1`, which
+now also runs the patched copy's lane load assertion, `make
+eco1-lane-load-assertion`; 1 minute 47 seconds alone on a clean clone) and
+the digest compare's bad inputs (`make eco1-start-check-bad`). The whole of
+`.ci/run` was not run again for the release commit.
 
 `make` rebuilds everything from committed files; `make signoff` rebuilds
 both levels, checks the rebuild against release 1.1's digests, runs ECO
