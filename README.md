@@ -155,11 +155,12 @@ Open:
   rate (review finding B3) is derived and not run.
 - The bump table and the grid, clock and drop tables of the specification
   come from L9 and T9; the grid is unchanged by the ECO (sign-off's frozen
-  check on M8, V8 and M9). The timing reports and drop maps come from L9
-  and E1, and were not written again from L11 and E4; E4's ECO'd DEF and
-  netlist are byte-identical to E3's, which the same ECO made, and its
-  sign-off figures equal E1's. The reports count the port budgets from sign-off's
-  reference registers (runs/timing_L9_T9.rst).
+  check on M8, V8 and M9). The drop maps in runs/ come from E1's layout and
+  were not redrawn from E4's; E4's DEF is byte-identical to E3's (the same
+  ECO in the development rebuild), and E1's gave the same sign-off figures.
+  The timing reports (`make timing-reports`, runs/timing.rst) come from the
+  release run's L11 and E4, with the same figures as from L9 and E1, and
+  count the port budgets from sign-off's reference registers.
 - The flow's session reads hold up to 80 ps above sign-off at the store's
   SRAM enable pins (run H2), which sign-off times with 20 ps or more in hand.
   The cause was not found.
