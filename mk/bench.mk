@@ -24,10 +24,17 @@ BENCH_ARGS_mbist         := +test=mbist
 BENCH_ARGS_mbist_fault   := +test=mbist +mbist_fault=u_lane0
 BENCH_ARGS_mbist_store   := +test=mbist +mbist_fault=u_store
 
+# The status check binds into the register file, which the sign-off bench
+# may not do (the sign-off command's design check fails a bench that reaches
+# inside the design), so it joins the project's own runs here, and every
+# resets run checks the status capture on the RTL
+BENCH_CHECKS := tb/lze_tb_status_check.sv
+
 # Models and design, packages first
 BENCH_MODELS := tb/models/lze_model_fault_pkg.sv $(filter-out %_pkg.sv,$(wildcard tb/models/*.sv))
 BENCH_RTL    ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
-BENCH_FILES  := $(BENCH_MODELS) $(BENCH_RTL) $(shell cat tb/bench.f)
+BENCH_FILES  := $(BENCH_MODELS) $(BENCH_RTL) $(shell cat tb/bench.f) $(BENCH_CHECKS)
+
 
 .PHONY: bench bench-build $(addprefix bench-,$(BENCH_RUNS))
 
@@ -35,7 +42,7 @@ $(BENCH_EXE): $(BENCH_FILES) tb/bench.f
 	@mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	  --timescale 1ns/1ps --top-module koel_lze_tb -Mdir $(BENCH_DIR)/obj \
-	  $(BENCH_MODELS) $(BENCH_RTL) -f tb/bench.f > $(BENCH_DIR)/build.log 2>&1 \
+	  $(BENCH_MODELS) $(BENCH_RTL) -f tb/bench.f $(BENCH_CHECKS) > $(BENCH_DIR)/build.log 2>&1 \
 	  || (tail -40 $(BENCH_DIR)/build.log; exit 1)
 
 bench-build: $(BENCH_EXE)

@@ -17,15 +17,6 @@ ci-function-top:
 	signoff run signoff/koel_lze.toml --only lock,design,bench,coverage,mutants \
 	    --out $(CI_DIR)/koel_lze_function -j $(CI_CORES)
 
-# The top's patched RTL and bench of ECO eco1, from their copy in the build
-# folder, and the lane's load assertion in that copy on a bad and a good load
-.PHONY: ci-function-eco1
-ci-function-eco1:
-	$(MAKE) --no-print-directory eco1-source
-	$(MAKE) --no-print-directory eco1-lane-load-assertion
-	signoff run signoff/koel_lze_eco1.toml --only lock,design,bench \
-	    --out $(CI_DIR)/koel_lze_eco1_function -j $(CI_CORES)
-
 ci-function-lane:
 	signoff run signoff/lze_lane.toml --only lock,design,bench,coverage \
 	    --out $(CI_DIR)/lze_lane_function -j $(CI_CORES)
@@ -59,12 +50,13 @@ ci-early-top: ci-layout-lane
 # in order because its steps share the lane's build folder
 .PHONY: ci ci-chain
 ci:
-	@$(MAKE) --no-print-directory -j 3 ci-function-top ci-function-eco1 ci-chain
+	@$(MAKE) --no-print-directory -j 2 ci-function-top ci-chain
 	@echo "CI PASS"
 
 ci-chain:
 	$(MAKE) --no-print-directory ci-function-lane
-	$(MAKE) --no-print-directory eco1-start-check-bad
+	$(MAKE) --no-print-directory rebuild-check-bad
+	$(MAKE) --no-print-directory lane-load-assertion
 	$(MAKE) --no-print-directory ci-equivalence-lane
 	$(MAKE) --no-print-directory ci-early-lane
 	$(MAKE) --no-print-directory ci-early-top

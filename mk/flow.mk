@@ -132,9 +132,16 @@ $$($(1)_DIR)/%.png: $$($(1)_DIR)/%.def flow/image.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_LEFS="$$($(1)_LEFS)" IMAGE_DEF=$$< IMAGE_PNG=$$@ \
 	IMAGE_RESOLUTION=$(2) IMAGE_HIDE="$(3)" $$(call run_viewer,flow/image.tcl,$$@.log)
 
-.PHONY: check-floorplan-$(1)
+.PHONY: check-floorplan-$(1) check-floorplan-$(1)-routed
 check-floorplan-$(1): $$($(1)_DIR)/8_detail_place.def
-	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $$< \
+	$(PYTHON) scripts/check_floorplan.py --level $(1) --stage placed --def $$< \
+	    --settings flow/$(1)/settings.tcl --lef $$($(1)_LEFS)
+
+# The routed layout, which the check never starts the flow for; a level
+# without its routed DEF fails
+check-floorplan-$(1)-routed:
+	@test -f $$($(1)_DIR)/12_final.def || { echo "check-floorplan-$(1)-routed: no $$($(1)_DIR)/12_final.def"; exit 1; }
+	$(PYTHON) scripts/check_floorplan.py --level $(1) --stage routed --def $$($(1)_DIR)/12_final.def \
 	    --settings flow/$(1)/settings.tcl --lef $$($(1)_LEFS)
 endef
 
@@ -234,26 +241,22 @@ cts-top: $(top_DIR)/9_cts.odb
 
 final-top: route-top
 
-# Every level from its RTL to GDS, the rebuilt top checked against release
-# 1.1's digests, and ECO eco1 on it. Then the sign-off command on the lane
-# (its release 1.1 layout with the patched copy's sources, which the ECO'd
-# top names too) and on the ECO'd top, which reads the lane's run, and the project's own
-# checks on the lane and the ECO'd top. One sign-off run at a time, since a
-# whole run takes tens of GB. Every run and check goes ahead whatever failed
-# before it, and the target fails at the end with the list of failures.
-# SIGNOFF_ARGS passes options to both runs, such as --release.
+# Every level from its RTL to GDS, then the sign-off command on the lane and
+# on the top, which reads the lane's run, and the project's own checks on
+# both levels. One sign-off run at a time, since a whole run takes tens of
+# GB. Every run and check goes ahead whatever failed before it, and the
+# target fails at the end with the list of failures. SIGNOFF_ARGS passes
+# options to both runs, such as --release.
 SIGNOFF_JOBS   ?= 4
 SIGNOFF_ARGS   ?=
-SIGNOFF_CHECKS  = $(CHECKS) $(CHECK_VIEWS) check-floorplan-lane check-floorplan-eco1
+SIGNOFF_CHECKS  = $(CHECKS) $(CHECK_VIEWS) check-floorplan-lane check-floorplan-top \
+                  check-floorplan-lane-routed check-floorplan-top-routed
 signoff: route-lane views-lane route-top signoff/koel_lze.bumps.toml
 	@failed=""; \
-	$(MAKE) --no-print-directory eco1-start-check || failed="$$failed eco1-start-check"; \
-	$(MAKE) --no-print-directory eco1 || failed="$$failed eco1"; \
-	signoff run signoff/lze_lane.toml --out $(BUILD)/signoff/lze_lane -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
-	    -D lane_design=$(ECO1_DIR)/lze_lane.json || failed="$$failed lze_lane"; \
-	signoff run signoff/koel_lze_eco1.toml --out $(BUILD)/signoff/koel_lze_eco1 -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed koel_lze_eco1"; \
+	signoff run signoff/lze_lane.toml --out $(BUILD)/signoff/lze_lane -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed lze_lane"; \
+	signoff run signoff/koel_lze.toml --out $(BUILD)/signoff/koel_lze -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed koel_lze"; \
 	for target in $(SIGNOFF_CHECKS); do \
-	    $(MAKE) --no-print-directory $$target $(ECO1_CHECK_VARS) || failed="$$failed $$target"; \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 

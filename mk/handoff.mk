@@ -163,9 +163,7 @@ HANDOFF_READBACK = $(foreach level,lane top,$(addprefix $($(level)_HANDOFF)/read
 handoff-views: $(lze_lane_HANDOFF_VIEWS) $(koel_lze_HANDOFF_VIEWS) $(HANDOFF_READBACK)
 	@echo "handoff: views of both levels in $(HANDOFF_DIR), each read back"
 
-# From release 1.2 the top's views come from the ECO'd top
-handoff:
-	@$(MAKE) --no-print-directory handoff-views TOP_DIR=$(ECO1_TOP_DIR)
+handoff: handoff-views
 
 # ============================================================================
 # Read-back on spoilt views

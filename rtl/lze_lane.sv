@@ -205,11 +205,23 @@ module lze_lane #(
   // --------------------------------------------------------------------------
 
   // State before the first reset is arbitrary, so the check below starts
-  // once a reset has been applied
-  logic checks_armed = 1'b0;
+  // once a reset has been applied. From an arbitrary start, the top's
+  // two-stage reset synchronizer and the reset register above hold values
+  // of their own for the first three edges, so reset_n can be low for one
+  // or two cycles before the core reset reaches the lane, while the loader
+  // that drives ld_valid has not been reset. The check therefore starts
+  // only once reset_n has been low for three cycles in a row, which every
+  // core reset of the specified length gives.
+  logic       checks_armed = 1'b0;
+  logic [1:0] reset_cycles = 2'd0;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (reset_n) begin
+      reset_cycles <= 2'd0;
+    end else if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end
+    if (!reset_n && reset_cycles == 2'd2) begin
       checks_armed <= 1'b1;
     end
   end

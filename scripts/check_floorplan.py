@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
 # check_floorplan.py
-# Placed layout against floorplan and scan targets
+# Placed or routed layout against floorplan and scan targets
 # ----------------------------------------------------------------------------
-"""Hold a placed DEF and the flow's level settings to the floorplan targets.
+"""Hold a placed or routed DEF and the flow's level settings to the floorplan targets.
 
 Checks: utilization, macro keep-outs, macro orientation and pin edges, channel
 widths between lanes, pin sides, scan chains (present, whole, one clock domain,
@@ -242,7 +242,7 @@ def check_outline(design, settings, report):
     report.result("outline", ok, detail)
 
 
-def check_utilization(design, cells, settings, report):
+def check_utilization(design, cells, settings, stage, report):
     die = design["die"]
     margin = float(settings.get("core_margin", 0.0))
     core = (die[2] - die[0]) * (die[3] - die[1] - 2 * margin)
@@ -261,13 +261,19 @@ def check_utilization(design, cells, settings, report):
         report.result("utilization", True, f"{utilization:.1f}% of {core:.0f} um2 (no target at this level)")
         return
     target = float(target)
-    # After placement the clock tree, hold repair and routing repair are still
-    # to come, so the placed figure may lie below the routed target, not above.
-    low, high = target - 10.0, target + 2.0
+    if stage == "routed":
+        # The routed layout holds the target within one point
+        low, high = target - 1.0, target + 1.0
+    else:
+        # After placement the clock tree, hold repair and routing repair are
+        # still to come, so the placed figure may lie below the routed target,
+        # not above
+        low, high = target - 10.0, target + 2.0
     ok = low <= utilization <= high
     report.result("utilization", ok,
                   f"{utilization:.1f}% of {core:.0f} um2 (cells, taps and macros over the core); "
-                  f"target {target:.0f}%, accepted after placement {low:.0f} to {high:.0f}%")
+                  f"target {target:.0f}%, accepted after {'routing' if stage == 'routed' else 'placement'} "
+                  f"{low:.0f} to {high:.0f}%")
 
 
 def macro_components(design, cells):
@@ -583,6 +589,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="*", default=[], help="macro and block LEFs beyond the platform's cells")
+    parser.add_argument("--stage", choices=("placed", "routed"), default="placed",
+                        help="the layout's stage, which sets the utilization accepted")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
@@ -598,14 +606,14 @@ def main():
 
     report = Report()
     check_outline(design, settings, report)
-    check_utilization(design, cells, settings, report)
+    check_utilization(design, cells, settings, args.stage, report)
     check_keepouts(design, cells, settings, report)
     check_orientation(design, cells, settings, report)
     check_channels(design, cells, settings, report)
     check_pins(design, settings, report)
     check_layers(design, settings, args.level, report)
     check_scan(design, cells, settings, report)
-    print(f"check_floorplan {args.level}: {'FAIL' if report.failed else 'PASS'} ({report.failed} failed)")
+    print(f"check_floorplan {args.level} {args.stage}: {'FAIL' if report.failed else 'PASS'} ({report.failed} failed)")
     return 1 if report.failed else 0
 
 

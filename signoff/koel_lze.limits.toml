@@ -89,7 +89,9 @@ figure = "bench_load_cycles"
 max    = 700
 
 # Outline around the four lanes, the store and channels of at most 12 um,
-# 489.024 by 439.02 um, set at RTL freeze
+# for release 2.0's lanes. With lanes of 153.792 by 183.87 um, the clock
+# strip, store column, channels and spine of release 1.1 give 483.84 by
+# 431.46 um (208,758 um2). Release 1.1's outline was 489.024 by 439.02 um.
 [[goal]]
 figure = "die_area_um2"
-max    = 214692
+max    = 209000

@@ -38,7 +38,11 @@ modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.027]
 
-# Outline at 53% routed utilization, 156.384 by 187.65 um, set at RTL freeze
+# Outline at 53% routed utilization for release 2.0. Release 1.1 routed
+# 6,402 um2 of cells with 8,539 um2 of macros and taps (14,941 um2), which
+# is 53% of a 28,191 um2 core. With a free row at the south and north edges
+# that is, for example, 153.792 by 183.87 um (28,278 um2). Release 1.1's
+# outline, 156.384 by 187.65 um, routed at 51.1%.
 [[goal]]
 figure = "die_area_um2"
-max    = 29346
+max    = 28300

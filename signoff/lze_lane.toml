@@ -4,16 +4,12 @@
 # ----------------------------------------------------------------------------
 
 include = "signoff/lze_lane.limits.toml"
-design  = "$lane_design"
+design  = "designs/lze_lane.json"
 
 # ============================================================================
 # Flow outputs
 # ============================================================================
 [vars]
-# The lane's sources: rtl/ and tb/ by default. From release 1.2 make signoff
-# gives the copy that ECO eco1's patches were applied to, which the ECO'd
-# top's description names too (-D lane_design=build/eco1/lze_lane.json).
-lane_design = "designs/lze_lane.json"
 lane_build = "build/lze_lane"
 lane_def   = "build/lze_lane/final/lze_lane.def"
 

@@ -1362,6 +1362,7 @@ module koel_lze_tb;
     expect_fetches(image_tenant[0], 2);
 
     capture_meets_apb_reset();
+    status_meets_core_reset();
   endtask
 
   // The core leaves its reset with the request for the configuration pending, and the APB reset
@@ -1411,6 +1412,69 @@ module koel_lze_tb;
                    written, reset));
     if (written == 0 || reset == 0)
       fail("the delays did not span the core's capture, so the case missed its window");
+  endtask
+
+  // A second failed fetch changes STATUS from a count of 1 to 2, and its last beat is released
+  // one clk edge after a pclk edge. The core reset then takes effect 4 to 40 cycles later, from
+  // before the core raises its request to after the APB side has captured it. STATUS read in
+  // the reset must hold the whole new status or still the previous one, and the core's first
+  // transfer after the reset must bring 0. The reset lasts more than three pclk periods.
+  task automatic status_meets_core_reset();
+    logic [31:0] mask;
+    logic [31:0] previous;
+    logic [31:0] sent;
+    logic [31:0] data;
+    int          tenant;
+    int          waited;
+    int          captured;
+    int          kept;
+
+    note("case status_meets_core_reset");
+    tenant   = image_tenant[1];
+    mask     = 32'h00FF_FF01;
+    previous = {8'h0, 8'd1, tenant[7:0], 8'h1};
+    sent     = {8'h0, 8'd2, tenant[7:0], 8'h1};
+    captured = 0;
+    kept     = 0;
+    u_memory.faults.push_back('{tenant: tenant, burst: 0, beat: 0, resp: 2});
+    for (int delay = 0; delay <= 36; delay += 3) begin
+      send_and_wait(2, 12, 0);
+      wait_status(mask, previous);
+
+      u_memory.hold_fail = 1;
+      void'(send(2, 12, 0));
+      waited = 0;
+      while (!u_memory.fail_waiting && waited < 20000) begin
+        @(posedge clk);
+        waited++;
+      end
+      @(posedge pclk);
+      @(posedge clk);
+      u_memory.hold_fail = 0;
+      wait_cycles(delay);
+      core_reset_assert();
+      wait_cycles(40);
+      u_apb.read(STATUS, data);
+      core_reset_release();
+
+      if ((data & mask) == sent) begin
+        captured++;
+        trace($sformatf("delay %0d: STATUS took the whole status sent", delay));
+      end else if ((data & mask) == previous) begin
+        kept++;
+        trace($sformatf("delay %0d: STATUS kept the previous status", delay));
+      end else begin
+        fail($sformatf("delay %0d: STATUS reads %h in the core reset, neither the status sent nor the previous one",
+                       delay, data));
+      end
+      wait_status(mask, 32'h0);
+    end
+    u_memory.faults.delete();
+    note($sformatf("core reset at the status capture: %0d took the status sent, %0d kept the previous one",
+                   captured, kept));
+    if (captured == 0 || kept == 0)
+      fail("the delays did not span the APB side's capture, so the case missed its window");
+    send_and_wait(2, 12);
   endtask
 
   // --------------------------------------------------------------------------
