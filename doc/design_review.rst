@@ -291,7 +291,62 @@ the conditions of the record limit and the reason for byte i+16.
 |     | for a read-back.                         |          |                                      |                                |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
 
-4. Runs
+4. Review of the release 2.0 outlines
+=====================================
+
+Release 2.0 shrinks the lane and the top to new outlines and moves the bump
+array. The new sections of the specification (outlines, macro and pin plan,
+bump array, grid and drop budget, clock reach) were reviewed against the
+requirements and the specification alone before any layout, by recomputing
+their figures from the geometry. Findings C1 to C6 are given below. No
+finding breaks a target, and each fix is in the specification.
+
++-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
+| ID  | Failing case                             | Severity | Fix or reason for none               | Covered by                     |
++=====+==========================================+==========+======================================+================================+
+| C1  | The lane's M6 straps at a 5.4 um pitch   | medium   | Section 9.3 gives the new counts and | RUN_C1                         |
+|     | from 1.59 um give 34 lines of each net   |          | the 9% fewer arrays at the lane      |                                |
+|     | over 183.87 um, not 35, and M5 57, not   |          | pins, where the top's worst VDD drop |                                |
+|     | 58. Each lane is crossed by 14 M7 straps |          | lies, and the drop is taken again on |                                |
+|     | of each net, so its pins take 476 cut    |          | the new layouts. Sections 8.2, 8.4   |                                |
+|     | arrays of each net against 525 (VSS) and |          | and 8.6 take the new layouts' counts.|                                |
+|     | 490 (VDD). The specification said that   |          |                                      |                                |
+|     | the grids stay as they were.             |          |                                      |                                |
++-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
+| C2  | The spine's tracks, 2,303 of M4 and M6,  | medium   | Section 9.2 deducts the straps, adds | RUN_C2                         |
+|     | lose about 108 under the M6 straps as    |          | the merger's reads and gives the     |                                |
+|     | well as a tenth for pin access, about    |          | buses about half of the spine's      |                                |
+|     | 1,975 left. The merger's reads of the    |          | tracks.                              |                                |
+|     | entropy tables also cross the store's    |          |                                      |                                |
+|     | west channel, about 975 bits in all. The |          |                                      |                                |
+|     | specification gave 830 bits on 2,070     |          |                                      |                                |
+|     | tracks (40%).                            |          |                                      |                                |
++-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
+| C3  | North from the SW pin to the spine's     | low      | Section 9.4 gives about 650 um.      | RUN_C3                         |
+|     | middle is 215.7 um, east to the centre   |          |                                      |                                |
+|     | 237.6 um, on to the east lanes' pins     |          |                                      |                                |
+|     | 196.6 um, about 650 um on the longest    |          |                                      |                                |
+|     | path. The specification gave 638 um (and |          |                                      |                                |
+|     | 646 um for release 1.2, really 658 um).  |          |                                      |                                |
++-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
+| C4  | The store's SRAM rows nearer the south   | low      | Section 7.3 gives about 165 um.      | RUN_C3                         |
+|     | and north edges have their clock pins    |          |                                      |                                |
+|     | at least 115.6 um from the die centre in |          |                                      |                                |
+|     | y and 35.4 um in x, about 167 um of      |          |                                      |                                |
+|     | wire. The specification gave 100 um.     |          |                                      |                                |
++-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
+| C5  | 51% of the two areas that the outline    | low      | Section 9.1 gives the cut and the    | RUN_C5                         |
+|     | cuts would be more cell area than the    |          | cells' density in those areas (about |                                |
+|     | lane holds. The 51% and 53% were the     |          | 7.5% higher) apart from the lane's   |                                |
+|     | whole lane's utilization, not the        |          | utilization.                         |                                |
+|     | cells' density.                          |          |                                      |                                |
++-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
+| C6  | The floorplan sketch of section 7.1 put  | low      | The labels stand at the west edge.   | None needed (a drawing).       |
+|     | the ingress and egress pins to the east  |          |                                      | The floorplan check holds the  |
+|     | of the spine.                            |          |                                      | pin sides.                     |
++-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
+
+5. Runs
 =======
 
 The runs named above are these. The bench runs read their cases from

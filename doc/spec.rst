@@ -819,7 +819,7 @@ it before functional traffic.
 7.1 Top
 -------
 
-The top is rectangular, 489.024 by 439.02 um, with one free row of 0.27 um at
+The top is rectangular, 483.84 by 431.46 um, with one free row of 0.27 um at
 the south and north edges. A horizontal spine 63.18 um high crosses it at
 mid-height from the west edge to the east edge. Lanes 0 and 2 lie south of the
 spine in orientation R0 with their ports on their north edges, and lanes 1 and
@@ -835,17 +835,17 @@ top-level buses run in the spine.
 
 ::
 
-               north edge: m_axi_* above the store
-     +--------------+-------------------+--------------+
-     | lane 1  (MX) |  store, 6 SRAMs   | lane 3  (MX) |
-     | ports south  |                   | ports south  |
-     +--------------+-------------------+--------------+
-     | spine: distributor, merger, loader, fetch, store |  west: s_axis_*, m_axis_*
-     +--------------+-------------------+--------------+
-     | lane 0  (R0) |  store, 6 SRAMs   | lane 2  (R0) |
-     | ports north  |                   | ports north  |
-     +--------------+-------------------+--------------+
-     clk at the SW corner       south edge: apb_*, scan, mbist
+                    north edge: m_axi_* above the store
+          +--------------+-------------------+--------------+
+          | lane 1  (MX) |  store, 6 SRAMs   | lane 3  (MX) |
+          | ports south  |                   | ports south  |
+          +--------------+-------------------+--------------+
+ s_axis_* | spine: distributor, merger, loader, fetch, store |
+ m_axis_* +--------------+-------------------+--------------+
+          | lane 0  (R0) |  store, 6 SRAMs   | lane 2  (R0) |
+          | ports north  |                   | ports north  |
+          +--------------+-------------------+--------------+
+          clk at the SW corner      south edge: apb_*, scan, mbist
 
 The ingress and egress pins are on the west edge, the AXI4 pins on the north
 edge, and APB, scan and BIST on the south edge. The record and load data buses
@@ -856,13 +856,25 @@ at a time.
 7.2 Lane
 --------
 
-The lane is 156.384 by 187.65 um (1:1.2). The window banks stand at the lane's
-far edge as two facing pairs, the hash banks on top of them in the same
-columns, and the comparators and rotators in the strip between the pairs. All
-ports are on the spine edge on M5, the record and token ports to the west
-towards the distributor and the merger, and the load port to the east towards
-the store. The load engine, record input and token output lie along the spine
-edge beside them. Lanes route signals on M1 to M6.
+The lane is 153.792 by 183.87 um (1:1.196), sized in section 9.1. The plan
+follows the data flow. Load beats and records arrive at the spine edge and
+are written into the banks, and the banks' read data goes to the comparators,
+whose candidates leave as tokens at the spine edge again. So the window banks
+stand at the lane's far (south) edge as two facing pairs, the hash banks on
+top of them in the same columns, and the comparators and rotators, which take
+the most wire from the banks' read data, in the strip between the pairs. The
+pins of each pair face a channel of 20.52 um between its two columns, which
+holds the banks' address, data and enable logic. The SRAMs take the same
+places as in release 1.2 against the south, west and east edges, so the
+strip between the pairs narrows from 48.46 to 45.87 um and the area north of
+the hash banks, which holds the hasher, scheduler, load engine, record input
+and token output, from 57.06 to 53.28 um high.
+
+All ports are on the spine edge on M5, the record and token ports to the west
+of the clock pin, towards the distributor and the merger, and the load port to
+the east, towards the store. The clock pin is at the middle of the spine edge.
+The ports are spread by the pin placer over each half of the edge, between
+the M5 straps. Lanes route signals on M1 to M6.
 
 7.3 Clock tree
 --------------
@@ -872,7 +884,11 @@ along the clock strip at the west edge to the spine, then east to the die
 centre, and branches from there to the four lane clock pins, at the middle of
 their spine edges, and to the store. No lane's tree crosses another lane. The
 trunk runs on M6 and M7 with a wide rule. The top's own registers are balanced
-to the lanes' registers within the 100 ps skew limit.
+to the lanes' registers within the 100 ps skew limit. The farthest sinks are
+the registers of the east lanes, about 650 um of trunk and branch from the
+``clk`` pin (section 9.4). The farthest store SRAM clock pins are those of
+the rows nearer the south and north edges, about 165 um of wire from the die
+centre.
 
 An SRAM input needs 50 ps of hold at each corner. Four delay cells an input
 would cost about 3,400 cells in each lane and 13,000 at the store, so each SRAM
@@ -969,17 +985,21 @@ that overlaps their west edge.
 8.5 Bumps
 ---------
 
-The bumps stand on a 50 um grid from (25, 25) um, 10 columns by 9 rows, which
-gives 90 bumps. VDD and VSS alternate in a checkerboard, VDD where the column
+The bumps stand on a 50 um grid from (13.7, 15.73) um, 10 columns by 9 rows,
+which gives 90 bumps. The array spans 450 by 400 um between bump centres. It is
+centred on the die in y, and in x it stands 3.22 um west of centre, so that
+every bump's centre lies midway between a VDD and a VSS strap of M9 (below).
+Every 16 um pad lies inside the die, at least 5.7 um from its edge. VDD and VSS alternate in a checkerboard, VDD where the column
 and row indices add up to an even number, so there are 45 of each and each
 rail's nearest bumps are 70.7 um apart. Every bump is listed with its net and
 the M9 straps under it in the bump table (``doc/bumps.csv``, ``make
 bump-table``), which is read from the routed top.
 
 A bump is modelled as feed points every 4 um on the centre lines of the M9
-straps of its net that cross its 16 um pad. The VDD straps lie 1.2 um from the
-pad centre, the next ones 8.8 um away, so each VDD bump feeds one M9 strap. The
-VSS straps lie 3.8 and 6.2 um from the centre, so each VSS bump feeds two. M9
+straps of its net that cross its 16 um pad. The straps of each net lie 2.5 and
+7.5 um from the pad centre, so each bump of either net feeds two M9 straps. In
+release 1.2 the array started at (25, 25) um, each VDD bump fed one strap and
+each VSS bump two. M9
 carries the current of a bump along its column, M8 spreads it across the rows
 through an array of 14 x 14 cuts every 10 um, and M7 takes it down to the
 lanes and the top's own straps.
@@ -1089,30 +1109,34 @@ The first outline (146.88 by 176.04 um) was sized from the planned 4,100 um2
 of synthesized cells with 16% growth from scan, repair and the clock tree and
 an allowance for hold buffers. Its first placement held 5,771 um2 of cells,
 55.4% with the macros and taps, so the outline was enlarged to 152.064 by
-182.25 um. The first full pass routed that outline at 56.0%, because the
-clock tree and hold repair added more than planned, and the present outline
-is derived below from that pass (run L4).
+182.25 um. The first full pass routed that outline at 56.0% (run L4), and
+releases 1.0 to 1.2 kept an outline of 156.384 by 187.65 um derived from it.
+Release 1.1 recovered most of the hold buffers of release 1.0 (section 9.8),
+and its lane routed at 51.1% (run L9). Release 2.0 derives the outline again
+from run L9.
 
 =========================================================  ===========  ==========
 Item                                                        Area (um2)   Basis
 =========================================================  ===========  ==========
 Window SRAMs, 4 × 16.72 × 84.0                                  5,618   LEF
 Hash SRAMs, 4 × 16.72 × 42.0                                    2,809   LEF
-Macros and taps                                                 8,539   routed L4
-Cells after routing                                             6,936   routed L4
-Total at routing                                               15,475   routed L4
-Core for 53%                                                   29,198
-Core, 156.384 × 187.11                                         29,261
-Outline, 156.384 × 187.65                                      29,346
-Utilization at routing                                          51.1%   routed L9
+Macros and taps                                                 8,539   routed L9
+Cells after routing                                             6,402   routed L9
+Total at routing                                               14,941   routed L9
+Core for 53%                                                   28,191
+Core, 153.792 × 183.33                                         28,194
+Outline, 153.792 × 183.87                                      28,278   limit 28,300
 =========================================================  ===========  ==========
 
-Run L9 holds 6,402 um2 of cells after routing, 533 um2 less than run L7,
-because hold repair placed 1,532 buffers in the lane instead of 8,528
-(section 9.8). The lane therefore routes at 51.1%.
-
 The width is a multiple of 0.432 um, so that the lane's M5 pins fall on the
-top's tracks, and the ratio of 1:1.1999 stays within the requirement of 1:1.2.
+top's tracks, and 356 such steps give 153.792 um. The height is 679 rows of
+0.27 um and a free row at the south and north edges. The ratio of 1:1.196
+stays within the requirement of 1:1.2. The macros keep their places against
+the south, west and east edges (section 7.2), so the smaller outline takes
+2.59 um from the comparators' strip and 3.78 um from the area north of the
+hash banks. The whole 1,067 um2 cut falls on these two areas, which hold the
+standard cells, so the cells' density there rises by about 7.5%, while the
+lane's utilization rises from 51.1% to 53.0%.
 
 9.2 Top outline
 ---------------
@@ -1122,24 +1146,41 @@ The top's area is shared out below.
 =========================================================  ===========  =========
 Item                                                        Area (um2)   Basis
 =========================================================  ===========  =========
-Four lanes, 4 × 156.384 × 187.65                              117,382   outline
+Four lanes, 4 × 153.792 × 183.87                              113,111   outline
 Store SRAMs, 12 × 33.25 × 84.0                                 33,516   LEF
-Spine, strip, channels and the top's own cells                 63,793   remainder
-Outline, 489.024 × 439.02                                     214,691   outline
+Spine, strip, channels and the top's own cells                 62,131   remainder
+Outline, 483.84 × 431.46                                      208,758   limit 209,000
 =========================================================  ===========  =========
 
-In run T9 the top's standard cells without fill take 3,711 um2. Cells, taps
-and macros, the lanes counted as macros, fill 72.3% of the core.
-
 The width is the clock strip, two lanes, two channels of 10.8 um and the
-store's 146.016 um (8.64 + 156.384 + 10.8 + 146.016 + 10.8 + 156.384). The
+store's 146.016 um (8.64 + 153.792 + 10.8 + 146.016 + 10.8 + 153.792). The
 height is two lanes, the 63.18 um spine and a free row at each edge
-(0.27 + 187.65 + 63.18 + 187.65 + 0.27). The
-spine carries the shared load bus (256 bits), the record bus (128 bits), four
-token ports and the ingress and egress, and holds the top's own logic. Lanes
-face each other only across the spine or across the store, so the only plain
-channels beside a lane are the 10.8 um channels to the store, within the limit
-of 12 um.
+(0.27 + 183.87 + 63.18 + 183.87 + 0.27). The store's three columns of
+33.25 um leave two gaps of 23.13 um, which its SRAMs' pin edges face, and
+its two rows on each side of the spine, 84 um each, fit within a lane's
+height with 15.87 um between them.
+
+The spine is sized from the buses that cross it. Lanes face each other only
+across the spine or the store, so every horizontal top-level bus runs in the
+spine on M4 and M6 (section 7.1). The worst vertical cut is at the store's
+west channel, where the load bus and its controls to the west lanes
+(2 × 4 + 256 bits, driven once), the record bus and its controls to the east
+lanes (128 + 7 + 2 × 2 bits), the east lanes' token ports (2 × 69 bits), the
+store's write data from the fetch (256 bits), its slot addresses and enables
+(about 40 bits), and the merger's reads of the entropy tables (at least 128
+bits of data and their address) cross, about 975 bits. The spine's 63.18 um
+gives 1,316 tracks of M4 at 48 nm and 987 of M6 at 64 nm. About 24 M6 straps
+of 0.288 um block 108 tracks, and global routing keeps a tenth for pin
+access, which leaves about 1,975. The buses take about half of that and
+leave the rest to the spine's own logic (the distributor, merger, loader,
+fetch and slot table, 3,711 um2 of cells in run T9), whose short nets route
+mostly on M2 to M4. A lower spine would also
+shrink the store's row gap and the area in which the loader and fetch sit
+beside the store, and is not planned for this release.
+
+Lanes face each other only across the spine or across the store, so the only
+plain channels beside a lane are the 10.8 um channels to the store, within
+the limit of 12 um.
 
 9.3 IR drop
 -----------
@@ -1157,7 +1198,18 @@ Total                                         2.4%            3.0%              
 =======================================  ==========  ================  ===============
 
 A lane is fed over its whole area through its M6 pins, so its current travels
-only from the nearest strap to its cells. The top's current comes down from the
+only from the nearest strap to its cells. Release 2.0 keeps the pitches of both
+grids. Over the smaller lane they give 57 M5 straps of each net instead of
+58 and 34 M6 pins instead of 35, so the lane's cells draw the same current
+from 1.7% fewer M5 and 2.9% fewer M6 straps, and its drop is expected to
+rise by a few percent of its 0.25%, within its 0.5% share. The lane's M5
+pitch is made finer only if the measured drop needs it. At the top, each lane
+is crossed by 14 M7 straps of each net instead of 15 of VSS and 14 of VDD,
+so a lane's pins take 476 cut arrays of each net instead of 525 on VSS and
+490 on VDD, about 9% fewer, where the top's worst VDD drop was found. Against
+that, every bump now feeds two M9 straps of its net instead of one on VDD
+(section 8.5), and the die is 2.8% smaller with the same 90 bumps. The drop
+is taken again on the new layouts. The top's current comes down from the
 bumps through M9, M8 and M7 to the lane pins, and takes the larger share.
 
 The drops that runs L9 and T9 measured at the sign-off window's load are
@@ -1194,8 +1246,10 @@ Limit                                      595 ps      requirement
 Margin                                      35 ps      planned
 ========================================  ==========  =========
 
-The trunk runs about 214 um north to the spine, 236 um east to the centre and
-187 to 196 um on to each lane pin, about 646 um on the longest path. The 35 ps
+The trunk runs about 216 um north to the spine, 238 um east to the centre and
+188 to 197 um on to each lane pin, about 650 um on the longest path, to the
+east lanes (about 658 um with release 1.2's outline, which earlier editions
+gave as 646 um). The 35 ps
 margin is small, so the trunk runs on M6 and M7 with a wide rule.
 
 The project's flat timing check on runs L9 and T9 measured the insertion and

@@ -24,7 +24,7 @@ def read_settings(path):
     values = {}
     for name, value in re.findall(r"^\s*set\s+(\w+)\s+([-\d.]+)\s*$", path.read_text(), re.M):
         values[name] = float(value)
-    missing = [name for name in ("bump_pitch", "bump_origin", "bump_pad") if name not in values]
+    missing = [name for name in ("bump_pitch", "bump_origin_x", "bump_origin_y", "bump_pad") if name not in values]
     if missing:
         sys.exit(f"bump_sources: {path} does not set {', '.join(missing)}")
     return values
@@ -60,15 +60,19 @@ def span(low, high, step):
 
 
 def feed_points(settings, width, height, straps):
-    pitch, origin, half = settings["bump_pitch"], settings["bump_origin"], settings["bump_pad"] / 2
+    pitch, half = settings["bump_pitch"], settings["bump_pad"] / 2
+    origin_x, origin_y = settings["bump_origin_x"], settings["bump_origin_y"]
+    if origin_x < half or origin_y < half:
+        sys.exit(f"bump_sources: the first pad at ({origin_x:g}, {origin_y:g}) reaches outside the die")
     points = {net: [] for net in NETS}
     bumps = {net: 0 for net in NETS}
     table = []
     column = 0
-    while origin + column * pitch <= width:
+    # Every pad lies inside the die
+    while origin_x + column * pitch + half <= width + 1e-9:
         row = 0
-        while origin + row * pitch <= height:
-            x, y = origin + column * pitch, origin + row * pitch
+        while origin_y + row * pitch + half <= height + 1e-9:
+            x, y = origin_x + column * pitch, origin_y + row * pitch
             net = NETS[(column + row) % 2]
             crossing = [(centre, max(low, y - half), min(high, y + half)) for centre, low, high in straps[net]
                         if abs(centre - x) <= half and low < y + half and high > y - half]

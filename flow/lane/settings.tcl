@@ -9,14 +9,15 @@ set macro_masters      {fakeram_256x128 fakeram_256x64}
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# 2,896 sites by 695 rows (1:1.1999). The first full pass routed 6,936 um2
-# of cells with 8,539 um2 of macros and taps, 56.0% of the 152.064 by
-# 182.25 um outline that placement had set, so the core is enlarged by 5.9%
-# to put the routed lane at 53%. The width is a multiple of 0.432 um, so
-# that the lane's M5 pins fall on the top's tracks. The core keeps one row
-# free at the south and north edges.
-set die_width          156.384
-set die_height         187.650
+# 2,848 sites by 681 rows (1:1.1956). Release 1.1 routed 6,402 um2 of
+# cells with 8,539 um2 of macros and taps (run L9), 14,941 um2, which is 53%
+# of a 28,191 um2 core. Release 1.1's outline, 156.384 by 187.65 um, was
+# sized when hold repair still placed 8,528 buffers in the lane and routed at
+# 51.1%. The width is a multiple of 0.432 um, so that the lane's M5 pins fall
+# on the top's tracks. The core keeps one row free at the south and north
+# edges, and 153.792 by 183.33 um of core is 28,194 um2.
+set die_width          153.792
+set die_height         183.870
 set max_aspect         1.2
 set target_utilization 53.0
 set core_margin        0.270

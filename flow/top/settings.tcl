@@ -10,12 +10,14 @@ set block_master       lze_lane
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# 9,056 sites by 1,626 rows. Two lanes of 187.65 um stand in each column,
+# 8,960 sites by 1,598 rows. Two lanes of 183.87 um stand in each column,
 # inside a core that keeps one row free at the south and north edges, so the
 # spine between them is 63.18 um high. The width is a multiple of 0.432 um,
-# so that the east lanes' pins fall on tracks.
-set die_width          489.024
-set die_height         439.020
+# so that the east lanes' pins fall on tracks. Section 9.2 of the
+# specification derives both from the lanes, the store column, the clock
+# strip, the channels and the buses that cross the spine.
+set die_width          483.840
+set die_height         431.460
 set core_margin        0.270
 
 # ----------------------------------------------------------------------------
@@ -61,11 +63,15 @@ set max_supply_layer   M9
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
-# Bumps stand on a 50 um checkerboard from (25, 25). M9 straps of VDD and VSS
-# alternate every 5 um, so any 16 um pad covers at least one strap of each
-# net, wherever the bump falls.
+# Bumps stand on a 50 um checkerboard of 10 columns from x = 13.7 um and 9
+# rows from y = 15.73 um, centred in y and 3.22 um west of centre in x, so
+# that every 16 um pad lies inside the die. M9 straps of VDD and VSS
+# alternate every 5 um, and each bump's centre lies midway between two of
+# them (x = 3.7 um modulo 10 against straps at 1.2 and 6.2 um), so that its
+# pad covers two straps of its own net.
 set bump_pitch         50.0
-set bump_origin        25.0
+set bump_origin_x      13.70
+set bump_origin_y      15.73
 set bump_pad           16.0
 set rail_width         0.018
 set rail_pitch         0.540
