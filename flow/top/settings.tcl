@@ -78,7 +78,13 @@ set rail_pitch         0.540
 set m5_width           0.120
 set m5_spacing         0.072
 set m5_pitch           5.400
-set m5_offset          1.188
+# M5 straps cross the store's gaps, where the SRAMs' pins face each other.
+# The offset keeps every pair 2.7 um or more from the pin edges of the first
+# gap, which takes the pins of two columns: with the store 2.592 um further
+# west than in release 1.1 and the offset of 1.188 um, a pair stood inside
+# each pin edge's halo there, and the router left 4,115 violations along
+# them. The pairs now stand where they stood against the store in 1.1.
+set m5_offset          3.996
 set m6_width           0.288
 set m6_spacing         0.096
 set m6_pitch           5.400
@@ -118,13 +124,13 @@ set scan_band          40.0
 # which takes 60 ps off the 360 ps that LVT buffers gave to a lane pin. The own
 # tree is delayed in steps of a delay cell (about 20 ps at SS) until the
 # top's registers meet the lanes' registers, which lie lane_clock_latency
-# behind the lane's clock pin at SS (the routed lane's mean).
+# behind the lane's clock pin at SS (the routed lane's mean, release 2.0).
 set clock_port             clk
 set apb_clock_port         pclk
 set trunk_buffer           BUFx12f_ASAP7_75t_SL
 set trunk_step             100.0
 set lane_tap_offset        4.0
-set lane_clock_latency     282.0
+set lane_clock_latency     280.0
 set delay_cell             BUFx4_ASAP7_75t_L
 set delay_cell_step        20.0
 set max_delay_cells        16
