@@ -181,3 +181,34 @@ hold-gap-bad:
 	$(call hold_gap_fault,flow,flow_hold.tsv,2s/0.015000/n.a./,unparsed line 2)
 	$(call hold_gap_fault,signoff,sta.tsv,1s/0.018000/n.a./,unparsed hold line 1)
 	$(call hold_gap_fault,empty,sta.tsv,/hold/d,no hold slack)
+
+# ----------------------------------------------------------------------------
+# One hold path in both sessions
+# ----------------------------------------------------------------------------
+# The top's hold path to one endpoint at FF, as the flow's session times it
+# and as an own session on the sign-off run's netlist, parasitics and
+# Liberty times it, so that arcs, derates, parasitics and clock arrivals can
+# be read side by side
+HOLD_GAP_PIN ?=
+HOLD_PATH_DIR = $(CENSUS_DIR)/koel_lze/hold_path
+
+.PHONY: hold-gap-path
+hold-gap-path:
+	@test -n "$(HOLD_GAP_PIN)" || { echo "hold-gap-path: name the endpoint as HOLD_GAP_PIN"; exit 1; }
+	@test -f $(top_CENSUS_DIR)/12_final.odb -a -f $(top_CENSUS_RUN)/parasitics/FF.spef || \
+	    { echo "hold-gap-path: no layout in $(top_CENSUS_DIR) or no FF parasitics in $(top_CENSUS_RUN)"; exit 1; }
+	@rm -rf $(HOLD_PATH_DIR) && mkdir -p $(HOLD_PATH_DIR)
+	FLOW_LEVEL=top RESULTS_DIR=$(HOLD_PATH_DIR) IN_DB=$(top_CENSUS_DIR)/12_final.odb SDC_FILE=$(top_SDC) \
+	LZE_MODE=func PLATFORM_DIR=$(PLATFORM_DIR) CORNERS="$(REPAIR_CORNERS)" $(call block_env,top) \
+	GAP_REPORT=$(HOLD_PATH_DIR)/flow_hold.tsv HOLD_PIN='$(HOLD_GAP_PIN)' HOLD_PATH_REPORT=$(HOLD_PATH_DIR)/flow.txt \
+	$(call run_layout,scripts/hold_gap.tcl,$(HOLD_PATH_DIR)/flow.log)
+	PLATFORM_DIR=$(PLATFORM_DIR) RUN=$(top_CENSUS_RUN) CORNER=FF MODE=func \
+	MACROS="$(lane_MACROS) $(top_MACROS)" BLOCK_VIEWS="$(call top_CENSUS_VIEWS,FF)" BLOCK_CELLS=lze_lane \
+	NETLIST=$(top_CENSUS_RUN)/layout/final.v TOP=koel_lze SPEF=$(top_CENSUS_RUN)/parasitics/FF.spef \
+	SDC=constraints/koel_lze.sdc REPORT=$(HOLD_PATH_DIR)/signoff.txt PATH_COUNT=1 HOLD_PIN='$(HOLD_GAP_PIN)' \
+	sta -no_splash -exit -threads 2 scripts/timing_paths.tcl > $(HOLD_PATH_DIR)/signoff.log 2>&1 \
+	    || { echo "hold-gap-path: own session failed, see $(HOLD_PATH_DIR)/signoff.log"; exit 1; }
+	@for file in flow.txt signoff.txt.hold_pin; do \
+	    grep -q 'slack' $(HOLD_PATH_DIR)/$$file || { echo "hold-gap-path: no path in $$file"; exit 1; }; \
+	done
+	@grep -h 'slack' $(HOLD_PATH_DIR)/flow.txt $(HOLD_PATH_DIR)/signoff.txt.hold_pin

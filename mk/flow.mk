@@ -241,24 +241,40 @@ cts-top: $(top_DIR)/9_cts.odb
 
 final-top: route-top
 
-# Every level from its RTL to GDS, then the sign-off command on the lane and
-# on the top, which reads the lane's run, and the project's own checks on
-# both levels. One sign-off run at a time, since a whole run takes tens of
-# GB. Every run and check goes ahead whatever failed before it, and the
-# target fails at the end with the list of failures. SIGNOFF_ARGS passes
-# options to both runs, such as --release.
+# Every level from its RTL to GDS, the sign-off command on each level and the
+# project's own checks on both. The lane's run goes on beside the top's flow,
+# and the checks that read only the layouts beside the top's run, which
+# reads the lane's verdict at its end. The drop checks follow both runs. A
+# run or check goes ahead whatever failed before it, and the target fails at
+# the end with the list of failures. SIGNOFF_ARGS passes options to both runs,
+# such as --release.
 SIGNOFF_JOBS   ?= 4
 SIGNOFF_ARGS   ?=
-SIGNOFF_CHECKS  = $(CHECKS) $(CHECK_VIEWS) check-floorplan-lane check-floorplan-top \
-                  check-floorplan-lane-routed check-floorplan-top-routed
-signoff: route-lane views-lane route-top signoff/koel_lze.bumps.toml
+SIGNOFF_LOGS    = $(BUILD)/signoff_logs
+LAYOUT_CHECKS   = $(filter-out check-ir ir-peak,$(CHECKS)) check-floorplan-lane check-floorplan-top \
+                  check-floorplan-lane-routed check-floorplan-top-routed rebuild-check
+RUN_CHECKS      = $(filter check-ir ir-peak,$(CHECKS)) $(CHECK_VIEWS)
+signoff: route-lane views-lane
+	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; \
-	signoff run signoff/lze_lane.toml --out $(BUILD)/signoff/lze_lane -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed lze_lane"; \
+	( signoff run signoff/lze_lane.toml --out $(BUILD)/signoff/lze_lane -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	      > $(SIGNOFF_LOGS)/lze_lane.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/lze_lane.rc ) & \
+	$(MAKE) --no-print-directory route-top signoff/koel_lze.bumps.toml || failed="$$failed route-top"; \
+	( for target in $(LAYOUT_CHECKS); do \
+	      $(MAKE) --no-print-directory $$target > $(SIGNOFF_LOGS)/$$target.log 2>&1 || echo $$target; \
+	  done > $(SIGNOFF_LOGS)/layout_checks.failed ) & \
 	signoff run signoff/koel_lze.toml --out $(BUILD)/signoff/koel_lze -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed koel_lze"; \
-	for target in $(SIGNOFF_CHECKS); do \
+	wait; \
+	cat $(SIGNOFF_LOGS)/lze_lane.log; \
+	[ "$$(cat $(SIGNOFF_LOGS)/lze_lane.rc)" = 0 ] || failed="$$failed lze_lane"; \
+	for target in $(LAYOUT_CHECKS); do tail -n 3 $(SIGNOFF_LOGS)/$$target.log; done; \
+	failed="$$failed $$(cat $(SIGNOFF_LOGS)/layout_checks.failed)"; \
+	for target in $(RUN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+	failed=$$(echo $$failed); \
+	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; \
+	echo "signoff: both levels and every check passed"
 
 # The run record that the sign-off command compares its figures with
 .PHONY: signoff-record

@@ -17,3 +17,9 @@ foreach path $paths {
 }
 close $out
 puts "hold_gap: [llength $paths] endpoints"
+
+# One endpoint's hold path at FF in full, beside sign-off's (make hold-gap-path)
+if {[info exists ::env(HOLD_PIN)] && $::env(HOLD_PIN) ne ""} {
+    report_checks -path_delay min -corner FF -to [get_pins $::env(HOLD_PIN)] -format full_clock_expanded \
+        -fields {slew cap input_pins} -digits 1 > $::env(HOLD_PATH_REPORT)
+}

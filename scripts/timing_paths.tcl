@@ -138,6 +138,13 @@ close $out
 report_checks -path_delay max -group_path_count $count -sort_by_slack -format full -digits 1 >> $report
 report_checks -path_delay min -group_path_count $count -sort_by_slack -format full -digits 1 >> $report
 
+# One endpoint's hold path in full, with its clock paths, beside the flow's
+# session's report of the same path (make hold-gap-path)
+if {[info exists ::env(HOLD_PIN)] && $::env(HOLD_PIN) ne ""} {
+    report_checks -path_delay min -to [get_pins $::env(HOLD_PIN)] -format full_clock_expanded \
+        -fields {slew cap input_pins} -digits 1 > $report.hold_pin
+}
+
 # ----------------------------------------------------------------------------
 # Clock arrival at every register and macro clock pin
 # ----------------------------------------------------------------------------
