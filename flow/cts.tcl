@@ -134,6 +134,7 @@ source $flow_dir/$level/cts.tcl
 # Port delays count from the mean clock arrival, which exists only now
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+guard_port_hold
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

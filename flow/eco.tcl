@@ -24,6 +24,7 @@ buffer_bare_ports $port_buffer
 # their values, so that repair leaves their nets alone
 set ::LZE_MODE func
 read_sdc $::env(SDC_FILE)
+guard_port_hold
 set_propagated_clock [all_clocks]
 repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin

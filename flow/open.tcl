@@ -76,7 +76,23 @@ if {[info exists ::env(IN_DB)] && $::env(IN_DB) ne ""} {
 if {$::env(LZE_MODE) eq "flow"} {
     set ::hold_guard $repair_hold_guard
 }
+
+# Input ports' hold counts from the register nearest the mean clock arrival.
+# At the top the flow sees its own registers alone, but flat with the lanes
+# the mean lies among the lanes' registers, earlier at the fast corner, so
+# the flow's sessions move the inputs' minimum delay earlier by a guard of
+# their own (port_hold_guard), as they add the hold guard
+proc guard_port_hold {} {
+    if {![info exists ::hold_guard] || ![info exists ::port_hold_guard]} { return }
+    set ports [get_ports -quiet -filter "direction == input" $::port_hold_ports]
+    if {[llength $ports] == 0} {
+        error "guard_port_hold: no port matches $::port_hold_ports"
+    }
+    set_input_delay -min [expr {-$::port_hold_guard}] {*}[at_mean_arrival $::port_hold_clock] $ports
+}
+
 read_sdc $::env(SDC_FILE)
+guard_port_hold
 
 # Behind the tree, clocks propagate and port delays count from the mean
 # arrival at the registers; stages after the tree set clock_tree_built first

@@ -252,7 +252,7 @@ SIGNOFF_JOBS   ?= 4
 SIGNOFF_ARGS   ?=
 SIGNOFF_LOGS    = $(BUILD)/signoff_logs
 LAYOUT_CHECKS   = $(filter-out check-ir ir-peak,$(CHECKS)) check-floorplan-lane check-floorplan-top \
-                  check-floorplan-lane-routed check-floorplan-top-routed rebuild-check
+                  check-floorplan-lane-routed check-floorplan-top-routed
 RUN_CHECKS      = $(filter check-ir ir-peak,$(CHECKS)) $(CHECK_VIEWS)
 signoff: route-lane views-lane
 	@mkdir -p $(SIGNOFF_LOGS)

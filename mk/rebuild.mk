@@ -11,9 +11,10 @@ REBUILD_CASE    := tests/cases/def_digest_bad
 REBUILD_BAD_DIR  = $(REBUILD_DIR)/check_bad
 DEF_DIGEST      := scripts/def_digest.py
 
-# The routed DEFs of release 2.0 are kept as digests, so that a later ECO
-# starts from a rebuild that is shown to equal them. The stages that repair
-# timing run on one thread (mk/flow.mk), which makes the rebuild repeat.
+# The routed DEFs of a release are kept as digests, written from its release
+# build, so that a later ECO starts from a rebuild that is shown to equal
+# them. The stages that repair timing run on one thread (mk/flow.mk), which
+# makes the rebuild repeat.
 
 # ----------------------------------------------------------------------------
 # Rebuilt routed DEFs

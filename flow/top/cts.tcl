@@ -140,6 +140,7 @@ clock_tree_synthesis \
 delete_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+guard_port_hold
 set_propagated_clock [all_clocks]
 
 proc mean_arrival {pins} {

@@ -147,6 +147,14 @@ set clock_cluster_diameter 40
 # crosstalk that sign-off does not time. Section 9.8 of the specification
 # derives the guard.
 set repair_hold_guard      8.0
+
+# Stream and AXI4 inputs, timed against clk: hold repair moves their minimum delay 12 ps
+# earlier in the flow's sessions. Flat with the lanes, the register nearest
+# the mean arrival came 9 to 13 ps earlier at FF than the top's own (run
+# T11), and two ingress inputs missed hold by 0.6 ps there.
+set port_hold_guard        12.0
+set port_hold_clock        clk
+set port_hold_ports        {s_axis_* m_axis_* m_axi_*}
 set hold_margin            -0.1
 set port_buffer            BUFx4_ASAP7_75t_L
 
