@@ -20,15 +20,30 @@ report_checks -path_delay min -group_path_count 20 -format end -digits 1 >> $rep
 repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
 buffer_bare_ports $port_buffer
 
-# Setup against the functional constraints, where the test controls hold
-# their values, so that repair leaves their nets alone
-set ::LZE_MODE func
-read_sdc $::env(SDC_FILE)
-guard_port_hold
-set_propagated_clock [all_clocks]
-repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
-buffer_bare_ports $port_buffer
+# Setup against the constraints of each mode that runs at the core clock
+# (eco_setup_modes), where the test controls hold their values, so that
+# repair leaves their nets alone. Memory BIST reads the SRAMs into compare
+# logic that the functional constraints leave out.
+if {![info exists eco_setup_modes]} {
+    set eco_setup_modes func
+}
+foreach mode $eco_setup_modes {
+    set ::LZE_MODE $mode
+    read_sdc $::env(SDC_FILE)
+    guard_port_hold
+    set_propagated_clock [all_clocks]
+    repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $eco_setup_margin
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
+    buffer_bare_ports $port_buffer
+}
+
+# The rest of the stage runs against the functional constraints
+if {$::LZE_MODE ne "func"} {
+    set ::LZE_MODE func
+    read_sdc $::env(SDC_FILE)
+    guard_port_hold
+    set_propagated_clock [all_clocks]
+}
 
 # Slew misses: the driver of each net over its limit is made stronger, and
 # a net that still misses gets a buffer halfway to its late loads.
