@@ -24,9 +24,7 @@ buffer_bare_ports $port_buffer
 # (eco_setup_modes), where the test controls hold their values, so that
 # repair leaves their nets alone. Memory BIST reads the SRAMs into compare
 # logic that the functional constraints leave out.
-if {![info exists eco_setup_modes]} {
-    set eco_setup_modes func
-}
+source $flow_dir/$level/eco.tcl
 foreach mode $eco_setup_modes {
     set ::LZE_MODE $mode
     read_sdc $::env(SDC_FILE)

@@ -97,7 +97,7 @@ $(call layout_stage,$(1),8_detail_place,flow/detail_place.tcl,$$($(1)_DIR)/7_sca
 $(call layout_stage,$(1),9_cts,flow/cts.tcl flow/$(1)/cts.tcl flow/scan.tcl tools/tools.mk,$$($(1)_DIR)/8_detail_place.odb,$(REPAIR_CORNERS))
 $(call layout_stage,$(1),10_global_route,flow/global_route.tcl,$$($(1)_DIR)/9_cts.odb,$(REPAIR_CORNERS))
 $(call layout_stage,$(1),11_detail_route,flow/detail_route.tcl,$$($(1)_DIR)/10_global_route.odb)
-$(call layout_stage,$(1),11_eco,flow/eco.tcl,$$($(1)_DIR)/11_detail_route.odb,$(REPAIR_CORNERS))
+$(call layout_stage,$(1),11_eco,flow/eco.tcl flow/$(1)/eco.tcl,$$($(1)_DIR)/11_detail_route.odb,$(REPAIR_CORNERS))
 $(call layout_stage,$(1),12_final,flow/final.tcl,$$($(1)_DIR)/11_eco.odb)
 endef
 

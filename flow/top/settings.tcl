@@ -161,11 +161,6 @@ set port_buffer            BUFx4_ASAP7_75t_L
 # The ECO loads SS and FF together, which moves the mean clock arrival that
 # port budgets count from by a few ps against sign-off's one-corner runs
 set eco_setup_margin       10
-
-# Modes whose setup the ECO repairs. The store's BIST compares the SRAMs'
-# read data at the core clock; flat, one such path missed setup by 23 ps
-# at SS on a layout whose ECO had repaired the functional mode alone
-set eco_setup_modes        {func bist}
 set eco_max_slew           290
 
 # ----------------------------------------------------------------------------
