@@ -17,19 +17,19 @@ koel_lze,bench_record_cycles_window_banks,2123
 koel_lze,bench_record_cycles_window_banks_behind,2351
 koel_lze,bench_two_positions_cycles,2123
 koel_lze,bench_two_positions_groups,2048
-koel_lze,cell_area_um2,3711.05
-koel_lze,core_area_um2,214427
-koel_lze,die_area_um2,214691
+koel_lze,cell_area_um2,3847.57
+koel_lze,core_area_um2,208496
+koel_lze,die_area_um2,208758
 koel_lze,excepted_endpoints,378
 koel_lze,exceptions,11
 koel_lze,hold_slack_ns,0.014831
 koel_lze,max_delays_ns,10.909
 koel_lze,period_ns,0.909
-koel_lze,power_mw,330.945
+koel_lze,power_mw,332.745
 koel_lze,setup_slack_ns,0.010903
-koel_lze,synth_cells,14651
+koel_lze,synth_cells,15518
 koel_lze,timed_endpoints,37779
-koel_lze,wire_length_um,1.1791e+06
+koel_lze,wire_length_um,1.16327e+06
 koel_lze_eco1,bench_ingress_cycles_phrases,577
 koel_lze_eco1,bench_ingress_cycles_two_positions,509
 koel_lze_eco1,bench_ingress_cycles_window_banks,939
@@ -79,9 +79,9 @@ lze_lane,bench_record_cycles_window_banks,2123
 lze_lane,bench_record_cycles_window_banks_behind,2351
 lze_lane,bench_two_positions_cycles,2123
 lze_lane,bench_two_positions_groups,2048
-lze_lane,cell_area_um2,6402.22
-lze_lane,core_area_um2,29261
-lze_lane,die_area_um2,29345.5
+lze_lane,cell_area_um2,6456.26
+lze_lane,core_area_um2,28194.7
+lze_lane,die_area_um2,28277.7
 lze_lane,excepted_endpoints,0
 lze_lane,exceptions,3
 lze_lane,hold_slack_ns,0.007206
