@@ -220,30 +220,31 @@ release 1.2 for core resets of at least three ``pclk`` periods.
 |     | record then never ends, the load never   |          | checks it from a record's first      | it fire on a load after a      |
 |     | completes, and the lane deadlocks.       |          | accepted beat to its end.            | record's first beat.           |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
-| A11 | The status-direction twin of A7. A core  | low      | From release 1.2 (ECO eco1) the      | Resets run, case               |
-|     | reset cuts a status request that the APB |          | status data have no reset and change | status_meets_core_reset, which |
-|     | side has already seen, and the status    |          | only when a transfer starts, and     | moves the core reset across    |
-|     | data reset with rst_n before the capture |          | rst_n must stay low for at least     | the APB side's first sight of  |
-|     | that follows, so STATUS can read a       |          | three pclk periods. The white-box    | the request over 13 delays and |
-|     | mixture of the old and the reset status  |          | assertion a_status_stable, which     | requires both outcomes. On     |
-|     | once.                                    |          | make's eco1 bench targets bind into  | release 1.1's RTL the          |
-|     |                                          |          | the register file, checks the data   | assertion failed at a delay of |
-|     |                                          |          | at every capture. The run record     | 9 cycles.                      |
-|     |                                          |          | Status capture against a core reset  |                                |
-|     |                                          |          | gives the case before and after the  |                                |
-|     |                                          |          | fix.                                 |                                |
+| A11 | The status-direction twin of A7. A core  | low      | From release 1.2 (ECO eco1), and in  | Resets run, case               |
+|     | reset cuts a status request that the APB |          | the RTL from release 2.0, the status | status_meets_core_reset, which |
+|     | side has already seen, and the status    |          | data have no reset and change only   | moves the core reset across    |
+|     | data reset with rst_n before the capture |          | when a transfer starts, and rst_n    | the APB side's first sight of  |
+|     | that follows, so STATUS can read a       |          | must stay low for at least three     | the request over 13 delays and |
+|     | mixture of the old and the reset status  |          | pclk periods. The white-box          | requires both outcomes. On     |
+|     | once.                                    |          | assertion a_status_stable, which the | release 1.1's RTL the          |
+|     |                                          |          | project's own bench runs bind into   | assertion failed at a delay of |
+|     |                                          |          | the register file (make              | 9 cycles. The sign-off bench   |
+|     |                                          |          | bench-resets), checks the data at    | runs the case but may not bind |
+|     |                                          |          | every capture. The run record Status | into the design, so its        |
+|     |                                          |          | capture against a core reset gives   | gate-level runs do not check   |
+|     |                                          |          | the case before and after the fix.   | the assertion.                 |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
-| A12 | From a random start, the top's two-stage | low      | From release 1.2 (ECO eco1's RTL     | Sign-off's gate-level runs of  |
-|     | reset synchronizer and the lane's reset  |          | patch, with no synthesized change)   | the ECO'd top from three       |
-|     | register hold values of their own for    |          | the assertion starts once reset_n    | random starts and from ones,   |
-|     | the first three edges, so the lane's     |          | has been low for three cycles in a   | in release 1.2's make signoff, |
-|     | reset_n can be low for one or two cycles |          | row, which every core reset of the   | and make                       |
-|     | and then high before the core reset      |          | specified length gives. The top's    | eco1-lane-load-assertion,      |
-|     | arrives. The lane's assertion            |          | own assertions arm the same way on   | which sees the assertion still |
-|     | a_no_load_in_record armed on one low     |          | one cycle of the synchronized reset; | fire on a load after a         |
-|     | cycle and then judged the loader's       |          | they are in no netlist of the top    | record's first beat in the     |
-|     | state, which had not been reset:         |          | and are left as they are.            | patched copy.                  |
-|     | gate-level simulation of the ECO'd top   |          |                                      |                                |
+| A12 | From a random start, the top's two-stage | low      | From release 1.2 (ECO eco1's RTL     | Sign-off's gate-level runs     |
+|     | reset synchronizer and the lane's reset  |          | patch, with no synthesized change),  | from three random starts and   |
+|     | register hold values of their own for    |          | and in the RTL from release 2.0, the | from ones, at both levels of   |
+|     | the first three edges, so the lane's     |          | assertion starts once reset_n has    | release 2.0, and make          |
+|     | reset_n can be low for one or two cycles |          | been low for three cycles in a row,  | lane-load-assertion, which     |
+|     | and then high before the core reset      |          | which every core reset of the        | sees the assertion still fire  |
+|     | arrives. The lane's assertion            |          | specified length gives. The top's    | on a load after a record's     |
+|     | a_no_load_in_record armed on one low     |          | own assertions arm the same way on   | first beat (in CI).            |
+|     | cycle and then judged the loader's       |          | one cycle of the synchronized reset; |                                |
+|     | state, which had not been reset:         |          | they are in no netlist of the top    |                                |
+|     | gate-level simulation of the ECO'd top   |          | and are left as they are.            |                                |
 |     | stopped at 2 ns from random start 3.     |          |                                      |                                |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
 
@@ -304,39 +305,39 @@ finding breaks a target, and each fix is in the specification.
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
 | ID  | Failing case                             | Severity | Fix or reason for none               | Covered by                     |
 +=====+==========================================+==========+======================================+================================+
-| C1  | The lane's M6 straps at a 5.4 um pitch   | medium   | Section 9.3 gives the new counts and | RUN_C1                         |
-|     | from 1.59 um give 34 lines of each net   |          | the 9% fewer arrays at the lane      |                                |
-|     | over 183.87 um, not 35, and M5 57, not   |          | pins, where the top's worst VDD drop |                                |
-|     | 58. Each lane is crossed by 14 M7 straps |          | lies, and the drop is taken again on |                                |
-|     | of each net, so its pins take 476 cut    |          | the new layouts. Sections 8.2, 8.4   |                                |
+| C1  | The lane's M6 straps at a 5.4 um pitch   | medium   | Section 9.3 gives the new counts and | Grid summary of runs L15 and   |
+|     | from 1.59 um give 34 lines of each net   |          | the 9% fewer arrays at the lane      | T14 (make grid-summary) and    |
+|     | over 183.87 um, not 35, and M5 57, not   |          | pins, where the top's worst VDD drop | the drop of both levels (make  |
+|     | 58. Each lane is crossed by 14 M7 straps |          | lies, and the drop is taken again on | check-ir, ir-peak) in the      |
+|     | of each net, so its pins take 476 cut    |          | the new layouts. Sections 8.2, 8.4   | release run.                   |
 |     | arrays of each net against 525 (VSS) and |          | and 8.6 take the new layouts' counts.|                                |
 |     | 490 (VDD). The specification said that   |          |                                      |                                |
 |     | the grids stay as they were.             |          |                                      |                                |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
-| C2  | The spine's tracks, 2,303 of M4 and M6,  | medium   | Section 9.2 deducts the straps, adds | RUN_C2                         |
-|     | lose about 108 under the M6 straps as    |          | the merger's reads and gives the     |                                |
-|     | well as a tenth for pin access, about    |          | buses about half of the spine's      |                                |
-|     | 1,975 left. The merger's reads of the    |          | tracks.                              |                                |
+| C2  | The spine's tracks, 2,303 of M4 and M6,  | medium   | Section 9.2 deducts the straps, adds | Run T14: global routing with   |
+|     | lose about 108 under the M6 straps as    |          | the merger's reads and gives the     | no edge over its real          |
+|     | well as a tenth for pin access, about    |          | buses about half of the spine's      | capacity, detailed routing     |
+|     | 1,975 left. The merger's reads of the    |          | tracks.                              | with no violation.             |
 |     | entropy tables also cross the store's    |          |                                      |                                |
 |     | west channel, about 975 bits in all. The |          |                                      |                                |
 |     | specification gave 830 bits on 2,070     |          |                                      |                                |
 |     | tracks (40%).                            |          |                                      |                                |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
-| C3  | North from the SW pin to the spine's     | low      | Section 9.4 gives about 650 um.      | RUN_C3                         |
-|     | middle is 215.7 um, east to the centre   |          |                                      |                                |
-|     | 237.6 um, on to the east lanes' pins     |          |                                      |                                |
+| C3  | North from the SW pin to the spine's     | low      | Section 9.4 gives about 650 um.      | Flat timing check on L15 and   |
+|     | middle is 215.7 um, east to the centre   |          |                                      | T14: insertion 549.8 ps at     |
+|     | 237.6 um, on to the east lanes' pins     |          |                                      | SS.                            |
 |     | 196.6 um, about 650 um on the longest    |          |                                      |                                |
 |     | path. The specification gave 638 um (and |          |                                      |                                |
 |     | 646 um for release 1.2, really 658 um).  |          |                                      |                                |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
-| C4  | The store's SRAM rows nearer the south   | low      | Section 7.3 gives about 165 um.      | RUN_C3                         |
-|     | and north edges have their clock pins    |          |                                      |                                |
-|     | at least 115.6 um from the die centre in |          |                                      |                                |
+| C4  | The store's SRAM rows nearer the south   | low      | Section 7.3 gives about 165 um.      | Flat timing check on L15 and   |
+|     | and north edges have their clock pins    |          |                                      | T14: insertion 549.8 ps at     |
+|     | at least 115.6 um from the die centre in |          |                                      | SS.                            |
 |     | y and 35.4 um in x, about 167 um of      |          |                                      |                                |
 |     | wire. The specification gave 100 um.     |          |                                      |                                |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
-| C5  | 51% of the two areas that the outline    | low      | Section 9.1 gives the cut and the    | RUN_C5                         |
-|     | cuts would be more cell area than the    |          | cells' density in those areas (about |                                |
+| C5  | 51% of the two areas that the outline    | low      | Section 9.1 gives the cut and the    | Floorplan check on the routed  |
+|     | cuts would be more cell area than the    |          | cells' density in those areas (about | lane of L15: 53.3%.            |
 |     | lane holds. The 51% and 53% were the     |          | 7.5% higher) apart from the lane's   |                                |
 |     | whole lane's utilization, not the        |          | utilization.                         |                                |
 |     | cells' density.                          |          |                                      |                                |

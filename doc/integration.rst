@@ -5,17 +5,17 @@ Koel-LZE Integration Notes
 1. Design
 =========
 
-Koel-LZE is delivered as one hard block (``koel_lze``) in ASAP7, 489.024 by
-439.02 um, for a core clock of 1.1 GHz. It holds four placed copies of the
+Koel-LZE is delivered as one hard block (``koel_lze``) in ASAP7, 483.84 by
+431.46 um, for a core clock of 1.1 GHz. It holds four placed copies of the
 lane partition (``lze_lane``), the twelve SRAMs of the tenant image store and
 the top's own logic. Records enter on the west edge and tokens leave there,
 images are fetched over the AXI4 master on the north edge, and the APB, scan
 and BIST ports are on the south edge. The block takes its supply from
 flip-chip bumps over its whole area.
 
-The figures below come from the sign-off runs L9 (lane) and T9 (top) of
-release 1.1, on the layouts built from commit c800c6d, or from the project's
-own checks on those layouts. Each table names its run, and section 8 gives
+The figures below come from the sign-off runs L15 (lane) and T14 (top)
+of release 2.0, on the layouts built from commit f0fb18c, or from the
+project's own checks on those layouts. Each table names its run, and section 8 gives
 the command that produces each figure again. The SRAMs have typical timing
 and power models only, so every figure that rests on an SRAM arc or on SRAM
 power is marked as an estimate.
@@ -26,14 +26,14 @@ power is marked as an estimate.
 2.1 Outline
 -----------
 
-The outline and its contents are given below (run T9).
+The outline and its contents are given below (run T14).
 
 ==============================  ==========================================
 Item                            Value
 ==============================  ==========================================
-Outline                         489.024 × 439.02 um, origin at the SW corner
+Outline                         483.84 × 431.46 um, origin at the SW corner
 Core                            0.27 um inside the south and north edges
-Lanes                           Four, 156.384 × 187.65 um each
+Lanes                           Four, 153.792 × 183.87 um each
 SRAM macros                     12 in the store, 8 in each lane, 44 in all
 Supply                          Bumps over the whole outline (section 5)
 ==============================  ==========================================
@@ -42,7 +42,7 @@ Supply                          Bumps over the whole outline (section 5)
 --------
 
 The block has 772 signal pins, placed as below (``make pin-summary`` on run
-T9). The span is the x coordinate on the south and north edges and the y
+T14). The span is the x coordinate on the south and north edges and the y
 coordinate on the west edge. The east edge has no pins.
 
 ==================  =========================================  =====  =====  =====  ===================
@@ -50,13 +50,13 @@ Interface           Ports                                      Pins   Edge   Lay
 ==================  =========================================  =====  =====  =====  ===================
 Core clock          ``clk``                                        1  south  M5     4.332
 Core reset          ``rst_n``                                      1  south  M5     8.604
-Ingress             ``s_axis_*``                                 163  west   M4     204.540 to 235.068
-Egress              ``m_axis_*``                                 163  west   M4     206.844 to 238.140
-AXI4 read master    ``m_axi_*``                                  316  north  M5     176.028 to 257.244
-APB                 ``pclk``, ``presetn``, ``apb_*``              83  south  M5     166.620 to 189.660
-Scan                ``scan_in``, ``scan_out``, ``scan_en``,       42  south  M5     165.084 to 332.604
+Ingress             ``s_axis_*``                                 163  west   M4     198.876 to 228.060
+Egress              ``m_axis_*``                                 163  west   M4     200.700 to 232.956
+AXI4 read master    ``m_axi_*``                                  316  north  M5     176.604 to 254.748
+APB                 ``pclk``, ``presetn``, ``apb_*``              83  south  M5     164.028 to 189.852
+Scan                ``scan_in``, ``scan_out``, ``scan_en``,       42  south  M5     162.492 to 330.012
                     ``test_mode``
-Memory BIST         ``mbist_en``, ``mbist_done``,                  3  south  M5     172.764 to 216.252
+Memory BIST         ``mbist_en``, ``mbist_done``,                  3  south  M5     169.308 to 231.804
                     ``mbist_fail``
 ==================  =========================================  =====  =====  =====  ===================
 
@@ -68,7 +68,7 @@ it from the SW corner. ``rst_n`` stands in the same strip.
 ----------
 
 The block uses every metal layer from M1 to M9, as the table below gives (the
-flow's layer settings and ``make pin-summary`` on runs L9 and T9). No layer is
+flow's layer settings and ``make pin-summary`` on runs L15 and T14). No layer is
 left free for routing over the block.
 
 =======  ===================================================  ===========================================
@@ -83,8 +83,8 @@ M8       Supply only, 1.6 um straps at 10 um for each rail    Not used
 M9       Supply only, 1.6 um straps at 10 um for each rail    Not used
 =======  ===================================================  ===========================================
 
-The supply pins of the block are its M9 straps (49 for each rail), on which
-the bumps land. Their M8, M6, M2 and M1 shapes are also written as pins in the
+The supply pins of the block are its M9 straps (49 of VSS and 48 of VDD), on
+which the bumps land. Their M8, M6, M2 and M1 shapes are also written as pins in the
 block's DEF.
 
 3. Clocks and port budgets
@@ -105,10 +105,10 @@ registers to it. The limits are 595 ps of insertion and 100 ps of skew on
 Figure                                   SS          TT          FF          Run
 =======================================  ==========  ==========  ==========  ======================
 ``clk`` mean arrival at the registers    526.3 ps    398.4 ps    328.3 ps    T9
-``clk`` earliest arrival                 484.4 ps    372.5 ps    311.4 ps    own check on L9, T9
-``clk`` latest arrival (insertion)       547.9 ps    412.7 ps    339.0 ps    own check on L9, T9
-``clk`` skew                             63.5 ps     40.3 ps     27.6 ps     own check on L9, T9
-``clk`` skew with 5% derates             133.7 ps    92.6 ps     70.1 ps     own check on L9, T9
+``clk`` earliest arrival                 501.3 ps    385.2 ps    320.2 ps    own check on L15, T14
+``clk`` latest arrival (insertion)       549.8 ps    413.9 ps    339.9 ps    own check on L15, T14
+``clk`` skew                             48.5 ps     28.7 ps     19.7 ps     own check on L15, T14
+``clk`` skew with 5% derates             122.8 ps    84.7 ps     63.8 ps     own check on L15, T14
 ``pclk`` mean arrival at the registers   277.6 ps    206.1 ps    164.9 ps    T9
 =======================================  ==========  ==========  ==========  ======================
 
@@ -196,12 +196,13 @@ table of the specification, section 8.5.
 Item                            Value
 ==============================  ==========================================
 Pitch                           50 um in both directions
-First bump                      (25, 25) um from the SW corner, VDD
+First bump                      (13.7, 15.73) um from the SW corner, VDD
 Array                           10 columns by 9 rows, 90 bumps
 Assignment                      VDD where column and row indices add up to
                                 an even number, VSS elsewhere
 Bumps per rail                  45 VDD, 45 VSS
-Landing                         M9 straps inside a 16 um square at each bump
+Landing                         Two M9 straps of the bump's rail inside a
+                                16 um square at each bump
 ==============================  ==========================================
 
 5.2 Current and drop
@@ -215,10 +216,10 @@ specification and are estimates.
 ==========================================  ==========  ==============================
 Figure                                      Value       Run
 ==========================================  ==========  ==============================
-Block power at the peak window              330.9 mW    T9
-One lane at the peak window                 58.0 mW     L9
-Current per rail at the peak                473 mA      T9, power over 0.7 V
-Current per rail at 1.25 times the peak     591 mA      T9, power over 0.7 V
+Block power at the peak window              332.7 mW    T14
+One lane at the peak window                 58.3 mW     L15
+Current per rail at the peak                475 mA      T14, power over 0.7 V
+Current per rail at 1.25 times the peak     594 mA      T14, power over 0.7 V
 ==========================================  ==========  ==============================
 
 Static drop adds across the two levels, so the 3% limit at 1.25 times the
@@ -228,9 +229,9 @@ drops measured at the peak are given below.
 ==========================  ============  ==========  ==========  ======================
 Part                        Share         VDD         VSS         Run
 ==========================  ============  ==========  ==========  ======================
-Lane grid, at the peak      0.5%          0.25%       0.25%       L9
-Top grid, at the peak       1.9%          1.57%       1.22%       T9
-Both, at 1.25 times peak    3.0%          2.28%       1.84%       own check on L9, T9
+Lane grid, at the peak      0.5%          0.27%       0.23%       L15
+Top grid, at the peak       1.9%          1.36%       1.44%       T14
+Both, at 1.25 times peak    3.0%          2.03%       2.08%       own check on L15, T14
 ==========================  ============  ==========  ==========  ======================
 
 The chip's own drop from its supply to the bumps is not included, and it must
@@ -246,7 +247,7 @@ Every flip-flop of the block is a mux-D scan flip-flop on one of 20 chains,
 and each chain stays within one clock domain, so no chain needs a lockup
 latch. The chains shift when ``scan_en`` and ``test_mode`` are 1 and
 ``mbist_en`` is 0, at 100 MHz on both ``clk`` and ``pclk``. The table gives
-the chains of runs L9 and T9 (own scan check, which shifts 256 bits through
+the chains of runs L15 and T14 (own scan check, which shifts 256 bits through
 each chain).
 
 ==========  ======================  =======  ==============  =============
@@ -290,35 +291,34 @@ core reset must follow it, because BIST overwrites the store and the lanes.
 7. Open items
 =============
 
-The items below are open at runs L9 and T9. Each is given with its figure.
+The items below are open at release 2.0 (runs L15 and T14). Each is given
+with its figure.
 
 +------------------------------------+------------------------------------------+----------------------------+
 | Item                               | Figure                                   | Source                     |
 +====================================+==========================================+============================+
-| Lane size against the estimate of  | 31,675 synthesized cells, 7,675 above    | Synthesis of L9            |
+| Lane size against the estimate of  | 31,675 synthesized cells, 7,675 above    | Synthesis of L15           |
 | about 24,000 cells                 | the estimate                             |                            |
 +------------------------------------+------------------------------------------+----------------------------+
-| Placed total against the estimate  | 171,290 logic cells and 44 SRAMs         | Own check on L9, T9        |
+| Placed total against the estimate  | 175,539 logic cells and 44 SRAMs         | Own check on L15, T14      |
 | of about 112,000 cells             |                                          |                            |
 +------------------------------------+------------------------------------------+----------------------------+
-| ``clk`` skew with derates against  | 133.7 ps at SS, 63.5 ps without derates  | Own check on L9, T9        |
+| ``clk`` skew with derates against  | 122.8 ps at SS, 48.5 ps without derates  | Own check on L15, T14      |
 | the limit judged on plain arrivals |                                          |                            |
 +------------------------------------+------------------------------------------+----------------------------+
-| Surviving mutants of the sign-off  | Seven, 3 in the lane (7, 20, 24) and 4   | L9, T9, and the run record |
-| mutant check                       | at the top (19, 93, 98, 105). Mutant 7   | *Surviving mutants*        |
-|                                    | is proved equivalent by the project's    |                            |
-|                                    | proof, and 24 and 93 are caught by the   |                            |
-|                                    | monitor bench outside the sign-off       |                            |
-|                                    | bench. 19, 20 and 105 stay open. Mutant  |                            |
-|                                    | 98 was caught in T6, survived in T7 and  |                            |
-|                                    | T9 and stays open for want of a lane 3   |                            |
-|                                    | case.                                    |                            |
+| Surviving mutants of the sign-off  | Seven, 3 in the lane (7, 20, 24) and 4   | L15, T14, and the run      |
+| mutant check                       | at the top (19, 93, 98, 105), as in      | record *Surviving mutants* |
+|                                    | release 1.1. Mutant 7 is proved          |                            |
+|                                    | equivalent by the project's proof, and   |                            |
+|                                    | 24 and 93 are caught by the monitor      |                            |
+|                                    | bench outside the sign-off bench. 19,    |                            |
+|                                    | 20, 98 and 105 stay open.                |                            |
 +------------------------------------+------------------------------------------+----------------------------+
-| ``STATUS`` after a core reset      | Fixed in release 1.2 for a reset of 30   | Section 9, run record      |
-| shorter than three ``pclk``        | ns or more. After a shorter reset it can | *Status capture across a   |
-| periods                            | read a mixture once, or keep the status  | core reset*                |
-|                                    | sent before the reset until the error    |                            |
-|                                    | state next changes                       |                            |
+| ``STATUS`` after a core reset      | Fixed in the RTL for a reset of 30 ns or | Section 9, run record      |
+| shorter than three ``pclk``        | more. After a shorter reset it can read  | *Status capture across a   |
+| periods                            | a mixture once, or keep the status sent  | core reset*                |
+|                                    | before the reset until the error state   |                            |
+|                                    | next changes                             |                            |
 +------------------------------------+------------------------------------------+----------------------------+
 | SRAM timing and power from typical | All SRAM arcs derated by 10%             | Constraints                |
 | models only                        |                                          |                            |
@@ -344,74 +344,77 @@ Scan chains                                 ``make check-scan-top``
 Drop of both levels at 1.25 times peak      ``make check-ir``
 ==========================================  ==============================================
 
-9. Release 1.2
+9. Release 2.0
 ==============
 
-Release 1.2 is release 1.1 with one functional ECO on the routed top
-(eco1). The lane's layout, abstract and views are release 1.1's. Its RTL
-differs in one simulation check alone: the lane's assertion
-``a_no_load_in_record`` starts once the lane's reset has been low for three
-cycles in a row, not one, so that a simulation from random register values
-does not arm it before the core reset arrives (review row A12). Synthesis
-does not see the change. A chip-level simulation that holds ``rst_n`` low
-for fewer than three core clock periods can leave the assertion unarmed.
+Release 2.0 is a new outline for the same function. The table gives what
+changed for integration against release 1.2 (runs L11 and E4). Both levels
+were laid out again from synthesis; the function at the ports is release
+1.2's.
+
+================================  ==============================  ==============================
+Item                              Release 1.2                     Release 2.0
+================================  ==============================  ==============================
+Block outline                     489.024 × 439.02 um             483.84 × 431.46 um
+Block area                        214,691 um2                     208,758 um2
+Lane outline                      156.384 × 187.65 um             153.792 × 183.87 um
+Lane origins (x, SW corner)       8.64 and 332.64 um              8.64 and 330.048 um
+North lanes' origin (y)           251.1 um                        247.32 um
+Spine                             187.92 to 251.1 um              184.14 to 247.32 um
+Ingress pins, west edge           204.540 to 235.068 um           198.876 to 228.060 um
+Egress pins, west edge            206.844 to 238.140 um           200.700 to 232.956 um
+AXI4 pins, north edge             176.028 to 257.244 um           176.604 to 254.748 um
+APB pins, south edge              166.620 to 189.660 um           164.028 to 189.852 um
+Scan pins, south edge             165.084 to 332.604 um           162.492 to 330.012 um
+Clock pin                         x = 4.332 um, south edge        x = 4.332 um, south edge
+First bump                        (25, 25) um, VDD                (13.7, 15.73) um, VDD
+Bump array                        10 × 9, 45 VDD and 45 VSS       10 × 9, 45 VDD and 45 VSS
+M9 straps under a bump            1 (VDD) or 2 (VSS)              2 of its own net
+M9 supply pins                    49 of each rail                 49 VSS and 48 VDD
+================================  ==============================  ==============================
+
+Every pin keeps its edge and layer, and the pins of each interface stay in
+one span on that edge; the spans move by a few micrometres with the smaller
+outline, as listed. The bump table of the specification (section 8.5) gives
+every bump of release 2.0. The bump array is centred in y and stands
+3.22 um west of centre in x, so that every bump's pad covers two M9 straps
+of its rail.
 
 9.1 STATUS across a core reset
 ------------------------------
 
-The core's held status no longer resets with ``rst_n``. It changes only when
-the core starts a status transfer, and none starts in reset. A core reset
-that takes effect while the APB side captures the status therefore leaves
-``STATUS`` with the whole status sent before the reset. Where the APB side
-had not yet seen the request, ``STATUS`` keeps its previous value until the
-core's first transfer after the reset, which carries 0. Both outcomes need
-``rst_n`` low for at least 30 ns (section 4). Section 5.6 of the
-specification and section 4 of the interface description give the order of
-the events.
+The STATUS fix of release 1.2, which was an ECO on the routed top, is now
+in the RTL. The core's held status no longer resets with ``rst_n``. It
+changes only when the core starts a status transfer, and none starts in
+reset. A core reset that takes effect while the APB side captures the status
+therefore leaves ``STATUS`` with the whole status sent before the reset.
+Where the APB side had not yet seen the request, ``STATUS`` keeps its
+previous value until the core's first transfer after the reset, which
+carries 0. Both outcomes need ``rst_n`` low for at least 30 ns (section 4);
+after a shorter reset ``STATUS`` can still read a mixture once. Section 5.6
+of the specification and section 4 of the interface description give the
+order of the events.
 
-9.2 Views
----------
+The lane's load assertion ``a_no_load_in_record`` starts once the lane's
+reset has been low for three cycles in a row, so a chip-level simulation
+that holds ``rst_n`` low for fewer than three core clock periods can leave
+it unarmed.
 
-The table gives what changed in each hand-off view of the top, between
-release 1.1 (run T9) and release 1.2 (run E1, whose ECO'd DEF and netlist
-equal those of the release run E2). The lane's views are those of release
-1.1.
+9.2 Figures
+-----------
 
-==========================  ================================================================
-View                        Change from release 1.1
-==========================  ================================================================
-LEF abstract                None: identical, as are the pins of the DEF
-Stand-alone SDC, each mode  None: identical
-GDS                         The ECO's cells and wires: 3,398 bytes more in 160 MB
-Routed netlist              19 cells added and 18 removed, as below
-Liberty at SS, TT and FF    The same pins; the figures of the arcs through the changed
-                            logic and the rerouted nets (5,826 of 52,246 lines at SS)
-Parasitics                  The 91 rerouted nets; the name map is renumbered throughout
-==========================  ================================================================
+The main figures of both releases are given below. Power and drop rest on
+typical-only SRAM models and are estimates.
 
-9.3 Cells and area
-------------------
-
-The ECO replaced the next-state logic of the 17 registers of
-``u_config.sts_data``. It added 18 cells (17 AO32 and one inverter, all LVT)
-and one buffer that drives the new loads of the existing load enable, and
-removed the 17 AO32 cells of the old logic and the slew buffer that fed them.
-No other cell was moved, resized or removed, and the fill was taken out only
-under the new cells. The table gives the figures of sign-off's frozen check
-and report in runs T9 and E1.
-
-==============================  ==============  ==============
-Figure                          Release 1.1     Release 1.2
-==============================  ==============  ==============
-Cells added by the ECO                          19
-Cells removed                                   18
-Cells moved or resized                          0
-Nets rerouted                                   91
-Logic cells of the top          14,633          14,636
-Cell area of the top            3,711.05 um2    3,711.15 um2
-Wire length of the top          1,179,098 um    1,179,207 um
-==============================  ==============  ==============
-
-The ECO's cells lie beside the status registers, in the channels either
-side of the store's first SRAM column (``runs/eco1_cells.png``).
-
+==============================================  ============================  ============================
+Figure                                          Release 2.0 (L15, T14)        Release 1.2 (L11, E4)
+==============================================  ============================  ============================
+Setup slack at SS                               lane +17.7 ps, top +9.1 ps    lane +3.5 ps, top +10.9 ps
+Hold slack at FF                                lane +12.5 ps, top +12.8 ps   lane +7.2 ps, top +14.8 ps
+Flat timing, setup at SS / hold at FF           +8.5 ps / +12.6 ps            +40.7 ps / +7.4 ps (T9)
+Clock insertion and skew at SS, flat            549.8 ps and 48.5 ps          547.9 ps and 63.5 ps
+Summed drop at 1.25 times the load, VDD / VSS   2.029% / 2.080%               2.278% / 1.843%
+Power at the sign-off window                    lane 58.3 mW, top 332.7 mW    lane 58.0 mW, top 330.9 mW
+Hold buffers, both levels                       11,175                        8,631
+Placed logic cells                              175,539                       171,291
+==============================================  ============================  ============================

@@ -29,13 +29,12 @@ and those that rest on the typical-only SRAM models are estimates.
 ========
 
 The design is made of the units below. The counts are those of synthesis at
-SS with ``COMPARATORS`` = 2, from the sources that runs L9 and T9 were built
-from (commit c800c6d, RTL as in commit ee0ef14), with every module kept
-(``make unit-sizes``). Cells are standard cells, without the SRAM macros
-(eight in the lane, twelve at the top) and the four lanes. The top is
-synthesized against the lane's slow timing view, which changed with the
-lane's layout, so the top has 732 cells fewer than from the view of run L7.
-The lane's netlist is the same as in run L7.
+SS with ``COMPARATORS`` = 2, from release 2.0's sources (commit f0fb18c),
+with every module kept (``make unit-sizes``). Cells are standard cells,
+without the SRAM macros (eight in the lane, twelve at the top) and the four
+lanes. The top is synthesized against the lane's slow timing view, which
+changed with the lane's layout, so the top has 867 cells more than against
+release 1.1's lane view. The lane's netlist is the same as in run L7.
 
 =======  ====================  ====================================================  ======  =========  ======
 Level    Unit                  Function                                               Cells  Registers   Alone
@@ -53,20 +52,20 @@ lane     SRAM wrappers         Eight, with their BIST multiplexers              
 lane     ``lze_clock_gate``    58 clock gates                                           101          0      58
 lane     ``lze_lane``          Logic outside the units                                2,106          1      10
 lane     total                                                                       31,675     10,308  32,809
-top      ``lze_apb_regs``      APB register file in the ``pclk`` domain                 389        128     443
-top      ``lze_top_config``    Core side of the configuration and status handshakes     236         77     286
-top      ``lze_slot_table``    Slot tags, states, reference counts, LRU order           333         64     503
-top      ``lze_distributor``   Assigns ingress records to lanes                       1,210        551   1,330
-top      ``lze_fetch``         AXI4 read master for image fetches                       698        374   1,021
-top      ``lze_loader``        Streams an image from a slot to one lane                 809        328     834
-top      ``lze_store``         Twelve SRAMs as four slots                             2,902        532   3,080
-top      ``lze_store_bist``    March controller for the store's twelve SRAMs          1,947         44   1,972
-top      ``lze_merger``        Entropy table and token beats onto the egress          4,915      1,668   4,818
-top      SRAM wrappers         Twelve, with their BIST multiplexers                     195          0   3,231
+top      ``lze_apb_regs``      APB register file in the ``pclk`` domain                 391        128     443
+top      ``lze_top_config``    Core side of the configuration and status handshakes     251         77     285
+top      ``lze_slot_table``    Slot tags, states, reference counts, LRU order           336         64     504
+top      ``lze_distributor``   Assigns ingress records to lanes                       1,266        551   1,325
+top      ``lze_fetch``         AXI4 read master for image fetches                       717        374   1,020
+top      ``lze_loader``        Streams an image from a slot to one lane                 828        328     837
+top      ``lze_store``         Twelve SRAMs as four slots                             2,917        532   3,081
+top      ``lze_store_bist``    March controller for the store's twelve SRAMs          2,521         44   1,972
+top      ``lze_merger``        Entropy table and token beats onto the egress          5,070      1,668   4,812
+top      SRAM wrappers         Twelve, with their BIST multiplexers                     201          0   3,228
 top      synchronizers         Seven two-stage synchronizers                             26         14      40
-top      ``lze_clock_gate``    16 clock gates                                            23          0      16
-top      ``koel_lze``          Logic outside the units                                  968          2      22
-top      total, own cells                                                            14,651      3,782  17,596
+top      ``lze_clock_gate``    16 clock gates                                            24          0      16
+top      ``koel_lze``          Logic outside the units                                  970          2      23
+top      total, own cells                                                            15,518      3,782  17,586
 =======  ====================  ====================================================  ======  =========  ======
 
 The Cells and Registers columns are the flow's own netlist grouped by module,
@@ -75,7 +74,7 @@ optimizes across the module borders there, and a cell that it merged from
 several units is grouped into one of them or into the level's own row. This
 grouping gives the two hashers no cells of their own. The Alone column
 builds each module within the ports of its text. Its totals are 1,134 cells
-(3.6%) above the flow's in the lane and 2,945 (20.1%) at the top, because no
+(3.6%) above the flow's in the lane and 2,068 (13.3%) at the top, because no
 logic is then merged or simplified across a border. The top's difference
 lies in the twelve SRAM wrappers, whose BIST multiplexers take about 270
 cells each when built alone and merge with the store's data paths otherwise.
@@ -83,7 +82,7 @@ The merger comes out smaller alone. Built alone, the lane's load engine keeps
 8 registers more.
 
 The requirements estimated about 24,000 cells a lane and 16,000 own cells at
-the top. The top's 14,651 own cells are within its estimate, and the lane's
+the top. The top's 15,518 own cells are within its estimate, and the lane's
 7,675 cells above its estimate lie largely in flip-flops that hold data.
 Registers make a third of the lane's cells, and the load buffer alone holds
 3,072 of them and the bucket valid vector 1,024.
@@ -911,8 +910,9 @@ that cross them. Both rails are built alike at both levels.
 8.2 Straps and rails
 --------------------
 
-The layers of both grids are given below as built in runs L9 and T9, and the
-routed DEFs agree with the layer settings (``make grid-summary``). Pitch is
+The layers of both grids are given below as built in runs L12 and T13 of
+release 2.0, and the routed DEFs agree with the layer settings (``make
+grid-summary``). Pitch is
 between two lines of one net. Offset is the centre of the first line from the
 die's lower left corner, which for horizontal lines is 0.27 um above the
 setting, because the core starts one free row above the die edge.
@@ -920,15 +920,15 @@ setting, because the core starts one free row above the die edge.
 =====  =======  ==========  ==========  ==========  ==========  ==========  =======================
 Level  Layer    Direction   Width (um)  Pitch (um)  VSS offset  VDD offset  Lines of each net
 =====  =======  ==========  ==========  ==========  ==========  ==========  =======================
-lane   M1, M2   horizontal       0.018       0.540       0.270       0.540  347, cell rails
-lane   M5       vertical         0.120       2.700       1.188       1.380  58
-lane   M6       horizontal       0.288       5.400       1.590       1.974  35, the supply pins
-top    M1, M2   horizontal       0.018       0.540       0.270       0.540  813 VSS, 812 VDD
-top    M5       vertical         0.120       5.400       1.188       1.380  91, beside the macros
-top    M6       horizontal       0.288       5.400       1.590       1.974  81, beside the lanes
-top    M7       vertical         0.544      10.800       2.160       3.184  46 VSS, 45 VDD
-top    M8       horizontal       1.600      10.000       1.470       6.470  44
-top    M9       vertical         1.600      10.000       1.200       6.200  49
+lane   M1, M2   horizontal       0.018       0.540       0.270       0.540  340, cell rails
+lane   M5       vertical         0.120       2.700       1.188       1.380  57
+lane   M6       horizontal       0.288       5.400       1.590       1.974  34, the supply pins
+top    M1, M2   horizontal       0.018       0.540       0.270       0.540  799 VSS, 798 VDD
+top    M5       vertical         0.120       5.400       3.996       4.188  89, beside the macros
+top    M6       horizontal       0.288       5.400       1.590       1.974  80, beside the lanes
+top    M7       vertical         0.544      10.800       2.160       3.184  45
+top    M8       horizontal       1.600      10.000       1.470       6.470  43
+top    M9       vertical         1.600      10.000       1.200       6.200  49 VSS, 48 VDD
 =====  =======  ==========  ==========  ==========  ==========  ==========  =======================
 
 The lane's M5 pitch is half the top's, because at 5.4 um the lane dropped
@@ -936,27 +936,29 @@ The lane's M5 pitch is half the top's, because at 5.4 um the lane dropped
 where the lanes and the store SRAMs leave room (the spine, the clock strip,
 the channels and the gaps between the store's columns). M7 covers the whole
 die, lanes included, and leaves the tracks between its straps to the top's
-vertical signals.
+vertical signals. The top's M5 offset of 3.996 um keeps every strap pair
+2.7 um or more from the pin edges of the store's first gap, which takes the
+pins of two SRAM columns (section 9.2).
 
 8.3 Vias
 --------
 
 Each pair of grid layers is joined by via arrays where their straps cross.
-The arrays are given below with their cut pitch and their count in run T9.
+The arrays are given below with their cut pitch and their count in run T13.
 
 =============  ==============  ==============  ================  ======================
 Layers         Cuts (rows x    Cut pitch (um)  Arrays in the     Note
                columns)                        top, VDD and VSS
 =============  ==============  ==============  ================  ======================
-M1 to M2       1 x rail        0.036           3,452 and 3,461   rail on rail
-M2 to M4       1 x 3, 1 x 2    0.036, 0.058    18,206 and        stacked under M5
-                                               18,135
-M4 to M5       1 x 2           0.058           26,054 and        with the SRAMs' M4
-                                               26,055            pins
-M5 to M6       1 x 2           0.058 x 0.322   3,369 and 3,369
-M6 to M7       4 x 7           0.078           3,604 and 3,756   pitch set by the grid
-M7 to M8       21 x 7          0.078           1,980 and 2,024
-M8 to M9       14 x 14         0.114           2,156 and 2,156   pitch set by the grid
+M1 to M2       1 x rail        0.036           3,424 and 3,433   rail on rail
+M2 to M4       1 x 3, 1 x 2    0.036, 0.058    17,552 and        stacked under M5
+                                               17,483
+M4 to M5       1 x 2           0.058           25,400 and        with the SRAMs' M4
+                                               25,403            pins
+M5 to M6       1 x 2           0.058 x 0.322   3,244 and 3,244
+M6 to M7       4 x 7           0.078           3,600 and 3,600   pitch set by the grid
+M7 to M8       21 x 7          0.078           1,935 and 1,935
+M8 to M9       14 x 14         0.114           2,064 and 2,107   pitch set by the grid
 =============  ==============  ==============  ================  ======================
 
 The M6 to M7 and M8 to M9 arrays are built at a cut pitch wider than the
@@ -966,21 +968,22 @@ give. The lane has the same arrays up to M6.
 8.4 Lane pins
 -------------
 
-Each lane's 35 M6 straps of each net run the full width of the lane and are
+Each lane's 34 M6 straps of each net run the full width of the lane and are
 its supply pins. The top's M7 straps cross every lane from edge to edge, and
 an array of 4 x 7 cuts joins them wherever a strap of a net crosses a pin of
-the same net. The table below counts these arrays in run T9.
+the same net. The table below counts these arrays in release 2.0 (14 straps
+of each net over every lane, from the grid's offsets and pitch).
 
 =========  =============  ==================  ===================
 Net        M7 straps      Arrays on the pins  Cuts on the pins
            over a lane    of one lane         of one lane
 =========  =============  ==================  ===================
-VDD        14             490                 13,720
-VSS        15             525                 14,700
+VDD        14             476                 13,328
+VSS        14             476                 13,328
 =========  =============  ==================  ===================
 
-The west lanes also take 35 arrays of 4 x 1 cuts on VDD, from the M7 strap
-that overlaps their west edge.
+In release 1.2 each lane took 490 arrays on VDD and 525 on VSS, with 15 VSS
+straps over it.
 
 8.5 Bumps
 ---------
@@ -1008,39 +1011,34 @@ lanes and the top's own straps.
 -------------
 
 The maps below show the drop at 1.25 times the load of each level's sign-off
-run (the lane's run L9, and the ECO'd top's power and drop run of release 1.2
-beside its run E1, whose layout equals E2's), scaled linearly from the sign-off runs' voltage files
-(``make ir-maps``). The top's map holds the nodes of its own cells and SRAMs
-and one node of each lane's pins. Figures rest on the typical-only SRAM
-models and the SRAM power of the requirements, so they are estimates.
+run (runs L15 and T14 of release 2.0), scaled linearly from the sign-off
+runs' voltage files (``make ir-maps``). The top's map holds the nodes of its
+own cells and SRAMs and one node of each lane's pins. Figures rest on the
+typical-only SRAM models and the SRAM power of the requirements, so they are
+estimates.
 
 ==========  ====  ============  ===============  =====================================================
-Map         Rail  Worst drop    Worst point      Cause
+Map         Rail  Worst drop    Worst point      Where
 ==========  ====  ============  ===============  =====================================================
-lane        VDD   2.19 mV,      (56.8, 67.0)     A clock tree buffer of drive 12 on the comparators'
-                  0.313%                         gated clock, in the strip between the bank pairs
-                                                 beside window bank 1.
-lane        VSS   2.22 mV,      (56.8, 66.7)     The same buffer.
-                  0.317%
-top         VDD   13.75 mV,     (410.8, 146.8)   Pins of lane 2, 26.0 um from the nearest VDD bump.
-                  1.96%                          The lanes draw 232 of the top's 331 mW through
-                                                 their M7 arrays, and each VDD bump feeds one M9
-                                                 strap.
-top         VSS   10.68 mV,     (220.1, 438.2)   An input buffer of the AXI4 read data at the
-                  1.53%                          north edge, in the gap between the first two
-                                                 store columns, beside a VDD bump and 47.0 um
-                                                 from the nearest VSS bump, fed only by the M5
-                                                 straps in that gap.
+lane        VDD   2.34 mV,      (56.5, 16.2)     In the strip between the bank pairs, beside window
+                  0.335%                         bank 1, near the lane's far edge.
+lane        VSS   2.00 mV,      (80.7, 62.9)     In the comparators' strip, east of the middle.
+                  0.286%
+top         VDD   11.86 mV,     (85.5, 144.3)    The pins of lane 0, 30.6 um from the nearest VDD
+                  1.694%                         bump. The lanes draw most of the top's power
+                                                 through their M7 arrays.
+top         VSS   12.56 mV,     (406.9, 287.4)   The pins of lane 3, 22.7 um from the nearest VSS
+                  1.795%                         bump.
 ==========  ====  ============  ===============  =====================================================
 
 The pictures are ``runs/koel_lze_ir_vdd.png``, ``runs/koel_lze_ir_vss.png``,
 ``runs/lze_lane_ir_vdd.png`` and ``runs/lze_lane_ir_vss.png``, with the
 macros outlined and the worst point crossed, and at the top the bumps of the
-rail as squares. VDD drops more than VSS at the top, because every VSS bump
-feeds two M9 straps and every lane has one more VSS strap of M7 over it. At
-the sign-off load of run T9 the east lanes' pins drop 10.8 and 11.0 mV on
-VDD against 8.5 and 8.7 mV at the west lanes, a difference that was not
-traced further.
+rail as squares. With every bump now feeding two M9 straps of its net, the
+top's VDD drop fell from 1.96% to 1.69% at 1.25 times the load against
+release 1.2, and its VSS drop rose from 1.53% to 1.80%. Each lane's pins
+now take 476 VSS arrays from M7 instead of 525 (section 8.4); the rise was
+not traced further.
 
 8.7 Peak workload
 -----------------
@@ -1126,6 +1124,8 @@ Total at routing                                               14,941   routed L
 Core for 53%                                                   28,191
 Core, 153.792 × 183.33                                         28,194
 Outline, 153.792 × 183.87                                      28,278   limit 28,300
+Cells after routing                                             6,456   routed L15
+Utilization at routing                                          53.3%   routed L15
 =========================================================  ===========  ==========
 
 The width is a multiple of 0.432 um, so that the lane's M5 pins fall on the
@@ -1158,7 +1158,9 @@ height is two lanes, the 63.18 um spine and a free row at each edge
 (0.27 + 183.87 + 63.18 + 183.87 + 0.27). The store's three columns of
 33.25 um leave two gaps of 23.13 um, which its SRAMs' pin edges face, and
 its two rows on each side of the spine, 84 um each, fit within a lane's
-height with 15.87 um between them.
+height with 15.87 um between them. In run T14 the top's standard cells
+without fill take 3,848 um2, and cells, taps and macros, the lanes counted
+as macros, fill 72.3% of the core.
 
 The spine is sized from the buses that cross it. Lanes face each other only
 across the spine or the store, so every horizontal top-level bus runs in the
@@ -1212,23 +1214,24 @@ that, every bump now feeds two M9 straps of its net instead of one on VDD
 is taken again on the new layouts. The top's current comes down from the
 bumps through M9, M8 and M7 to the lane pins, and takes the larger share.
 
-The drops that runs L9 and T9 measured at the sign-off window's load are
-given below beside the budget, with their sums from the project's drop check
-(``make check-ir``). They rest on the typical-only SRAM models, so they are
-estimates.
+The drops that runs L15 and T14 of release 2.0 measured at the sign-off
+window's load are given below beside the budget, with their sums from the
+project's drop check (``make check-ir``). They rest on the typical-only SRAM
+models, so they are estimates.
 
 =======================================  ==========  ==================  ==================
 Part                                         Budget  VDD, measured       VSS, measured
 =======================================  ==========  ==================  ==================
-Lane grid, run L9                              0.5%  0.251% (1.75 mV)    0.254% (1.78 mV)
-Top grid, run T9                               1.9%  1.572% (11.00 mV)   1.221% (8.55 mV)
-Total at peak                                  2.4%  1.822%              1.475%
-Total at 1.25 × peak                           3.0%  2.278%              1.843%
+Lane grid, run L15                             0.5%  0.267% (1.87 mV)    0.229% (1.60 mV)
+Top grid, run T14                              1.9%  1.356% (9.49 mV)    1.443% (10.10 mV)
+Total at peak                                  2.4%  1.623%              1.664%
+Total at 1.25 × peak                           3.0%  2.029%              2.080%
 =======================================  ==========  ==================  ==================
 
-The lane uses about half of its share and the top 83% of its share on VDD.
-The drop at the requirements' own peak, which this design cannot reach, is
-bounded in section 8.7.
+The lane uses about half of its share and the top three quarters of its
+share on VSS. In release 1.2 (runs L11 and E4) the sums at 1.25 times the
+load were 2.278% on VDD and 1.843% on VSS. The drop at the requirements' own
+peak, which this design cannot reach, is bounded in section 8.7.
 
 9.4 Clock insertion
 -------------------
@@ -1252,20 +1255,21 @@ east lanes (about 658 um with release 1.2's outline, which earlier editions
 gave as 646 um). The 35 ps
 margin is small, so the trunk runs on M6 and M7 with a wide rule.
 
-The project's flat timing check on runs L9 and T9 measured the insertion and
-skew of ``clk`` over all 44,922 sinks, the lanes' included, as below. The
+The project's flat timing check on runs L15 and T14 measured the
+insertion and skew of ``clk`` over all 44,922 sinks, the lanes' included, as
+below. The
 SRAM clock pins take their load from the typical views, so these figures are
 estimates.
 
 ======  ==========  =======  ==================
 Corner  Insertion   Skew     Skew with derates
 ======  ==========  =======  ==================
-SS      547.9 ps    63.5 ps  133.7 ps
-TT      412.7 ps    40.3 ps  92.6 ps
-FF      339.0 ps    27.6 ps  70.1 ps
+SS      549.8 ps    48.5 ps  122.8 ps
+TT      413.9 ps    28.7 ps  84.7 ps
+FF      339.9 ps    19.7 ps  63.8 ps
 ======  ==========  =======  ==================
 
-The insertion at SS is 47.1 ps within the limit of 595 ps, and the skew
+The insertion at SS is 45.2 ps within the limit of 595 ps, and the skew
 without derates is within the limit of 100 ps at every corner.
 
 9.5 Record cycles
@@ -1411,6 +1415,32 @@ and write enables, which sign-off times with 20 ps or more in hand. Among the
 endpoints near the limit the gap is 7.1 ps at most, so the guard is 8 ps.
 Sign-off's worst lane hold slack on H2 was 1.0 ps, at an SRAM write data pin.
 
+On release 2.0's layouts (``make hold-gap`` on runs L15 and T14) the largest
+gap among the endpoints within 20 ps of the limit was 4.9 ps in the lane
+(281 endpoints) and 1.5 ps at the top (131). The largest gap of all, 84.1 ps
+at the write enable of ``u_store.g_sram[2]``, is no difference between the
+sessions. The flow's session times the functional mode, in which the enable
+comes from ``u_fetch.end_slot[1]`` (127.0 ps at sign-off in that mode),
+while the list taken from sign-off holds each endpoint's worst slack over
+its modes, here the BIST controller's ``bist_we`` in the BIST mode
+(45.3 ps). The gap of 80 ps at the store's enables that run H2 showed has
+this cause. ``make hold-gap-path`` puts one path of one mode in both
+sessions side by side, the write enable of ``u_store.g_sram[6]`` in the
+functional mode on run T11 (``excerpts/hold_gap_path_T11.txt`` in runs/).
+The cells, arcs, derates, uncertainty and the SRAM's 50 ps hold check are
+the same. On the flow's extraction the launch clock arrives 2.0 ps earlier,
+the data path takes 3.5 ps longer, the SRAM's clock arrives 1.4 ps earlier
+and the pessimism removal is 0.3 ps smaller, so the flow reads 2.6 ps more
+slack (67.5 against 64.9 ps). The guard of 8 ps rests on these gaps.
+
+The top's inputs take a guard of their own. A port's delay counts from the
+register nearest the mean clock arrival. The top's sessions see only the
+top's own registers, but the project's flat check times the top with the
+lanes' 41,232 registers, whose mean lies 9 to 13 ps earlier at FF, so two
+ingress inputs that sign-off passed with +8.2 and +12.5 ps missed hold by
+0.6 ps there (run T11). The flow's repair sessions therefore also move the
+stream and AXI4 inputs' minimum delay 12 ps earlier (``port_hold_guard``).
+
 The router's repair also pads every end that meets its aim narrowly, against
 crosstalk and variation, unless its own margin is set just below zero. Sign-off
 times no crosstalk and the derates already cover variation, so the flow sets
@@ -1449,17 +1479,17 @@ Figure                 What it counts                                        Mea
 =====================  ====================================================  ========  =======
 
 Both levels meet setup and hold in every mode and corner. The worst slack of
-each level in runs L9 and T9, with extracted parasitics, and of the project's
-flat timing check on the same layouts is given below. Paths through the SRAMs
-rest on their typical-only views, so they are estimates.
+each level in runs L15 and T14 of release 2.0, with extracted parasitics, and
+of the project's flat timing check on the same layouts is given below. Paths
+through the SRAMs rest on their typical-only views, so they are estimates.
 
-==========  ============  ============  ===================
+==========  ============  ============  =======================
 Level       Setup at SS   Hold at FF    Run
-==========  ============  ============  ===================
-lane        +3.5 ps       +7.2 ps       L9
-top         +10.9 ps      +14.8 ps      T9
-flat        +40.7 ps      +7.4 ps       own check on L9, T9
-==========  ============  ============  ===================
+==========  ============  ============  =======================
+lane        +17.7 ps      +12.5 ps      L15
+top         +9.1 ps       +12.8 ps      T14
+flat        +8.5 ps       +12.6 ps      own check on L15, T14
+==========  ============  ============  =======================
 
 The slot protocol (fetch, reference count, eviction, invalidation and lane
 residency, with an invalidation during a fetch and during a load) is

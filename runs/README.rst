@@ -50,6 +50,16 @@ E3     top    ECO, gatesim only    not timed    -           not timed    not rea
 B4     both   GDS, ECO             not timed    -           not timed    not read    0      equals L9, T9       ``eco1.rst``
 L11    lane   GDS, SIGNOFF PASS    +3.5 ps      0           +7.2 ps      not read    0      6,402 um2 (51.1%)   ``eco1.rst``
 E4     top    ECO, SIGNOFF PASS    +10.9 ps     0           +14.8 ps     not read    0      3,711 um2 (72.3%)   ``eco1.rst``
+L12    lane   GDS, SIGNOFF FAIL    +17.7 ps     0           +12.5 ps     22 edges    0      6,456 um2 (53.3%)   ``release_2_0.rst``
+L13    lane   GDS, flow only       +19.0 flow   0           +1.5 flow    22 edges    0      not read            ``release_2_0.rst``
+L14    lane   GDS, SIGNOFF PASS    +17.7 ps     0           +12.5 ps     22 edges    0      6,456 um2 (53.3%)   ``release_2_0.rst``
+T10    top    detailed route       -205 ps GR   --          +1.0 ps GR   22 edges    4,115  not read            ``release_2_0.rst``
+T11    top    GDS, sign-off part   +26.4 ps     0           +8.2 ps      20 edges    0      not read (72.3%)    ``release_2_0.rst``
+T12    top    GDS, flat check      -23.1 flat   -23.1       met flat     26 edges    0      not read            ``release_2_0.rst``
+T13    top    GDS, flat check      +8.5 flat    0           +12.6 flat   26 edges    0      3,848 um2 (72.3%)   ``release_2_0.rst``
+B5     both   GDS                  not timed    -           not timed    26 edges    0      equals L14, T13     ``release_2_0.rst``
+L15    lane   GDS, SIGNOFF PASS    +17.7 ps     0           +12.5 ps     22 edges    0      6,456 um2 (53.3%)   ``release_2_0.rst``
+T14    top    GDS, SIGNOFF FAIL    +9.1 ps      0           +12.8 ps     26 edges    0      3,848 um2 (72.3%)   ``release_2_0.rst``
 =====  =====  ===================  ===========  ==========  ===========  ==========  =====  ==================  =======================
 
 The overflow figures are edges over the capacity that the global router

@@ -1,66 +1,4 @@
 name,figure,value
-koel_lze,bench_ingress_cycles_phrases,577
-koel_lze,bench_ingress_cycles_two_positions,509
-koel_lze,bench_ingress_cycles_window_banks,939
-koel_lze,bench_lane_end_ns,6223
-koel_lze,bench_lane_start_ns,4290
-koel_lze,bench_load_cycles,655
-koel_lze,bench_peak_end_ns,6223
-koel_lze,bench_peak_records_open,3
-koel_lze,bench_peak_start_ns,5707
-koel_lze,bench_phrase_cycles,2106
-koel_lze,bench_record_cycles,2351
-koel_lze,bench_record_cycles_phrases,2106
-koel_lze,bench_record_cycles_random,2141
-koel_lze,bench_record_cycles_two_positions,2123
-koel_lze,bench_record_cycles_window_banks,2123
-koel_lze,bench_record_cycles_window_banks_behind,2351
-koel_lze,bench_two_positions_cycles,2123
-koel_lze,bench_two_positions_groups,2048
-koel_lze,cell_area_um2,3847.57
-koel_lze,core_area_um2,208496
-koel_lze,die_area_um2,208758
-koel_lze,excepted_endpoints,378
-koel_lze,exceptions,11
-koel_lze,hold_slack_ns,0.014831
-koel_lze,max_delays_ns,10.909
-koel_lze,period_ns,0.909
-koel_lze,power_mw,332.745
-koel_lze,setup_slack_ns,0.010903
-koel_lze,synth_cells,15518
-koel_lze,timed_endpoints,37779
-koel_lze,wire_length_um,1.16327e+06
-koel_lze_eco1,bench_ingress_cycles_phrases,577
-koel_lze_eco1,bench_ingress_cycles_two_positions,509
-koel_lze_eco1,bench_ingress_cycles_window_banks,939
-koel_lze_eco1,bench_lane_end_ns,6223
-koel_lze_eco1,bench_lane_start_ns,4290
-koel_lze_eco1,bench_load_cycles,655
-koel_lze_eco1,bench_peak_end_ns,6223
-koel_lze_eco1,bench_peak_records_open,3
-koel_lze_eco1,bench_peak_start_ns,5707
-koel_lze_eco1,bench_phrase_cycles,2106
-koel_lze_eco1,bench_record_cycles,2351
-koel_lze_eco1,bench_record_cycles_phrases,2106
-koel_lze_eco1,bench_record_cycles_random,2141
-koel_lze_eco1,bench_record_cycles_two_positions,2123
-koel_lze_eco1,bench_record_cycles_window_banks,2123
-koel_lze_eco1,bench_record_cycles_window_banks_behind,2351
-koel_lze_eco1,bench_two_positions_cycles,2123
-koel_lze_eco1,bench_two_positions_groups,2048
-koel_lze_eco1,cell_area_um2,3711.15
-koel_lze_eco1,core_area_um2,214427
-koel_lze_eco1,die_area_um2,214691
-koel_lze_eco1,excepted_endpoints,378
-koel_lze_eco1,exceptions,11
-koel_lze_eco1,hold_slack_ns,0.014831
-koel_lze_eco1,max_delays_ns,10.909
-koel_lze_eco1,period_ns,0.909
-koel_lze_eco1,power_mw,330.945
-koel_lze_eco1,setup_slack_ns,0.010863
-koel_lze_eco1,synth_cells,14654
-koel_lze_eco1,timed_endpoints,37779
-koel_lze_eco1,wire_length_um,1.17921e+06
 lze_lane,bench_ingress_cycles_phrases,577
 lze_lane,bench_ingress_cycles_two_positions,509
 lze_lane,bench_ingress_cycles_window_banks,939
@@ -84,10 +22,40 @@ lze_lane,core_area_um2,28194.7
 lze_lane,die_area_um2,28277.7
 lze_lane,excepted_endpoints,0
 lze_lane,exceptions,3
-lze_lane,hold_slack_ns,0.007206
+lze_lane,hold_slack_ns,0.012508
 lze_lane,period_ns,0.909
-lze_lane,power_mw,58.0244
-lze_lane,setup_slack_ns,0.003512
+lze_lane,power_mw,58.3116
+lze_lane,setup_slack_ns,0.017723
 lze_lane,synth_cells,31675
 lze_lane,timed_endpoints,64639
-lze_lane,wire_length_um,409581
+lze_lane,wire_length_um,415301
+koel_lze,bench_ingress_cycles_phrases,577
+koel_lze,bench_ingress_cycles_two_positions,509
+koel_lze,bench_ingress_cycles_window_banks,939
+koel_lze,bench_lane_end_ns,6223
+koel_lze,bench_lane_start_ns,4290
+koel_lze,bench_load_cycles,655
+koel_lze,bench_peak_end_ns,6223
+koel_lze,bench_peak_records_open,3
+koel_lze,bench_peak_start_ns,5707
+koel_lze,bench_phrase_cycles,2106
+koel_lze,bench_record_cycles,2351
+koel_lze,bench_record_cycles_phrases,2106
+koel_lze,bench_record_cycles_random,2141
+koel_lze,bench_record_cycles_two_positions,2123
+koel_lze,bench_record_cycles_window_banks,2123
+koel_lze,bench_record_cycles_window_banks_behind,2351
+koel_lze,bench_two_positions_cycles,2123
+koel_lze,bench_two_positions_groups,2048
+koel_lze,cell_area_um2,3847.57
+koel_lze,core_area_um2,208496
+koel_lze,die_area_um2,208758
+koel_lze,excepted_endpoints,378
+koel_lze,exceptions,11
+koel_lze,hold_slack_ns,0.012756
+koel_lze,period_ns,0.909
+koel_lze,power_mw,332.745
+koel_lze,setup_slack_ns,0.009064
+koel_lze,synth_cells,15518
+koel_lze,timed_endpoints,37779
+koel_lze,wire_length_um,1.16327e+06
