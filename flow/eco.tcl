@@ -73,40 +73,54 @@ proc pin_xy {pin} {
 # the repair aims under the limit (this session only)
 set_max_transition $eco_max_slew [current_design]
 
-set stronger 0
-foreach pin [slew_violators] {
-    set driver [net_driver $pin]
-    if {$driver eq ""} { continue }
-    set inst [get_cells -of_objects $driver]
-    if {[regexp {^(BUF|INV)x\w+_ASAP7_75t_(\w+)$} [get_property $inst ref_name] -> kind vt]} {
-        set cell [expr {$kind eq "BUF" ? "BUFx12f_ASAP7_75t_$vt" : "INVx13_ASAP7_75t_$vt"}]
-        if {[get_property $inst ref_name] ne $cell} {
-            replace_cell $inst $cell
-            incr stronger
+# Each violator's driver, if a buffer or an inverter short of the strongest,
+# is made the strongest; the loads of a net whose driver can't grow get a
+# buffer halfway to them. Returns the instances changed or added.
+proc repair_slew {pins} {
+    set changed {}
+    set stronger 0
+    set loads {}
+    foreach pin $pins {
+        set driver [net_driver $pin]
+        if {$driver eq ""} { continue }
+        set inst [get_cells -of_objects $driver]
+        set name [get_full_name $inst]
+        if {$name in $changed} { continue }
+        set grown 0
+        if {[regexp {^(BUF|INV)x\w+_ASAP7_75t_(\w+)$} [get_property $inst ref_name] -> kind vt]} {
+            set cell [expr {$kind eq "BUF" ? "BUFx12f_ASAP7_75t_$vt" : "INVx13_ASAP7_75t_$vt"}]
+            if {[get_property $inst ref_name] ne $cell} {
+                replace_cell $inst $cell
+                lappend changed $name
+                incr stronger
+                set grown 1
+            }
+        }
+        # A driver's own pin can be among the violators; only load pins move
+        if {!$grown && [get_property $pin direction] eq "input"} {
+            dict lappend loads [get_full_name $driver] $pin
         }
     }
+    set halfway 0
+    dict for {driver pins} $loads {
+        lassign [pin_xy [get_pins $driver]] x1 y1
+        set xs [lmap pin $pins { lindex [pin_xy $pin] 0 }]
+        set ys [lmap pin $pins { lindex [pin_xy $pin] 1 }]
+        set x2 [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y2 [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins $pins \
+            -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+            -buffer_name eco_slew -net_name eco_slew
+        lappend changed $driver
+        incr halfway
+    }
+    puts "eco: $stronger drivers made stronger, $halfway buffers halfway, for slew"
+    return $changed
 }
 
-# A driver's own pin can be among the violators; only load pins move
-set loads {}
-foreach pin [slew_violators] {
-    if {[get_property $pin direction] ne "input"} { continue }
-    set driver [net_driver $pin]
-    if {$driver ne ""} { dict lappend loads [get_full_name $driver] $pin }
-}
-set halfway 0
-dict for {driver pins} $loads {
-    lassign [pin_xy [get_pins $driver]] x1 y1
-    set xs [lmap pin $pins { lindex [pin_xy $pin] 0 }]
-    set ys [lmap pin $pins { lindex [pin_xy $pin] 1 }]
-    set x2 [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set y2 [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins $pins \
-        -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
-        -buffer_name eco_slew -net_name eco_slew
-    incr halfway
-}
-puts "eco: $stronger drivers made stronger, $halfway buffers halfway, for slew"
+# Before routing: drivers first, then buffers for the nets that still miss
+repair_slew [slew_violators]
+repair_slew [slew_violators]
 
 # Only new and resized cells move
 detailed_placement
@@ -115,15 +129,41 @@ global_connect
 check_supply_pins
 
 # The router keeps sound wires and routes the nets that changed
-detailed_route \
-    -output_drc $reports/eco_drc.rpt \
-    -bottom_routing_layer $min_signal_layer \
-    -top_routing_layer $max_signal_layer \
-    -verbose 1
+proc route_eco {} {
+    detailed_route \
+        -output_drc $::reports/eco_drc.rpt \
+        -bottom_routing_layer $::min_signal_layer \
+        -top_routing_layer $::max_signal_layer \
+        -verbose 1
+}
+route_eco
+
+# The router can take a long way round for a net that it rips up beside the
+# changed cells: on run T14 it gave the net of a BUFx2 (max_length1427) 189
+# um of wire where 90 had served, and its four loads 0.41 ns of slew at SS
+# against the limit of 0.32. So the routed wires are extracted again, and
+# each net still over the limit gets the same repair, which the router takes
+# in as before, up to three rounds; what is left is listed in eco_after.txt.
+# Wiring those nets afresh through an incremental global route was tried
+# first: it rerouted their neighbours too, and left 14 pins over, up to 0.67
+# ns (same inputs as T14).
+for {set round 1} {$round <= 3} {incr round} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    set pins [slew_violators]
+    puts "eco: routed round $round, [llength $pins] pins over $eco_max_slew ps"
+    if {[llength $pins] == 0} { break }
+    if {[llength [repair_slew $pins]] == 0} { break }
+    detailed_placement
+    check_placement -verbose
+    global_connect
+    check_supply_pins
+    route_eco
+}
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 report_worst_slack -max -digits 1 >  $reports/eco_after.txt
 report_worst_slack -min -digits 1 >> $reports/eco_after.txt
 report_tns -digits 1 >> $reports/eco_after.txt
+report_check_types -max_slew -violators >> $reports/eco_after.txt
 
 save_stage 11_eco

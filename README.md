@@ -123,8 +123,12 @@ Open:
 - The top's release sign-off (T14) fails its electrical check: 5 pins over
   the 0.32 ns slew limit at SS, worst 0.41 ns (signoff/pending). All other
   checks of both levels and every project check passed in the same run.
-  The cause is not yet traced; a scripted slew repair on the routed top and
-  a new release run are the next work. The hand-off views (`make handoff`)
+  All five pins are on one net, `net1427`, driven by a BUFx2
+  (`max_length1427`): the ECO's router gave it 189 um of wire where the
+  detailed route had 90. The ECO stage now extracts its routed wires and
+  repairs each net still over its limit in up to three rounds
+  (`flow/eco.tcl`); on T13's routed top that left no pin over 0.29 ns in
+  the flow's session. No release run has been made with it yet. The hand-off views (`make handoff`)
   were not built from the release layouts.
 - The status check (`tb/lze_tb_status_check.sv`) is not in the sign-off
   bench's description: it binds into the register file, and the sign-off
