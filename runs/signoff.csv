@@ -47,15 +47,16 @@ koel_lze,bench_record_cycles_window_banks,2123
 koel_lze,bench_record_cycles_window_banks_behind,2351
 koel_lze,bench_two_positions_cycles,2123
 koel_lze,bench_two_positions_groups,2048
-koel_lze,cell_area_um2,3847.57
+koel_lze,cell_area_um2,3848.26
 koel_lze,core_area_um2,208496
 koel_lze,die_area_um2,208758
 koel_lze,excepted_endpoints,378
 koel_lze,exceptions,11
 koel_lze,hold_slack_ns,0.012756
+koel_lze,max_delays_ns,10.909
 koel_lze,period_ns,0.909
-koel_lze,power_mw,332.745
+koel_lze,power_mw,332.743
 koel_lze,setup_slack_ns,0.009064
 koel_lze,synth_cells,15518
 koel_lze,timed_endpoints,37779
-koel_lze,wire_length_um,1.16327e+06
+koel_lze,wire_length_um,1.16318e+06

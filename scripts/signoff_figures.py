@@ -14,7 +14,9 @@ import json
 import pathlib
 import sys
 
-# Figures that the run record keeps
+# Figures that the run record keeps: each figure that the sign-off command's
+# record check compares (max_delays_ns was left out once, and the top's
+# release run T17 failed that check on it)
 MAIN_FIGURES = (
     "bench_",
     "synth_cells",
@@ -29,6 +31,7 @@ MAIN_FIGURES = (
     "timed_endpoints",
     "exceptions",
     "excepted_endpoints",
+    "max_delays_ns",
 )
 
 
