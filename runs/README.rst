@@ -60,6 +60,11 @@ T13    top    GDS, flat check      +8.5 flat    0           +12.6 flat   26 edge
 B5     both   GDS                  not timed    -           not timed    26 edges    0      equals L14, T13     ``release_2_0.rst``
 L15    lane   GDS, SIGNOFF PASS    +17.7 ps     0           +12.5 ps     22 edges    0      6,456 um2 (53.3%)   ``release_2_0.rst``
 T14    top    GDS, SIGNOFF FAIL    +9.1 ps      0           +12.8 ps     26 edges    0      3,848 um2 (72.3%)   ``release_2_0.rst``
+T15    top    ECO, flow only       not timed    -           not timed    not read    0      not read            ``release_2_0.rst``
+T16    top    GDS, sign-off part   +9.1 ps      0           +12.8 ps     26 edges    0      3,848 um2 (72.3%)   ``release_2_0.rst``
+B6     both   GDS                  not timed    -           not timed    26 edges    0      equals L14, T16     ``release_2_0.rst``
+L16    lane   GDS, SIGNOFF PASS    +17.7 ps     0           +12.5 ps     22 edges    0      6,456 um2 (53.3%)   ``release_2_0.rst``
+T17    top    GDS, SIGNOFF FAIL    +9.1 ps      0           +12.8 ps     26 edges    0      3,848 um2 (72.3%)   ``release_2_0.rst``
 =====  =====  ===================  ===========  ==========  ===========  ==========  =====  ==================  =======================
 
 The overflow figures are edges over the capacity that the global router

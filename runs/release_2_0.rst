@@ -224,9 +224,59 @@ Hold gap                        4.9 ps (lane) and 1.5 ps (top) among endpoints w
 Hold buffers                    11,175; chain connections buffered 1.9% (lane), 0.8% (top)
 ==============================  ==============================================================
 
-The top's slew miss is listed in signoff/pending. The ECO's slew step,
-which sizes up drivers of nets over 290 ps in its own session, repaired 21
-drivers in T13 and not these pins, which sign-off reads at 0.41 ns. The
-cause was not traced before this record was written, and the hand-off views
-were not built. Excerpts are in ``excerpts/release_2_0_signoff.txt`` and the
-two summaries.
+The top's slew miss was listed in signoff/pending. The hand-off views were
+not built from these layouts. Excerpts are in
+``excerpts/release_2_0_T14_signoff.txt`` and the two summaries of that run.
+
+7. Slew on the routed top, and the second release run
+-----------------------------------------------------
+
+All five pins over the limit in T14 are on one net, ``net1427``, driven by
+a BUFx2 (``max_length1427``) to four loads about 50 um south of it. After
+detailed routing (``11_detail_route``) the net had 90 um of wire; the ECO's
+own detailed route, which takes in the cells that the ECO resized, ripped it
+up beside them and routed it again with 189 um, and its slew at SS rose
+from under the limit to 0.37 ns at the driver and 0.41 ns at the far loads.
+The ECO's slew step had run before that route, so it could not see it.
+
+The ECO now extracts its routed wires again after its route, and gives
+every net still over the session's limit (0.29 ns) the same repair as
+before the route (a buffer or inverter driver made the strongest, else a
+buffer halfway to the loads), then places and routes the change, up to
+three rounds (``flow/eco.tcl``). Two ways were tried on a copy of T13's
+routed database:
+
+=====  ==================================================================
+Run    What it decided
+=====  ==================================================================
+T15    The changed nets wired afresh through an incremental global route:
+       it moved their neighbours too, and left 14 pins over 0.29 ns in
+       the flow's session, up to 0.67 ns; not kept
+T16    The repair taken in by the detailed router alone, as before the
+       route: 8 pins, then 1, then none over 0.29 ns (3 drivers made
+       stronger, 1 buffer halfway); sign-off's electrical and slack
+       groups passed (worst slew 0.272 ns at SS, setup +9.1 ps, hold
+       +12.8 ps)
+B6     The release build of commit 2b0036c from an empty folder: the lane
+       equal to L14, the top equal to T16
+L16    The lane's release sign-off: SIGNOFF PASS, 29 passed
+T17    The top's release sign-off: 29 passed, electrical passed (worst
+       slew 0.272 ns), failed the record check alone
+=====  ==================================================================
+
+``make signoff SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release`` ran on a clean clone
+of commit 2b0036c from an empty build folder. Every project check passed
+(equivalence, scan, reset-X, flat timing, SLVT, floorplan placed and routed,
+summed drop VDD 2.029% and VSS 2.080%, peak bound VDD 1.906%). The top
+gave SIGNOFF FAIL on its record check alone: the figure ``max_delays_ns``
+was missing from ``signoff.csv``, since ``scripts/signoff_figures.py``,
+which wrote that file from T14, had left it out. The generator now keeps
+it, and the record was written again from L16 and T17 (commit 0c234ed).
+T17's figures: setup +9.1 ps at SS, hold +12.8 ps at FF, 332.7 mW, drop VDD
+1.36% and VSS 1.44%, DRC 0. Excerpt: ``excerpts/release_2_0_signoff.txt``.
+
+The top's release sign-off must be run again on these layouts with the
+corrected record (it takes about 90 minutes); until it gives SIGNOFF PASS,
+release 2.0 is not signed off. The hand-off views (``make handoff``) were
+built from a development build whose routed DEFs equal B6's (``make
+rebuild-check`` passed there), and every view read back.

@@ -24,16 +24,18 @@ on 153.792 by 183.87 um (28,278 um2, routed at 53.3%), derived from release
 record of the re-floorplan and of every run that decided something is
 `runs/release_2_0.rst`.
 
-`make signoff SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release` ran once on a clean
-clone of commit f0fb18c from an empty build folder, with nothing changed
-during the run (runs B5, L15, T14). The rebuilt layouts equal the
-development runs L14 and T13 byte for byte. The lane gave SIGNOFF PASS at the
-release bars (29 passed). The top gave SIGNOFF FAIL: 29 checks passed,
-levels and record included, and the electrical check failed on 5 pins over
-the 0.32 ns slew limit at SS (worst 0.41 ns). Every project check passed on
-the same layouts. **Release 2.0 is therefore not signed off**; the slew miss
-stands in signoff/pending with its figure. The routed DEFs of this run are
-kept as digests in `flow/digests/` (`make rebuild-check`).
+`make signoff SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release` ran on a clean clone of
+commit 2b0036c from an empty build folder (runs B6, L16, T17). The lane gave
+SIGNOFF PASS at the release bars (29 passed). The top passed 29 checks, its
+electrical check included (worst slew 0.27 ns against 0.32 ns; the first
+release run T14 had five pins at up to 0.41 ns, now repaired by the ECO on
+its routed wires), and failed its record check alone: the run record
+`runs/signoff.csv` lacked the figure `max_delays_ns`, which its generator had
+left out. The generator and the record are corrected at commit 0c234ed, but
+the top's release sign-off has not yet been run again with them. **Release
+2.0 is therefore not signed off.** Every project check passed on the same
+layouts. The routed DEFs of this build are kept as digests in
+`flow/digests/` (`make rebuild-check`).
 
 Release 1.2 is commit 14988b6 (runs L11 and E4), where ECO eco1, its
 configuration and release 1.1's DEF digests remain and build from that
@@ -42,15 +44,15 @@ and release 1.0 commit 9dfc163 (runs L7 and T7).
 
 ## Targets and results
 
-Release 2.0's figures come from its `make signoff` at commit f0fb18c: the
-lane's from run L15, the top's from run T14, and the project's checks from the
-same run (B5, L15, T14). SRAM timing and power rest on typical-only models,
+Release 2.0's figures come from its `make signoff` at commit 2b0036c: the
+lane's from run L16, the top's from run T17, and the project's checks from the
+same run (B6, L16, T17). SRAM timing and power rest on typical-only models,
 so those figures are estimates. The table gives each target with release
 2.0's figure and release 1.2's (commit 14988b6) beside it.
 
-| Target | Limit | Release 2.0 (L15, T14) | Release 1.2 (L11, E4) | Source |
+| Target | Limit | Release 2.0 (L16, T17) | Release 1.2 (L11, E4) | Source |
 |---|---|---|---|---|
-| Sign-off, release bars | SIGNOFF PASS | lane PASS; top FAIL (electrical: 5 pins over the slew limit, 0.41 ns against 0.32 ns) | lane PASS; top PASS | sign-off |
+| Sign-off, release bars | SIGNOFF PASS | lane PASS; top FAIL (record check alone: one figure missing from the record, corrected at 0c234ed, not yet run again) | lane PASS; top PASS | sign-off |
 | Lane outline | <= 28,300 um2, 1:1.2 | 153.792 × 183.87 um, 28,278 um2, 1:1.196 | 156.384 × 187.65 um, 29,346 um2 | floorplan check, sign-off |
 | Lane utilization at routing | 53% within one point | 53.3% | 51.1% | floorplan check (routed) |
 | Top outline | <= 209,000 um2 | 483.84 × 431.46 um, 208,758 um2 | 489.024 × 439.02 um, 214,691 um2 | floorplan check, sign-off |
@@ -114,22 +116,19 @@ Closed: specification, models, RTL and bench, constraints by mode, flow to
 GDS at both levels, the project's checks, every finding of the review tables
 (R1 to R9, S1 to S6, A1 to A12, B1 to B3, and C1 to C6 for release 2.0's
 outlines), the STATUS fix in the RTL, release 2.0's outlines (lane routed at
-53.3%, within one point of the specification's 53%), the lane's release sign-off (L15), the
+53.3%, within one point of the specification's 53%), the lane's release sign-off (L16), the top's slew on its routed wires (T14's five pins), the
 lane's setup margin (+17.7 ps, release 1.2: +3.5 ps), the drop at the
 requirements' peak, and hold buffers within the targets (11,175 against
 15,700; 1.9% and 0.8% of the chain connections against 5%).
 
 Open:
-- The top's release sign-off (T14) fails its electrical check: 5 pins over
-  the 0.32 ns slew limit at SS, worst 0.41 ns (signoff/pending). All other
-  checks of both levels and every project check passed in the same run.
-  All five pins are on one net, `net1427`, driven by a BUFx2
-  (`max_length1427`): the ECO's router gave it 189 um of wire where the
-  detailed route had 90. The ECO stage now extracts its routed wires and
-  repairs each net still over its limit in up to three rounds
-  (`flow/eco.tcl`); on T13's routed top that left no pin over 0.29 ns in
-  the flow's session. No release run has been made with it yet. The hand-off views (`make handoff`)
-  were not built from the release layouts.
+- The top's release sign-off (T17) failed its record check alone, on the
+  figure `max_delays_ns` that the record's generator had left out. Both are
+  corrected at commit 0c234ed; the top's sign-off at the release bars has to
+  be run again on the same layouts (about 90 minutes) to sign release 2.0
+  off. Electrical, DRC, timing and every other check passed in T17. The
+  hand-off views were built from a development build whose routed DEFs equal
+  the release build's (`make rebuild-check`), and each read back.
 - The status check (`tb/lze_tb_status_check.sv`) is not in the sign-off
   bench's description: it binds into the register file, and the sign-off
   command's design check fails a bench that reaches inside the design
