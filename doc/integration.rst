@@ -13,7 +13,7 @@ images are fetched over the AXI4 master on the north edge, and the APB, scan
 and BIST ports are on the south edge. The block takes its supply from
 flip-chip bumps over its whole area.
 
-The figures below come from the sign-off runs L15 (lane) and T14 (top)
+The figures below come from the sign-off runs L17 (lane) and T18 (top)
 of release 2.0, on the layouts built from commit f0fb18c, or from the
 project's own checks on those layouts. Each table names its run, and section 8 gives
 the command that produces each figure again. The SRAMs have typical timing
@@ -26,7 +26,7 @@ power is marked as an estimate.
 2.1 Outline
 -----------
 
-The outline and its contents are given below (run T14).
+The outline and its contents are given below (run T18).
 
 ==============================  ==========================================
 Item                            Value
@@ -42,7 +42,7 @@ Supply                          Bumps over the whole outline (section 5)
 --------
 
 The block has 772 signal pins, placed as below (``make pin-summary`` on run
-T14). The span is the x coordinate on the south and north edges and the y
+T18). The span is the x coordinate on the south and north edges and the y
 coordinate on the west edge. The east edge has no pins.
 
 ==================  =========================================  =====  =====  =====  ===================
@@ -68,7 +68,7 @@ it from the SW corner. ``rst_n`` stands in the same strip.
 ----------
 
 The block uses every metal layer from M1 to M9, as the table below gives (the
-flow's layer settings and ``make pin-summary`` on runs L15 and T14). No layer is
+flow's layer settings and ``make pin-summary`` on runs L17 and T18). No layer is
 left free for routing over the block.
 
 =======  ===================================================  ===========================================
@@ -105,10 +105,10 @@ registers to it. The limits are 595 ps of insertion and 100 ps of skew on
 Figure                                   SS          TT          FF          Run
 =======================================  ==========  ==========  ==========  ======================
 ``clk`` mean arrival at the registers    526.3 ps    398.4 ps    328.3 ps    T9
-``clk`` earliest arrival                 501.3 ps    385.2 ps    320.2 ps    own check on L15, T14
-``clk`` latest arrival (insertion)       549.8 ps    413.9 ps    339.9 ps    own check on L15, T14
-``clk`` skew                             48.5 ps     28.7 ps     19.7 ps     own check on L15, T14
-``clk`` skew with 5% derates             122.8 ps    84.7 ps     63.8 ps     own check on L15, T14
+``clk`` earliest arrival                 501.3 ps    385.2 ps    320.2 ps    own check on L17, T18
+``clk`` latest arrival (insertion)       549.8 ps    413.9 ps    339.9 ps    own check on L17, T18
+``clk`` skew                             48.5 ps     28.7 ps     19.7 ps     own check on L17, T18
+``clk`` skew with 5% derates             122.8 ps    84.7 ps     63.8 ps     own check on L17, T18
 ``pclk`` mean arrival at the registers   277.6 ps    206.1 ps    164.9 ps    T9
 =======================================  ==========  ==========  ==========  ======================
 
@@ -216,10 +216,10 @@ specification and are estimates.
 ==========================================  ==========  ==============================
 Figure                                      Value       Run
 ==========================================  ==========  ==============================
-Block power at the peak window              332.7 mW    T14
-One lane at the peak window                 58.3 mW     L15
-Current per rail at the peak                475 mA      T14, power over 0.7 V
-Current per rail at 1.25 times the peak     594 mA      T14, power over 0.7 V
+Block power at the peak window              332.7 mW    T18
+One lane at the peak window                 58.3 mW     L17
+Current per rail at the peak                475 mA      T18, power over 0.7 V
+Current per rail at 1.25 times the peak     594 mA      T18, power over 0.7 V
 ==========================================  ==========  ==============================
 
 Static drop adds across the two levels, so the 3% limit at 1.25 times the
@@ -229,9 +229,9 @@ drops measured at the peak are given below.
 ==========================  ============  ==========  ==========  ======================
 Part                        Share         VDD         VSS         Run
 ==========================  ============  ==========  ==========  ======================
-Lane grid, at the peak      0.5%          0.27%       0.23%       L15
-Top grid, at the peak       1.9%          1.36%       1.44%       T14
-Both, at 1.25 times peak    3.0%          2.03%       2.08%       own check on L15, T14
+Lane grid, at the peak      0.5%          0.27%       0.23%       L17
+Top grid, at the peak       1.9%          1.36%       1.44%       T18
+Both, at 1.25 times peak    3.0%          2.03%       2.08%       own check on L17, T18
 ==========================  ============  ==========  ==========  ======================
 
 The chip's own drop from its supply to the bumps is not included, and it must
@@ -247,7 +247,7 @@ Every flip-flop of the block is a mux-D scan flip-flop on one of 20 chains,
 and each chain stays within one clock domain, so no chain needs a lockup
 latch. The chains shift when ``scan_en`` and ``test_mode`` are 1 and
 ``mbist_en`` is 0, at 100 MHz on both ``clk`` and ``pclk``. The table gives
-the chains of runs L15 and T14 (own scan check, which shifts 256 bits through
+the chains of runs L17 and T18 (own scan check, which shifts 256 bits through
 each chain).
 
 ==========  ======================  =======  ==============  =============
@@ -291,22 +291,22 @@ core reset must follow it, because BIST overwrites the store and the lanes.
 7. Open items
 =============
 
-The items below are open at release 2.0 (runs L15 and T14). Each is given
+The items below are open at release 2.0 (runs L17 and T18). Each is given
 with its figure.
 
 +------------------------------------+------------------------------------------+----------------------------+
 | Item                               | Figure                                   | Source                     |
 +====================================+==========================================+============================+
-| Lane size against the estimate of  | 31,675 synthesized cells, 7,675 above    | Synthesis of L15           |
+| Lane size against the estimate of  | 31,675 synthesized cells, 7,675 above    | Synthesis of L17           |
 | about 24,000 cells                 | the estimate                             |                            |
 +------------------------------------+------------------------------------------+----------------------------+
-| Placed total against the estimate  | 175,539 logic cells and 44 SRAMs         | Own check on L15, T14      |
+| Placed total against the estimate  | 175,540 logic cells and 44 SRAMs         | Own check on L17, T18      |
 | of about 112,000 cells             |                                          |                            |
 +------------------------------------+------------------------------------------+----------------------------+
-| ``clk`` skew with derates against  | 122.8 ps at SS, 48.5 ps without derates  | Own check on L15, T14      |
+| ``clk`` skew with derates against  | 122.8 ps at SS, 48.5 ps without derates  | Own check on L17, T18      |
 | the limit judged on plain arrivals |                                          |                            |
 +------------------------------------+------------------------------------------+----------------------------+
-| Surviving mutants of the sign-off  | Seven, 3 in the lane (7, 20, 24) and 4   | L15, T14, and the run      |
+| Surviving mutants of the sign-off  | Seven, 3 in the lane (7, 20, 24) and 4   | L17, T18, and the run      |
 | mutant check                       | at the top (19, 93, 98, 105), as in      | record *Surviving mutants* |
 |                                    | release 1.1. Mutant 7 is proved          |                            |
 |                                    | equivalent by the project's proof, and   |                            |
@@ -407,7 +407,7 @@ The main figures of both releases are given below. Power and drop rest on
 typical-only SRAM models and are estimates.
 
 ==============================================  ============================  ============================
-Figure                                          Release 2.0 (L15, T14)        Release 1.2 (L11, E4)
+Figure                                          Release 2.0 (L17, T18)        Release 1.2 (L11, E4)
 ==============================================  ============================  ============================
 Setup slack at SS                               lane +17.7 ps, top +9.1 ps    lane +3.5 ps, top +10.9 ps
 Hold slack at FF                                lane +12.5 ps, top +12.8 ps   lane +7.2 ps, top +14.8 ps
@@ -416,5 +416,5 @@ Clock insertion and skew at SS, flat            549.8 ps and 48.5 ps          54
 Summed drop at 1.25 times the load, VDD / VSS   2.029% / 2.080%               2.278% / 1.843%
 Power at the sign-off window                    lane 58.3 mW, top 332.7 mW    lane 58.0 mW, top 330.9 mW
 Hold buffers, both levels                       11,175                        8,631
-Placed logic cells                              175,539                       171,291
+Placed logic cells                              175,540                       171,291
 ==============================================  ============================  ============================

@@ -1011,7 +1011,7 @@ lanes and the top's own straps.
 -------------
 
 The maps below show the drop at 1.25 times the load of each level's sign-off
-run (runs L15 and T14 of release 2.0), scaled linearly from the sign-off
+run (runs L17 and T18 of release 2.0), scaled linearly from the sign-off
 runs' voltage files (``make ir-maps``). The top's map holds the nodes of its
 own cells and SRAMs and one node of each lane's pins. Figures rest on the
 typical-only SRAM models and the SRAM power of the requirements, so they are
@@ -1124,8 +1124,8 @@ Total at routing                                               14,941   routed L
 Core for 53%                                                   28,191
 Core, 153.792 × 183.33                                         28,194
 Outline, 153.792 × 183.87                                      28,278   limit 28,300
-Cells after routing                                             6,456   routed L15
-Utilization at routing                                          53.3%   routed L15
+Cells after routing                                             6,456   routed L17
+Utilization at routing                                          53.3%   routed L17
 =========================================================  ===========  ==========
 
 The width is a multiple of 0.432 um, so that the lane's M5 pins fall on the
@@ -1158,7 +1158,7 @@ height is two lanes, the 63.18 um spine and a free row at each edge
 (0.27 + 183.87 + 63.18 + 183.87 + 0.27). The store's three columns of
 33.25 um leave two gaps of 23.13 um, which its SRAMs' pin edges face, and
 its two rows on each side of the spine, 84 um each, fit within a lane's
-height with 15.87 um between them. In run T14 the top's standard cells
+height with 15.87 um between them. In run T18 the top's standard cells
 without fill take 3,848 um2, and cells, taps and macros, the lanes counted
 as macros, fill 72.3% of the core.
 
@@ -1214,7 +1214,7 @@ that, every bump now feeds two M9 straps of its net instead of one on VDD
 is taken again on the new layouts. The top's current comes down from the
 bumps through M9, M8 and M7 to the lane pins, and takes the larger share.
 
-The drops that runs L15 and T14 of release 2.0 measured at the sign-off
+The drops that runs L17 and T18 of release 2.0 measured at the sign-off
 window's load are given below beside the budget, with their sums from the
 project's drop check (``make check-ir``). They rest on the typical-only SRAM
 models, so they are estimates.
@@ -1222,8 +1222,8 @@ models, so they are estimates.
 =======================================  ==========  ==================  ==================
 Part                                         Budget  VDD, measured       VSS, measured
 =======================================  ==========  ==================  ==================
-Lane grid, run L15                             0.5%  0.267% (1.87 mV)    0.229% (1.60 mV)
-Top grid, run T14                              1.9%  1.356% (9.49 mV)    1.443% (10.10 mV)
+Lane grid, run L17                             0.5%  0.267% (1.87 mV)    0.229% (1.60 mV)
+Top grid, run T18                              1.9%  1.356% (9.49 mV)    1.436% (10.05 mV)
 Total at peak                                  2.4%  1.623%              1.664%
 Total at 1.25 × peak                           3.0%  2.029%              2.080%
 =======================================  ==========  ==================  ==================
@@ -1255,7 +1255,7 @@ east lanes (about 658 um with release 1.2's outline, which earlier editions
 gave as 646 um). The 35 ps
 margin is small, so the trunk runs on M6 and M7 with a wide rule.
 
-The project's flat timing check on runs L15 and T14 measured the
+The project's flat timing check on runs L17 and T18 measured the
 insertion and skew of ``clk`` over all 44,922 sinks, the lanes' included, as
 below. The
 SRAM clock pins take their load from the typical views, so these figures are
@@ -1415,7 +1415,7 @@ and write enables, which sign-off times with 20 ps or more in hand. Among the
 endpoints near the limit the gap is 7.1 ps at most, so the guard is 8 ps.
 Sign-off's worst lane hold slack on H2 was 1.0 ps, at an SRAM write data pin.
 
-On release 2.0's layouts (``make hold-gap`` on runs L15 and T14) the largest
+On release 2.0's layouts (``make hold-gap`` on runs L17 and T18) the largest
 gap among the endpoints within 20 ps of the limit was 4.9 ps in the lane
 (281 endpoints) and 1.5 ps at the top (131). The largest gap of all, 84.1 ps
 at the write enable of ``u_store.g_sram[2]``, is no difference between the
@@ -1479,16 +1479,16 @@ Figure                 What it counts                                        Mea
 =====================  ====================================================  ========  =======
 
 Both levels meet setup and hold in every mode and corner. The worst slack of
-each level in runs L15 and T14 of release 2.0, with extracted parasitics, and
+each level in runs L17 and T18 of release 2.0, with extracted parasitics, and
 of the project's flat timing check on the same layouts is given below. Paths
 through the SRAMs rest on their typical-only views, so they are estimates.
 
 ==========  ============  ============  =======================
 Level       Setup at SS   Hold at FF    Run
 ==========  ============  ============  =======================
-lane        +17.7 ps      +12.5 ps      L15
-top         +9.1 ps       +12.8 ps      T14
-flat        +8.5 ps       +12.6 ps      own check on L15, T14
+lane        +17.7 ps      +12.5 ps      L17
+top         +9.1 ps       +12.8 ps      T18
+flat        +8.5 ps       +12.6 ps      own check on L17, T18
 ==========  ============  ============  =======================
 
 The slot protocol (fetch, reference count, eviction, invalidation and lane

@@ -65,6 +65,9 @@ T16    top    GDS, sign-off part   +9.1 ps      0           +12.8 ps     26 edge
 B6     both   GDS                  not timed    -           not timed    26 edges    0      equals L14, T16     ``release_2_0.rst``
 L16    lane   GDS, SIGNOFF PASS    +17.7 ps     0           +12.5 ps     22 edges    0      6,456 um2 (53.3%)   ``release_2_0.rst``
 T17    top    GDS, SIGNOFF FAIL    +9.1 ps      0           +12.8 ps     26 edges    0      3,848 um2 (72.3%)   ``release_2_0.rst``
+B7     both   GDS                  not timed    -           not timed    26 edges    0      equals L14, T16     ``release_2_0.rst``
+L17    lane   GDS, SIGNOFF PASS    +17.7 ps     0           +12.5 ps     22 edges    0      6,456 um2 (53.3%)   ``release_2_0.rst``
+T18    top    GDS, SIGNOFF PASS    +9.1 ps      0           +12.8 ps     26 edges    0      3,848 um2 (72.3%)   ``release_2_0.rst``
 =====  =====  ===================  ===========  ==========  ===========  ==========  =====  ==================  =======================
 
 The overflow figures are edges over the capacity that the global router

@@ -46,7 +46,8 @@ Bumps                           90 from (25, 25) um    90 from (13.7, 15.73)   n
 
 The runs of this release are given below, in the order in which they ran.
 Runs L12 to T13 are development runs in build folders that began empty;
-B5, L15 and T14 are the release run.
+B5, L15 and T14 are the first release run; the later release runs are in
+sections 7 and 8.
 
 =====  ==================================================================
 Run    What it decided
@@ -273,10 +274,95 @@ was missing from ``signoff.csv``, since ``scripts/signoff_figures.py``,
 which wrote that file from T14, had left it out. The generator now keeps
 it, and the record was written again from L16 and T17 (commit 0c234ed).
 T17's figures: setup +9.1 ps at SS, hold +12.8 ps at FF, 332.7 mW, drop VDD
-1.36% and VSS 1.44%, DRC 0. Excerpt: ``excerpts/release_2_0_signoff.txt``.
+1.36% and VSS 1.44%, DRC 0. Excerpt: ``excerpts/release_2_0_T17_signoff.txt``.
 
-The top's release sign-off must be run again on these layouts with the
-corrected record (it takes about 90 minutes); until it gives SIGNOFF PASS,
-release 2.0 is not signed off. The hand-off views (``make handoff``) were
-built from a development build whose routed DEFs equal B6's (``make
-rebuild-check`` passed there), and every view read back.
+A rerun of the top's sign-off alone at commit 0c234ed on B6's layouts was
+started and stopped when the machine's runs were stopped, before its end; it gave no
+verdict and is not counted. The whole release target was run once more
+instead (section 8). The hand-off views of this section were built from a
+development build whose routed DEFs equal B6's (``make rebuild-check``
+passed there), and every view read back.
+
+8. Release run at commit 24f6d3f
+--------------------------------
+
+``make signoff SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release`` ran once on a clean
+clone of commit 24f6d3f from an empty build folder, from 14:58 to 17:10 on
+this machine, with nothing installed by hand (the Python packages were
+installed by make into the build folder). The commit holds the slew rounds
+of the ECO (2b0036c) and the corrected record (0c234ed).
+
+==============================  ==============================================================
+Item                            Result
+==============================  ==============================================================
+Rebuild (B7)                    Both routed DEFs equal release 2.0's digests (``make
+                                rebuild-check`` PASS), that is equal to L14 and T16
+Lane (L17)                      SIGNOFF PASS at the release bars, 29 passed
+Top (T18)                       SIGNOFF PASS at the release bars, 30 passed, record
+                                compared (33 of 33 items), DRC 0, worst slew under the limit
+Project checks                  All passed: equivalence (both levels), scan (both levels),
+                                reset-X (RTL and netlists), flat timing, SLVT 6.08%, summed
+                                drop (VDD 2.029%, VSS 2.080%), peak bound (VDD 1.906%, VSS
+                                1.749%), floorplan checks placed and routed at both levels
+Run record                      ``make signoff-record`` on L17 and T18 wrote
+                                ``signoff.csv`` byte for byte as committed
+==============================  ==============================================================
+
+The target ended "signoff: both levels and every check passed". Excerpt:
+``excerpts/release_2_0_signoff.txt``; summaries:
+``excerpts/lze_lane_summary.txt`` and ``excerpts/koel_lze_summary.txt``.
+From the same build folder came ``make timing-reports`` (``timing.rst``, each
+session within its tolerance of the run's slack), ``make ir-maps`` (the four
+drop maps), ``make bump-table`` (``doc/bumps.csv``, unchanged), ``make
+buffer-census``, ``make hold-gap``, ``make grid-summary``, ``make
+pin-summary`` and ``make handoff``, and the layout pictures ``koel_lze.png``
+and ``lze_lane.png`` are the build's own.
+
+The table compares release 2.0 (this run) with release 1.2 (commit 14988b6,
+runs L11 and E4; the flat figures of release 1.2 are those of T9 and E4 as
+given in its timing report). Times in ps; setup at SS and hold at FF unless
+named. Power and drop rest on typical-only SRAM models and are estimates.
+
+=========================================  =========================  =========================
+Figure                                     Release 1.2 (L11, E4)      Release 2.0 (L17, T18)
+=========================================  =========================  =========================
+Lane area                                  29,346 um2                 28,278 um2
+Lane utilization at routing                51.1%                      53.3%
+Top area                                   214,691 um2                208,758 um2
+Lane cells after synthesis                 31,675                     31,675
+Top cells after synthesis                  14,651                     15,518
+Cell area, lane / top                      6,402 / 3,711 um2          6,456 / 3,848 um2
+Placed logic cells, both levels            171,291                    175,540
+Hold buffers, both levels                  8,631                      11,175
+Chain connections buffered, lane / top     1.8% / 1.0%                1.9% / 0.8%
+Lane setup, func SS / TT / FF              +3.5 / +93.3 / +141.3      +17.7 / +108.0 / +154.9
+Lane hold, func SS / TT / FF               +30.4 / +16.3 / +7.2       +33.3 / +22.0 / +12.5
+Top setup, func SS / TT / FF               +10.9 / +140.0 / +204.2    +9.1 / +130.9 / +198.5
+Top hold, func SS / TT / FF                +40.1 / +25.7 / +14.8      +40.6 / +24.0 / +12.8
+Setup, bist and shift at SS (lane, top)    +3.5, +10.9 / +3639.9,     +17.7, +9.1 / +3654.1,
+                                           +4480.6                    +4372.5
+Flat setup, worst mode at SS               +40.7                      +8.5 (bist)
+Flat hold at FF, worst mode                +7.4 (shift)               +12.6
+Insertion, flat, SS / TT / FF              547.9 / 412.7 / 339.0      549.8 / 413.9 / 339.9
+Skew, flat, SS / TT / FF                   63.5 / 40.3 / 27.6         48.5 / 28.7 / 19.7
+Top drop at the sign-off load, VDD / VSS   1.57% / 1.22%              1.36% / 1.44%
+Lane drop at its sign-off load             0.25%                      0.27% / 0.23%
+Summed drop at 1.25 times, VDD / VSS       2.278% / 1.843%            2.029% / 2.080%
+Power, lane / top                          58.0 mW / 330.9 mW         58.3 mW / 332.7 mW
+DRC, lane / top                            0 / 0                      0 / 0
+=========================================  =========================  =========================
+
+Worst paths. The lane's worst setup path is the port path from ``ld_first``
+to ``u_load.rec_ready`` (+17.7 ps, section 3), limited by the port budget
+and the capture register's clock lead of 34.5 ps, about 26 ps of it the
+derates on two clock paths without a common part. The top's worst setup
+path at SS is +9.1 ps (``timing.rst`` and
+``excerpts/timing_paths_koel_lze_SS.txt``); the flat check's worst is the
+store's BIST compare at +8.5 ps (section 4). The worst hold paths of both
+levels at FF are inputs with a minimum delay of 0 (+12.5 and +12.8 ps).
+
+The hold gap on these layouts (``make hold-gap``) is as in section 5:
+4.86 ps in the lane among 281 endpoints within 20 ps of the limit, and
+1.51 ps at the top among 131, inside the 8 ps guard; the largest gap of all,
+84.06 ps at the store's write enable, is the mode difference explained
+there.

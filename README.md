@@ -24,18 +24,19 @@ on 153.792 by 183.87 um (28,278 um2, routed at 53.3%), derived from release
 record of the re-floorplan and of every run that decided something is
 `runs/release_2_0.rst`.
 
-`make signoff SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release` ran on a clean clone of
-commit 2b0036c from an empty build folder (runs B6, L16, T17). The lane gave
-SIGNOFF PASS at the release bars (29 passed). The top passed 29 checks, its
-electrical check included (worst slew 0.27 ns against 0.32 ns; the first
-release run T14 had five pins at up to 0.41 ns, now repaired by the ECO on
-its routed wires), and failed its record check alone: the run record
-`runs/signoff.csv` lacked the figure `max_delays_ns`, which its generator had
-left out. The generator and the record are corrected at commit 0c234ed, but
-the top's release sign-off has not yet been run again with them. **Release
-2.0 is therefore not signed off.** Every project check passed on the same
-layouts. The routed DEFs of this build are kept as digests in
-`flow/digests/` (`make rebuild-check`).
+**Release 2.0 is signed off at commit 24f6d3f.** `make signoff
+SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release` ran once on a clean clone of that
+commit from an empty build folder (runs B7, L17, T18, 2 h 12 min on this
+machine) and ended "both levels and every check passed": SIGNOFF PASS for
+the lane (29 passed) and for the top (30 passed, the run record compared),
+and every project check passing on the same layouts (equivalence, scan
+shift through every chain, reset-X, flat timing, SLVT, summed drop and peak
+bound, clock, both floorplan checks, placed and routed). The routed DEFs of
+that build equal the digests in `flow/digests/` (`make rebuild-check`). The
+two release runs before it at this outline failed at the top: T14 on five
+pins over the slew limit, repaired by the ECO on its routed wires, and T17
+on its record check alone, one figure missing from `runs/signoff.csv`
+(`runs/release_2_0.rst`, sections 6 to 8).
 
 Release 1.2 is commit 14988b6 (runs L11 and E4), where ECO eco1, its
 configuration and release 1.1's DEF digests remain and build from that
@@ -44,15 +45,15 @@ and release 1.0 commit 9dfc163 (runs L7 and T7).
 
 ## Targets and results
 
-Release 2.0's figures come from its `make signoff` at commit 2b0036c: the
-lane's from run L16, the top's from run T17, and the project's checks from the
-same run (B6, L16, T17). SRAM timing and power rest on typical-only models,
+Release 2.0's figures come from its `make signoff` at commit 24f6d3f: the
+lane's from run L17, the top's from run T18, and the project's checks from the
+same run (B7, L17, T18). SRAM timing and power rest on typical-only models,
 so those figures are estimates. The table gives each target with release
 2.0's figure and release 1.2's (commit 14988b6) beside it.
 
-| Target | Limit | Release 2.0 (L16, T17) | Release 1.2 (L11, E4) | Source |
+| Target | Limit | Release 2.0 (L17, T18) | Release 1.2 (L11, E4) | Source |
 |---|---|---|---|---|
-| Sign-off, release bars | SIGNOFF PASS | lane PASS; top FAIL (record check alone: one figure missing from the record, corrected at 0c234ed, not yet run again) | lane PASS; top PASS | sign-off |
+| Sign-off, release bars | SIGNOFF PASS | lane PASS; top PASS | lane PASS; top PASS | sign-off |
 | Lane outline | <= 28,300 um2, 1:1.2 | 153.792 × 183.87 um, 28,278 um2, 1:1.196 | 156.384 × 187.65 um, 29,346 um2 | floorplan check, sign-off |
 | Lane utilization at routing | 53% within one point | 53.3% | 51.1% | floorplan check (routed) |
 | Top outline | <= 209,000 um2 | 483.84 × 431.46 um, 208,758 um2 | 489.024 × 439.02 um, 214,691 um2 | floorplan check, sign-off |
@@ -68,7 +69,7 @@ so those figures are estimates. The table gives each target with release
 | Static IR drop at 1.25 times the requirements' peak (bound) | <= 3% per rail | VDD 1.91%, VSS 1.75% (estimate) | VDD 2.27%, VSS 2.02% | own solve (`make ir-peak`) |
 | Top's drop at the sign-off workload | <= 1.9% | VDD 1.36%, VSS 1.44% | VDD 1.57%, VSS 1.22% | sign-off |
 | Lane's own drop at the sign-off workload | <= 0.5% | 0.27% | 0.25% | sign-off |
-| SLVT share | <= 28% | 6.08% of 175,539 logic cells | 6.02% of 171,291 | own check |
+| SLVT share | <= 28% | 6.08% of 175,540 logic cells | 6.02% of 171,291 | own check |
 | Channels beside lanes | <= 12 um | 10.8 um | 10.8 um | floorplan check |
 | Hold buffers, both levels | <= 15,700, <= 5% of chain connections | 11,175; lane 1.9%, top 0.8% | 8,631; 1.8%, 1.0% | `make buffer-census` |
 | Power at the sign-off window | estimate | lane 58.3 mW, top 332.7 mW | lane 58.0 mW, top 330.9 mW | sign-off |
@@ -115,20 +116,19 @@ of both levels in runs/ (`make ir-maps`).
 Closed: specification, models, RTL and bench, constraints by mode, flow to
 GDS at both levels, the project's checks, every finding of the review tables
 (R1 to R9, S1 to S6, A1 to A12, B1 to B3, and C1 to C6 for release 2.0's
-outlines), the STATUS fix in the RTL, release 2.0's outlines (lane routed at
-53.3%, within one point of the specification's 53%), the lane's release sign-off (L16), the top's slew on its routed wires (T14's five pins), the
-lane's setup margin (+17.7 ps, release 1.2: +3.5 ps), the drop at the
-requirements' peak, and hold buffers within the targets (11,175 against
-15,700; 1.9% and 0.8% of the chain connections against 5%).
+outlines), the STATUS fix in the RTL, and release 2.0: SIGNOFF PASS at the
+release bars at both levels in one release run at commit 24f6d3f (L17, T18)
+with every project check passing, the outlines (lane routed at 53.3%, within
+one point of the specification's 53%, in 28,278 um2; top 208,758 um2), the
+top's slew on its routed wires (T14's five pins), the lane's setup margin
+(+17.7 ps, release 1.2: +3.5 ps), the drop at the requirements' peak, and
+hold buffers within the targets (11,175 against 15,700; 1.9% and 0.8% of the
+chain connections against 5%). The timing reports, drop maps, bump table,
+layout pictures and the specification's and integration notes' figures come
+from that run, and `make handoff` wrote and read back every view on its
+layouts.
 
 Open:
-- The top's release sign-off (T17) failed its record check alone, on the
-  figure `max_delays_ns` that the record's generator had left out. Both are
-  corrected at commit 0c234ed; the top's sign-off at the release bars has to
-  be run again on the same layouts (about 90 minutes) to sign release 2.0
-  off. Electrical, DRC, timing and every other check passed in T17. The
-  hand-off views were built from a development build whose routed DEFs equal
-  the release build's (`make rebuild-check`), and each read back.
 - The status check (`tb/lze_tb_status_check.sv`) is not in the sign-off
   bench's description: it binds into the register file, and the sign-off
   command's design check fails a bench that reaches inside the design
@@ -136,7 +136,7 @@ Open:
   bench-resets`) on the RTL; no gate-level run checks it. The resets run's
   case `status_meets_core_reset` runs in the sign-off bench at both levels.
 - The lane synthesizes to 31,675 cells against the 24,000 estimate, and the
-  placed logic to 175,539 cells against the 112,000 estimate. Registers that
+  placed logic to 175,540 cells against the 112,000 estimate. Registers that
   hold data make up a third of the lane (section 2 of the specification).
   One comparator gives 25,571 cells but misses the 2,600-cycle record target
   (runs/lane_size.rst).
@@ -144,7 +144,8 @@ Open:
   reasons in runs/mutant_survivors.rst; four stay open (19, 20, 98 and 105 in
   release 1.1's draw).
 - The clock skew with the 5% derates applied to the spread reads 122.8 ps at
-  SS (run T13, flat). The limit is judged on plain arrivals (48.5 ps).
+  SS (flat check on the layouts of L17 and T18). The limit is judged on plain
+  arrivals (48.5 ps).
 - The STATUS fix holds only for a core reset of at least three `pclk`
   periods (30 ns). After a shorter one STATUS can still read a mixture once,
   or keep the status sent before the reset until the error state next
