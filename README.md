@@ -174,9 +174,8 @@ Test command: `.ci/run`. It passed in 14 minutes 35 seconds on commit
 55025ca (release 1.2) with an empty HOME, coverage and mutants included. For
 release 2.0 CI no longer runs the ECO's configuration; it runs the lane's
 load assertion (`make lane-load-assertion`) and the rebuild check's bad
-inputs (`make rebuild-check-bad`), both of which passed alone. The whole of `.ci/run` passed on a clean clone of commit 5444ed3 with an
-empty HOME in 23 minutes 46 seconds, on six cores while the release run
-took the rest of the machine.
+inputs (`make rebuild-check-bad`), both of which passed alone. The whole of `.ci/run` passed on a clean clone of commit 911ba2e (release
+2.0 signed off) with an empty HOME in 13 minutes.
 
 `make` rebuilds everything from committed files; `make signoff` rebuilds
 both levels and runs the sign-off of each and the project's checks; `make
